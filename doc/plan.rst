@@ -1,0 +1,248 @@
+Isar-PUCCH: specification and plan
+==================================
+
+Isar-PUCCH is the PUCCH format 3 receiver of one 100 MHz carrier with four
+receive antennas. It handles 1, 2, 4 or 8 PRBs, 4 to 14 symbols, with and
+without intra-slot hopping and additional DMRS, QPSK and pi/2-BPSK, Reed-Muller
+payloads of 3 to 11 bits and polar payloads, whose LLRs go to the chip's shared
+polar decoder. Each occasion is decoded twice. Pass 1 estimates the channel and
+the interference covariance from the DMRS, computes MMSE-IRC weights, combines,
+transforms, demaps and decodes. The pass-1 decisions are rebuilt as transmitted
+symbols and subtracted from the received data REs (the residual pass), which
+gives a second covariance over the data REs. Pass 2 repeats weights, combining
+and decoding with it.
+
+The block is one flat level, ``pucch_rx``, in ASAP7. It runs on ``clk`` at
+983.04 MHz (1.01725 ns), eight times the 122.88 Msps sample rate, with a small
+register-port domain on ``reg_clk`` at 245.76 MHz. What is seen at the ports is
+in the interface document. This document describes the inside: units, buses,
+memories, the schedule of an occasion, the arithmetic, clocks and resets,
+floorplan and budgets.
+
+Units
+-----
+
+=================  ==============  ==================================================================
+instance           module          job
+=================  ==============  ==================================================================
+``u_ingest``       ``re_ingest``   RE port, skid buffer of four REs, tag matching, ring allocation and
+                                   writes, zero fill after a tag error
+``u_ring``         ``re_ring``     eight banks, fetch slots, bank mux, read register, one serializer
+                                   per reader
+``u_est``          ``chan_est``    DMRS sequence, LS estimate, smoothing, hop average, covariance
+                                   accumulator of both passes, channel-estimate memory
+``u_resid``        ``residual``    y - h s per antenna sample in the residual pass
+``u_wgt``          ``irc_weights`` 4x4 Cholesky per hop, forward and back substitution and MMSE
+                                   scaling per subcarrier, weight memory
+``u_comb``         ``combiner``    w^H y per RE
+``u_idft``         ``dft_engine``  inverse transform of 12, 24, 48 or 96 points after combining
+``u_dft``          ``dft_engine``  forward transform of the rebuilt symbols
+``u_demap``        ``soft_demap``  QPSK and pi/2-BPSK LLRs, descrambling
+``u_dec``          ``uci_decoder`` repetition combining and FHT decoding of the (32,K) code, LLR
+                                   store, LLR and UCI output stages
+``u_rebuild``      ``rebuild``     re-encoding or soft symbols, scrambling, modulation, return bus
+                                   station
+``u_seq``          ``sequencer``   descriptor queue, occasion table, pass schedule, admission, ring
+                                   release, latency monitors
+``u_regs``         ``reg_bridge``  four-phase port on ``reg_clk``, crossing, ``reg_file`` in the core
+                                   domain
+=================  ==============  ==================================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_256x128``,
+``sram_256x64``, ``rf_128x64``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``. The sizing parameter ``LANES`` in ``pucch_pkg`` is the number of
+antenna samples that every ring reader handles per cycle, 1 or 2.
+
+Memories
+--------
+
+==================  ======================  =====  =========================================
+memory              macro                   count  contents
+==================  ======================  =====  =========================================
+RE ring             ``fakeram_256x128``     8      2,048 REs, RE address a in bank a mod 8,
+                                                   row a / 8
+channel estimates   ``fakeram_256x128``     1      h of one subcarrier of one hop, four
+                                                   antennas; word {half, k}
+weights             ``fakeram_256x128``     1      w, same layout
+transform reorder   ``fakeregfile_128x64``  4      two per transform
+LLRs                ``fakeram_256x64``      2      512 words of eight 8-bit LLRs, a circular
+                                                   store of polar occasions
+==================  ======================  =====  =========================================
+
+The ring holds one full occasion (1,344 REs) and the first 704 REs of the next.
+The channel-estimate and weight memories are split into two halves of 96 words
+(addresses 0 to 95 and 128 to 223). Each hop of an occasion takes one half. The
+sequencer hands out halves in rotation: an occasion's first hop takes the half
+that the previous occasion freed first, so that the next occasion's pass-1
+weights can be written while the current one's pass 2 still reads its other
+half. The LLR store keeps a polar occasion's pass-1 LLRs until its residual
+pass, and then the same words take its pass-2 LLRs until the frame has left.
+
+The ASAP7 views of these macros are typical only, so their timing carries a
+10% derate, and every figure that rests on them is an estimate. The shipped
+model of ``fakeregfile_128x64`` has the wrong ports, so ``rf_128x64`` carries
+our own model of it.
+
+Internal buses
+--------------
+
+**Ring reads.** Each reader (estimator 0, combiner 1, residual path 2) offers a
+read with ``rd_req_valid``, an 11-bit RE address and a 16-bit tag of its own.
+The ring accepts it (``rd_req_ready``) only in the reader's fetch slot. With
+``LANES`` = 1 the slot period is four cycles and reader r owns the cycles
+whose slot count is r. With ``LANES`` = 2 the period is two cycles: slot 0 is
+the combiner's and slot 1 is shared by the estimator and the residual path,
+which the sequencer never runs together at two lanes. Reads win over the
+ingest write on the same bank. The first antenna samples of an accepted read
+leave the reader's serializer exactly ``RING_LAT`` cycles after acceptance, then
+one group of ``LANES`` antennas per cycle, with ``smp_ant`` the antenna of lane
+0, the tag repeated, and ``smp_last`` on the last group. A reader may offer its
+next read in its next slot, so a busy reader gets a gap-free sample stream.
+
+**Symbol jobs.** The sequencer hands work to the estimator, combiner,
+reconstruction and residual path one symbol at a time as a ``job_t``: the
+occasion's table slot, pass, ring address of the symbol's first RE, transform
+size, symbol index, data-symbol index, DMRS index, hop, memory half and the
+first/last flags. A unit takes a job with valid/ready and pulses ``job_done``
+when the job's last sample has left it. The occasion's parameters are read
+from the occasion table ``occ_table[slot]``, which the sequencer keeps stable
+from acceptance until the occasion's result has been offered.
+
+**Transform input and output.** A transform takes a symbol's samples in
+subcarrier order on a valid/ready bus, with ``in_last`` on the last sample and
+the size and a ``tag_t`` with every sample. Once a symbol has been
+transformed, ``out_avail`` rises with its tag and size, and the consumer pulls
+its samples in natural order: each ``out_req`` brings one sample into the
+output register exactly ``DFT_PULL_LAT`` cycles later (``out_valid``). The
+consumer pulls exactly N samples per symbol. The residual path relies on the
+fixed pull latency to meet its ring reads.
+
+**Return bus.** The rebuilt symbols leave ``u_dft``'s output register, pass one
+bus station in ``u_rebuild`` and enter ``u_resid``'s input register. The
+residual path issues the ring read of an RE and its transform pull so that y,
+h and s meet in its pipeline. The return latency counts from ``u_dft``'s output
+register (cycle 0) to the cycle in which the last covariance term of that RE
+is added, and must not exceed 12. ``ret_start`` and ``ret_end`` mark the two
+ends for the sequencer's monitor.
+
+**Covariance.** The estimator's accumulator sums e_a conj(e_b) over the REs
+of a hop for the ten terms a >= b: four real diagonal terms, then six complex
+terms (1,0), (2,0), (2,1), (3,0), (3,1), (3,2), each real part before its
+imaginary part, 44 bits each. At the end of a hop the 16 sums, the count of REs
+and the job's metadata go to the weight unit on a valid/ready bus, and the
+accumulator clears.
+
+**Channel estimates and weights.** The residual path reads the
+channel-estimate memory with top priority: its reads are always granted and
+return a fixed number of cycles later. The weight unit's reads are granted in
+the remaining cycles. Likewise the combiner's weight reads are always granted,
+and the weight unit writes in the other cycles.
+
+**LLRs.** The demapper pulls the inverse transform's output and hands the
+decoder one or two LLRs a cycle, with the tag and ``llr_last`` on the last LLR
+of the pass.
+
+Schedule of an occasion
+-----------------------
+
+The ingest takes REs at up to one per cycle. The estimator reads each DMRS
+symbol twice, first for the LS estimate and then, with the smoothed estimate,
+for the DMRS residual covariance of its hop. The weight unit then writes the
+hop's weights. Pass 1 reads the data REs once and combines them. For a
+Reed-Muller payload the residual pass waits for the last inverse transform and
+the decode. In the residual pass the reconstruction emits rebuilt symbols for
+each data symbol, the residual path reads the same symbol from the ring, and
+the residuals of each hop give its pass-2 covariance. Pass 2 reads the data
+REs once more with the new weights. The next occasion's DMRS estimation and
+pass-1 weights overlap the current one's pass 2.
+
+The residual pass covers the data REs only: the DMRS REs are last read by the
+estimator's covariance read, and the ring releases them then.
+
+The sequencer keeps these rules:
+
+* A symbol is read only after the ingest has written it.
+* Pass 1 of a hop starts when the hop's pass-1 weights are written. Pass 2 of
+  a hop starts when the residual pass is over and the hop's pass-2 weights
+  are written.
+* The accumulator serves one hop at a time: the residual pass of occasion n
+  and the DMRS covariance of occasion n+1 never overlap.
+* Occasion n+1's estimator writes a channel-estimate half only after occasion
+  n's last weight computation that reads it, and its weight unit writes a
+  weight half only after occasion n's pass 2 has read it.
+* A polar occasion starts pass 1 only when the LLR store has ceil(E/8) free
+  words.
+* Ring positions are released in order as pass 2 (data REs) or the DMRS
+  covariance read (DMRS REs) passes them.
+* Results leave in descriptor order.
+
+Admission holds ``re_ready`` before an occasion's last symbol until its
+conservative processing time plus the work queued ahead of it fits the
+latency bound.
+
+.. include:: units/budgets.rst
+
+Arithmetic
+----------
+
+All arithmetic is on two's-complement integers. rnd(x, s) adds 2^(s-1) and
+shifts right by s (round half up), and sat(x, w) clamps to a signed w-bit
+value. A complex sample is 16-bit I in the low and 16-bit Q in the high half of
+a 32-bit word.
+
+================================  ================================================
+quantity                          format
+================================  ================================================
+received sample y                 16-bit I and Q, as at the port
+channel estimate h                16-bit I and Q, in the scale of y for a
+                                  unit-modulus reference
+residual e                        18-bit I and Q, in the scale of y
+covariance sum                    44 bits per term
+combined sample                   16-bit I and Q, a unit symbol is 2048
+transform input and output        16-bit I and Q, orthonormal, a unit symbol is
+                                  2048
+rebuilt QPSK component            +-1448 (2048 / sqrt 2)
+LLR                               8 bits, positive favours 0
+================================  ================================================
+
+Each unit's section below gives its exact operations. The reference model in
+``model/`` follows them bit for bit, and the testbench compares every output
+word with the model's.
+
+.. include:: units/chan_est.rst
+.. include:: units/irc_weights.rst
+.. include:: units/dft_engine.rst
+.. include:: units/soft_demap.rst
+.. include:: units/uci_decoder.rst
+.. include:: units/rebuild.rst
+.. include:: units/ring.rst
+.. include:: units/sequencer.rst
+
+Clocks, resets and modes
+------------------------
+
+============  ==========  ============================  ============================
+clock         port        ``func``                      ``shift``
+============  ==========  ============================  ============================
+``clk``       ``clk``     1.01725 ns                    10 ns
+``reg_clk``   ``reg_clk`` 4.069 ns, asynchronous        10 ns, the tester's clock
+============  ==========  ============================  ============================
+
+``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is
+synchronized in its own domain by ``reset_sync``, and ``reg_rst_n`` also into
+``clk`` for the core side of the register port. ``scan_mode`` bypasses the
+synchronizers. ASAP7 has no scan flop with an asynchronous reset, so every
+other flop resets synchronously. The east output stages are cleared only while
+both resets are asserted, so a core reset alone lets them finish a frame.
+
+Each unit that can idle has its own clock gate, an ICG whose test enable is
+``scan_en``. Its enable is the unit's ``active`` output or the core reset, so
+that the synchronous reset reaches every flop. The ingest, ring, sequencer,
+register file and the east stages run on the free clock.
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1). Full
+scan uses eight balanced chains, stitched by location after global placement,
+with a lockup latch where a chain passes from the ``reg_clk`` tree to the
+``clk`` tree.
+
+The block is one flat level, so its sign-off timing is the flat timing.

@@ -1,0 +1,24 @@
+// Reset synchronizer: asserts at once, releases three edges after rst_n rises.
+// In scan mode the reset comes straight from the pin.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst
+);
+
+  logic [2:0] stage;
+
+  // These three flops take the pin's reset asynchronously, so they stay out
+  // of the scan chains.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 3'b000;
+    end else begin
+      stage <= {stage[1:0], 1'b1};
+    end
+  end
+
+  assign rst = scan_mode ? ~rst_n : ~stage[2];
+
+endmodule
