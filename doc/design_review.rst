@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by readers who had only the
+requirements and the plan, and again later from the plan alone. Each row is a
+case that failed on the plan as it then stood, what the plan does now, and the
+test or run that shows it. Bench runs are named by their plusargs (see the
+verification document).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two back-to-back full-size occasions with one ring read path: pass 2 of
+       the first holds the only read route for 4,608 cycles, the second's DMRS
+       estimation waits, and the interval grows to about 17,850 cycles (bound
+       16,128) and the latency to about 20,950.
+     - serious
+     - One read register shared in fixed fetch slots by up to four readers,
+       each with its own serializer; ring positions released as their last
+       reader passes.
+     - ``test=workload`` (interval and latency figures)
+   * - R2
+     - The gap before the residual pass (last inverse transform, decode, first
+       reconstruction transform) was not budgeted.
+     - moderate
+     - The budget table carries these items.
+     - budget table; ``test=workload``
+   * - R3
+     - The return bound was counted to the first antenna only; the fourth
+       antenna's last covariance term landed at cycle 12 or 13.
+     - serious
+     - One bus station, four complex multipliers for the outer product, a
+       one-stage 44-bit accumulate: the last term at cycle 11.
+     - RTL assertion in every run; ``FIGURE return_latency_cycles``
+   * - R4
+     - 3, 5 or 6-PRB occasions need 36, 60 or 72-point transforms, which the
+       requirements do not have.
+     - none
+     - Kept at 12, 24, 48 and 96 points; such descriptors are rejected with an
+       error result and their REs discarded; the integration notes state it.
+     - ``test=errors``
+   * - R5
+     - The return latency could not be read by the bench.
+     - moderate
+     - Monitor registers ``MON_RETURN``, ``MON_OCC_LAST``, ``MON_OCC_WORST``.
+     - ``test=workload``, ``test=registers``
+   * - R6
+     - Clock gates with enables from unit logic keep flops out of the
+       synchronous reset; four-state simulation shows X after reset.
+     - serious
+     - Every gate's enable is forced on while the core reset is asserted.
+     - four-state check after reset
+   * - R7
+     - A bank conflict seen one cycle late at the registered ingest port loses
+       an RE about once every 32 cycles.
+     - serious
+     - Skid buffer of four REs, ``re_ready`` from its free count, retry of a
+       write that lost its bank.
+     - ``test=ingest``
+   * - R8
+     - A core reset in mid LLR frame leaves the polar decoder without
+       ``llr_last``, and it merges two frames.
+     - serious
+     - The east stages finish an open frame with zero LLRs and ``llr_last``,
+       and keep an offered UCI word until it is taken.
+     - ``test=core_reset``
+   * - R9
+     - A register read acknowledged in the core just before a core reset
+       returns cleared data or repeats, depending on a race.
+     - serious
+     - The core side of the crossing is reset by ``reg_rst_n`` synchronized
+       into ``clk``; ``rst_n`` only delays the start of an access.
+     - ``test=core_reset``, ``test=reg_reset``
+   * - R10
+     - A 4-PRB occasion followed by a full one, or full, two 1-PRB and full,
+       exceed the 20,000-cycle latency for the queued occasion.
+     - serious
+     - Admission holds ``re_ready`` before an occasion's last symbol until its
+       worst-case time plus the work queued ahead fits.
+     - ``test=queued``
+   * - R11
+     - The macros' clock pins sit 84 um from the channel mouth; the stub's slew
+       misses the 60 ps limit.
+     - serious
+     - North row flipped (MX, R180 for mirrored partners), pins at the channel
+       mouth.
+     - floorplan check; clock checks of the first full sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Two polar 8-PRB occasions with the polar decoder stalled for 9,000
+       cycles: the second's pass-1 LLRs fill the 512-word store and overwrite
+       the first's unsent output.
+     - serious
+     - A polar occasion starts pass 1 only when the store has ceil(E/8) free
+       words; the interface document states the stall for which the latency
+       bound holds.
+     - ``test=backpressure``
+   * - S2
+     - After a core reset in mid-occasion the upstream still sends the old
+       occasion's REs, and the treatment of tags was not defined.
+     - serious
+     - REs wait for a descriptor; before an occasion's first RE, REs with
+       another tag are discarded; a wrong tag inside an occasion ends it with
+       a tag error and zero fill.
+     - ``test=errors``, ``test=core_reset``
+   * - S3
+     - At power-on the east stages treat a random ``uci_valid`` as a word
+       already offered, or send a false frame of erasures.
+     - serious
+     - The east stages are cleared while both resets are asserted, and that
+       overlap is required at power-on.
+     - four-state check after reset; ``test=core_reset``
+   * - S4
+     - Without hopping, the next occasion's pass-1 weights wait for the whole
+       of the current pass 2, and the interval reaches about 16,290 cycles.
+     - serious
+     - The two halves of the weight and channel-estimate memories are handed
+       out in rotation, one per hop.
+     - ``test=workload`` with and without hopping
+   * - S5
+     - LLR frames carry no occasion identity, so one missing frame shifts all
+       later ones.
+     - serious
+     - Each frame begins with a header word holding the occasion id, a tag
+       error flag and the LLR count.
+     - ``test=errors``, ``test=backpressure``
