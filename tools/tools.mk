@@ -1,0 +1,63 @@
+# The team's tools and how make calls them
+
+ifndef TOOLS_MK
+TOOLS_MK = 1
+
+comma = ,
+
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
+
+export SYNTH_THREADS ?= 6
+LAYOUT_THREADS ?= 6
+
+# one layout stage: make's target is the stage, the script is the recipe's first input
+LAYOUT_RUN = $(LAYOUT) -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
+
+# synthesis of the full design, macros as black boxes with their Liberty
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTHESIS) $(SYNTH_SCRIPT)
+
+# Synthesis relaxes a clock that one path misses by far (FLOW-042), which
+# the team never accepts, so such a run fails.
+SYNTH_CHECK = ! grep "FLOW-042" $(SYNTH_DIR)/synth.log
+SYNTH_FIGURES = grep -h "FLOW-040" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/reports/slack.rpt $(SYNTH_DIR)/reports/area.rpt
+
+# Equivalence of the placed netlist with the RTL, from reset, scan held off
+# and the scan outputs taken out of both. Where the reference has unknown or
+# undriven bits (units still stubs), any value of them may pass. The checker
+# refuses links in its path and inputs in its own folder, so it runs in the
+# real folder with its inputs below.
+EQUIVALENCE_WALL ?= 1800
+
+equivalence: place
+	rm -rf $(LAYOUT_DIR)/equivalence
+	mkdir -p $(LAYOUT_DIR)/equivalence/in
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
+	  --findings $(LAYOUT_DIR)/equivalence/in/findings.txt -o $(LAYOUT_DIR)/equivalence/in/ref.v $(RTL_FILES) \
+	  > $(LAYOUT_DIR)/equivalence/ref.log 2>&1
+	python3 tools/scan_outputs.py $(LAYOUT_DIR)/3_5_detail.v $(LAYOUT_DIR)/equivalence/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(LAYOUT_DIR)/equivalence/in/stages
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(DESIGN_NAME)"; \
+	  echo "verilog_design2_top: $(DESIGN_NAME)"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(LIB_FILES)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(LAYOUT_DIR)/equivalence/in/findings.txt && echo dont_care || echo free)"; \
+	  echo "reset: {rst_n: 0, reg_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, reg_clk]"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "report_json: report.json"; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)" ) > $(LAYOUT_DIR)/equivalence/job.yaml
+	cd $$(realpath $(LAYOUT_DIR)/equivalence) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep Verdict run.log; exit $$status
+
+endif
