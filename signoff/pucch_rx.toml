@@ -29,3 +29,15 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [power]
 workload = "test=workload"
+
+# Scan ports carry no data in func; they take the budgets of their edge's
+# interfaces so that the stitched chain ends stay short paths.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.510]

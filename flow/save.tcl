@@ -1,0 +1,4 @@
+# Database and DEF of the stage
+
+write_db $::env(STAGE_OUTPUT).odb
+write_def $::env(STAGE_OUTPUT).def
