@@ -1,3 +1,8 @@
+// Combiner: x[k] = sat16(rnd(sum_a conj(w_a[k]) y_a[k], w_shift[half])) for
+// every RE of a data-symbol job. Each RE is fetched through ring reader 1 and
+// its weight word is read one cycle after the fetch is accepted, so both meet
+// at the multipliers. Fetches are issued only while the output queue has room
+// for every RE in flight, because the ring stream cannot be stalled.
 module combiner
   import pucch_pkg::*;
 (
@@ -33,4 +38,281 @@ module combiner
   output size_t                 out_size,
   output tag_t                  out_tag
 );
+
+  localparam int DEPTH = 4 * LANES;
+  localparam int PW = $clog2(DEPTH);
+  localparam int CW = PW + 1;
+
+  // the ring tag carries everything the output needs
+  typedef struct packed {
+    logic [1:0] spare;
+    logic  half;
+    size_t size;
+    tag_t  tag;
+    logic  last;
+  } ring_tag_t;
+
+  // job issue
+  logic               busy;
+  job_t               current;
+  logic [6:0]         index;
+  logic [6:0]         last_index;
+  logic               accept;
+  logic [CW-1:0]      in_flight;
+  logic [CW-1:0]      queued;
+  logic               room;
+  ring_tag_t          issue_tag;
+
+  assign last_index = 7'(n_sc(current.size) - 1);
+  assign accept = rd_req_valid && rd_req_ready;
+  assign room = (in_flight + queued) < CW'(DEPTH);
+  assign job_ready = !busy;
+  assign rd_req_valid = busy && room;
+  assign rd_req_addr = current.ring_addr + RING_AW'(index);
+
+  always_comb begin
+    issue_tag.spare = 2'b0;
+    issue_tag.half = current.half;
+    issue_tag.size = current.size;
+    issue_tag.tag.slot = current.slot;
+    issue_tag.tag.pass = current.pass;
+    issue_tag.tag.data_index = current.data_index;
+    issue_tag.tag.hop = current.hop;
+    issue_tag.tag.last_of_pass = current.last_of_pass;
+    issue_tag.last = (index == last_index);
+  end
+
+  assign rd_req_tag = issue_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      index <= '0;
+      current <= '0;
+    end else if (!busy) begin
+      index <= '0;
+      if (job_valid) begin
+        busy <= 1'b1;
+        current <= job;
+      end
+    end else if (accept) begin
+      index <= index + 7'd1;
+      if (index == last_index) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // weight read one cycle after the fetch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_rd_valid <= 1'b0;
+    end else begin
+      w_rd_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      w_rd_addr <= {current.half, index};
+    end
+  end
+
+  // sample and weight registers
+  logic                 sample_valid;
+  logic [1:0]           sample_ant;
+  logic [32*LANES-1:0]  sample_data;
+  ring_tag_t            sample_tag;
+  logic                 sample_last;
+  logic [RE_W-1:0]      weight;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_ant <= smp_ant;
+    sample_data <= smp_data;
+    sample_tag <= smp_tag;
+    sample_last <= smp_last;
+    if (w_rvalid) begin
+      weight <= w_rdata;
+    end
+  end
+
+  // conj(w) y per lane, two-stage multipliers
+  logic signed [35:0] lane_re [LANES];
+  logic signed [35:0] lane_im [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [1:0]         ant;
+    logic signed [15:0] w_r;
+    logic signed [15:0] w_i;
+    logic signed [15:0] y_r;
+    logic signed [15:0] y_i;
+    logic signed [31:0] rr;
+    logic signed [31:0] ii;
+    logic signed [31:0] ri;
+    logic signed [31:0] ir;
+
+    assign ant = sample_ant + 2'(l);
+    assign w_r = $signed(weight[32*ant +: 16]);
+    assign w_i = $signed(weight[32*ant+16 +: 16]);
+    assign y_r = $signed(sample_data[32*l +: 16]);
+    assign y_i = $signed(sample_data[32*l+16 +: 16]);
+
+    wgt_mult #(.AW(16), .BW(16)) u_rr (.clk(clk), .a(w_r), .b(y_r), .p(rr));
+    wgt_mult #(.AW(16), .BW(16)) u_ii (.clk(clk), .a(w_i), .b(y_i), .p(ii));
+    wgt_mult #(.AW(16), .BW(16)) u_ri (.clk(clk), .a(w_r), .b(y_i), .p(ri));
+    wgt_mult #(.AW(16), .BW(16)) u_ir (.clk(clk), .a(w_i), .b(y_r), .p(ir));
+
+    assign lane_re[l] = 36'(rr) + 36'(ii);
+    assign lane_im[l] = 36'(ri) - 36'(ir);
+  end
+
+  // group control follows the multipliers
+  logic       valid_d1;
+  logic       valid_d2;
+  logic       first_d1;
+  logic       first_d2;
+  logic       last_d1;
+  logic       last_d2;
+  ring_tag_t  tag_d1;
+  ring_tag_t  tag_d2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_d1 <= 1'b0;
+      valid_d2 <= 1'b0;
+    end else begin
+      valid_d1 <= sample_valid;
+      valid_d2 <= valid_d1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_d1 <= (sample_ant == 2'd0);
+    first_d2 <= first_d1;
+    last_d1 <= sample_last;
+    last_d2 <= last_d1;
+    tag_d1 <= sample_tag;
+    tag_d2 <= tag_d1;
+  end
+
+  // sum over lanes and antenna groups
+  logic signed [37:0] group_re;
+  logic signed [37:0] group_im;
+  logic signed [37:0] sum_re;
+  logic signed [37:0] sum_im;
+  logic signed [37:0] acc_re;
+  logic signed [37:0] acc_im;
+  logic signed [37:0] final_re;
+  logic signed [37:0] final_im;
+  logic               final_valid;
+  ring_tag_t          final_tag;
+
+  always_comb begin
+    group_re = '0;
+    group_im = '0;
+    for (int l = 0; l < LANES; l++) begin
+      group_re = group_re + 38'(lane_re[l]);
+      group_im = group_im + 38'(lane_im[l]);
+    end
+  end
+
+  assign sum_re = (first_d2 ? 38'sd0 : acc_re) + group_re;
+  assign sum_im = (first_d2 ? 38'sd0 : acc_im) + group_im;
+
+  always_ff @(posedge clk) begin
+    if (valid_d2) begin
+      acc_re <= sum_re;
+      acc_im <= sum_im;
+    end
+    if (valid_d2 && last_d2) begin
+      final_re <= sum_re;
+      final_im <= sum_im;
+      final_tag <= tag_d2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= valid_d2 && last_d2;
+    end
+  end
+
+  // output shift and saturation
+  logic [4:0]         out_shift;
+  logic signed [37:0] half_lsb;
+  logic signed [37:0] rounded_re;
+  logic signed [37:0] rounded_im;
+  logic signed [15:0] x_re;
+  logic signed [15:0] x_im;
+
+  assign out_shift = w_shift[final_tag.half];
+  assign half_lsb = (out_shift == 5'd0) ? 38'sd0 : (38'sd1 <<< (out_shift - 5'd1));
+  assign rounded_re = (final_re + half_lsb) >>> out_shift;
+  assign rounded_im = (final_im + half_lsb) >>> out_shift;
+
+  assign x_re = (rounded_re > 38'sd32767) ? 16'sd32767 :
+                (rounded_re < -38'sd32768) ? -16'sd32768 : rounded_re[15:0];
+  assign x_im = (rounded_im > 38'sd32767) ? 16'sd32767 :
+                (rounded_im < -38'sd32768) ? -16'sd32768 : rounded_im[15:0];
+
+  // output queue
+  typedef struct packed {
+    logic [2*SW-1:0] data;
+    logic            last;
+    size_t           size;
+    tag_t            tag;
+  } entry_t;
+
+  entry_t           queue [DEPTH];
+  logic [PW-1:0]    wr_ptr;
+  logic [PW-1:0]    rd_ptr;
+  logic             push;
+  logic             pop;
+
+  assign push = final_valid;
+  assign pop = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[wr_ptr] <= '{{x_im, x_re}, final_tag.last, final_tag.size, final_tag.tag};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      queued <= '0;
+      in_flight <= '0;
+    end else begin
+      if (push) begin
+        wr_ptr <= wr_ptr + PW'(1);
+      end
+      if (pop) begin
+        rd_ptr <= rd_ptr + PW'(1);
+      end
+      queued <= queued + CW'(push) - CW'(pop);
+      in_flight <= in_flight + CW'(accept) - CW'(push);
+    end
+  end
+
+  assign out_valid = (queued != '0);
+  assign out_data = queue[rd_ptr].data;
+  assign out_last = queue[rd_ptr].last;
+  assign out_size = queue[rd_ptr].size;
+  assign out_tag = queue[rd_ptr].tag;
+  assign job_done = pop && out_last;
+
+  assign active = job_valid || busy || (in_flight != '0) || (queued != '0) || w_rd_valid;
+
 endmodule
