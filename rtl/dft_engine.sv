@@ -1,3 +1,9 @@
+// Orthonormal 12, 24, 48 or 96-point DFT (INVERSE = 0) or IDFT (INVERSE = 1)
+// of one symbol at a time. A symbol occupies one of four slots, two regions of
+// each register file, from its first input sample until its last sample has
+// been pulled; slot s lies in register file s[0], region s[1]. Samples are
+// packed two to a word, transformed in place by dft_control and dft_datapath,
+// and read out in natural order from the digit-reversed positions.
 module dft_engine
   import pucch_pkg::*;
 #(
@@ -23,4 +29,293 @@ module dft_engine
   output logic [2*SW-1:0] out_data,
   output logic            out_last
 );
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_LOADED,
+    SLOT_BUSY,
+    SLOT_DONE
+  } slot_state_t;
+
+  slot_state_t slot_state [4];
+  tag_t        slot_tag [4];
+  size_t       slot_size [4];
+  logic [1:0]  load_slot;
+  logic [1:0]  compute_slot;
+  logic [1:0]  pull_slot;
+
+  // register files
+  logic        rf_re [2];
+  logic [6:0]  rf_raddr [2];
+  logic [63:0] rf_rdata [2];
+  logic        rf_we [2];
+  logic [6:0]  rf_waddr [2];
+  logic [63:0] rf_wdata [2];
+
+  rf_128x64 u_rf0 (
+    .clk   (clk),
+    .re    (rf_re[0]),
+    .raddr (rf_raddr[0]),
+    .rdata (rf_rdata[0]),
+    .we    (rf_we[0]),
+    .waddr (rf_waddr[0]),
+    .wdata (rf_wdata[0])
+  );
+
+  rf_128x64 u_rf1 (
+    .clk   (clk),
+    .re    (rf_re[1]),
+    .raddr (rf_raddr[1]),
+    .rdata (rf_rdata[1]),
+    .we    (rf_we[1]),
+    .waddr (rf_waddr[1]),
+    .wdata (rf_wdata[1])
+  );
+
+  // compute unit
+  logic        compute_start;
+  logic        compute_busy;
+  logic        compute_done;
+  logic        ctl_rd_en;
+  logic [6:0]  ctl_rd_addr;
+  logic [1:0]  ctl_mode;
+  logic        ctl_shift;
+  logic        ctl_odd_power;
+  logic        ctl_op_valid;
+  logic [1:0]  ctl_op_pos;
+  logic [5:0]  ctl_op_exponent;
+  logic        ctl_wr_pos_valid;
+  logic [1:0]  ctl_wr_pos;
+  logic        ctl_wr_en;
+  logic [6:0]  ctl_wr_addr;
+  logic [63:0] ctl_wdata;
+  logic [63:0] compute_rdata;
+
+  assign compute_start = !compute_busy
+                      && slot_state[compute_slot] == SLOT_LOADED
+                      && slot_state[compute_slot ^ 2'd2] != SLOT_DONE;
+
+  dft_control u_control (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (compute_start),
+    .size         (slot_size[compute_slot]),
+    .region       (compute_slot[1]),
+    .busy         (compute_busy),
+    .done         (compute_done),
+    .rd_en        (ctl_rd_en),
+    .rd_addr      (ctl_rd_addr),
+    .mode         (ctl_mode),
+    .shift        (ctl_shift),
+    .odd_power    (ctl_odd_power),
+    .op_valid     (ctl_op_valid),
+    .op_pos       (ctl_op_pos),
+    .op_exponent  (ctl_op_exponent),
+    .wr_pos_valid (ctl_wr_pos_valid),
+    .wr_pos       (ctl_wr_pos),
+    .wr_en        (ctl_wr_en),
+    .wr_addr      (ctl_wr_addr)
+  );
+
+  assign compute_rdata = compute_slot[0] ? rf_rdata[1] : rf_rdata[0];
+
+  dft_datapath #(.INVERSE(INVERSE)) u_datapath (
+    .clk         (clk),
+    .mode        (ctl_mode),
+    .shift       (ctl_shift),
+    .odd_power   (ctl_odd_power),
+    .rdata       (compute_rdata),
+    .op_valid    (ctl_op_valid),
+    .op_pos      (ctl_op_pos),
+    .op_exponent (ctl_op_exponent),
+    .wr_valid    (ctl_wr_pos_valid),
+    .wr_pos      (ctl_wr_pos),
+    .wdata       (ctl_wdata)
+  );
+
+  // input packing: sample 3a + b goes to word 3 (a / 2) + b, half a mod 2
+  logic [1:0]      in_third;
+  logic            in_odd;
+  logic [5:0]      in_base;
+  logic            in_first;
+  logic [2*SW-1:0] in_stage [3];
+  logic            in_take;
+  logic            in_we;
+
+  assign in_ready = slot_state[load_slot] == SLOT_FREE
+                 && !(compute_busy && compute_slot[0] == load_slot[0]);
+  assign in_take = in_valid && in_ready;
+  assign in_we = in_take && in_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_third <= '0;
+      in_odd <= 1'b0;
+      in_base <= '0;
+      in_first <= 1'b1;
+    end else if (in_take) begin
+      if (in_last) begin
+        in_third <= '0;
+        in_odd <= 1'b0;
+        in_base <= '0;
+        in_first <= 1'b1;
+      end else begin
+        in_first <= 1'b0;
+        if (in_third == 2'd2) begin
+          in_third <= '0;
+          in_odd <= ~in_odd;
+          if (in_odd) begin
+            in_base <= in_base + 6'd3;
+          end
+        end else begin
+          in_third <= in_third + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take && !in_odd) begin
+      in_stage[in_third] <= in_data;
+    end
+  end
+
+  // output addressing: sample k sits at position 3 bitrev(k mod 2^m) + k / 2^m
+  logic [4:0] pull_low;
+  logic [1:0] pull_high;
+  logic [4:0] pull_reversed;
+  logic [5:0] pull_word;
+  logic [4:0] pull_low_last;
+  logic       pull_take;
+  logic       pull_end;
+  size_t      pull_size;
+
+  assign pull_size = slot_size[pull_slot];
+  assign out_avail = slot_state[pull_slot] == SLOT_DONE;
+  assign out_tag = slot_tag[pull_slot];
+  assign out_size = pull_size;
+  assign pull_take = out_req && out_avail;
+  assign pull_low_last = 5'((4 << pull_size) - 1);
+  assign pull_end = pull_high == 2'd2 && pull_low == pull_low_last;
+
+  always_comb begin
+    case (pull_size)
+      2'd0: pull_reversed = {3'd0, pull_low[0], pull_low[1]};
+      2'd1: pull_reversed = {2'd0, pull_low[0], pull_low[1], pull_low[2]};
+      2'd2: pull_reversed = {1'd0, pull_low[0], pull_low[1], pull_low[2], pull_low[3]};
+      default: pull_reversed = {pull_low[0], pull_low[1], pull_low[2], pull_low[3], pull_low[4]};
+    endcase
+  end
+
+  assign pull_word = 6'(pull_reversed[4:1]) * 6'd3 + 6'(pull_high);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pull_low <= '0;
+      pull_high <= '0;
+    end else if (pull_take) begin
+      if (pull_low == pull_low_last) begin
+        pull_low <= '0;
+        pull_high <= pull_end ? 2'd0 : pull_high + 2'd1;
+      end else begin
+        pull_low <= pull_low + 5'd1;
+      end
+    end
+  end
+
+  // pull pipeline: read, then output register
+  logic pull_valid_1;
+  logic pull_half_1;
+  logic pull_file_1;
+  logic pull_last_1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pull_valid_1 <= 1'b0;
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+    end else begin
+      pull_valid_1 <= pull_take;
+      out_valid <= pull_valid_1;
+      out_last <= pull_valid_1 && pull_last_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pull_half_1 <= pull_reversed[0];
+    pull_file_1 <= pull_slot[0];
+    pull_last_1 <= pull_end;
+    if (pull_valid_1) begin
+      if (pull_half_1) begin
+        out_data <= pull_file_1 ? rf_rdata[1][63:32] : rf_rdata[0][63:32];
+      end else begin
+        out_data <= pull_file_1 ? rf_rdata[1][31:0] : rf_rdata[0][31:0];
+      end
+    end
+  end
+
+  // register file ports
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      if (compute_busy && compute_slot[0] == f[0]) begin
+        rf_re[f] = ctl_rd_en;
+        rf_raddr[f] = ctl_rd_addr;
+        rf_we[f] = ctl_wr_en;
+        rf_waddr[f] = ctl_wr_addr;
+        rf_wdata[f] = ctl_wdata;
+      end else begin
+        rf_re[f] = pull_take && pull_slot[0] == f[0];
+        rf_raddr[f] = {pull_slot[1], pull_word};
+        rf_we[f] = in_we && load_slot[0] == f[0];
+        rf_waddr[f] = {load_slot[1], in_base + 6'(in_third)};
+        rf_wdata[f] = {in_data, in_stage[in_third]};
+      end
+    end
+  end
+
+  // slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 4; s++) begin
+        slot_state[s] <= SLOT_FREE;
+      end
+      load_slot <= '0;
+      compute_slot <= '0;
+      pull_slot <= '0;
+    end else begin
+      if (in_take && in_last) begin
+        slot_state[load_slot] <= SLOT_LOADED;
+        load_slot <= load_slot + 2'd1;
+      end
+      if (compute_start) begin
+        slot_state[compute_slot] <= SLOT_BUSY;
+      end
+      if (compute_done) begin
+        slot_state[compute_slot] <= SLOT_DONE;
+        compute_slot <= compute_slot + 2'd1;
+      end
+      if (pull_take && pull_end) begin
+        slot_state[pull_slot] <= SLOT_FREE;
+        pull_slot <= pull_slot + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take && in_first) begin
+      slot_tag[load_slot] <= in_tag;
+      slot_size[load_slot] <= in_size;
+    end
+  end
+
+  assign active = in_valid
+               || compute_busy
+               || !in_first
+               || pull_valid_1
+               || out_valid
+               || slot_state[0] != SLOT_FREE
+               || slot_state[1] != SLOT_FREE
+               || slot_state[2] != SLOT_FREE
+               || slot_state[3] != SLOT_FREE;
+
 endmodule
