@@ -1,3 +1,9 @@
+// UCI decoder. Reed-Muller passes are combined onto 32 soft bits while their
+// LLRs arrive and decoded by the Hadamard engine after the last one. Polar
+// passes go to the LLR store, and after pass 2 the store sends the frame to
+// the east LLR port. Results leave in the order in which pass 2 ended, with
+// rejected occasions' words put in by the sequencer once all earlier ones
+// were offered.
 module uci_decoder
   import pucch_pkg::*;
 (
@@ -45,4 +51,449 @@ module uci_decoder
   input  logic              uci_ready,
   output logic [63:0]       uci_data
 );
+
+  // input register
+  logic        llr_in_valid;
+  logic [1:0]  llr_in_count;
+  logic [15:0] llr_in_data;
+  tag_t        llr_in_tag;
+  logic        llr_in_last;
+  logic        llr_in_rm;
+  logic [8:0]  llr_in_words;
+  occ_t        arriving_occ;
+
+  assign arriving_occ = occ_table[in_tag.slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      llr_in_valid <= 1'b0;
+    end else begin
+      llr_in_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      llr_in_count <= in_count;
+      llr_in_data <= in_data;
+      llr_in_tag <= in_tag;
+      llr_in_last <= in_last;
+      llr_in_rm <= arriving_occ.rm_bits != 4'd0;
+      llr_in_words <= 9'((arriving_occ.n_llr + 12'd7) >> 3);
+    end
+  end
+
+  // LLR position in the pass
+  logic        in_rm;
+  logic        in_pass_2;
+  logic [11:0] llr_index;
+
+  assign in_rm = llr_in_rm;
+  assign in_pass_2 = llr_in_tag.pass == PASS_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      llr_index <= 12'd0;
+    end else if (llr_in_valid) begin
+      llr_index <= llr_in_last ? 12'd0 : llr_index + 12'(llr_in_count);
+    end
+  end
+
+  // repetition combining
+  logic [32*15-1:0] sums;
+  logic [31:0]      sums_written;
+  logic             fht_start;
+
+  dec_combine u_combine (
+    .clk       (clk),
+    .rst       (rst),
+    .llr_valid (llr_in_valid && in_rm),
+    .llr_count (llr_in_count),
+    .llr_data  (llr_in_data),
+    .position  (llr_index[4:0]),
+    .clear     (fht_start),
+    .sums      (sums),
+    .written   (sums_written)
+  );
+
+  // A finished pass waits in the combiner while the engine still decodes the
+  // one before. The schedule never lets a third pass end in that time.
+  logic          rm_pending;
+  logic [QW-1:0] rm_slot;
+  logic          rm_pass_2;
+  logic [3:0]    rm_k;
+  logic          fht_busy;
+  logic          fht_done;
+  logic [10:0]   fht_bits;
+  logic [15:0]   fht_metric;
+  logic [QW-1:0] fht_slot;
+  logic          fht_pass_2;
+
+  assign fht_start = rm_pending && !fht_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rm_pending <= 1'b0;
+    end else if (llr_in_valid && llr_in_last && in_rm) begin
+      rm_pending <= 1'b1;
+    end else if (fht_start) begin
+      rm_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (llr_in_valid && llr_in_last && in_rm) begin
+      rm_slot <= llr_in_tag.slot;
+      rm_pass_2 <= in_pass_2;
+      rm_k <= occ_table[llr_in_tag.slot].rm_bits;
+    end
+    if (fht_start) begin
+      fht_slot <= rm_slot;
+      fht_pass_2 <= rm_pass_2;
+    end
+  end
+
+  dec_fht u_fht (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (fht_start),
+    .rm_bits      (rm_k),
+    .soft_in      (sums),
+    .soft_written (sums_written),
+    .busy         (fht_busy),
+    .done         (fht_done),
+    .bits         (fht_bits),
+    .metric       (fht_metric)
+  );
+
+  // decisions
+  logic [10:0] payload_1 [QDEPTH];
+  logic [10:0] payload_2 [QDEPTH];
+  logic [15:0] metric_2 [QDEPTH];
+  logic [QDEPTH-1:0] decided;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_valid <= 1'b0;
+    end else begin
+      dec_valid <= fht_done && !fht_pass_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fht_done && !fht_pass_2) begin
+      dec_slot <= fht_slot;
+      dec_bits <= fht_bits;
+      payload_1[fht_slot] <= fht_bits;
+    end
+    if (fht_done && fht_pass_2) begin
+      payload_2[fht_slot] <= fht_bits;
+      metric_2[fht_slot] <= fht_metric;
+    end
+  end
+
+  // LLR store
+  logic            stored;
+  logic [QW-1:0]   stored_slot;
+  logic            stored_pass_2;
+  logic [QDEPTH-1:0] frame_ready;
+  logic            frame_start;
+  logic [QW-1:0]   frame_slot;
+  logic [20:0]     frame_header;
+  logic [8:0]      frame_words;
+  logic            frame_busy;
+  logic [1:0]      llr_fill;
+  logic            llr_accepting;
+  logic            store_push;
+  logic [63:0]     store_push_data;
+  logic            store_push_last;
+  logic            store_busy;
+  logic [1:0]      bank_ce;
+  logic [1:0]      bank_we;
+  logic [1:0][7:0] bank_address;
+  logic [63:0]     bank_wdata;
+  logic [1:0][63:0] bank_rdata;
+
+  dec_store u_store (
+    .clk            (clk),
+    .rst            (rst),
+    .llr_valid      (llr_in_valid && !in_rm),
+    .llr_count      (llr_in_count),
+    .llr_data       (llr_in_data),
+    .llr_index      (llr_index),
+    .llr_last       (llr_in_last),
+    .llr_slot       (llr_in_tag.slot),
+    .llr_pass_2     (in_pass_2),
+    .llr_words      (llr_in_words),
+    .stored         (stored),
+    .stored_slot    (stored_slot),
+    .stored_pass_2  (stored_pass_2),
+    .lrd_valid      (lrd_valid),
+    .lrd_slot       (lrd_slot),
+    .lrd_word       (lrd_word),
+    .lrd_ready      (lrd_ready),
+    .lrd_rvalid     (lrd_rvalid),
+    .lrd_rdata      (lrd_rdata),
+    .frame_start    (frame_start),
+    .frame_slot     (frame_slot),
+    .frame_header   (frame_header),
+    .frame_words    (frame_words),
+    .frame_busy     (frame_busy),
+    .port_fill      (llr_fill),
+    .port_accepting (llr_accepting),
+    .push           (store_push),
+    .push_data      (store_push_data),
+    .push_last      (store_push_last),
+    .free_words     (llr_free),
+    .busy           (store_busy),
+    .bank_ce        (bank_ce),
+    .bank_we        (bank_we),
+    .bank_address   (bank_address),
+    .bank_wdata     (bank_wdata),
+    .bank_rdata     (bank_rdata)
+  );
+
+  sram_256x64 u_llr_mem0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_address[0]),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata[0])
+  );
+
+  sram_256x64 u_llr_mem1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_address[1]),
+    .wdata (bank_wdata),
+    .rdata (bank_rdata[1])
+  );
+
+  // result order: one entry per pass 2, in the order the passes ended
+  logic [QW-1:0]   order [QDEPTH];
+  logic [QW-1:0]   order_read;
+  logic [QW-1:0]   order_write;
+  logic [QW:0]     order_count;
+  logic            order_push;
+  logic            order_pop;
+  logic [QW-1:0]   head;
+  occ_t            head_occ;
+  logic            head_rm;
+  logic            head_tag_error;
+
+  assign order_push = llr_in_valid && llr_in_last && in_pass_2;
+  assign head = order[order_read];
+  assign head_occ = occ_table[head];
+  assign head_rm = head_occ.rm_bits != 4'd0;
+  assign head_tag_error = head_occ.status == ST_TAG_ERROR;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_read <= '0;
+      order_write <= '0;
+      order_count <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= order_write + 1'b1;
+      end
+      if (order_pop) begin
+        order_read <= order_read + 1'b1;
+      end
+      order_count <= order_count + (QW+1)'(order_push) - (QW+1)'(order_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order[order_write] <= llr_in_tag.slot;
+    end
+  end
+
+  // A polar head starts its frame once pass 2 is stored, and its result
+  // follows the frame's header onto the port.
+  logic frame_opened;
+  logic header_seen;
+  logic header_offered;
+
+  assign frame_start = order_count != '0 && !head_rm && frame_ready[head] && !frame_opened && !frame_busy;
+  assign frame_slot = head;
+  assign frame_header = {head_occ.n_llr, head_tag_error, head_occ.occ_id};
+  assign frame_words = 9'((head_occ.n_llr + 12'd7) >> 3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_opened <= 1'b0;
+      header_seen <= 1'b0;
+    end else if (order_pop) begin
+      frame_opened <= 1'b0;
+      header_seen <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame_opened <= 1'b1;
+      end
+      if (frame_opened && header_offered) begin
+        header_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decided <= '0;
+      frame_ready <= '0;
+    end else begin
+      if (fht_done && fht_pass_2) begin
+        decided[fht_slot] <= 1'b1;
+      end
+      if (stored && stored_pass_2) begin
+        frame_ready[stored_slot] <= 1'b1;
+      end
+      if (order_pop) begin
+        decided[head] <= 1'b0;
+        frame_ready[head] <= 1'b0;
+      end
+    end
+  end
+
+  // result words
+  logic [63:0]   head_word;
+  logic [63:0]   reject_word;
+  logic          head_done;
+  logic [1:0]    uci_fill;
+  logic          uci_room;
+  logic          uci_push;
+  logic [63:0]   uci_word;
+  logic [QW-1:0] uci_slot;
+  logic          result_event;
+
+  always_comb begin
+    head_word = 64'd0;
+    head_word[7:0] = head_occ.occ_id;
+    head_word[15:12] = head_occ.rm_bits;
+    if (head_tag_error) begin
+      head_word[10:8] = ST_TAG_ERROR;
+    end else if (head_rm) begin
+      head_word[10:8] = ST_RM_OK;
+      head_word[26:16] = payload_2[head];
+      head_word[47:32] = metric_2[head];
+      head_word[58:48] = payload_1[head];
+    end else begin
+      head_word[10:8] = ST_POLAR_OK;
+    end
+  end
+
+  always_comb begin
+    reject_word = 64'd0;
+    reject_word[7:0] = occ_table[rej_slot].occ_id;
+    reject_word[10:8] = occ_table[rej_slot].status;
+  end
+
+  assign uci_room = uci_fill != 2'd3 && !result_event;
+  assign head_done = order_count != '0 && (head_rm ? decided[head] : header_seen);
+  assign order_pop = head_done && uci_room;
+  assign rej_ready = !rst && uci_room && !head_done;
+  assign uci_push = order_pop || (rej_valid && rej_ready);
+  assign uci_word = order_pop ? head_word : reject_word;
+  assign uci_slot = order_pop ? head : rej_slot;
+
+  // progress events, one a cycle
+  logic          decision_event;
+  logic [QW-1:0] decision_slot;
+  logic          stored_event;
+  logic [QW-1:0] stored_event_slot;
+  logic [QW-1:0] result_event_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_event <= 1'b0;
+      stored_event <= 1'b0;
+      result_event <= 1'b0;
+      pass_done <= 1'b0;
+    end else begin
+      pass_done <= decision_event || stored_event || result_event;
+      if (decision_event) begin
+        decision_event <= 1'b0;
+      end else if (stored_event) begin
+        stored_event <= 1'b0;
+      end else if (result_event) begin
+        result_event <= 1'b0;
+      end
+      if (fht_done && !fht_pass_2) begin
+        decision_event <= 1'b1;
+      end
+      if (stored && !stored_pass_2) begin
+        stored_event <= 1'b1;
+      end
+      if (order_pop) begin
+        result_event <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fht_done && !fht_pass_2) begin
+      decision_slot <= fht_slot;
+    end
+    if (stored && !stored_pass_2) begin
+      stored_event_slot <= stored_slot;
+    end
+    if (order_pop) begin
+      result_event_slot <= head;
+    end
+    if (decision_event) begin
+      pass_done_slot <= decision_slot;
+      pass_done_pass <= PASS_1;
+    end else if (stored_event) begin
+      pass_done_slot <= stored_event_slot;
+      pass_done_pass <= PASS_1;
+    end else begin
+      pass_done_slot <= result_event_slot;
+      pass_done_pass <= PASS_2;
+    end
+  end
+
+  // east ports
+  logic llr_port_busy;
+  logic uci_port_busy;
+
+  dec_llr_port u_llr_port (
+    .clk            (clk),
+    .east_rst       (east_rst),
+    .core_rst       (rst),
+    .push           (store_push),
+    .push_data      (store_push_data),
+    .push_last      (store_push_last),
+    .accepting      (llr_accepting),
+    .fill           (llr_fill),
+    .header_offered (header_offered),
+    .busy           (llr_port_busy),
+    .llr_valid      (llr_valid),
+    .llr_ready      (llr_ready),
+    .llr_last       (llr_last),
+    .llr_data       (llr_data)
+  );
+
+  dec_uci_port u_uci_port (
+    .clk          (clk),
+    .east_rst     (east_rst),
+    .core_rst     (rst),
+    .push         (uci_push),
+    .push_word    (uci_word),
+    .push_slot    (uci_slot),
+    .fill         (uci_fill),
+    .offered      (result_offer),
+    .offered_slot (result_slot),
+    .busy         (uci_port_busy),
+    .uci_valid    (uci_valid),
+    .uci_ready    (uci_ready),
+    .uci_data     (uci_data)
+  );
+
+  assign active = in_valid || llr_in_valid || rm_pending || fht_busy || fht_done || dec_valid
+                  || order_count != '0 || store_busy || lrd_valid || rej_valid
+                  || decision_event || stored_event || result_event || pass_done
+                  || llr_port_busy || uci_port_busy || result_offer;
+
 endmodule

@@ -1,0 +1,240 @@
+// Maximum-likelihood decoder of the (32,K) Reed-Muller code. For every mask
+// (the payload bits a6..a10) we flip the signs of the combined soft bits and
+// take a 32-point Hadamard transform, four points a cycle: a 4-point transform
+// across the lanes, then an 8-point one along time in three delay-feedback
+// stages per lane. The peak over all masks and points gives the decision.
+module dec_fht (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             start,
+  input  logic [3:0]       rm_bits,
+  input  logic [32*15-1:0] soft_in,
+  input  logic [31:0]      soft_written,
+  output logic             busy,
+  output logic             done,
+  output logic [10:0]      bits,
+  output logic [15:0]      metric
+);
+
+  // coded bit j whose first-order part (a1..a5) is v, and its mask part (a6..a10)
+  localparam logic [4:0] ROW_OF [32] = '{
+    5'd31, 5'd0, 5'd20, 5'd1, 5'd2, 5'd21, 5'd3, 5'd4,
+    5'd22, 5'd5, 5'd6, 5'd23, 5'd7, 5'd8, 5'd9, 5'd24,
+    5'd19, 5'd25, 5'd10, 5'd11, 5'd12, 5'd13, 5'd26, 5'd27,
+    5'd14, 5'd15, 5'd28, 5'd16, 5'd17, 5'd18, 5'd29, 5'd30
+  };
+  localparam logic [4:0] MASK_OF [32] = '{
+    5'h00, 5'h10, 5'h11, 5'h18, 5'h1d, 5'h18, 5'h14, 5'h12,
+    5'h16, 5'h17, 5'h1d, 5'h1c, 5'h16, 5'h1a, 5'h19, 5'h0f,
+    5'h01, 5'h13, 5'h1b, 5'h15, 5'h1e, 5'h1a, 5'h0c, 5'h0e,
+    5'h12, 5'h1b, 5'h05, 5'h09, 5'h04, 5'h03, 5'h07, 5'h1f
+  };
+
+  // Every output of the last transform stage lags its feed by 13 cycles, and
+  // the peak holds it three cycles later.
+  localparam int PIPE = 13;
+  localparam int TAIL = PIPE + 3;
+
+  // combined soft bits, held for the whole decode
+  logic signed [14:0] combined [32];
+  logic [3:0]         k;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int j = 0; j < 32; j++) begin
+        combined[j] <= soft_written[j] ? soft_in[15*j +: 15] : 15'sd0;
+      end
+      k <= rm_bits;
+    end
+  end
+
+  // schedule
+  logic [8:0] cycle;
+  logic [8:0] feed_end;
+  logic [8:0] last_cycle;
+  logic [8:0] out_index;
+  logic [4:0] mask;
+  logic [2:0] time_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      cycle <= 9'd0;
+    end else if (start) begin
+      busy <= 1'b1;
+      cycle <= 9'd0;
+    end else if (busy) begin
+      cycle <= cycle + 9'd1;
+      if (cycle == last_cycle) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  assign feed_end = (k > 4'd6) ? (9'd8 << (k - 4'd6)) : 9'd8;
+  assign last_cycle = feed_end + 9'(TAIL - 1);
+  assign mask = cycle[7:3];
+  assign time_index = cycle[2:0];
+  assign out_index = cycle - 9'(PIPE);
+
+  // feed: four lanes, lane l carries v = 8l + t with the mask's signs
+  logic signed [15:0] lane_in [4];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (^(mask & MASK_OF[{2'(l), time_index}])) begin
+        lane_in[l] <= -16'(combined[ROW_OF[{2'(l), time_index}]]);
+      end else begin
+        lane_in[l] <= 16'(combined[ROW_OF[{2'(l), time_index}]]);
+      end
+    end
+  end
+
+  // transform across the lanes
+  logic signed [16:0] across [4];
+  logic signed [17:0] spatial [4];
+
+  always_ff @(posedge clk) begin
+    across[0] <= 17'(lane_in[0]) + 17'(lane_in[1]);
+    across[1] <= 17'(lane_in[0]) - 17'(lane_in[1]);
+    across[2] <= 17'(lane_in[2]) + 17'(lane_in[3]);
+    across[3] <= 17'(lane_in[2]) - 17'(lane_in[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    spatial[0] <= 18'(across[0]) + 18'(across[2]);
+    spatial[2] <= 18'(across[0]) - 18'(across[2]);
+    spatial[1] <= 18'(across[1]) + 18'(across[3]);
+    spatial[3] <= 18'(across[1]) - 18'(across[3]);
+  end
+
+  // transform along time, spans 4, 2 and 1
+  logic       pair_a;
+  logic       pair_c;
+  logic signed [19:0] stage_a [4];
+  logic signed [19:0] stage_b [4];
+  logic signed [19:0] stage_c [4];
+
+  // Stages 4 and 1 see their block three cycles after the feed, stage 2
+  // eight cycles after it.
+  assign pair_a = (cycle[2:0] - 3'd3) >= 3'd4;
+  assign pair_c = !cycle[0];
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    dec_fht_stage #(.SPAN(4), .IN_W(18), .OUT_W(20)) u_span4 (
+      .clk      (clk),
+      .pair     (pair_a),
+      .in_value (spatial[l]),
+      .out_value(stage_a[l])
+    );
+
+    dec_fht_stage #(.SPAN(2), .IN_W(20), .OUT_W(20)) u_span2 (
+      .clk      (clk),
+      .pair     (cycle[1]),
+      .in_value (stage_a[l]),
+      .out_value(stage_b[l])
+    );
+
+    dec_fht_stage #(.SPAN(1), .IN_W(20), .OUT_W(20)) u_span1 (
+      .clk      (clk),
+      .pair     (pair_c),
+      .in_value (stage_b[l]),
+      .out_value(stage_c[l])
+    );
+  end
+
+  // candidates: magnitude, sign as a0, and the payload value they stand for
+  logic              cand_valid [4];
+  logic [19:0]       cand_metric [4];
+  logic [10:0]       cand_value [4];
+  logic              out_live;
+  logic [4:0]        first_order_limit;
+
+  assign out_live = busy && cycle >= 9'(PIPE) && out_index < feed_end;
+  assign first_order_limit = (k >= 4'd6) ? 5'd31 : 5'((1 << (k - 4'd1)) - 1);
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      cand_valid[l] <= out_live && {2'(l), out_index[2:0]} <= first_order_limit;
+      cand_metric[l] <= stage_c[l][19] ? 20'(-stage_c[l]) : 20'(stage_c[l]);
+      cand_value[l] <= {out_index[7:3], 2'(l), out_index[2:0], stage_c[l][19]};
+    end
+  end
+
+  // peak search: larger metric wins, then the smaller payload value
+  function automatic logic better(input logic valid_a, input logic [19:0] metric_a,
+                                  input logic [10:0] value_a, input logic valid_b,
+                                  input logic [19:0] metric_b, input logic [10:0] value_b);
+    if (!valid_a) begin
+      return 1'b0;
+    end
+    if (!valid_b) begin
+      return 1'b1;
+    end
+    if (metric_a != metric_b) begin
+      return metric_a > metric_b;
+    end
+    return value_a < value_b;
+  endfunction
+
+  logic        pair_valid [2];
+  logic [19:0] pair_metric [2];
+  logic [10:0] pair_value [2];
+  logic        top_valid;
+  logic [19:0] top_metric;
+  logic [10:0] top_value;
+  logic        best_valid;
+  logic [19:0] best_metric;
+  logic [10:0] best_value;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (better(cand_valid[2*p+1], cand_metric[2*p+1], cand_value[2*p+1],
+                 cand_valid[2*p], cand_metric[2*p], cand_value[2*p])) begin
+        pair_valid[p] <= cand_valid[2*p+1];
+        pair_metric[p] <= cand_metric[2*p+1];
+        pair_value[p] <= cand_value[2*p+1];
+      end else begin
+        pair_valid[p] <= cand_valid[2*p];
+        pair_metric[p] <= cand_metric[2*p];
+        pair_value[p] <= cand_value[2*p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (better(pair_valid[1], pair_metric[1], pair_value[1],
+               pair_valid[0], pair_metric[0], pair_value[0])) begin
+      top_valid <= pair_valid[1];
+      top_metric <= pair_metric[1];
+      top_value <= pair_value[1];
+    end else begin
+      top_valid <= pair_valid[0];
+      top_metric <= pair_metric[0];
+      top_value <= pair_value[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      best_valid <= 1'b0;
+    end else if (better(top_valid, top_metric, top_value, best_valid, best_metric, best_value)) begin
+      best_valid <= 1'b1;
+      best_metric <= top_metric;
+      best_value <= top_value;
+    end
+  end
+
+  // result
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= busy && cycle == last_cycle;
+    end
+  end
+
+  assign bits = best_value;
+  assign metric = (best_metric > 20'd65535) ? 16'hFFFF : best_metric[15:0];
+
+endmodule

@@ -1,0 +1,245 @@
+// LLR store of polar occasions. Two 256x64 banks, word-interleaved, hold 512
+// words as a circular store: a pass-1 pass takes the next ceil(E/8) words,
+// its pass 2 overwrites them, and they are freed as its frame is read out. A
+// bank serves the LLR write first, then the reconstruction's read, then the
+// frame read.
+module dec_store (
+  input  logic        clk,
+  input  logic        rst,
+
+  // LLRs of polar passes, with their index in the pass
+  input  logic        llr_valid,
+  input  logic [1:0]  llr_count,
+  input  logic [15:0] llr_data,
+  input  logic [11:0] llr_index,
+  input  logic        llr_last,
+  input  logic [1:0]  llr_slot,
+  input  logic        llr_pass_2,
+  input  logic [8:0]  llr_words,
+  output logic        stored,
+  output logic [1:0]  stored_slot,
+  output logic        stored_pass_2,
+
+  // reads of the reconstruction
+  input  logic        lrd_valid,
+  input  logic [1:0]  lrd_slot,
+  input  logic [8:0]  lrd_word,
+  output logic        lrd_ready,
+  output logic        lrd_rvalid,
+  output logic [63:0] lrd_rdata,
+
+  // frame reads into the LLR port
+  input  logic        frame_start,
+  input  logic [1:0]  frame_slot,
+  input  logic [20:0] frame_header,
+  input  logic [8:0]  frame_words,
+  output logic        frame_busy,
+  input  logic [1:0]  port_fill,
+  input  logic        port_accepting,
+  output logic        push,
+  output logic [63:0] push_data,
+  output logic        push_last,
+
+  output logic [9:0]  free_words,
+  output logic        busy,
+
+  // the two memory banks
+  output logic [1:0]       bank_ce,
+  output logic [1:0]       bank_we,
+  output logic [1:0][7:0]  bank_address,
+  output logic [63:0]      bank_wdata,
+  input  logic [1:0][63:0] bank_rdata
+);
+
+  // allocation
+  logic [8:0] base [4];
+  logic [9:0] alloc_pointer;
+  logic [9:0] release_pointer;
+  logic       allocate;
+  logic [8:0] write_base;
+
+  assign allocate = llr_valid && !llr_pass_2 && llr_index == 12'd0;
+  assign write_base = allocate ? alloc_pointer[8:0] : base[llr_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_pointer <= 10'd0;
+    end else if (allocate) begin
+      alloc_pointer <= alloc_pointer + 10'(llr_words);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      base[llr_slot] <= alloc_pointer[8:0];
+    end
+  end
+
+  assign free_words = 10'd512 - (alloc_pointer - release_pointer);
+
+  // packing eight LLRs to a word
+  logic [63:0] pack;
+  logic [63:0] merged;
+  logic        complete;
+  logic [2:0]  byte_index;
+  logic        write_pending;
+  logic        write_last;
+  logic [8:0]  write_address;
+  logic [63:0] write_word;
+
+  assign byte_index = llr_index[2:0];
+  assign complete = llr_valid && (llr_last || byte_index + 3'(llr_count) == 3'd0);
+
+  always_comb begin
+    merged = pack;
+    merged[8*byte_index +: 8] = llr_data[7:0];
+    if (llr_count == 2'd2) begin
+      merged[8*(byte_index + 3'd1) +: 8] = llr_data[15:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pack <= 64'd0;
+    end else if (complete) begin
+      pack <= 64'd0;
+    end else if (llr_valid) begin
+      pack <= merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+      write_last <= 1'b0;
+    end else begin
+      write_pending <= complete;
+      write_last <= complete && llr_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      write_word <= merged;
+      write_address <= write_base + llr_index[11:3];
+      stored_slot <= llr_slot;
+      stored_pass_2 <= llr_pass_2;
+    end
+  end
+
+  assign stored = write_last;
+
+  // reconstruction read
+  logic [8:0] lrd_address;
+  logic       lrd_take;
+  logic       lrd_pending;
+  logic       lrd_bank;
+
+  assign lrd_address = base[lrd_slot] + lrd_word;
+  assign lrd_ready = !rst && !(write_pending && write_address[0] == lrd_address[0]);
+  assign lrd_take = lrd_valid && lrd_ready;
+
+  // frame read
+  logic       reading;
+  logic       header_due;
+  logic [8:0] frame_address;
+  logic [8:0] words_left;
+  logic       credit;
+  logic       frame_take;
+  logic       frame_pending;
+  logic       frame_pending_last;
+  logic       frame_bank;
+  logic       header_push;
+
+  assign credit = port_accepting && (3'(port_fill) + 3'(frame_pending)) < 3'd3;
+  assign header_push = header_due && credit;
+  assign frame_take = reading && !header_due && credit
+                      && !(write_pending && write_address[0] == frame_address[0])
+                      && !(lrd_take && lrd_address[0] == frame_address[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+      header_due <= 1'b0;
+      release_pointer <= 10'd0;
+    end else if (frame_start) begin
+      reading <= 1'b1;
+      header_due <= 1'b1;
+    end else if (header_push) begin
+      header_due <= 1'b0;
+    end else if (frame_take) begin
+      release_pointer <= release_pointer + 10'd1;
+      if (words_left == 9'd1) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  logic [20:0] header_word;
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      frame_address <= base[frame_slot];
+      words_left <= frame_words;
+      header_word <= frame_header;
+    end else if (frame_take) begin
+      frame_address <= frame_address + 9'd1;
+      words_left <= words_left - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_pending <= 1'b0;
+      lrd_pending <= 1'b0;
+    end else begin
+      frame_pending <= frame_take;
+      lrd_pending <= lrd_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_take) begin
+      frame_pending_last <= words_left == 9'd1;
+      frame_bank <= frame_address[0];
+    end
+    if (lrd_take) begin
+      lrd_bank <= lrd_address[0];
+    end
+  end
+
+  // banks
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_ce[b] = 1'b0;
+      bank_we[b] = 1'b0;
+      bank_address[b] = frame_address[8:1];
+      if (write_pending && write_address[0] == 1'(b)) begin
+        bank_ce[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_address[b] = write_address[8:1];
+      end else if (lrd_take && lrd_address[0] == 1'(b)) begin
+        bank_ce[b] = 1'b1;
+        bank_address[b] = lrd_address[8:1];
+      end else if (frame_take && frame_address[0] == 1'(b)) begin
+        bank_ce[b] = 1'b1;
+      end
+    end
+  end
+
+  assign bank_wdata = write_word;
+
+  // The reconstruction takes the read data straight from the bank, one
+  // cycle after its request was accepted.
+  assign lrd_rvalid = lrd_pending;
+  assign lrd_rdata = bank_rdata[lrd_bank];
+
+  // into the port
+  assign push = header_push || frame_pending;
+  assign push_data = frame_pending ? bank_rdata[frame_bank] : {36'd0, header_word[20:9], 7'd0, header_word[8:0]};
+  assign push_last = frame_pending && frame_pending_last;
+
+  assign frame_busy = reading || frame_pending;
+  assign busy = frame_busy || write_pending || lrd_pending;
+
+endmodule
