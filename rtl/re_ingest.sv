@@ -1,3 +1,9 @@
+// RE ingest: port register, a skid buffer of four REs, tag matching against
+// the ingest head and the ring writes. The matcher at the buffer's head either
+// discards an RE or gives it the next ring position in the write register,
+// which retries until the ring grants the bank. re_ready is decided a cycle
+// ahead and counts every RE in flight as taken and belonging to the occasion,
+// so the buffer never overflows and no RE passes the end or admission limit.
 module re_ingest
   import pucch_pkg::*;
 (
@@ -31,4 +37,439 @@ module re_ingest
   output logic [RE_W-1:0]    wr_data,
   input  logic               wr_ready
 );
+
+  localparam int SKID = 4;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_LOAD,
+    S_MATCH,
+    S_RUN,
+    S_FILL,
+    S_END,
+    S_REJECT,
+    S_WAIT
+  } state_t;
+
+  state_t state;
+
+  // input register
+  logic            accept;
+  logic            in_valid;
+  logic [RE_W-1:0] in_data;
+  logic [15:0]     in_tag;
+
+  assign accept = re_valid & re_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_data <= re_data;
+      in_tag <= re_tag;
+    end
+  end
+
+  // skid buffer
+  logic [SKID-1:0][RE_W-1:0] skid_data;
+  logic [SKID-1:0][15:0]     skid_tag;
+  logic [1:0]                skid_wr;
+  logic [1:0]                skid_rd;
+  logic [2:0]                skid_count;
+  logic                      skid_pop;
+  logic                      have;
+  logic [RE_W-1:0]           head_data;
+
+  assign have = skid_count != 3'd0;
+  assign head_data = skid_data[skid_rd];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_wr <= '0;
+      skid_rd <= '0;
+      skid_count <= '0;
+    end else begin
+      if (in_valid) begin
+        skid_wr <= skid_wr + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_rd <= skid_rd + 2'd1;
+      end
+      skid_count <= skid_count + 3'(in_valid) - 3'(skid_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      skid_data[skid_wr] <= in_data;
+      skid_tag[skid_wr] <= in_tag;
+    end
+  end
+
+  // occasion parameters: the head's fields are registered first, because
+  // they come from the sequencer's table through its slot mux
+  logic [7:0]         occ_id;
+  logic               occ_rejected;
+  logic [3:0]         occ_symbols;
+  size_t              occ_size;
+  logic [3:0]         last_symbol;
+  logic [6:0]         last_subcarrier;
+  logic [7:0]         symbols_x12;
+  logic [7:0]         last_start_x12;
+
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE) begin
+      occ_id <= head_occ.occ_id;
+      occ_rejected <= head_occ.rejected;
+      occ_symbols <= head_occ.n_symb;
+      occ_size <= head_occ.size;
+    end
+  end
+
+  assign symbols_x12 = {1'b0, occ_symbols, 3'b000} + {2'b00, occ_symbols, 2'b00};
+  assign last_start_x12 = symbols_x12 - 8'd12;
+
+  always_ff @(posedge clk) begin
+    if (state == S_LOAD) begin
+      last_symbol <= occ_symbols - 4'd1;
+      last_subcarrier <= 7'((12 << occ_size) - 1);
+    end
+  end
+
+  // Each skid entry keeps whether its id is the head's, set on entry and
+  // redone for every entry when a new head is loaded, so that the matcher
+  // compares only the symbol index.
+  logic [SKID-1:0] entry_id_match;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID; i++) begin
+      if (in_valid & (skid_wr == 2'(i))) begin
+        entry_id_match[i] <= in_tag[15:8] == occ_id;
+      end else if (state == S_LOAD) begin
+        entry_id_match[i] <= skid_tag[i][15:8] == occ_id;
+      end
+    end
+  end
+
+  // position of the next RE within the occasion
+  logic [3:0]         symbol;
+  logic [6:0]         subcarrier;
+  logic [RING_AW-1:0] room_total;
+  logic [RING_AW:0]   room_hold;
+  logic               tag_error;
+  logic               last_sent;
+  logic               wait_more;
+
+  // matcher
+  logic ring_full;
+  logic write_free;
+  logic can_write;
+  logic id_match;
+  logic tag_match;
+  logic take;
+  logic fill;
+  logic drop;
+  logic tag_fault;
+  logic reject_end;
+  logic first_write;
+  logic last_of_symbol;
+  logic last_of_occasion;
+  logic write_done;
+
+  logic               w_valid;
+  logic [RING_AW-1:0] w_addr;
+  logic [RE_W-1:0]    w_data;
+  logic               w_last_symbol;
+  logic [3:0]         w_symbol;
+  logic               w_last_occasion;
+  logic [RING_PW-1:0] write_pointer;
+
+  logic [SKID-1:0]    entry_tag_match;
+
+  assign write_done = w_valid & wr_ready;
+  assign write_free = !w_valid | wr_ready;
+  assign can_write = write_free & !ring_full;
+
+  always_comb begin
+    for (int i = 0; i < SKID; i++) begin
+      entry_tag_match[i] = entry_id_match[i] & (skid_tag[i][7:4] == symbol);
+    end
+  end
+
+  assign id_match = entry_id_match[skid_rd];
+  assign tag_match = entry_tag_match[skid_rd];
+  assign last_of_symbol = subcarrier == last_subcarrier;
+  assign last_of_occasion = last_of_symbol & (symbol == last_symbol);
+
+  always_comb begin
+    take = 1'b0;
+    fill = 1'b0;
+    drop = 1'b0;
+    tag_fault = 1'b0;
+    reject_end = 1'b0;
+    first_write = 1'b0;
+    case (state)
+      S_MATCH: begin
+        if (have & tag_match) begin
+          take = can_write;
+          first_write = can_write;
+        end else if (have) begin
+          drop = 1'b1;
+        end
+      end
+      S_RUN: begin
+        if (have & tag_match) begin
+          take = can_write;
+        end else if (have) begin
+          drop = 1'b1;
+          tag_fault = 1'b1;
+        end
+      end
+      S_FILL: begin
+        fill = can_write;
+      end
+      S_REJECT: begin
+        if (have & id_match) begin
+          drop = 1'b1;
+        end else if (have) begin
+          reject_end = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign skid_pop = take | drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= S_IDLE;
+      symbol <= '0;
+      subcarrier <= '0;
+      tag_error <= 1'b0;
+      wait_more <= 1'b0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          symbol <= '0;
+          subcarrier <= '0;
+          tag_error <= 1'b0;
+          if (head_valid) begin
+            state <= S_LOAD;
+          end
+        end
+        S_LOAD: begin
+          state <= occ_rejected ? S_REJECT : S_MATCH;
+        end
+        S_MATCH, S_RUN, S_FILL: begin
+          if (take | fill) begin
+            subcarrier <= last_of_symbol ? '0 : subcarrier + 1'b1;
+            if (last_of_symbol) begin
+              symbol <= symbol + 1'b1;
+            end
+            if (last_of_occasion) begin
+              state <= S_END;
+            end else if (first_write) begin
+              state <= S_RUN;
+            end
+          end
+          if (tag_fault) begin
+            tag_error <= 1'b1;
+            state <= S_FILL;
+          end
+        end
+        S_END: begin
+          if (write_done & w_last_occasion) begin
+            state <= S_WAIT;
+          end
+        end
+        S_REJECT: begin
+          if (reject_end) begin
+            state <= S_WAIT;
+          end
+        end
+        S_WAIT: begin
+          // The sequencer moves the head with a registered update on
+          // occ_done. We read it again from the second cycle after the
+          // pulse, one cycle later than needed, so the update may gain a stage.
+          wait_more <= !wait_more;
+          if (wait_more) begin
+            state <= S_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // REs left in the occasion and before its last symbol, counting the one
+  // at the matcher; room_hold goes negative inside the last symbol
+  always_ff @(posedge clk) begin
+    if (state == S_LOAD) begin
+      room_total <= RING_AW'({3'b000, symbols_x12} << occ_size) - RING_AW'(1);
+      room_hold <= (RING_PW'({4'b0000, last_start_x12}) << occ_size) - RING_PW'(1);
+    end else if (take | fill) begin
+      room_total <= room_total - 1'b1;
+      room_hold <= room_hold - 1'b1;
+    end
+  end
+
+  // write pointer and ring space, full when wp - ring_tail = 2048; both
+  // outcomes of this cycle's write are compared ahead of the write decision
+  logic [RING_PW-1:0] pointer_step;
+  logic               full_stay;
+  logic               full_step;
+
+  assign pointer_step = write_pointer + 1'b1;
+  assign full_stay = (write_pointer[RING_AW] != ring_tail[RING_AW])
+                   & (write_pointer[RING_AW-1:0] == ring_tail[RING_AW-1:0]);
+  assign full_step = (pointer_step[RING_AW] != ring_tail[RING_AW])
+                   & (pointer_step[RING_AW-1:0] == ring_tail[RING_AW-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      ring_full <= 1'b0;
+    end else if (take | fill) begin
+      write_pointer <= pointer_step;
+      ring_full <= full_step;
+    end else begin
+      ring_full <= full_stay;
+    end
+  end
+
+  // write register, held until the ring grants the bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_valid <= 1'b0;
+    end else if (take | fill) begin
+      w_valid <= 1'b1;
+    end else if (wr_ready) begin
+      w_valid <= 1'b0;
+    end
+  end
+
+  // The payload is loaded whenever the register is free, valid or not, so
+  // that the late write decision drives only w_valid.
+  always_ff @(posedge clk) begin
+    if (write_free) begin
+      w_addr <= write_pointer[RING_AW-1:0];
+      w_data <= (state == S_FILL) ? '0 : head_data;
+      w_last_symbol <= last_of_symbol;
+      w_symbol <= symbol;
+      w_last_occasion <= last_of_occasion;
+    end
+  end
+
+  assign wr_valid = w_valid;
+  assign wr_addr = w_addr;
+  assign wr_data = w_data;
+
+  // port ready
+  logic [2:0]         in_flight;
+  logic [2:0]         in_reach;
+  logic               counting;
+  logic               skid_room;
+  logic               count_room;
+  logic               ready_next;
+  logic               ready_q;
+  logic               last_now;
+
+  // in flight, and in reach with the RE the port may take in this cycle
+  assign counting = (state == S_MATCH) | (state == S_RUN);
+  assign in_flight = skid_count + 3'(in_valid);
+  assign in_reach = in_flight + 3'(ready_q);
+  assign skid_room = in_reach <= 3'(SKID - 1);
+  assign count_room = ((room_total[RING_AW-1:3] != '0) | (room_total[2:0] >= in_reach))
+                    & (!head_hold
+                       | (!room_hold[RING_AW] & ((room_hold[RING_AW-1:3] != '0) | (room_hold[2:0] >= in_reach))));
+
+  always_comb begin
+    ready_next = 1'b0;
+    if (head_valid & skid_room) begin
+      if (state == S_REJECT) begin
+        ready_next = 1'b1;
+      end else if (counting) begin
+        ready_next = count_room;
+      end
+    end
+  end
+
+  // The flop lags the synchronous reset by a cycle, so the port is also
+  // closed directly while rst is high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign re_ready = ready_q & !rst;
+
+  // occasion's last RE at the port
+  assign last_now = accept & counting & !last_sent & (room_total == RING_AW'(in_flight));
+
+  logic late_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_sent <= 1'b0;
+      late_last <= 1'b0;
+    end else begin
+      late_last <= tag_fault & !last_sent & !last_now;
+      if (state == S_IDLE) begin
+        last_sent <= 1'b0;
+      end else if (last_now | tag_fault) begin
+        last_sent <= 1'b1;
+      end
+    end
+  end
+
+  // An occasion cut short by a tag error has no last RE at the port, so its
+  // last_accept is sent when the error is found, a few cycles late.
+  assign last_accept = last_now | late_last;
+
+  // events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occ_start <= 1'b0;
+      sym_written <= 1'b0;
+      occ_done <= 1'b0;
+      occ_tag_error <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      occ_start <= first_write;
+      sym_written <= write_done & w_last_symbol;
+      occ_done <= (write_done & w_last_occasion) | reject_end;
+      occ_tag_error <= write_done & w_last_occasion & tag_error;
+      discard <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_write) begin
+      occ_base <= write_pointer[RING_AW-1:0];
+    end
+    if (write_done) begin
+      sym_index <= w_symbol;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(in_valid & !skid_pop & (skid_count == 3'(SKID))))
+        else $error("re_ingest: skid buffer overflow");
+      assert (!(wr_valid & (write_pointer - ring_tail > RING_PW'(2048))))
+        else $error("re_ingest: write beyond the free ring space");
+    end
+  end
+
 endmodule
