@@ -1,0 +1,88 @@
+// Admission of the ingest head's last symbol against the occasion latency bound.
+// We keep the sum of the conservative costs of every admitted occasion that has
+// no result yet, less the cycles the oldest of them has already worked, and let
+// the head's last symbol in once that remainder plus the head's own cost fits.
+module seq_admission #(
+  parameter int BOUND = 20000
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        request,
+  input  logic [14:0] request_cost,
+  input  logic        force_admit,
+  input  logic        head_change,
+  input  logic        head_ingesting,
+  input  logic        retire,
+  input  logic [14:0] retire_cost,
+  output logic        admit
+);
+
+  logic [16:0] backlog;
+  logic [15:0] elapsed;
+  logic [2:0]  admitted;
+  logic [16:0] remaining;
+  logic [16:0] limit;
+  logic        fits;
+  logic [1:0]  settle;
+  logic        oldest_ingesting;
+  logic [16:0] backlog_next;
+
+  // While the only admitted occasion is still arriving, its work has not
+  // started, so its clock stands still.
+  assign oldest_ingesting = head_ingesting && admitted == 3'd1;
+
+  assign admit = force_admit || (request && fits && settle == 2'd0);
+
+  always_comb begin
+    backlog_next = backlog;
+    if (admit) begin
+      backlog_next = backlog_next + {2'b00, request_cost};
+    end
+    if (retire) begin
+      backlog_next = backlog_next - {2'b00, retire_cost};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog <= '0;
+      elapsed <= '0;
+      admitted <= '0;
+      remaining <= '0;
+      limit <= '0;
+      fits <= 1'b0;
+      settle <= 2'd3;
+    end else begin
+      backlog <= backlog_next;
+
+      case ({admit, retire})
+        2'b10: admitted <= admitted + 3'd1;
+        2'b01: admitted <= admitted - 3'd1;
+        default: admitted <= admitted;
+      endcase
+
+      // the oldest occasion's clock restarts at every result
+      if (retire || (admit && admitted == 3'd0)) begin
+        elapsed <= '0;
+      end else if (admitted != 3'd0 && !oldest_ingesting && elapsed != 16'hffff) begin
+        elapsed <= elapsed + 16'd1;
+      end
+
+      if (backlog > {1'b0, elapsed}) begin
+        remaining <= backlog - {1'b0, elapsed};
+      end else begin
+        remaining <= '0;
+      end
+      limit <= 17'(BOUND) - {2'b00, request_cost};
+      fits <= backlog == 17'd0 || remaining <= limit;
+
+      // the comparison pipeline holds stale figures for two cycles after a change
+      if (admit || retire || head_change) begin
+        settle <= 2'd3;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,100 @@
+// Latency monitors: occasion latency per table slot and the return latency of each RE
+module seq_monitors
+  import pucch_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  // occasion: last RE accepted to first offer of its result
+  input  logic          last_accept,
+  input  logic [QW-1:0] last_accept_slot,
+  input  logic          result_offer,
+  input  logic [QW-1:0] result_slot,
+  output logic          occ_valid,
+  output logic [15:0]   occ_value,
+
+  // return: rebuilt symbol at the transform output to the last covariance term
+  input  logic          ret_start,
+  input  logic          ret_end,
+  output logic          ret_valid,
+  output logic [15:0]   ret_value
+);
+
+  localparam int RET_DEPTH = 8;
+
+  // occasion latency counters
+  logic [QDEPTH-1:0]        armed;
+  logic [QDEPTH-1:0][15:0]  age;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= '0;
+      age <= '0;
+      occ_valid <= 1'b0;
+      occ_value <= '0;
+    end else begin
+      occ_valid <= result_offer && armed[result_slot];
+      if (result_offer) begin
+        occ_value <= age[result_slot];
+      end
+
+      for (int s = 0; s < QDEPTH; s++) begin
+        if (last_accept && last_accept_slot == QW'(s)) begin
+          armed[s] <= 1'b1;
+          age[s] <= 16'd1;
+        end else if (result_offer && result_slot == QW'(s)) begin
+          armed[s] <= 1'b0;
+        end else if (armed[s] && age[s] != 16'hffff) begin
+          age[s] <= age[s] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // return latency, matched in order
+  logic [RET_DEPTH-1:0][7:0] ret_age;
+  logic [RET_DEPTH-1:0]      ret_busy;
+  logic [2:0]                ret_head;
+  logic [2:0]                ret_tail;
+  logic                      ret_full;
+
+  assign ret_full = ret_busy[ret_tail];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ret_age <= '0;
+      ret_busy <= '0;
+      ret_head <= '0;
+      ret_tail <= '0;
+      ret_valid <= 1'b0;
+      ret_value <= '0;
+    end else begin
+      ret_valid <= 1'b0;
+
+      for (int e = 0; e < RET_DEPTH; e++) begin
+        if (ret_busy[e] && ret_age[e] != 8'hff) begin
+          ret_age[e] <= ret_age[e] + 8'd1;
+        end
+      end
+
+      if (ret_end && ret_busy[ret_head]) begin
+        ret_valid <= 1'b1;
+        ret_value <= {8'd0, ret_age[ret_head]};
+        ret_busy[ret_head] <= 1'b0;
+        ret_head <= ret_head + 3'd1;
+      end
+
+      // An overflowing start is reported as the largest latency rather than lost,
+      // because more than eight REs in flight means the bound is broken anyway.
+      if (ret_start && ret_full) begin
+        ret_valid <= 1'b1;
+        ret_value <= 16'hffff;
+      end else if (ret_start) begin
+        ret_busy[ret_tail] <= 1'b1;
+        ret_age[ret_tail] <= 8'd1;
+        ret_tail <= ret_tail + 3'd1;
+      end
+    end
+  end
+
+endmodule
