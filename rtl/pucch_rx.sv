@@ -96,15 +96,33 @@ module pucch_rx
   logic clk_dec;
   logic clk_rebuild;
 
-  clock_gate u_cg_est     (.clk(clk), .enable(est_active     | core_rst), .scan_en(scan_en), .gclk(clk_est));
-  clock_gate u_cg_resid   (.clk(clk), .enable(resid_active   | core_rst), .scan_en(scan_en), .gclk(clk_resid));
-  clock_gate u_cg_wgt     (.clk(clk), .enable(wgt_active     | core_rst), .scan_en(scan_en), .gclk(clk_wgt));
-  clock_gate u_cg_comb    (.clk(clk), .enable(comb_active    | core_rst), .scan_en(scan_en), .gclk(clk_comb));
-  clock_gate u_cg_idft    (.clk(clk), .enable(idft_active    | core_rst), .scan_en(scan_en), .gclk(clk_idft));
-  clock_gate u_cg_dft     (.clk(clk), .enable(dft_active     | core_rst), .scan_en(scan_en), .gclk(clk_dft));
-  clock_gate u_cg_demap   (.clk(clk), .enable(demap_active   | core_rst), .scan_en(scan_en), .gclk(clk_demap));
-  clock_gate u_cg_dec     (.clk(clk), .enable(dec_active     | east_rst | core_rst), .scan_en(scan_en), .gclk(clk_dec));
-  clock_gate u_cg_rebuild (.clk(clk), .enable(rebuild_active | core_rst), .scan_en(scan_en), .gclk(clk_rebuild));
+  // A gate stays open for one cycle after its unit goes idle, so that the
+  // one-cycle outputs it raised on its last active edge are cleared.
+  logic [8:0] unit_active;
+  logic [8:0] unit_active_last;
+  logic [8:0] unit_enable;
+
+  assign unit_active = {rebuild_active, dec_active, demap_active, dft_active, idft_active, comb_active, wgt_active, resid_active, est_active};
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      unit_active_last <= '1;
+    end else begin
+      unit_active_last <= unit_active;
+    end
+  end
+
+  assign unit_enable = unit_active | unit_active_last | {9{core_rst}};
+
+  clock_gate u_cg_est     (.clk(clk), .enable(unit_enable[0]), .scan_en(scan_en), .gclk(clk_est));
+  clock_gate u_cg_resid   (.clk(clk), .enable(unit_enable[1]), .scan_en(scan_en), .gclk(clk_resid));
+  clock_gate u_cg_wgt     (.clk(clk), .enable(unit_enable[2]), .scan_en(scan_en), .gclk(clk_wgt));
+  clock_gate u_cg_comb    (.clk(clk), .enable(unit_enable[3]), .scan_en(scan_en), .gclk(clk_comb));
+  clock_gate u_cg_idft    (.clk(clk), .enable(unit_enable[4]), .scan_en(scan_en), .gclk(clk_idft));
+  clock_gate u_cg_dft     (.clk(clk), .enable(unit_enable[5]), .scan_en(scan_en), .gclk(clk_dft));
+  clock_gate u_cg_demap   (.clk(clk), .enable(unit_enable[6]), .scan_en(scan_en), .gclk(clk_demap));
+  clock_gate u_cg_dec     (.clk(clk), .enable(unit_enable[7] | east_rst), .scan_en(scan_en), .gclk(clk_dec));
+  clock_gate u_cg_rebuild (.clk(clk), .enable(unit_enable[8]), .scan_en(scan_en), .gclk(clk_rebuild));
 
   // register port and cell configuration
   logic [4:0]  cfg_group;
