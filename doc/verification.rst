@@ -1,0 +1,262 @@
+Verification
+============
+
+The top-level testbench ``tb/pucch_rx_tb.sv`` (module ``pucch_rx_tb``) drives
+``pucch_rx`` only through its ports and checks every output word against the
+reference model. It holds no DSP of its own: the stimulus and every expected
+word come from case files that ``model/gen_cases.py`` writes into
+``tests/cases/<run>/`` through the transmitter and the bit-exact receiver
+chain. A run is selected with ``+test=NAME``, and the clock period with
+``+period_ns`` (1.01725 by default). The bench runs in Verilator
+(``--binary --timing``) and in the four-state simulator named in
+``tools/README.rst``.
+
+Reference model
+---------------
+
+``model/transmitter.py`` is the UE and the radio channel. It encodes the
+payload with the (32,K) Reed-Muller code of TS 38.212, clause 5.3.3.3, and
+repeats it to E bits (TS 38.212, clause 5.4.3). A polar payload is replaced
+by random coded bits, since the block only returns LLRs for it. The bits are
+scrambled (TS 38.211, clause 6.3.2.6.1), modulated as QPSK or pi/2-BPSK
+(TS 38.211, clause 5.1) and transform-precoded (TS 38.211, clause 6.3.2.6.4).
+The DMRS follows TS 38.211, clause 6.4.1.3.3, with the base sequences of
+clause 5.2.2: Zadoff-Chu for 48 and 96 subcarriers, and for 12 and 24 the
+phase codes that each run draws at random and writes into ``PHI12`` and
+``PHI24``.
+
+The channel gives each hop its own gain per antenna, either flat or with a
+weak echo that tilts the phase across the band. A rank-one interferer with
+its own spatial signature and white noise are added, and the result is
+rounded to 16-bit I and Q. The wanted signal sits near 2^10 per component.
+Typical occasions use an SNR of 0 to 15 dB and an interferer between 8 dB
+above and 6 dB below the signal. Hard occasions use -5 dB SNR with the
+interferer 10 dB above the signal, where pass 1 of a 1-PRB, 4-symbol
+occasion fails about half the time.
+
+``model/pucch_model.py`` composes the receiver from the unit models in the
+order of the plan. For each hop it forms the DMRS references, the LS estimate
+and the DMRS covariance (``estimator``), the weights (``weights``), and for
+each data symbol the combined symbol and its inverse transform
+(``transform``), then the LLRs of the pass and the Reed-Muller decision
+(``decoder``). The decisions (or, for a polar payload, the pass-1 LLRs) are
+rebuilt and transformed, the residual covariance of each hop is taken over
+its data REs, and pass 2 repeats weights, combining, transform and decoding.
+``receive()`` returns the UCI word and the LLR frame. The same file holds a
+floating-point receiver that is used only to check the chain: at 15 dB SNR
+both decode every payload, their pass-2 LLRs agree in sign everywhere, and
+their metrics agree within a few units until the 16-bit metric saturates.
+
+Case files
+----------
+
+Each run has six files of hex words, one a line, read with ``$readmemh``.
+The fields not named are 0.
+
+============  =====  ================================================================
+file          bits   fields
+============  =====  ================================================================
+``meta.hex``  32     entry counts of ops, descriptors, REs, results and LLR words
+``ops.hex``   128    127:120 operation, 119:96 a, 95:64 b, 63:32 c, 31:0 d
+``desc.hex``  128    127:120 phase, 119:112 gate counter, 95:64 gate value, 63:0 word
+``re.hex``    240    239:232 phase, 231:224 gate counter, 216 last RE of an occasion,
+                     207:176 gate value, 175:160 idle cycles before it, 159:144 index
+                     of its result, 143:128 ``re_tag``, 127:0 ``re_data``
+``uci.hex``   128    127:120 phase, 112 latency checked, 114:113 interval group,
+                     111:96 index of its frame's header in ``llr.hex``, 95:64 index,
+                     63:0 word
+``llr.hex``   128    127:120 phase, 113 header, 112 ``llr_last``, 95:64 frame, 63:0 word
+============  =====  ================================================================
+
+A descriptor or RE is offered once its gate counter has reached the gate
+value. The counters are descriptors offered (0) and taken (1), REs taken
+(2), UCI words (3), LLR words (4), LLR frames (5), the script's token (6),
+the cycle (7), and UCI words (8) and LLR words (9) of the current phase. The
+first RE of an occasion normally waits until its descriptor is offered, so
+descriptor and RE meet in one cycle at the port in every run.
+
+The script in ``ops.hex`` runs alongside the drivers. Its operations are
+register writes and checked reads (also started and finished separately, to
+span a reset), waits for a count of cycles or for a counter, raising the
+token, core and register-port resets, ready patterns of ``llr_ready`` and
+``uci_ready`` (high, low, random or one cycle in N), reads of the monitors,
+and the end of the run. A core reset starts a new phase: the drivers skip to
+the stimulus of that phase, and the checkers accept any prefix of the
+outputs expected in the phase that the reset ended.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12
+
+   * - run
+     - content
+     - review
+   * - ``sizes``
+     - 12 occasions: every PRB count 1, 2, 4, 8, symbol counts 4 to 14 each at least
+       once, with and without hopping and additional DMRS, both payload kinds, both
+       modulations
+     -
+   * - ``workload``
+     - 10 back-to-back full-size Reed-Muller occasions (8 PRBs, 14 symbols) at full RE
+       rate, five without and five with hopping; prints the interval, latency and
+       return-latency figures; the sustained workload for power
+     - R1, R2, R3, R5
+   * - ``queued``
+     - a 4-PRB, 14-symbol occasion, then full ones, then two 1-PRB ones and a full
+       one, every latency checked against 20,000
+     - R10
+   * - ``ingest``
+     - six occasions of mixed size, mostly polar, REs at full rate while DMRS
+       estimation, pass 1, the residual pass and pass 2 run; every data RE reaches the
+       LLR frames
+     - R7
+   * - ``backpressure``
+     - three full-size polar occasions with ``llr_ready`` and ``uci_ready`` low for
+       40,000 cycles, then random stalls, then three more occasions
+     - R8
+   * - ``errors``
+     - unsupported PRB counts 3, 5, 6, 7, nine malformed descriptors, tag errors at
+       the start of a symbol, in mid symbol and with another id, REs of another
+       occasion before the head's first RE, REs before any descriptor, then occasions
+       that must decode right
+     - R4
+   * - ``core_reset``
+     - core reset in mid-traffic, in mid LLR frame with random ``llr_ready``, four
+       more during register reads at different offsets, a register read and a
+       descriptor in the first cycle after each reset, occasions after each
+     - R8, R9
+   * - ``reg_reset``
+     - register-port reset in mid-traffic and during a read, a read in the first cycle
+       after it, reset values, occasions before and after with different cell
+       registers
+     - R9
+   * - ``registers``
+     - reset values, read and write with field masks, read-only and unused addresses,
+       byte address bits, W1C of ``ERRORS`` and of the monitors, a full descriptor
+       queue, ``CELL`` and ``LLR_CFG`` taking effect from the next descriptor, sticky
+       bits checked against their values during traffic
+     -
+   * - ``polar``
+     - four back-to-back full-size polar occasions, QPSK and pi/2-BPSK, with and
+       without hopping
+     -
+   * - ``random``
+     - 14 random occasions with random ``llr_ready`` and ``uci_ready`` and gaps
+       between REs, among them hard ones, two of which pass 1 decodes wrong and pass 2
+       right
+     -
+   * - ``extremes``
+     - eight occasions at the edges of the number formats: a signal of 2^6, one of
+       2^13 without noise, one clipped at 16 bits, all-zero REs, a noise-free one with
+       ``DIAG_LOAD`` 0, ``DIAG_LOAD`` 65,535 with LLR shift 0, LLR shift 7 with
+       pi/2-BPSK, and -10 dB SNR where both passes fail
+     -
+
+The return-latency assertion in the RTL (R3) is active in every run, and the
+four-state check after reset (R6) is the separate bench ``tb/reset_x_tb.sv``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 70
+
+   * - check
+     - rule
+   * - UCI words
+     - every word equals the model's, in order, none missing, none extra (3,000 quiet
+       cycles are watched after the last)
+   * - LLR frames
+     - every word and ``llr_last`` equal the model's, in order; after a core reset the
+       open frame may end in zero words
+   * - frame order
+     - a polar occasion's header is offered no later than its UCI word
+   * - held outputs
+     - ``llr_valid`` and ``uci_valid`` stay high with stable data until accepted, also
+       through a core reset
+   * - resets
+     - ``re_ready`` and ``desc_ready`` low from the third edge of a core reset,
+       ``reg_ack`` low in a register-port reset, ``llr_valid`` and ``uci_valid`` low
+       while both resets are asserted
+   * - unknown values
+     - no X on ``re_ready``, ``desc_ready``, ``llr_valid``, ``uci_valid`` and
+       ``reg_ack`` after power-on reset, nor on data that is valid
+   * - register port
+     - ``reg_ack`` rises only after a request, ``reg_rdata`` stays stable while
+       ``reg_ack`` is high, and reads return what the interface document gives
+   * - latency
+     - from the cycle the last RE is accepted to the first cycle of ``uci_valid`` of
+       its word, at most 20,000 where the run checks it
+   * - interval
+     - largest gap between the first offers of consecutive results in steady state, at
+       most 16,128 (``workload``)
+   * - return latency
+     - ``MON_RETURN`` at most 12 with its sticky bit clear, read at the end of every
+       run
+   * - monitors
+     - ``MON_OCC_WORST`` and ``MON_OCC_LAST`` within 8 cycles of the port measurement,
+       sticky bits consistent with the values
+   * - ``RESULTS``
+     - equals the number of UCI words accepted
+   * - watchdogs
+     - 2,000,000 cycles per run, and 100,000 cycles without any transfer on a data
+       port
+
+The bench ends with ``BENCH PASS`` only when no check failed, and otherwise
+with ``BENCH FAIL`` after a line for each failure (at most 20).
+
+Pass 2 recovering pass 1
+------------------------
+
+The ``random`` run holds two hard 1-PRB, 4-symbol occasions where the
+DMRS covariance rests on 12 REs and the interferer is 10 dB above the
+signal. Occasion 8 (K = 11) carries payload ``0x4dd``. Pass 1 decides
+``0x2b7``. After the residual pass the covariance rests on 36 data REs, and
+pass 2 decides ``0x4dd`` with metric 320. The expected word
+``0x02b7_0140_04dd_b008`` holds both decisions, so the bench checks that the
+design follows the model also where pass 1 fails. Occasion 15 (K = 10) is
+the same case with payload ``0x1d4``.
+
+Requests that meet
+------------------
+
+Some of the races in the interface document cannot be forced from the
+ports, because the register port crosses into ``clk`` asynchronously.
+
+* A clearing write that meets a new measurement is checked through its
+  outcome: during traffic the monitors are cleared and read repeatedly, and
+  every read must show a sticky bit that agrees with the value beside it.
+* A clearing write that meets an error event is not checked.
+* A write to ``CELL`` or ``LLR_CFG`` is checked on either side of a
+  descriptor's acceptance: four descriptors wait in the queue with the old
+  values, the registers change, and the fifth descriptor decodes with the new
+  ones. The same cycle is not forced.
+* A descriptor and the first RE of its occasion meet at the port in every
+  run.
+* A ring read and the ingest write on one bank meet in every run with REs at
+  full rate. No RE may be lost, and the ``ingest`` run shows every RE in the
+  outputs.
+
+Not checked
+-----------
+
+* ``STATUS`` is checked at idle and with four descriptors queued, not while
+  occasions are in flight.
+* The exact cycle of the admission hold on ``re_ready``. Its effect is
+  checked through the latency bound.
+* The scan ports, which the scan shift simulation covers.
+* The latency bound in ``backpressure``, where the stalls break the
+  condition under which the interface document promises it.
+* Which of a clearing write and an error event wins, and a register write
+  in the very cycle of a descriptor's acceptance.
+
+Regenerating the cases
+----------------------
+
+``python3 model/gen_cases.py`` writes every run, and
+``python3 model/gen_cases.py NAME ...`` only those named. The output is the
+same on every call, because every run draws from its own seeded generator.
