@@ -60,4 +60,7 @@ equivalence: place
 	cd $$(realpath $(LAYOUT_DIR)/equivalence) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
 
+# simulation, four-state, compiled and run in one call
+SIM_RUN = $(SIMULATOR) sim --threads 2
+
 endif
