@@ -1,0 +1,52 @@
+# pucch_rx: RTL to placed layout, checks and sign-off
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+
+PYTHON ?= python3
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MODEL_FILES = $(wildcard tb/models/*.v)
+SIM_DIR = build/sim
+
+.PHONY: cases lint sim bench check-reset-x check-reset-x-fails ci signoff signoff-early
+
+# test cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSED -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY $(RTL_FILES) $(MODEL_FILES) --top-module $(DESIGN_NAME)
+
+# one bench run in the simulator, for example make sim TEST=sizes
+TEST ?= sizes
+sim:
+	mkdir -p $(SIM_DIR)
+	$(SIM_RUN) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) --top pucch_rx_tb +test=$(TEST) +period_ns=1.01725
+
+# every bench run in the simulator
+bench:
+	@for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory sim TEST=$$run | tail -1 | sed "s/^/$$run: /"; done
+
+# no control output unknown after power-on reset, in four-state simulation
+check-reset-x:
+	mkdir -p $(SIM_DIR)
+	$(SIM_RUN) $(RTL_FILES) $(MODEL_FILES) tb/reset_x_tb.sv --top reset_x_tb
+
+# the same check must fail when a clock gate's enable is not forced in reset
+check-reset-x-fails:
+	rm -rf $(SIM_DIR)/reset_x_fault && mkdir -p $(SIM_DIR)/reset_x_fault
+	sed 's/unit_active | unit_active_last | {9{core_rst}}/unit_active/' rtl/pucch_rx.sv > $(SIM_DIR)/reset_x_fault/pucch_rx.sv
+	! $(SIM_RUN) $(filter-out rtl/pucch_rx.sv,$(RTL_FILES)) $(SIM_DIR)/reset_x_fault/pucch_rx.sv $(MODEL_FILES) tb/reset_x_tb.sv --top reset_x_tb > $(SIM_DIR)/reset_x_fault/run.log 2>&1
+	grep -q "reset_x: FAIL" $(SIM_DIR)/reset_x_fault/run.log
+	@echo "four-state check fails on the faulty design as it should"
+
+# what CI runs on every landing
+ci:
+	signoff run signoff/pucch_rx.toml --only lock,design,bench --out build/signoff/ci
+	$(MAKE) place check-floorplan check-floorplan-fails equivalence
+	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
+
+signoff-early:
+	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
