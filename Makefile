@@ -10,11 +10,15 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 SIM_DIR = build/sim
 
-.PHONY: cases lint sim bench check-reset-x check-reset-x-fails ci signoff signoff-early
+.PHONY: cases check-cases lint sim bench check-reset-x check-reset-x-fails ci signoff signoff-early
 
 # test cases from the reference model
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# the committed cases must be what the model gives now
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSED -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY $(RTL_FILES) $(MODEL_FILES) --top-module $(DESIGN_NAME)
@@ -34,16 +38,16 @@ check-reset-x:
 	mkdir -p $(SIM_DIR)
 	$(SIM_RUN) $(RTL_FILES) $(MODEL_FILES) tb/reset_x_tb.sv --top reset_x_tb
 
-# the same check must fail when a clock gate's enable is not forced in reset
+# the same check must fail when the clock gates stay closed in reset
 check-reset-x-fails:
 	rm -rf $(SIM_DIR)/reset_x_fault && mkdir -p $(SIM_DIR)/reset_x_fault
-	sed 's/unit_active | unit_active_last | {9{core_rst}}/unit_active/' rtl/pucch_rx.sv > $(SIM_DIR)/reset_x_fault/pucch_rx.sv
+	sed -e 's/unit_active | unit_active_last | {9{core_rst}}/unit_active \& {9{~core_rst}}/' -e 's/unit_enable\[7\] | east_rst/unit_enable[7]/' rtl/pucch_rx.sv > $(SIM_DIR)/reset_x_fault/pucch_rx.sv
 	! $(SIM_RUN) $(filter-out rtl/pucch_rx.sv,$(RTL_FILES)) $(SIM_DIR)/reset_x_fault/pucch_rx.sv $(MODEL_FILES) tb/reset_x_tb.sv --top reset_x_tb > $(SIM_DIR)/reset_x_fault/run.log 2>&1
 	grep -q "reset_x: FAIL" $(SIM_DIR)/reset_x_fault/run.log
 	@echo "four-state check fails on the faulty design as it should"
 
 # what CI runs on every landing
-ci:
+ci: check-cases check-reset-x check-reset-x-fails
 	signoff run signoff/pucch_rx.toml --only lock,design,bench --out build/signoff/ci
 	$(MAKE) place check-floorplan check-floorplan-fails equivalence
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
