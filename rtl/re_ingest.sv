@@ -69,11 +69,11 @@ module re_ingest
     end
   end
 
+  // The payload is taken every cycle, so the port pins see a bare flop and
+  // the late re_valid drives only in_valid.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data <= re_data;
-      in_tag <= re_tag;
-    end
+    in_data <= re_data;
+    in_tag <= re_tag;
   end
 
   // skid buffer
@@ -114,6 +114,7 @@ module re_ingest
 
   // occasion parameters: the head's fields are registered first, because
   // they come from the sequencer's table through its slot mux
+  logic [QW-1:0]      occ_slot;
   logic [7:0]         occ_id;
   logic               occ_rejected;
   logic [3:0]         occ_symbols;
@@ -125,6 +126,7 @@ module re_ingest
 
   always_ff @(posedge clk) begin
     if (state == S_IDLE) begin
+      occ_slot <= head_slot;
       occ_id <= head_occ.occ_id;
       occ_rejected <= head_occ.rejected;
       occ_symbols <= head_occ.n_symb;
@@ -157,14 +159,13 @@ module re_ingest
     end
   end
 
-  // position of the next RE within the occasion
+  // position of the next RE and the limits of the port
   logic [3:0]         symbol;
   logic [6:0]         subcarrier;
   logic [RING_AW-1:0] room_total;
   logic [RING_AW:0]   room_hold;
   logic               tag_error;
   logic               last_sent;
-  logic               wait_more;
 
   // matcher
   logic ring_full;
@@ -254,7 +255,6 @@ module re_ingest
       symbol <= '0;
       subcarrier <= '0;
       tag_error <= 1'b0;
-      wait_more <= 1'b0;
     end else begin
       case (state)
         S_IDLE: begin
@@ -296,11 +296,9 @@ module re_ingest
           end
         end
         S_WAIT: begin
-          // The sequencer moves the head with a registered update on
-          // occ_done. We read it again from the second cycle after the
-          // pulse, one cycle later than needed, so the update may gain a stage.
-          wait_more <= !wait_more;
-          if (wait_more) begin
+          // The sequencer moves the head on occ_done, which takes it to
+          // the next queue slot, so we wait for the slot to change.
+          if (head_slot != occ_slot) begin
             state <= S_IDLE;
           end
         end
@@ -309,7 +307,7 @@ module re_ingest
   end
 
   // REs left in the occasion and before its last symbol, counting the one
-  // at the matcher; room_hold goes negative inside the last symbol
+  // at the matcher. room_hold goes negative inside the last symbol.
   always_ff @(posedge clk) begin
     if (state == S_LOAD) begin
       room_total <= RING_AW'({3'b000, symbols_x12} << occ_size) - RING_AW'(1);
@@ -320,8 +318,8 @@ module re_ingest
     end
   end
 
-  // write pointer and ring space, full when wp - ring_tail = 2048; both
-  // outcomes of this cycle's write are compared ahead of the write decision
+  // Write pointer and ring space, full when wp - ring_tail = 2048. Both
+  // outcomes of this cycle's write are compared ahead of the write decision.
   logic [RING_PW-1:0] pointer_step;
   logic               full_stay;
   logic               full_step;
@@ -335,7 +333,7 @@ module re_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      ring_full <= 1'b0;
+      ring_full <= ring_tail == RING_PW'(2048);
     end else if (take | fill) begin
       write_pointer <= pointer_step;
       ring_full <= full_step;

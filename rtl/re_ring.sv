@@ -44,7 +44,8 @@ module re_ring
   end
 
   // At two lanes the estimator and the residual path share slot 1. The
-  // sequencer never runs them together; the residual path wins if it happens.
+  // sequencer never runs them together, and should both ask, the residual
+  // path wins because its reads are locked to the transform pulls.
   always_comb begin
     rd_req_ready = '0;
     if (!rst) begin
@@ -102,7 +103,7 @@ module re_ring
     rq_tag <= sel_tag;
   end
 
-  // bank access: a read wins its bank, the write goes in the same cycle elsewhere
+  // bank access, a read winning its bank over the write
   logic [RING_BANKS-1:0]            bank_write;
   logic [RING_BANKS-1:0]            bank_ce;
   logic [RING_BANKS-1:0][ROW_W-1:0] bank_addr;
@@ -220,7 +221,7 @@ module re_ring
 
   assign ring_data = pair_data[rd_bank[2:1]];
 
-  // serializers; an idle one shifts in zeros, so it stops toggling after a word
+  // serializers, which shift in zeros when idle and so stop toggling
   logic [READERS-1:0][RE_W-1:0]       shift;
   logic [READERS-1:0][GROUP_BITS-1:0] group;
 

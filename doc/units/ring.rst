@@ -36,11 +36,11 @@ until its next slot comes.
 2          2 cycles        combiner, then the estimator or the residual path
 =========  ==============  ===================================================
 
-At one lane slot 3 is never read, so the write always finds its bank free in
-that cycle. At two lanes the estimator and the residual path share slot 1.
-The sequencer never runs them together. Should both ask, the residual path is
-served and an assertion fires, because its reads are tied to the transform
-pulls at a fixed offset.
+At one lane no read is accepted in slot 3, so in the cycle after it every
+bank is free for the write. At two lanes the estimator and the residual path
+share slot 1. The sequencer never runs them together. Should both ask, an
+assertion fires and the residual path is served, since its reads are tied to
+the transform pulls at a fixed offset.
 
 Read pipeline
 ~~~~~~~~~~~~~
@@ -53,8 +53,8 @@ cycle      step
 =========  ===================================================================
 t          the slot's request is selected and registered at the ring's
            center: one-hot bank, row, tag and reader
-t + 1      the bank reads its row; a write to any other bank goes in the same
-           cycle
+t + 1      the bank reads its row, and a write to any other bank goes in the
+           same cycle
 t + 2      the bank's output passes the pair mux at its channel mouth (banks
            2i and 2i + 1) and the 4:1 mux, and is loaded into the reader's
            serializer with the tag
@@ -66,8 +66,8 @@ t + 3 + g  group g, one per cycle, ``smp_last`` on group 4 / ``LANES`` - 1
 Group g holds antennas ``LANES`` g to ``LANES`` g + ``LANES`` - 1, lane l in
 bits 32l + 31 to 32l (I low, Q high). A reader that is accepted in every one of
 its slots gets a gap-free stream, because a word lasts exactly one slot
-period: at one lane a reader's four groups of t fill cycles t + 3 to t + 6,
-and its next word, accepted at t + 4, starts at t + 7.
+period. At one lane the four groups of a word accepted at t fill cycles t + 3
+to t + 6, and the reader's next word, accepted at t + 4, starts at t + 7.
 
 Each serializer is a 128-bit shift register that moves one group towards the
 output per cycle, so the read register of the bus plan is split into one per
@@ -75,10 +75,9 @@ reader and sits with the serializers at the ring's center. This keeps the
 SRAM output path to the bank mux and one load mux. Its budget is the macro's
 218 ps (240 ps with the 10% derate), about 40 ps of channel wire, the two
 mux levels and the load mux, which synthesis puts at about 500 ps before
-layout, against about 960 ps available. The
-request register costs the cycle that a separate read register would have
-taken, and in return the macro's address, enable and write pins are driven
-from flops at the ring's center.
+layout, against about 960 ps available. The request register costs the cycle
+that a separate read register would have taken, and in return the macro's
+address, enable and write pins are driven from flops at the ring's center.
 
 Write arbitration
 ~~~~~~~~~~~~~~~~~
@@ -88,6 +87,8 @@ The ingest offers one write at a time (``wr_valid``, ``wr_addr``,
 write takes its own bank if that is a different one. ``wr_ready`` is high in
 every cycle in which the write is done, and low only when the read of that
 cycle uses the same bank. The ingest then keeps the write and offers it again.
+Because ``wr_ready`` follows ``wr_addr`` within the cycle, the ingest drives
+``wr_addr`` from its write register and never from ``wr_ready``.
 At one lane a write can lose its bank in at most three cycles in a row, since
 slot 3 carries no read.
 
@@ -137,19 +138,19 @@ state          work
 =============  ================================================================
 ``S_IDLE``     wait for ``head_valid``, then register the head's id, size,
                symbol count and rejected flag
-``S_LOAD``     derive the occasion's length and the limits below; mark each
-               buffered RE whose id is the head's
-``S_MATCH``    discard REs until one carries (head id, symbol 0); that RE
+``S_LOAD``     derive the occasion's length and the limits below, and mark
+               each buffered RE whose id is the head's
+``S_MATCH``    discard REs until one carries (head id, symbol 0), which
                starts the occasion (``occ_start``, ``occ_base``)
-``S_RUN``      write REs that carry the head id and the expected symbol; a
-               mismatch is a tag error
+``S_RUN``      write REs that carry the head id and the expected symbol,
+               and take any other RE as a tag error
 ``S_FILL``     write zeros at the occasion's remaining positions, one per
                cycle, with the port closed
 ``S_END``      wait until the occasion's last write is done
-``S_REJECT``   discard REs with the head id; the first other RE ends the
-               occasion and stays in the buffer
-``S_WAIT``     two cycles from ``occ_done``, for the sequencer to move
-               the head, then ``S_IDLE``
+``S_REJECT``   discard REs with the head id, until the first other RE ends
+               the occasion and stays in the buffer
+``S_WAIT``     wait until ``head_slot`` differs from the finished
+               occasion's slot, then ``S_IDLE``
 =============  ================================================================
 
 The ingest keeps a 12-bit write pointer with a wrap bit, cleared by reset.
@@ -219,12 +220,13 @@ output             pulses
                    that ends a rejected occasion was seen
 ``occ_tag_error``  with ``occ_done`` of an occasion that had a tag error
 ``discard``        the cycle after an RE was discarded
-``last_accept``    see above; the only event that is not registered
+``last_accept``    as described above, the only event that is not registered
 =================  ============================================================
 
-The sequencer moves the ingest head on ``occ_done`` with a registered
-update. The ingest reads the head again from the second cycle after the
-``occ_done`` pulse.
+The sequencer moves the ingest head to the next queue slot on ``occ_done``.
+The ingest reads the head again once ``head_slot`` has changed, so it does
+not depend on how many cycles the sequencer takes for the move. With the
+sequencer's registered update, ``S_WAIT`` lasts two cycles.
 
 Reset
 ~~~~~
@@ -256,4 +258,6 @@ occasion's last write with the right ``occ_tag_error``, the discard count,
 a head and during a zero fill. Its runs cover the sustained rate (1,344 REs in
 1,344 cycles), the real ring with three readers at full rate, every tag rule,
 descriptors that arrive after their REs, a ring that fills up, random
-occasions with random faults, and a reset in mid-occasion.
+occasions with random faults and a head that moves up to three cycles after
+``occ_done``, and a reset in mid-occasion. Both benches pass in Verilator and
+in the four-state simulator.

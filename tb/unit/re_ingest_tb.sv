@@ -428,6 +428,8 @@ module re_ingest_tb;
 
   // head and ring release
   int released;
+  int head_delay = 0;
+  int move_in = 0;
 
   assign tail = RING_PW'(released);
 
@@ -437,8 +439,20 @@ module re_ingest_tb;
       released <= 0;
       written <= 0;
     end else begin
+      // the head moves on occ_done, at once or up to head_delay cycles later
       if (occ_done) begin
-        head_index <= head_index + 1;
+        int delay;
+        delay = head_delay == 0 ? 0 : $urandom % (head_delay + 1);
+        if (delay == 0) begin
+          head_index <= head_index + 1;
+        end else begin
+          move_in <= delay;
+        end
+      end else if (move_in > 0) begin
+        move_in <= move_in - 1;
+        if (move_in == 1) begin
+          head_index <= head_index + 1;
+        end
       end
       if (wr_valid && wr_ready) begin
         written <= written + 1;
@@ -652,8 +666,10 @@ module re_ingest_tb;
     valid_rate = 80;
     release_rate = 100;
     ring_lag = 0;
+    head_delay = 3;
     start_run();
     finish_run("random");
+    head_delay = 0;
 
     // reset in mid-occasion, then a clean run from the first cycle after it
     clear_scenario();
