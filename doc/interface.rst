@@ -139,7 +139,8 @@ bits     field            meaning
 
 A Reed-Muller occasion with a tag error still runs both passes on its
 zero-filled REs, and its result carries status 4 with payload, metric and
-pass-1 payload set to 0.
+pass-1 payload set to 0. A polar occasion with a tag error still sends its
+LLR frame, with bit 8 of the header set, and its UCI word has status 4.
 
 LLR frames
 ----------
