@@ -1,9 +1,9 @@
 // Stage sequencer of the transform. For N = 3 * 2^m it runs m radix-2 stages
-// (spans N/2 down to 3) and one radix-3 stage in place on the words of one
-// region, issuing one register-file read per cycle. Every read becomes an
+// (spans N/2 down to 3) and then one radix-3 stage in place on the words of
+// one region, with one register-file read per cycle. Every read becomes an
 // operation token at the adder stage and a write token at the assembly stage,
-// so each word is written back to the address it was read from; a stage waits
-// for its last write before the next one reads.
+// so each word goes back to the address it came from, and a stage reads only
+// after the last write of the stage before.
 module dft_control
   import pucch_pkg::*;
 (
@@ -24,7 +24,6 @@ module dft_control
   output logic       op_valid,
   output logic [1:0] op_pos,
   output logic [5:0] op_exponent,
-  output logic       wr_pos_valid,
   output logic [1:0] wr_pos,
   output logic       wr_en,
   output logic [6:0] wr_addr
@@ -190,7 +189,10 @@ module dft_control
     end
   end
 
-  // drain: the next stage reads only after the last write of this one
+  // Drain: the last write of a stage comes 5, 7 or 8 cycles after its last
+  // read, in the cycle in which the count reaches zero. The mode, which still
+  // selects that write, changes after it, so the next stage reads two cycles
+  // after the last write.
   always_ff @(posedge clk) begin
     if (state == RUN) begin
       case (mode)
@@ -273,19 +275,9 @@ module dft_control
   assign op_valid = op_token_valid && op_token.parity == parity;
   assign op_pos = op_token.pos;
   assign op_exponent = op_token_exponent;
-  assign wr_pos_valid = wr_token_valid && wr_token.parity == parity;
   assign wr_pos = wr_token.pos;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_en <= 1'b0;
-    end else begin
-      wr_en <= wr_pos_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    wr_addr <= wr_token_addr;
-  end
+  assign wr_en = wr_token_valid && wr_token.parity == parity;
+  assign wr_addr = wr_token_addr;
 
 endmodule

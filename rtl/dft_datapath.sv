@@ -1,9 +1,8 @@
-// Butterfly datapath of the transform: operand window, adders, multipliers and
-// the assembly of the words written back. It runs the radix-2 butterflies of
-// word pairs (MODE_PAIR) or of the two halves of one word (MODE_WORD), and the
-// scaled radix-3 butterflies over three words (MODE_RADIX3). The control unit
-// feeds one operation token per cycle at the adder stage and one write token
-// per cycle at the assembly stage; all datapath registers run without reset.
+// Butterfly datapath of the transform. It computes the radix-2 butterflies of
+// two words (MODE_PAIR) or of the two halves of one word (MODE_WORD), and the
+// scaled radix-3 butterflies of three words (MODE_RADIX3), with four real
+// multipliers. Each cycle the control unit names the operation at the adder
+// stage and the word to be written at the assembly stage.
 module dft_datapath #(
   parameter bit INVERSE = 1'b0
 ) (
@@ -17,7 +16,6 @@ module dft_datapath #(
   input  logic [1:0]  op_pos,
   input  logic [5:0]  op_exponent,
 
-  input  logic        wr_valid,
   input  logic [1:0]  wr_pos,
   output logic [63:0] wdata
 );
@@ -278,20 +276,19 @@ module dft_datapath #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      case (mode)
-        MODE_WORD: wdata <= {first_pair, sum_4};
-        MODE_PAIR: wdata <= (wr_pos == 2'd0) ? {sum_4, hold_a} : {hold_c, hold_b};
-        default: begin
-          case (wr_pos)
-            2'd0: wdata <= {second_pair, first_pair};
-            2'd1: wdata <= {radix3_second, hold_b};
-            default: wdata <= {hold_a, hold_c};
-          endcase
-        end
-      endcase
-    end
+  // The word goes to the register file in the cycle it is assembled.
+  always_comb begin
+    case (mode)
+      MODE_WORD: wdata = {first_pair, sum_4};
+      MODE_PAIR: wdata = (wr_pos == 2'd0) ? {sum_4, hold_a} : {hold_c, hold_b};
+      default: begin
+        case (wr_pos)
+          2'd0: wdata = {second_pair, first_pair};
+          2'd1: wdata = {radix3_second, hold_b};
+          default: wdata = {hold_a, hold_c};
+        endcase
+      end
+    endcase
   end
 
 endmodule

@@ -1,9 +1,9 @@
 // Orthonormal 12, 24, 48 or 96-point DFT (INVERSE = 0) or IDFT (INVERSE = 1)
-// of one symbol at a time. A symbol occupies one of four slots, two regions of
-// each register file, from its first input sample until its last sample has
-// been pulled; slot s lies in register file s[0], region s[1]. Samples are
-// packed two to a word, transformed in place by dft_control and dft_datapath,
-// and read out in natural order from the digit-reversed positions.
+// of one symbol at a time. A symbol holds one of four slots from its first
+// input sample until its last sample has been pulled, and slot s lies in
+// region s[1] of register file s[0]. Its samples are packed two to a word,
+// transformed in place by dft_control and dft_datapath, and read out in
+// natural order from their digit-reversed positions.
 module dft_engine
   import pucch_pkg::*;
 #(
@@ -84,7 +84,6 @@ module dft_engine
   logic        ctl_op_valid;
   logic [1:0]  ctl_op_pos;
   logic [5:0]  ctl_op_exponent;
-  logic        ctl_wr_pos_valid;
   logic [1:0]  ctl_wr_pos;
   logic        ctl_wr_en;
   logic [6:0]  ctl_wr_addr;
@@ -111,7 +110,6 @@ module dft_engine
     .op_valid     (ctl_op_valid),
     .op_pos       (ctl_op_pos),
     .op_exponent  (ctl_op_exponent),
-    .wr_pos_valid (ctl_wr_pos_valid),
     .wr_pos       (ctl_wr_pos),
     .wr_en        (ctl_wr_en),
     .wr_addr      (ctl_wr_addr)
@@ -128,7 +126,6 @@ module dft_engine
     .op_valid    (ctl_op_valid),
     .op_pos      (ctl_op_pos),
     .op_exponent (ctl_op_exponent),
-    .wr_valid    (ctl_wr_pos_valid),
     .wr_pos      (ctl_wr_pos),
     .wdata       (ctl_wdata)
   );
@@ -139,6 +136,7 @@ module dft_engine
   logic [5:0]      in_base;
   logic            in_first;
   logic [2*SW-1:0] in_stage [3];
+  logic [2*SW-1:0] in_partner;
   logic            in_take;
   logic            in_we;
 
@@ -176,8 +174,20 @@ module dft_engine
 
   always_ff @(posedge clk) begin
     if (in_take && !in_odd) begin
-      in_stage[in_third] <= in_data;
+      case (in_third)
+        2'd0: in_stage[0] <= in_data;
+        2'd1: in_stage[1] <= in_data;
+        default: in_stage[2] <= in_data;
+      endcase
     end
+  end
+
+  always_comb begin
+    case (in_third)
+      2'd0: in_partner = in_stage[0];
+      2'd1: in_partner = in_stage[1];
+      default: in_partner = in_stage[2];
+    endcase
   end
 
   // output addressing: sample k sits at position 3 bitrev(k mod 2^m) + k / 2^m
@@ -268,7 +278,7 @@ module dft_engine
         rf_raddr[f] = {pull_slot[1], pull_word};
         rf_we[f] = in_we && load_slot[0] == f[0];
         rf_waddr[f] = {load_slot[1], in_base + 6'(in_third)};
-        rf_wdata[f] = {in_data, in_stage[in_third]};
+        rf_wdata[f] = {in_data, in_partner};
       end
     end
   end
@@ -307,6 +317,20 @@ module dft_engine
       slot_size[load_slot] <= in_size;
     end
   end
+
+  // interface rules: pulls only while a symbol is available, and in_last on
+  // exactly the N-th sample of a symbol
+  logic [6:0] in_index;
+
+  assign in_index = 7'(in_base) * 7'd2 + (in_odd ? 7'd3 : 7'd0) + 7'(in_third);
+
+  pull_when_available: assert property (
+    @(posedge clk) disable iff (rst) out_req |-> out_avail
+  ) else $error("out_req without out_avail");
+
+  last_on_size: assert property (
+    @(posedge clk) disable iff (rst) in_take |-> (in_last == (in_index == 7'((12 << in_size) - 1)))
+  ) else $error("in_last does not match in_size");
 
   assign active = in_valid
                || compute_busy

@@ -50,23 +50,24 @@ word  low half (position)   high half (position)
 Arithmetic
 ~~~~~~~~~~
 
-rnd and sat are the plan's round-half-up shift and clamp. Stage s of the
-radix-2 stages (s = 1 for span N/2) has the shift h = 1 for odd s and h = 0
-for even s, which halves the data ceil(m/2) times in all. A butterfly with
+rnd and sat are the round-half-up shift and the clamp of the arithmetic
+section. Stage s of the radix-2 stages (s = 1 for span N/2) has the shift
+h = 1 for odd s and h = 0 for even s, which halves the data ceil(m/2) times in
+all. A butterfly with
 inputs a and b at positions q and q + S of a block of 2S positions computes
 
 * top: sat(rnd(a + b, h), 16) per component,
-* bottom: sat(rnd((a - b) W, 14 + h), 16) per component, the complex product
+* bottom: sat(rnd((a - b) W, 12 + h), 16) per component, the complex product
   formed exactly before the rounding,
 
 with W = W_96^e, e = (q mod 2S) * 96 / (2S), which lies in 0 to 47. The
-twiddle table holds cos(2 pi i / 96) for i = 0 to 24 in Q14, rounded half up
-(16384 is 1.0). The sine and the other quarter follow by symmetry, and the
+twiddle table holds cos(2 pi i / 96) for i = 0 to 24 in Q12, rounded half up
+(4096 is 1.0). The sine and the other quarter follow by symmetry, and the
 inverse transform takes the conjugate.
 
 The radix-3 butterfly of x0, x1, x2 computes p = x1 + x2, t = x1 - x2,
-u = x0 + p and v = 2 x0 - p without rounding, then the Q14 products
-U = rnd(c u, 14), V = rnd(c' v, 14) and Z = rnd(d t, 14) per component, and
+u = x0 + p and v = 2 x0 - p without rounding, then the Q12 products
+U = rnd(c u, 12), V = rnd(c' v, 12) and Z = rnd(d t, 12) per component, and
 finally
 
 * X0 = sat(U, 16),
@@ -76,20 +77,24 @@ finally
 where s = 1 forward and -1 inverse. The constants depend on the parity of m,
 because the halving stages leave a factor of sqrt(2) over for odd m:
 
-=====  ============  =====  ======  ===============
-m      c             c Q14  c' Q14  d Q14
-=====  ============  =====  ======  ===============
-even   1 / sqrt(3)   9459   4730    8192
-odd    sqrt(2 / 3)   13377  6689    11585
-=====  ============  =====  ======  ===============
+=====  ============  =====  ======  =====
+m      c             c      c'      d
+=====  ============  =====  ======  =====
+even   1 / sqrt(3)   2365   1182    2048
+odd    sqrt(2 / 3)   3344   1672    2896
+=====  ============  =====  ======  =====
+
+The three constants are c, c / 2 and c sqrt(3) / 2 in Q12.
 
 ``model/transform.py`` follows these steps exactly. Against an exact
 orthonormal DFT, random QPSK symbols of amplitude 2048 per component give an
-error of 0.46, 0.43, 0.57 and 0.75 LSB rms for N = 12, 24, 48 and 96, and at
-most 4 LSB on one component. For such inputs no intermediate value reaches the
-16-bit limit, since a value after stage s is bounded by its partial sum of
-2^s inputs, scaled as above. Larger inputs can saturate inside the transform
-as well as at its output, exactly as the model does.
+error of 0.65, 0.64, 0.86 and 0.96 LSB rms for N = 12, 24, 48 and 96 in both
+directions, and at most 6 LSB on one component (500 symbols of each size).
+Q14 twiddles would bring the rms error at N = 96 down to 0.75 LSB, but would
+make each multiplier two bits wider. For such inputs no intermediate value
+reaches the 16-bit limit, since a value after stage s is bounded by its
+partial sum of 2^s inputs, scaled as above. Larger inputs can saturate inside
+the transform as well as at its output, exactly as the model does.
 
 Slots and register files
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,14 +141,19 @@ Pipeline
 operation token for the adder stage and a write token for the assembly stage.
 ``dft_datapath`` keeps the last two words read in an operand window, adds and
 subtracts the butterfly inputs, prepares the multiplier operands, multiplies in
-two stages (upper and lower multiplicand bits, then their sum with the
-rounding), and assembles the output words in a few hold registers. Four 18 x 16
-multipliers form the complex product of a radix-2 butterfly each cycle. In the
-radix-3 stage they scale two complex values by real constants each cycle,
-(u, v) of the low triple, then (t, u) and (v, t) of the two triples. Every
-word is written back to the address it was read from, 6 cycles after its read
-in the span-3 stage, 8 in the other radix-2 stages and 9 in the radix-3 stage.
-A stage reads only after the last write of the stage before it.
+two stages (the products, then their pair sums with the rounding), and
+assembles the output words in a few hold registers. Four 18 x 14 multipliers
+form the complex product of a radix-2 butterfly each cycle. In the radix-3
+stage they scale two complex values by real constants each cycle: (v, t) of
+the low triple, then u of both triples, then (v, t) of the high triple. V and
+Z of a triple thus arrive together, and one set of adders forms X1 and X2 for
+both triples.
+
+Every word is written back to the address it was read from, in the cycle in
+which it is assembled. That is 5 cycles after its read in the span-3 stage, 7
+in the other radix-2 stages and 8 in the radix-3 stage. A stage reads only
+after the last write of the stage before it, with one spare cycle in which the
+mode changes.
 
 The tokens of each stage carry a parity bit, so that the deeper token tap of
 the next stage's mode does not replay the tokens that are still in the delay
@@ -192,10 +202,10 @@ run                 traffic
 ``full``            input and pulls at one per cycle
 ``random``          random gaps of up to three cycles on both sides
 ``late``            the consumer starts each symbol 700 cycles late
-``rate_fast_in``    symbols grouped by size, input at full rate, one pull per
-                    four cycles; the 4N period is checked
-``rate_slow``       input and pulls at one per four cycles; period and latency
-                    are checked and no input stall is seen
+``rate_fast_in``    symbols grouped by size, input at full rate and one pull
+                    per four cycles, with the 4N period checked
+``rate_slow``       input and pulls at one per four cycles, with the period,
+                    the latency and the absence of input stalls checked
 ``rate_slow_in``    input at one per four cycles, pulls at full rate
 ``reset``           a reset in mid-traffic, then the whole sequence again
 ==================  ===========================================================

@@ -31,6 +31,7 @@ module dft_engine_harness
 
   // the bench's own order of symbols, optionally grouped by size
   int order [MAX_SYMBOLS];
+  int cycle;
 
   function automatic int size_of(int s);
     return int'(words[symbol_base[s]][11:10]);
@@ -55,6 +56,9 @@ module dft_engine_harness
     for (int s = 0; s < symbol_count; s++) begin
       order[s] = s;
     end
+
+    // the run's settings are made by the bench's own initial block at time 0
+    #1;
     if (sorted) begin
       for (int i = 0; i < symbol_count; i++) begin
         for (int j = 0; j + 1 < symbol_count - i; j++) begin
@@ -211,6 +215,9 @@ module dft_engine_harness
       if (in_valid && in_ready && in_last) begin
         last_in = cycle;
       end
+      if ($test$plusargs("latency") && out_avail && !avail_before) begin
+        $display("LATENCY %0d %0d", 12 << out_size, cycle - last_in);
+      end
       if (out_avail && !avail_before && in_symbol == req_symbol + 1 && cycle - last_in > 4 * (12 << out_size)) begin
         $display("NOTE %s: %0d-point symbol available %0d cycles after its last input", INVERSE ? "inverse" : "forward",
                  12 << out_size, cycle - last_in);
@@ -223,7 +230,6 @@ module dft_engine_harness
   int check_symbol;
   int check_sample;
   int last_end;
-  int cycle;
   int group_start;
   int group_symbols;
 
@@ -352,6 +358,8 @@ module dft_engine_tb;
         $finish;
       end
     endcase
+    void'($value$plusargs("in_every=%d", in_every));
+    void'($value$plusargs("pull_every=%d", pull_every));
   end
 
   always #(period_ns / 2.0) clk = ~clk;
@@ -413,6 +421,10 @@ module dft_engine_tb;
     errors = forward_errors + inverse_errors;
     if (!(forward_finished && inverse_finished)) begin
       $display("ERROR watchdog: forward %b inverse %b finished", forward_finished, inverse_finished);
+      errors++;
+    end
+    if (test == "rate_slow" && forward_stalls + inverse_stalls > 0) begin
+      $display("ERROR input stalled at one sample per four cycles");
       errors++;
     end
     if (check_rate && forward_misses + inverse_misses > 0) begin
