@@ -87,6 +87,10 @@ outputs expected in the phase that the reset ended.
 Runs
 ----
 
+The last column names the findings of the design review that a run covers.
+Together the twelve runs take about 890,000 cycles, a few seconds in
+Verilator.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 60 12
@@ -95,15 +99,15 @@ Runs
      - content
      - review
    * - ``sizes``
-     - 12 occasions: every PRB count 1, 2, 4, 8, symbol counts 4 to 14 each at least
-       once, with and without hopping and additional DMRS, both payload kinds, both
-       modulations
+     - 17 occasions: every PRB count 1, 2, 4, 8, every DMRS layout of 4 to 14
+       symbols with and without additional DMRS, with and without hopping, both
+       payload kinds, both modulations, a new sequence group for each occasion
      -
    * - ``workload``
-     - 10 back-to-back full-size Reed-Muller occasions (8 PRBs, 14 symbols) at full RE
-       rate, five without and five with hopping; prints the interval, latency and
-       return-latency figures; the sustained workload for power
-     - R1, R2, R3, R5
+     - 14 back-to-back full-size Reed-Muller occasions (8 PRBs, 14 symbols) at
+       full RE rate, seven without and seven with hopping; prints the interval,
+       latency and return-latency figures; the sustained workload for power
+     - R1, R2, R3, R5, S4
    * - ``queued``
      - a 4-PRB, 14-symbol occasion, then full ones, then two 1-PRB ones and a full
        one, every latency checked against 20,000
@@ -116,18 +120,20 @@ Runs
    * - ``backpressure``
      - three full-size polar occasions with ``llr_ready`` and ``uci_ready`` low for
        40,000 cycles, then random stalls, then three more occasions
-     - R8
+     - S1, S5
    * - ``errors``
      - unsupported PRB counts 3, 5, 6, 7, nine malformed descriptors, tag errors at
        the start of a symbol, in mid symbol and with another id, REs of another
        occasion before the head's first RE, REs before any descriptor, then occasions
        that must decode right
-     - R4
+     - R4, S2, S5
    * - ``core_reset``
-     - core reset in mid-traffic, in mid LLR frame with random ``llr_ready``, four
-       more during register reads at different offsets, a register read and a
-       descriptor in the first cycle after each reset, occasions after each
-     - R8, R9
+     - core reset in mid-traffic, after which the upstream still sends the rest of
+       the interrupted occasion's REs, which must be discarded; a core reset in mid
+       LLR frame with random ``llr_ready``; four more during register reads at
+       different offsets; a register read and a descriptor in the first cycle after
+       each reset, and occasions after each
+     - R8, R9, S2
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle
        after it, reset values, occasions before and after with different cell
@@ -144,9 +150,9 @@ Runs
        without hopping
      -
    * - ``random``
-     - 14 random occasions with random ``llr_ready`` and ``uci_ready`` and gaps
-       between REs, among them hard ones, two of which pass 1 decodes wrong and pass 2
-       right
+     - 14 random occasions with random ``llr_ready`` and ``uci_ready``, gaps
+       between REs and a new sequence group for each, among them hard ones, two of
+       which pass 1 decodes wrong and pass 2 right
      -
    * - ``extremes``
      - eight occasions at the edges of the number formats: a signal of 2^6, one of
@@ -154,6 +160,12 @@ Runs
        ``DIAG_LOAD`` 0, ``DIAG_LOAD`` 65,535 with LLR shift 0, LLR shift 7 with
        pi/2-BPSK, and -10 dB SNR where both passes fail
      -
+
+A Reed-Muller metric saturates at 65,535, which at 8 PRBs would hide any
+error of pass 2 that leaves the decision unchanged. The ``workload`` run
+therefore sets the LLR shift to 7, which keeps its metrics below 26,000, and
+the polar occasions of the other runs carry the pass-2 arithmetic into the
+LLR frames.
 
 The return-latency assertion in the RTL (R3) is active in every run, and the
 four-state check after reset (R6) is the separate bench ``tb/reset_x_tb.sv``.
@@ -178,6 +190,9 @@ Checks
    * - held outputs
      - ``llr_valid`` and ``uci_valid`` stay high with stable data until accepted, also
        through a core reset
+   * - power-on
+     - after both resets end, no output for 64 cycles, ``desc_ready`` high and
+       ``re_ready`` low while no descriptor waits
    * - resets
      - ``re_ready`` and ``desc_ready`` low from the third edge of a core reset,
        ``reg_ack`` low in a register-port reset, ``llr_valid`` and ``uci_valid`` low
@@ -192,8 +207,9 @@ Checks
      - from the cycle the last RE is accepted to the first cycle of ``uci_valid`` of
        its word, at most 20,000 where the run checks it
    * - interval
-     - largest gap between the first offers of consecutive results in steady state, at
-       most 16,128 (``workload``)
+     - largest gap between the first offers of consecutive results in steady state,
+       at most 16,128 (``workload``); steady state starts with the fourth result of
+       each half, once the ring, the queue and the two memory halves have filled
    * - return latency
      - ``MON_RETURN`` at most 12 with its sticky bit clear, read at the end of every
        run
@@ -207,19 +223,21 @@ Checks
        port
 
 The bench ends with ``BENCH PASS`` only when no check failed, and otherwise
-with ``BENCH FAIL`` after a line for each failure (at most 20).
+with ``BENCH FAIL`` after a line for each failure (at most 20, unless
+``+max_errors`` asks for more).
 
 Pass 2 recovering pass 1
 ------------------------
 
-The ``random`` run holds two hard 1-PRB, 4-symbol occasions where the
-DMRS covariance rests on 12 REs and the interferer is 10 dB above the
-signal. Occasion 8 (K = 11) carries payload ``0x4dd``. Pass 1 decides
-``0x2b7``. After the residual pass the covariance rests on 36 data REs, and
-pass 2 decides ``0x4dd`` with metric 320. The expected word
-``0x02b7_0140_04dd_b008`` holds both decisions, so the bench checks that the
-design follows the model also where pass 1 fails. Occasion 15 (K = 10) is
-the same case with payload ``0x1d4``.
+The ``random`` run holds hard 1-PRB, 4-symbol occasions where the DMRS
+covariance rests on 12 REs and the interferer is 10 dB above the signal.
+The occasion with id 8 (K = 10) carries payload ``0x31c``. Pass 1 decides ``0x14b``.
+After the residual pass the covariance rests on 36 data REs, and pass 2
+decides ``0x31c`` with metric 344. The expected word
+``0x014b_0158_031c_a008`` holds both decisions, so the bench checks that the
+design follows the model also where pass 1 fails. The occasion with id 15
+(K = 8) is the same case with payload ``0x05b``. In three more occasions both passes fail,
+and the expected words carry the wrong decisions that the model makes.
 
 Requests that meet
 ------------------
@@ -244,8 +262,9 @@ ports, because the register port crosses into ``clk`` asynchronously.
 Not checked
 -----------
 
-* ``STATUS`` is checked at idle and with four descriptors queued, not while
-  occasions are in flight.
+* ``STATUS`` is checked exactly at idle and with four descriptors queued.
+  While occasions are in flight only its consistency is checked (never idle
+  with descriptors queued, never more than four).
 * The exact cycle of the admission hold on ``re_ready``. Its effect is
   checked through the latency bound.
 * The scan ports, which the scan shift simulation covers.
@@ -260,3 +279,18 @@ Regenerating the cases
 ``python3 model/gen_cases.py`` writes every run, and
 ``python3 model/gen_cases.py NAME ...`` only those named. The output is the
 same on every call, because every run draws from its own seeded generator.
+
+Running a run
+-------------
+
+The bench is built from the RTL files listed in ``design.json``, the macro
+models in ``tb/models/`` and ``tb/pucch_rx_tb.sv``, and runs from the
+project's root, where it finds ``tests/cases/``::
+
+    verilator --binary --timing --top-module pucch_rx_tb -Irtl \
+        rtl/pucch_pkg.sv <other RTL files> tb/models/*.v tb/pucch_rx_tb.sv
+    obj_dir/Vpucch_rx_tb +test=workload
+
+``+max_errors=N`` raises the number of failures printed before a run stops
+(20 by default).
+

@@ -104,6 +104,10 @@ class Run:
         self.frames = 0
         self.log = []
         self.outcomes = {}
+        self.last_sent = []
+        self.op(OP_QUIET, 64)
+        self.op(OP_CHECK_PORT, PORT_DESC, 1)
+        self.op(OP_CHECK_PORT, PORT_RE, 0)
 
     def op(self, code, a=0, b=0, c=0, d=0):
         """Appends one operation to the script."""
@@ -205,6 +209,7 @@ class Run:
             stop = tag_error[0] * size + tag_error[1]
         result = len(self.ucis)
         count = 0
+        self.last_sent = []
         for l in range(desc.n_symb):
             for k in range(size):
                 if stop is not None and count >= stop:
@@ -215,6 +220,7 @@ class Run:
                 self.send_re(_tag(desc.occ_id, l), _re_word(symbols[l][k]),
                              re_gate if count == 0 else NO_GATE,
                              gap if count else early, flags, result)
+                self.last_sent.append((_tag(desc.occ_id, l), _re_word(symbols[l][k])))
                 count += 1
         if stop is not None:
             bad_symbol = tag_error[2]
@@ -259,6 +265,15 @@ class Run:
             for k in range(12):
                 self.send_re(_tag(desc.occ_id, l), 0,
                              gate if l == 0 and k == 0 else NO_GATE, gap, result=result)
+
+    def change_group(self, taken, group):
+        """Moves the cell to another sequence group once a descriptor count is taken."""
+        self.op(OP_WAIT_COUNT, CNT_DESC_TAKEN, taken)
+        self.cell = copy.deepcopy(self.cell)
+        self.cell.group = group
+        self.cell.n_id = int(self.rng.integers(0, 1024))
+        self.write(REG_CELL, self.cell.registers()[0][1])
+        return (CNT_TOKEN, self.signal())
 
     def wait_results(self):
         """Waits for every result and LLR word expected so far in this phase."""
@@ -340,18 +355,20 @@ def figures(run, print_figures, compare=True):
 # runs
 
 def run_sizes():
-    """Every PRB count, symbol counts 4 to 14, hopping, DMRS, payloads, modulations."""
+    """Every PRB count, every DMRS layout, hopping, payloads, modulations, groups."""
     run = Run("sizes", 101)
-    gate = run.configure(random_cell(run.rng))
-    symbols = [int(n) for n in run.rng.permutation(np.arange(4, 15))] + [14]
-    for n in range(12):
-        n_prb = (1, 2, 4, 8)[n // 3]
-        n_symb = symbols[n]
-        rm_bits = 0 if n % 3 == 1 else int(run.rng.integers(3, 12))
-        desc = run.descriptor(n_prb, n_symb, hopping=n % 2 == 1,
-                              add_dmrs=n_symb >= 10 and n % 4 != 3,
-                              pi2bpsk=n % 4 in (1, 2), rm_bits=rm_bits)
-        run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
+    base = random_cell(run.rng)
+    gate = run.configure(base)
+    layouts = [(n, False) for n in range(4, 15)] + [(n, True) for n in range(10, 15)]
+    layouts = [layouts[i] for i in run.rng.permutation(len(layouts))] + [(4, False)]
+    groups = [int(g) for g in run.rng.permutation(30)]
+    for n, (n_symb, add_dmrs) in enumerate(layouts):
+        if n:
+            gate = run.change_group(n, groups[n % 30])
+        desc = run.descriptor((1, 2, 4, 8)[n % 4], n_symb, hopping=n % 2 == 1,
+                              add_dmrs=add_dmrs, pi2bpsk=n % 4 in (1, 2),
+                              rm_bits=0 if n % 3 == 1 else int(run.rng.integers(3, 12)))
+        run.occasion(desc, typical_channel(run.rng), desc_gate=gate)
     figures(run, False)
     run.end()
     return run
@@ -360,12 +377,14 @@ def run_sizes():
 def run_workload():
     """Back-to-back full-size occasions at full RE rate, without and with hopping."""
     run = Run("workload", 202)
-    gate = run.configure(random_cell(run.rng))
-    per_half = 5
+    cell = random_cell(run.rng)
+    cell.llr_shift = 7
+    gate = run.configure(cell)
+    per_half = 7
     for half in range(2):
         for n in range(per_half):
             desc = run.descriptor(8, 14, hopping=bool(half), rm_bits=int(run.rng.integers(3, 12)))
-            group = half + 1 if n >= 2 else 0
+            group = half + 1 if n >= 3 else 0
             run.occasion(desc, typical_channel(run.rng),
                          desc_gate=gate if half == 0 and n == 0 else NO_GATE, group=group)
     figures(run, True)
@@ -487,6 +506,8 @@ def run_core_reset():
     run.op(OP_WAIT_COUNT, CNT_UCI, 1)
     run.op(OP_WAIT_COUNT, CNT_RE_TAKEN, 1300)
     run.core_reset(30)
+    for tag, data in run.last_sent[1300 - 960:]:
+        run.send_re(tag, data)
     run.read(REG_CELL, cell.registers()[0][1])
     for n in range(2):
         run.occasion(run.descriptor(2, 8, rm_bits=0 if n else 6), typical_channel(run.rng))
@@ -534,9 +555,9 @@ def run_reg_reset():
     run.op(OP_START_READ, REG_CELL, 0)
     run.op(OP_WAIT_ACCESS)
     for address, value in ((REG_LLR_CFG, 4), (REG_DIAG_LOAD, 16), (REG_PHI12, 0),
-                           (REG_PHI24_LO, 0), (REG_PHI24_HI, 0), (REG_ERRORS, 0),
-                           (REG_MON_RETURN, 0), (REG_MON_OCC_WORST, 0)):
+                           (REG_PHI24_LO, 0), (REG_PHI24_HI, 0), (REG_ERRORS, 0)):
         run.read(address, value)
+    run.op(OP_CHECK_MON)
     other = random_cell(run.rng)
     other.phi12 = cell.phi12
     other.phi24 = cell.phi24
@@ -603,7 +624,6 @@ def run_registers():
                  desc_gate=(CNT_TOKEN, token))
     run.occasion(run.descriptor(3, 6), send_res=False)
     run.wait_results()
-    run.read(REG_STATUS, 1)
     run.op(OP_CHECK_RESULTS)
     run.op(OP_CHECK_OCC_LAST)
     run.read(REG_ERRORS, 0x2, 0x2)
@@ -620,15 +640,19 @@ def run_registers():
     run.read(REG_MON_OCC_WORST, 0)
 
     run.cell = changed
+    gate = (CNT_TOKEN, run.signal())
     for n in range(3):
         run.occasion(run.descriptor(2, 14, rm_bits=int(run.rng.integers(3, 12))),
-                     typical_channel(run.rng))
+                     typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
     for _ in range(6):
         run.write(REG_MON_RETURN, 0x80000000)
         run.op(OP_CHECK_MON)
         run.write(REG_MON_OCC_WORST, 0x80000000)
         run.op(OP_CHECK_MON)
         run.op(OP_WAIT, 300)
+    run.wait_results()
+    run.op(OP_WAIT_IDLE)
+    run.read(REG_STATUS, 1)
     figures(run, False, compare=False)
     run.end()
     return run
@@ -662,9 +686,13 @@ def run_random():
         if n in (5, 10):
             desc = run.descriptor(1, 4, rm_bits=int(run.rng.integers(6, 12)))
             channel = hard_channel()
+            prepared = True
+        if n:
+            gate = run.change_group(n, (7 * n) % 30)
+        if prepared is not None:
             prepared = run.recovered(desc, channel)
-        run.occasion(desc, channel, desc_gate=gate if n == 0 else NO_GATE,
-                     gap=int(run.rng.integers(0, 3)), prepared=prepared)
+        run.occasion(desc, channel, desc_gate=gate, gap=int(run.rng.integers(0, 3)),
+                     prepared=prepared)
     figures(run, False)
     run.end()
     return run
@@ -674,6 +702,8 @@ def run_extremes():
     """Weak, clipped, silent and noise-free occasions, and extreme cell settings."""
     run = Run("extremes", 1212)
     base = random_cell(run.rng)
+    base.diag_load = 16
+    base.llr_shift = 4
     gate = run.configure(base)
     settings = [
         (dict(amplitude=64.0, snr_db=20.0, sir_db=20.0), 16, 4, (1, 6, 5)),

@@ -8,7 +8,8 @@ import sys
 import decoder
 from common import rm_encode
 
-OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "unit", "decoder")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+OUT = os.path.join(ROOT, "tests", "cases", "unit", "decoder")
 
 # command codes shared with the benches
 OP_END = 0x00
@@ -22,6 +23,7 @@ OP_RESET = 0x07
 OP_DECISION = 0x08
 OP_STORE = 0x09
 OP_JOB = 0x0A
+OP_STALL = 0x0B
 
 
 def write_hex(name, words, digits):
@@ -104,25 +106,33 @@ class DecoderCase:
         self.commands.append((OP_LRD << 56) | (slot << 48) | len(words))
         self.commands += words
 
-    def reject(self, slot):
+    def reject(self, slot, occ_id, status, place=None):
         """Queue a rejected occasion's result once every earlier one has left."""
-        self.commands.append((OP_REJECT << 56) | (slot << 48) | len(self.uci))
+        place = len(self.uci) if place is None else place
+        self.commands.append((OP_REJECT << 56) | (slot << 48) | place)
+        self.uci.insert(place, decoder.uci_word(occ_id, status))
 
     def idle(self, cycles):
         """Let the design run."""
         self.commands.append((OP_IDLE << 56) | cycles)
+
+    def stall(self, mode):
+        """Port stalls: 0 none, 1 random, 2 long, 3 UCI port held."""
+        self.commands.append((OP_STALL << 56) | mode)
 
     def core_reset(self, after_words):
         """Core reset once the running frame has sent some words."""
         self.commands.append((OP_RESET << 56) | after_words)
 
 
-def rm_occasion(case, rng, slot, occ_id, k, length, tag_error=False, noise=60):
+def rm_occasion(case, rng, slot, occ_id, k, length, tag_error=False, noise=60, amplitude=None):
     """A Reed-Muller occasion through both passes."""
     bits_1 = [rng.randint(0, 1) for _ in range(k)]
     bits_2 = bits_1 if rng.random() < 0.7 else [rng.randint(0, 1) for _ in range(k)]
-    llrs_1 = noisy_llrs(rng, rm_encode(bits_1), length, rng.choice([8, 30, 100]), noise)
-    llrs_2 = noisy_llrs(rng, rm_encode(bits_2), length, rng.choice([8, 30, 100]), noise)
+    amplitude_1 = rng.choice([8, 30, 100]) if amplitude is None else amplitude
+    amplitude_2 = rng.choice([8, 30, 100]) if amplitude is None else amplitude
+    llrs_1 = noisy_llrs(rng, rm_encode(bits_1), length, amplitude_1, noise)
+    llrs_2 = noisy_llrs(rng, rm_encode(bits_2), length, amplitude_2, noise)
     decided_1, _ = decoder.rm_decode(llrs_1, k)
     decided_2, metric = decoder.rm_decode(llrs_2, k)
     status = 4 if tag_error else 0
@@ -164,12 +174,18 @@ def decoder_cases(rng):
             rm_occasion(case, rng, slot, occ_id, k, rng.choice(lengths))
             occ_id += 1
             slot = (slot + 1) % 4
-    rm_occasion(case, rng, slot, occ_id, 11, 2304, noise=0)
+    rm_occasion(case, rng, slot, occ_id, 11, 2304, noise=0, amplitude=128)
     occ_id += 1
     slot = (slot + 1) % 4
     rm_occasion(case, rng, slot, occ_id, 7, 96, tag_error=True)
     occ_id += 1
     slot = (slot + 1) % 4
+
+    # equal metrics: silence, and weak LLRs on short words
+    for k, noise in ((11, 0), (3, 1), (6, 1), (9, 1)):
+        rm_occasion(case, rng, slot, occ_id, k, 24, noise=noise, amplitude=0)
+        occ_id += 1
+        slot = (slot + 1) % 4
     for length in (24, 36, 100, 1152, 2304, 2304):
         polar_occasion(case, rng, slot, occ_id, length, tag_error=length == 100)
         occ_id += 1
@@ -178,10 +194,27 @@ def decoder_cases(rng):
             rm_occasion(case, rng, slot, occ_id, 9, 288)
             occ_id += 1
             slot = (slot + 1) % 4
+
+    # a rejected occasion between two decoded ones while the UCI port stalls
+    case.stall(3)
+    rm_occasion(case, rng, slot, occ_id, 5, 96)
+    occ_id += 1
+    slot = (slot + 1) % 4
+    rejected_slot = slot
+    rejected_id = occ_id
+    case.occ(slot, 0, 3, occ_id, 0)
+    occ_id += 1
+    slot = (slot + 1) % 4
+    rm_occasion(case, rng, slot, occ_id, 6, 72)
+    occ_id += 1
+    slot = (slot + 1) % 4
+    case.idle(400)
+    case.stall(1)
+    case.reject(rejected_slot, rejected_id, 3, len(case.uci) - 1)
+
     for status in (2, 3):
         case.occ(slot, 0, status, occ_id, 0)
-        case.reject(slot)
-        case.uci.append(decoder.uci_word(occ_id, status))
+        case.reject(slot, occ_id, status)
         occ_id += 1
         slot = (slot + 1) % 4
 
@@ -206,17 +239,23 @@ def decoder_cases(rng):
 def rebuild_cases(rng):
     """Residual-pass jobs of both payload kinds, sizes and modulations."""
     commands = []
-    for case in range(16):
+    for case in range(24):
         slot = case % 4
-        pi2bpsk = (case // 2) % 2
-        polar = case % 4 >= 2
-        size = case % 4 if case < 8 else rng.randint(0, 3)
+        if case < 16:
+            polar = case & 1
+            pi2bpsk = (case >> 1) & 1
+            size = case >> 2
+        else:
+            polar = rng.randint(0, 1)
+            pi2bpsk = rng.randint(0, 1)
+            size = rng.randint(0, 3)
         n_data = rng.randint(1, 3) if size == 3 else rng.randint(2, 5)
         n_sc = 12 << size
         rnti = rng.randint(0, 0xFFFF)
         n_id = rng.randint(0, 1023)
         k = 0 if polar else rng.randint(3, 11)
-        commands.append((OP_OCC << 56) | (slot << 48) | (pi2bpsk << 47) | (k << 40) | (rnti << 16) | n_id)
+        commands.append((OP_OCC << 56) | (slot << 48) | (pi2bpsk << 47) | (k << 40)
+                        | (rnti << 16) | n_id)
         n_bits = n_data * n_sc * (1 if pi2bpsk else 2)
         if polar:
             llrs = [rng.choice([rng.randint(-128, 127), -128, 127, 64, -64, 4, -4])

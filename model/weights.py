@@ -202,13 +202,13 @@ def hop_weights(cov_terms, count, h, diag_load):
     for k, h_k in enumerate(h):
         g = filtered(p_diag, p_low, h_k)
         den = min(max(offset + gain(h_k, g), 0), DEN_MAX)
-        mant, exp = recip(den)
+        mant, exp = recip(den, 14)
         if shift is None:
             peak = max(max(abs(gr), abs(gi)) for gr, gi in g)
             first = exp - bitlen(peak) - 1
             shift = min(max(first, safe), safe + SHIFT_SPAN)
             shift = min(max(shift, 0), SHIFT_MAX)
-        out_shift = max(exp + 4 - shift, 0)
+        out_shift = max(exp + 2 - shift, 0)
         w.append([(sat(rnd(gr * mant, out_shift), 16), sat(rnd(gi * mant, out_shift), 16))
                   for gr, gi in g])
     if shift is None:

@@ -2,13 +2,7 @@
 // reference, smooths across subcarriers with [1 2 1] and adds its share of the
 // hop average into the channel-estimate memory. A covariance job reads the
 // symbol again with the finished estimate and feeds y - h r into the hop's
-// covariance accumulator, which also takes the residual path's stream. The unit
-// owns the channel-estimate memory and arbitrates its port.
-//
-// Every memory access of the unit sits at a fixed offset from its fetch slot,
-// so at one lane the residual path (phase 3 of the slot count), the LS write
-// (phase 0), the LS read (phase 2) and the covariance read (phase 1) never
-// meet. The weight unit takes the cycles that are left.
+// covariance accumulator, which also takes the residual path's stream.
 module chan_est
   import pucch_pkg::*;
 (
@@ -50,7 +44,7 @@ module chan_est
   output logic                       cov_valid,
   input  logic                       cov_ready,
   output logic [COV_TERMS*ACC_W-1:0] cov_data,
-  output logic [9:0]                 cov_count,
+  output logic [10:0]                cov_count,
   output job_t                       cov_job,
 
   // channel estimate reads: weight unit (arbitrated), residual path (always granted)
@@ -99,9 +93,11 @@ module chan_est
     end
   end
 
+  // a covariance job needs an empty holding register and no hop still closing
   logic cov_held;
+  logic cov_ending;
 
-  assign cov_held = cov_valid;
+  assign cov_held = cov_valid | cov_ending;
   assign job_ready = !busy && !(job_cov && cov_held);
   assign job_take = job_valid & job_ready;
 
@@ -115,12 +111,24 @@ module chan_est
     end
   end
 
+  // The job is copied in every idle cycle, so that the handshake itself only
+  // sets busy, and the work starts one cycle later from the copy.
+  logic job_start;
+
   always_ff @(posedge clk) begin
-    if (job_take) begin
+    if (!busy) begin
       job_q <= job;
       cov_mode <= job_cov;
       last_k <= 7'((12 << job.size) - 1);
       average_log <= dmrs_per_hop_log;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_start <= 1'b0;
+    end else begin
+      job_start <= job_take;
     end
   end
 
@@ -139,13 +147,17 @@ module chan_est
   logic [6:0]         ref_started;
   logic               ref_busy;
 
+  occ_t job_occ;
+
+  assign job_occ = occ_table[job_q.slot];
+
   est_refgen #(.DEPTH((LANES == 1) ? 2 : 3)) u_refgen (
     .clk     (clk),
     .rst     (rst),
-    .load    (job_take),
-    .size    (job.size),
-    .group   (occ.group),
-    .cs      (occ.dmrs_cs[4*job.dmrs_index +: 4]),
+    .load    (job_start),
+    .size    (job_q.size),
+    .group   (job_occ.group),
+    .cs      (job_occ.dmrs_cs[4*job_q.dmrs_index +: 4]),
     .phi12   (phi12),
     .phi24   (phi24),
     .pop     (ref_pop),
@@ -164,7 +176,10 @@ module chan_est
   assign accept = rd_req_valid & rd_req_ready;
 
   always_ff @(posedge clk) begin
-    if (job_take) begin
+    if (rst) begin
+      req_k <= 7'd0;
+      req_done <= 1'b1;
+    end else if (job_start) begin
       req_k <= 7'd0;
       req_done <= 1'b0;
     end else if (accept) begin
@@ -543,7 +558,10 @@ module chan_est
   assign done_now = write_go & (write_go_addr[6:0] == last_k)
                   | est_e_valid & est_e_last_ant & ue_last_k;
 
-  // memory port: residual reads first, then the unit's own accesses, then the weight unit
+  // Memory port: residual reads first, then the unit's own accesses, then the
+  // weight unit. Every access of the unit sits at a fixed offset from its fetch
+  // slot, so at one lane the LS write (phase 0 of the slot count), the
+  // covariance read (1), the LS read (2) and the residual read (3) never meet.
   logic            mem_ce;
   logic            mem_we;
   logic [7:0]      mem_addr;
@@ -642,10 +660,11 @@ module chan_est
     .cov_count      (cov_count),
     .cov_job        (cov_job),
     .ret_end        (ret_end),
+    .hop_ending     (cov_ending),
     .busy           (cov_busy)
   );
 
-  assign active = job_valid | busy | job_done | ref_busy | smp_valid | op_valid | mul1_valid
+  assign active = job_valid | busy | job_start | job_done | ref_busy | smp_valid | op_valid | mul1_valid
                 | mul2_valid | flushing | ue_valid | sum_valid | write_pending | write_go
                 | cov_busy | res_valid | ce_r_valid | ce_w_valid | back_res | back_wgt
                 | back_own | ce_r_rvalid | ce_w_rvalid | cov_read;

@@ -144,7 +144,8 @@ module combiner
     end
   end
 
-  // conj(w) y per lane, two-stage multipliers
+  // conj(w) y per lane with three two-stage multipliers:
+  // re = y_r (w_r - w_i) + w_i (y_r + y_i), im = y_r (w_r - w_i) + w_r (y_i - y_r)
   logic signed [35:0] lane_re [LANES];
   logic signed [35:0] lane_im [LANES];
 
@@ -154,10 +155,12 @@ module combiner
     logic signed [15:0] w_i;
     logic signed [15:0] y_r;
     logic signed [15:0] y_i;
-    logic signed [31:0] rr;
-    logic signed [31:0] ii;
-    logic signed [31:0] ri;
-    logic signed [31:0] ir;
+    logic signed [16:0] w_diff;
+    logic signed [16:0] y_sum;
+    logic signed [16:0] y_diff;
+    logic signed [32:0] common;
+    logic signed [32:0] real_part;
+    logic signed [32:0] imag_part;
 
     assign ant = sample_ant + 2'(l);
     assign w_r = $signed(weight[32*ant +: 16]);
@@ -165,42 +168,37 @@ module combiner
     assign y_r = $signed(sample_data[32*l +: 16]);
     assign y_i = $signed(sample_data[32*l+16 +: 16]);
 
-    wgt_mult #(.AW(16), .BW(16)) u_rr (.clk(clk), .a(w_r), .b(y_r), .p(rr));
-    wgt_mult #(.AW(16), .BW(16)) u_ii (.clk(clk), .a(w_i), .b(y_i), .p(ii));
-    wgt_mult #(.AW(16), .BW(16)) u_ri (.clk(clk), .a(w_r), .b(y_i), .p(ri));
-    wgt_mult #(.AW(16), .BW(16)) u_ir (.clk(clk), .a(w_i), .b(y_r), .p(ir));
+    assign w_diff = 17'(w_r) - 17'(w_i);
+    assign y_sum = 17'(y_r) + 17'(y_i);
+    assign y_diff = 17'(y_i) - 17'(y_r);
 
-    assign lane_re[l] = 36'(rr) + 36'(ii);
-    assign lane_im[l] = 36'(ri) - 36'(ir);
+    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_common (.clk(clk), .a(y_r), .b(w_diff), .p(common));
+    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_real (.clk(clk), .a(w_i), .b(y_sum), .p(real_part));
+    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_imag (.clk(clk), .a(w_r), .b(y_diff), .p(imag_part));
+
+    assign lane_re[l] = 36'(common) + 36'(real_part);
+    assign lane_im[l] = 36'(common) + 36'(imag_part);
   end
 
-  // group control follows the multipliers
+  // group control follows the partial products; the multipliers' second
+  // stage is the accumulator below
   logic       valid_d1;
-  logic       valid_d2;
   logic       first_d1;
-  logic       first_d2;
   logic       last_d1;
-  logic       last_d2;
   ring_tag_t  tag_d1;
-  ring_tag_t  tag_d2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_d1 <= 1'b0;
-      valid_d2 <= 1'b0;
     end else begin
       valid_d1 <= sample_valid;
-      valid_d2 <= valid_d1;
     end
   end
 
   always_ff @(posedge clk) begin
     first_d1 <= (sample_ant == 2'd0);
-    first_d2 <= first_d1;
     last_d1 <= sample_last;
-    last_d2 <= last_d1;
     tag_d1 <= sample_tag;
-    tag_d2 <= tag_d1;
   end
 
   // sum over lanes and antenna groups
@@ -224,18 +222,18 @@ module combiner
     end
   end
 
-  assign sum_re = (first_d2 ? 38'sd0 : acc_re) + group_re;
-  assign sum_im = (first_d2 ? 38'sd0 : acc_im) + group_im;
+  assign sum_re = (first_d1 ? 38'sd0 : acc_re) + group_re;
+  assign sum_im = (first_d1 ? 38'sd0 : acc_im) + group_im;
 
   always_ff @(posedge clk) begin
-    if (valid_d2) begin
+    if (valid_d1) begin
       acc_re <= sum_re;
       acc_im <= sum_im;
     end
-    if (valid_d2 && last_d2) begin
+    if (valid_d1 && last_d1) begin
       final_re <= sum_re;
       final_im <= sum_im;
-      final_tag <= tag_d2;
+      final_tag <= tag_d1;
     end
   end
 
@@ -243,7 +241,7 @@ module combiner
     if (rst) begin
       final_valid <= 1'b0;
     end else begin
-      final_valid <= valid_d2 && last_d2;
+      final_valid <= valid_d1 && last_d1;
     end
   end
 

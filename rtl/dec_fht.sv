@@ -78,41 +78,43 @@ module dec_fht (
   assign out_index = cycle - 9'(PIPE);
 
   // feed: four lanes, lane l carries v = 8l + t with the mask's signs
-  logic signed [15:0] lane_in [4];
+  logic signed [14:0] lane_in [4];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (^(mask & MASK_OF[{2'(l), time_index}])) begin
-        lane_in[l] <= -16'(combined[ROW_OF[{2'(l), time_index}]]);
+        lane_in[l] <= -combined[ROW_OF[{2'(l), time_index}]];
       end else begin
-        lane_in[l] <= 16'(combined[ROW_OF[{2'(l), time_index}]]);
+        lane_in[l] <= combined[ROW_OF[{2'(l), time_index}]];
       end
     end
   end
 
   // transform across the lanes
-  logic signed [16:0] across [4];
-  logic signed [17:0] spatial [4];
+  // A combined bit is at most 72 LLRs of 128, so a sum of 2^s of them needs
+  // 15 + s bits with the sign. The widths below follow that bound.
+  logic signed [15:0] across [4];
+  logic signed [16:0] spatial [4];
 
   always_ff @(posedge clk) begin
-    across[0] <= 17'(lane_in[0]) + 17'(lane_in[1]);
-    across[1] <= 17'(lane_in[0]) - 17'(lane_in[1]);
-    across[2] <= 17'(lane_in[2]) + 17'(lane_in[3]);
-    across[3] <= 17'(lane_in[2]) - 17'(lane_in[3]);
+    across[0] <= 16'(lane_in[0]) + 16'(lane_in[1]);
+    across[1] <= 16'(lane_in[0]) - 16'(lane_in[1]);
+    across[2] <= 16'(lane_in[2]) + 16'(lane_in[3]);
+    across[3] <= 16'(lane_in[2]) - 16'(lane_in[3]);
   end
 
   always_ff @(posedge clk) begin
-    spatial[0] <= 18'(across[0]) + 18'(across[2]);
-    spatial[2] <= 18'(across[0]) - 18'(across[2]);
-    spatial[1] <= 18'(across[1]) + 18'(across[3]);
-    spatial[3] <= 18'(across[1]) - 18'(across[3]);
+    spatial[0] <= 17'(across[0]) + 17'(across[2]);
+    spatial[2] <= 17'(across[0]) - 17'(across[2]);
+    spatial[1] <= 17'(across[1]) + 17'(across[3]);
+    spatial[3] <= 17'(across[1]) - 17'(across[3]);
   end
 
   // transform along time, spans 4, 2 and 1
   logic       pair_a;
   logic       pair_c;
-  logic signed [19:0] stage_a [4];
-  logic signed [19:0] stage_b [4];
+  logic signed [17:0] stage_a [4];
+  logic signed [18:0] stage_b [4];
   logic signed [19:0] stage_c [4];
 
   // Stages 4 and 1 see their block three cycles after the feed, stage 2
@@ -121,21 +123,21 @@ module dec_fht (
   assign pair_c = !cycle[0];
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    dec_fht_stage #(.SPAN(4), .IN_W(18), .OUT_W(20)) u_span4 (
+    dec_fht_stage #(.SPAN(4), .IN_W(17), .OUT_W(18)) u_span4 (
       .clk      (clk),
       .pair     (pair_a),
       .in_value (spatial[l]),
       .out_value(stage_a[l])
     );
 
-    dec_fht_stage #(.SPAN(2), .IN_W(20), .OUT_W(20)) u_span2 (
+    dec_fht_stage #(.SPAN(2), .IN_W(18), .OUT_W(19)) u_span2 (
       .clk      (clk),
       .pair     (cycle[1]),
       .in_value (stage_a[l]),
       .out_value(stage_b[l])
     );
 
-    dec_fht_stage #(.SPAN(1), .IN_W(20), .OUT_W(20)) u_span1 (
+    dec_fht_stage #(.SPAN(1), .IN_W(19), .OUT_W(20)) u_span1 (
       .clk      (clk),
       .pair     (pair_c),
       .in_value (stage_b[l]),
@@ -143,10 +145,12 @@ module dec_fht (
     );
   end
 
-  // candidates: magnitude, sign as a0, and the payload value they stand for
+  // Candidates: magnitude and sign (a0) per lane. The four candidates of a
+  // cycle share their mask and time index, so those travel once.
   logic              cand_valid [4];
   logic [19:0]       cand_metric [4];
-  logic [10:0]       cand_value [4];
+  logic [3:0]        cand_sign;
+  logic [7:0]        cand_index;
   logic              out_live;
   logic [4:0]        first_order_limit;
 
@@ -157,31 +161,29 @@ module dec_fht (
     for (int l = 0; l < 4; l++) begin
       cand_valid[l] <= out_live && {2'(l), out_index[2:0]} <= first_order_limit;
       cand_metric[l] <= stage_c[l][19] ? 20'(-stage_c[l]) : 20'(stage_c[l]);
-      cand_value[l] <= {out_index[7:3], 2'(l), out_index[2:0], stage_c[l][19]};
+      cand_sign[l] <= stage_c[l][19];
     end
+    cand_index <= out_index[7:0];
   end
 
-  // peak search: larger metric wins, then the smaller payload value
-  function automatic logic better(input logic valid_a, input logic [19:0] metric_a,
-                                  input logic [10:0] value_a, input logic valid_b,
-                                  input logic [19:0] metric_b, input logic [10:0] value_b);
-    if (!valid_a) begin
-      return 1'b0;
-    end
-    if (!valid_b) begin
-      return 1'b1;
-    end
-    if (metric_a != metric_b) begin
-      return metric_a > metric_b;
-    end
-    return value_a < value_b;
+  // Peak search: the larger metric wins, then the smaller payload value
+  // {mask, lane, time, a0}. Within a cycle a lower lane is a smaller value,
+  // so the upper candidate of a pair needs a strictly larger metric.
+  function automatic logic larger(input logic valid_a, input logic [19:0] metric_a,
+                                  input logic valid_b, input logic [19:0] metric_b);
+    return valid_a && (!valid_b || metric_a > metric_b);
   endfunction
 
   logic        pair_valid [2];
   logic [19:0] pair_metric [2];
-  logic [10:0] pair_value [2];
+  logic        pair_upper [2];
+  logic        pair_sign [2];
+  logic [7:0]  pair_index;
   logic        top_valid;
   logic [19:0] top_metric;
+  logic [1:0]  top_lane;
+  logic        top_sign;
+  logic [7:0]  top_index;
   logic [10:0] top_value;
   logic        best_valid;
   logic [19:0] best_metric;
@@ -189,36 +191,43 @@ module dec_fht (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (better(cand_valid[2*p+1], cand_metric[2*p+1], cand_value[2*p+1],
-                 cand_valid[2*p], cand_metric[2*p], cand_value[2*p])) begin
-        pair_valid[p] <= cand_valid[2*p+1];
+      if (larger(cand_valid[2*p+1], cand_metric[2*p+1], cand_valid[2*p], cand_metric[2*p])) begin
+        pair_valid[p] <= 1'b1;
         pair_metric[p] <= cand_metric[2*p+1];
-        pair_value[p] <= cand_value[2*p+1];
+        pair_upper[p] <= 1'b1;
+        pair_sign[p] <= cand_sign[2*p+1];
       end else begin
         pair_valid[p] <= cand_valid[2*p];
         pair_metric[p] <= cand_metric[2*p];
-        pair_value[p] <= cand_value[2*p];
+        pair_upper[p] <= 1'b0;
+        pair_sign[p] <= cand_sign[2*p];
       end
     end
+    pair_index <= cand_index;
   end
 
   always_ff @(posedge clk) begin
-    if (better(pair_valid[1], pair_metric[1], pair_value[1],
-               pair_valid[0], pair_metric[0], pair_value[0])) begin
-      top_valid <= pair_valid[1];
+    if (larger(pair_valid[1], pair_metric[1], pair_valid[0], pair_metric[0])) begin
+      top_valid <= 1'b1;
       top_metric <= pair_metric[1];
-      top_value <= pair_value[1];
+      top_lane <= {1'b1, pair_upper[1]};
+      top_sign <= pair_sign[1];
     end else begin
       top_valid <= pair_valid[0];
       top_metric <= pair_metric[0];
-      top_value <= pair_value[0];
+      top_lane <= {1'b0, pair_upper[0]};
+      top_sign <= pair_sign[0];
     end
+    top_index <= pair_index;
   end
+
+  assign top_value = {top_index[7:3], top_lane, top_index[2:0], top_sign};
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       best_valid <= 1'b0;
-    end else if (better(top_valid, top_metric, top_value, best_valid, best_metric, best_value)) begin
+    end else if (top_valid && (!best_valid || top_metric > best_metric
+                               || (top_metric == best_metric && top_value < best_value))) begin
       best_valid <= 1'b1;
       best_metric <= top_metric;
       best_value <= top_value;

@@ -16,10 +16,9 @@ module dec_out_queue #(
 
   // Entry 0 drives the port. Producers look only at the registered fill, and
   // both next states are formed ahead of the port's ready, which then only
-  // picks one of them, so the late input reaches a single mux level.
+  // picks one of them, so the late input meets a single mux level.
   logic [2:0]   entry_valid;
   logic [W-1:0] entry_data [3];
-  logic         pop;
   logic [2:0]   hold_valid;
   logic [W-1:0] hold_data [3];
   logic [2:0]   pop_valid;
@@ -68,15 +67,22 @@ module dec_out_queue #(
     end
   end
 
-  assign pop = entry_valid[0] && ready;
+  // the state after a transfer, which is the held state while the head is empty
+  logic [2:0]   taken_valid;
+  logic [W-1:0] taken_data [3];
+  logic         taken_new;
+
+  assign taken_valid = entry_valid[0] ? pop_valid : hold_valid;
+  assign taken_data = entry_valid[0] ? pop_data : hold_data;
+  assign taken_new = entry_valid[0] ? pop_valid[0] : hold_valid[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 3'b000;
       head_new <= 1'b0;
-    end else if (pop) begin
-      entry_valid <= pop_valid;
-      head_new <= pop_valid[0];
+    end else if (ready) begin
+      entry_valid <= taken_valid;
+      head_new <= taken_new;
     end else begin
       entry_valid <= hold_valid;
       head_new <= !entry_valid[0] && hold_valid[0];
@@ -84,8 +90,8 @@ module dec_out_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      entry_data <= pop_data;
+    if (ready) begin
+      entry_data <= taken_data;
     end else begin
       entry_data <= hold_data;
     end

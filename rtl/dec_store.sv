@@ -1,8 +1,8 @@
 // LLR store of polar occasions. Two 256x64 banks, word-interleaved, hold 512
-// words as a circular store: a pass-1 pass takes the next ceil(E/8) words,
-// its pass 2 overwrites them, and they are freed as its frame is read out. A
-// bank serves the LLR write first, then the reconstruction's read, then the
-// frame read.
+// words as a circular store. Pass 1 of an occasion takes the next ceil(E/8)
+// words, its pass 2 overwrites them, and they are freed as its frame is read
+// out. A bank serves the LLR write first, then the reconstruction's read,
+// then the frame read.
 module dec_store (
   input  logic        clk,
   input  logic        rst,
@@ -77,15 +77,21 @@ module dec_store (
 
   assign free_words = 10'd512 - (alloc_pointer - release_pointer);
 
-  // packing eight LLRs to a word
+  // Packing eight LLRs to a word. Every byte of a full word is written
+  // before it completes, so the buffer is never cleared. Only the last word
+  // of a pass has its bytes after the last LLR set to zero. A completed word
+  // is written from the buffer in the next cycle, before the following LLRs
+  // change it.
   logic [63:0] pack;
   logic [63:0] merged;
+  logic [7:0]  last_mask;
+  logic [7:0]  write_mask;
   logic        complete;
   logic [2:0]  byte_index;
+  logic [2:0]  last_byte;
   logic        write_pending;
   logic        write_last;
   logic [8:0]  write_address;
-  logic [63:0] write_word;
 
   assign byte_index = llr_index[2:0];
   assign complete = llr_valid && (llr_last || byte_index + 3'(llr_count) == 3'd0);
@@ -98,12 +104,16 @@ module dec_store (
     end
   end
 
+  assign last_byte = byte_index + 3'(llr_count) - 3'd1;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      last_mask[b] = !llr_last || 3'(b) <= last_byte;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pack <= 64'd0;
-    end else if (complete) begin
-      pack <= 64'd0;
-    end else if (llr_valid) begin
+    if (llr_valid) begin
       pack <= merged;
     end
   end
@@ -120,7 +130,7 @@ module dec_store (
 
   always_ff @(posedge clk) begin
     if (complete) begin
-      write_word <= merged;
+      write_mask <= last_mask;
       write_address <= write_base + llr_index[11:3];
       stored_slot <= llr_slot;
       stored_pass_2 <= llr_pass_2;
@@ -129,15 +139,33 @@ module dec_store (
 
   assign stored = write_last;
 
-  // reconstruction read
+  // Reconstruction reads are taken into a request register and served from
+  // there in the next cycle the bank is not written, which keeps the address
+  // adder off the path to the macro.
   logic [8:0] lrd_address;
+  logic       lrd_held;
   logic       lrd_take;
   logic       lrd_pending;
   logic       lrd_bank;
 
-  assign lrd_address = base[lrd_slot] + lrd_word;
-  assign lrd_ready = !rst && !(write_pending && write_address[0] == lrd_address[0]);
-  assign lrd_take = lrd_valid && lrd_ready;
+  assign lrd_ready = !rst && !lrd_held;
+  assign lrd_take = lrd_held && !(write_pending && write_address[0] == lrd_address[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lrd_held <= 1'b0;
+    end else if (lrd_valid && lrd_ready) begin
+      lrd_held <= 1'b1;
+    end else if (lrd_take) begin
+      lrd_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lrd_valid && lrd_ready) begin
+      lrd_address <= base[lrd_slot] + lrd_word;
+    end
+  end
 
   // frame read
   logic       reading;
@@ -176,6 +204,7 @@ module dec_store (
   end
 
   logic [20:0] header_word;
+  logic [63:0] header;
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
@@ -227,19 +256,24 @@ module dec_store (
     end
   end
 
-  assign bank_wdata = write_word;
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_wdata[8*b +: 8] = write_mask[b] ? pack[8*b +: 8] : 8'd0;
+    end
+  end
 
-  // The reconstruction takes the read data straight from the bank, one
-  // cycle after its request was accepted.
+  // The reconstruction takes the read data straight from the bank, in the
+  // cycle after the access.
   assign lrd_rvalid = lrd_pending;
   assign lrd_rdata = bank_rdata[lrd_bank];
 
   // into the port
   assign push = header_push || frame_pending;
-  assign push_data = frame_pending ? bank_rdata[frame_bank] : {36'd0, header_word[20:9], 7'd0, header_word[8:0]};
+  assign header = {36'd0, header_word[20:9], 7'd0, header_word[8:0]};
+  assign push_data = frame_pending ? bank_rdata[frame_bank] : header;
   assign push_last = frame_pending && frame_pending_last;
 
   assign frame_busy = reading || frame_pending;
-  assign busy = frame_busy || write_pending || lrd_pending;
+  assign busy = frame_busy || write_pending || lrd_held || lrd_pending;
 
 endmodule

@@ -1,10 +1,10 @@
-// East UCI port; a core reset keeps only the word already offered
+// East UCI port, which keeps only an offered word through a core reset
 module dec_uci_port (
   input  logic          clk,
   input  logic          east_rst,
   input  logic          core_rst,
   input  logic          push,
-  input  logic [63:0]   push_word,
+  input  logic [52:0]   push_word,
   input  logic [1:0]    push_slot,
   output logic [1:0]    fill,
   output logic          offered,
@@ -16,9 +16,9 @@ module dec_uci_port (
 );
 
   logic        head_new;
-  logic [65:0] head;
+  logic [54:0] head;
 
-  dec_out_queue #(.W(66)) u_queue (
+  dec_out_queue #(.W(55)) u_queue (
     .clk       (clk),
     .rst       (east_rst),
     .push      (push && !core_rst),
@@ -31,9 +31,11 @@ module dec_uci_port (
     .head_new  (head_new)
   );
 
-  assign uci_data = head[63:0];
+  // result word with its reserved bits
+  assign uci_data = {5'd0, head[52:42], head[41:26], 5'd0, head[25:15], head[14:11], 1'b0,
+                     head[10:0]};
   assign offered = head_new;
-  assign offered_slot = head[65:64];
+  assign offered_slot = head[54:53];
   assign busy = fill != 2'd0;
 
 endmodule

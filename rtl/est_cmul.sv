@@ -1,7 +1,7 @@
 // Complex multiply-add over two stages: p = add + a * b, or add + a * conj(b)
-// with CONJ. Both operands split in halves, stage 1 registers the sixteen
-// quarter products, and stage 2 adds them. Stage 2 is registered only with
-// OUT_REG, so a caller can fold its own rounding or accumulation into it.
+// with CONJ. Stage 1 sums the products with the low and with the high half of
+// b, stage 2 adds the two sums. Stage 2 is registered only with OUT_REG, so a
+// caller can fold its own rounding or accumulation into that cycle.
 module est_cmul #(
   parameter int AW = 16,
   parameter int BW = 16,
@@ -21,82 +21,67 @@ module est_cmul #(
   output logic signed [PW-1:0] p_q
 );
 
-  // low halves are unsigned, high halves signed
-  localparam int AL = AW / 2;
-  localparam int AH = AW - AL;
-  localparam int BL = BW / 2;
-  localparam int BH = BW - BL;
-  localparam int LLW = AL + BL + 2;
-  localparam int LHW = AL + BH + 1;
-  localparam int HLW = AH + BL + 1;
-  localparam int HHW = AH + BH;
-  localparam int ADW = ((LLW > DW) ? LLW : DW) + 1;
+  // the low half of b is unsigned, the high half signed
+  localparam int LW = BW / 2;
+  localparam int HW = BW - LW;
+  localparam int PLW = AW + LW + 1;
+  localparam int PHW = AW + HW;
+  localparam int SLW = ((PLW + 1 > DW) ? PLW + 1 : DW) + 1;
+  localparam int SHW = PHW + 1;
 
-  // products ii, qq, iq, qi; the addends ride on ii and qi
-  logic signed [AW-1:0] x [4];
-  logic signed [BW-1:0] y [4];
+  logic signed [LW:0]    bi_low;
+  logic signed [LW:0]    bq_low;
+  logic signed [HW-1:0]  bi_high;
+  logic signed [HW-1:0]  bq_high;
+  logic signed [PLW-1:0] ii_low;
+  logic signed [PLW-1:0] qq_low;
+  logic signed [PLW-1:0] iq_low;
+  logic signed [PLW-1:0] qi_low;
+  logic signed [PHW-1:0] ii_high;
+  logic signed [PHW-1:0] qq_high;
+  logic signed [PHW-1:0] iq_high;
+  logic signed [PHW-1:0] qi_high;
 
-  assign x[0] = a_i;
-  assign y[0] = b_i;
-  assign x[1] = a_q;
-  assign y[1] = b_q;
-  assign x[2] = a_i;
-  assign y[2] = b_q;
-  assign x[3] = a_q;
-  assign y[3] = b_i;
+  assign bi_low = $signed({1'b0, b_i[LW-1:0]});
+  assign bq_low = $signed({1'b0, b_q[LW-1:0]});
+  assign bi_high = b_i[BW-1:LW];
+  assign bq_high = b_q[BW-1:LW];
 
-  logic signed [PW-1:0] whole [4];
+  assign ii_low = a_i * bi_low;
+  assign qq_low = a_q * bq_low;
+  assign iq_low = a_i * bq_low;
+  assign qi_low = a_q * bi_low;
+  assign ii_high = a_i * bi_high;
+  assign qq_high = a_q * bq_high;
+  assign iq_high = a_i * bq_high;
+  assign qi_high = a_q * bi_high;
 
-  for (genvar p = 0; p < 4; p++) begin : g_product
-    logic signed [AL:0]     x_low;
-    logic signed [AH-1:0]   x_high;
-    logic signed [BL:0]     y_low;
-    logic signed [BH-1:0]   y_high;
-    logic signed [ADW-1:0]  low_low;
-    logic signed [LHW-1:0]  low_high;
-    logic signed [HLW-1:0]  high_low;
-    logic signed [HHW-1:0]  high_high;
-    logic signed [DW-1:0]   addend;
-    logic signed [LLW-1:0]  product_low;
+  // stage 1
+  logic signed [SLW-1:0] re_low;
+  logic signed [SLW-1:0] im_low;
+  logic signed [SHW-1:0] re_high;
+  logic signed [SHW-1:0] im_high;
 
-    assign x_low = $signed({1'b0, x[p][AL-1:0]});
-    assign x_high = x[p][AW-1:AL];
-    assign y_low = $signed({1'b0, y[p][BL-1:0]});
-    assign y_high = y[p][BW-1:BL];
-
-    if (p == 0) begin : g_add_i
-      assign addend = add_i;
-    end else if (p == 3) begin : g_add_q
-      assign addend = add_q;
-    end else begin : g_add_none
-      assign addend = '0;
+  always_ff @(posedge clk) begin
+    if (CONJ) begin
+      re_low <= SLW'(add_i) + SLW'(ii_low) + SLW'(qq_low);
+      im_low <= SLW'(add_q) + SLW'(qi_low) - SLW'(iq_low);
+      re_high <= SHW'(ii_high) + SHW'(qq_high);
+      im_high <= SHW'(qi_high) - SHW'(iq_high);
+    end else begin
+      re_low <= SLW'(add_i) + SLW'(ii_low) - SLW'(qq_low);
+      im_low <= SLW'(add_q) + SLW'(iq_low) + SLW'(qi_low);
+      re_high <= SHW'(ii_high) - SHW'(qq_high);
+      im_high <= SHW'(iq_high) + SHW'(qi_high);
     end
-
-    assign product_low = x_low * y_low;
-
-    // stage 1
-    always_ff @(posedge clk) begin
-      low_low <= ADW'(addend) + ADW'(product_low);
-      low_high <= x_low * y_high;
-      high_low <= x_high * y_low;
-      high_high <= x_high * y_high;
-    end
-
-    assign whole[p] = (PW'(high_high) <<< (AL + BL)) + (PW'(low_high) <<< BL)
-                    + (PW'(high_low) <<< AL) + PW'(low_low);
   end
 
   // stage 2
   logic signed [PW-1:0] sum_i;
   logic signed [PW-1:0] sum_q;
 
-  if (CONJ) begin : g_conj
-    assign sum_i = whole[0] + whole[1];
-    assign sum_q = whole[3] - whole[2];
-  end else begin : g_plain
-    assign sum_i = whole[0] - whole[1];
-    assign sum_q = whole[2] + whole[3];
-  end
+  assign sum_i = (PW'(re_high) <<< LW) + PW'(re_low);
+  assign sum_q = (PW'(im_high) <<< LW) + PW'(im_low);
 
   if (OUT_REG) begin : g_out_reg
     always_ff @(posedge clk) begin

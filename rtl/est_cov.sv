@@ -23,10 +23,11 @@ module est_cov
   output logic                       cov_valid,
   input  logic                       cov_ready,
   output logic [COV_TERMS*ACC_W-1:0] cov_data,
-  output logic [9:0]                 cov_count,
+  output logic [10:0]                cov_count,
   output job_t                       cov_job,
 
   output logic                       ret_end,
+  output logic                       hop_ending,
   output logic                       busy
 );
 
@@ -124,7 +125,9 @@ module est_cov
       end
     end
 
-    // multiplier X: the new antenna with antenna 0, or the deferred (3,2)
+    // Multiplier X: the new antenna with antenna 0, or the deferred (3,2). Its
+    // operands are picked as the group enters the input register, so that no
+    // multiplexer sits in front of the multiplier.
     logic signed [EW-1:0] x_a_i;
     logic signed [EW-1:0] x_a_q;
     logic signed [EW-1:0] x_b_i;
@@ -136,11 +139,26 @@ module est_cov
     logic                 x_final;
     logic                 x_hop;
     logic                 x_res;
+    logic                 defer_next;
+    logic                 first_now;
 
-    assign x_a_i = defer ? kept_i[3] : new_i[0];
-    assign x_a_q = defer ? kept_q[3] : new_q[0];
-    assign x_b_i = defer ? kept_i[2] : kept_i[0];
-    assign x_b_q = defer ? kept_q[2] : kept_q[0];
+    assign defer_next = valid_0 & (group_0 == 2'd3);
+    assign first_now = valid_0 & (group_0 == 2'd0);
+
+    always_ff @(posedge clk) begin
+      x_a_i <= defer_next ? new_i[0] : in_data[EW-1:0];
+      x_a_q <= defer_next ? new_q[0] : in_data[2*EW-1:EW];
+      if (defer_next) begin
+        x_b_i <= kept_i[2];
+        x_b_q <= kept_q[2];
+      end else if (first_now) begin
+        x_b_i <= new_i[0];
+        x_b_q <= new_q[0];
+      end else begin
+        x_b_i <= kept_i[0];
+        x_b_q <= kept_q[0];
+      end
+    end
 
     est_cmul #(.AW(EW), .BW(EW), .DW(1), .PW(PW), .CONJ(1'b1), .OUT_REG(1'b0)) u_cross_x (
       .clk   (clk),
@@ -209,21 +227,22 @@ module est_cov
 
     // squares
     logic signed [PW-1:0] d_value;
-    logic signed [PW-1:0] d_unused;
-    logic                 d_valid;
-    logic [1:0]           d_term;
+    logic signed [2*EW-1:0] product_i;
+    logic signed [2*EW-1:0] product_q;
+    logic [2*EW-2:0]        square_i;
+    logic [2*EW-2:0]        square_q;
+    logic                   d_valid;
+    logic [1:0]             d_term;
 
-    est_cmul #(.AW(EW), .BW(EW), .DW(1), .PW(PW), .CONJ(1'b1), .OUT_REG(1'b0)) u_diag (
-      .clk   (clk),
-      .a_i   (new_i[0]),
-      .a_q   (new_q[0]),
-      .b_i   (new_i[0]),
-      .b_q   (new_q[0]),
-      .add_i (1'b0),
-      .add_q (1'b0),
-      .p_i   (d_value),
-      .p_q   (d_unused)
-    );
+    assign product_i = new_i[0] * new_i[0];
+    assign product_q = new_q[0] * new_q[0];
+
+    always_ff @(posedge clk) begin
+      square_i <= product_i[2*EW-2:0];
+      square_q <= product_q[2*EW-2:0];
+    end
+
+    assign d_value = PW'(square_i) + PW'(square_q);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -444,6 +463,17 @@ module est_cov
     end
   end
 
+  // a hop's last group is in the pipeline and its sums are not yet held
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hop_ending <= 1'b0;
+    end else if (in_valid && in_last_of_hop) begin
+      hop_ending <= 1'b1;
+    end else if (closing) begin
+      hop_ending <= 1'b0;
+    end
+  end
+
   // holding register on the cov bus
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -464,7 +494,7 @@ module est_cov
         cov_data[ACC_W*(ANTENNAS+2*c) +: ACC_W] <= (upd_cross[c] && fin_cross[c]) ? sum_re[c] : acc_re[c];
         cov_data[ACC_W*(ANTENNAS+2*c+1) +: ACC_W] <= (upd_cross[c] && fin_cross[c]) ? sum_im[c] : acc_im[c];
       end
-      cov_count <= 10'(count + 11'd1);
+      cov_count <= count + 11'd1;
       cov_job <= hop_job;
     end
   end

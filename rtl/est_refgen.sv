@@ -85,7 +85,9 @@ module est_refgen
   logic [PTR_W:0] pending;
   logic       start;
 
-  assign start = running & (pending < (PTR_W+1)'(DEPTH));
+  logic started_last;
+
+  assign start = running & !started_last & (pending < (PTR_W+1)'(DEPTH));
 
   logic [7:0] t_sum;
   logic [7:0] step_sum;
@@ -95,13 +97,23 @@ module est_refgen
   assign step_sum = {1'b0, t_step} + {1'b0, root};
   assign cs_sum = {1'b0, cs_acc} + {1'b0, shift};
 
+  // The root comes from a table of the group one cycle after load, and the
+  // first element starts after that.
+  logic       priming;
+  logic [4:0] group_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
+      priming <= 1'b0;
       started <= 7'd0;
     end else if (load) begin
-      running <= 1'b1;
+      running <= 1'b0;
+      priming <= 1'b1;
       started <= 7'd0;
+    end else if (priming) begin
+      running <= 1'b1;
+      priming <= 1'b0;
     end else if (start) begin
       running <= n_index != last_n;
       started <= started + 7'd1;
@@ -112,15 +124,17 @@ module est_refgen
     if (load) begin
       zc <= size[1];
       long_zc <= size[0];
+      group_q <= group;
       last_n <= 7'((12 << size) - 1);
       n_index <= 7'd0;
       shift <= cs;
       cs_acc <= 4'd0;
-      root <= zc_root(size[0], group);
       zc_len <= size[0] ? 7'd89 : 7'd47;
       m_index <= 7'd0;
       t_acc <= 7'd0;
-      t_step <= zc_root(size[0], group);
+    end else if (priming) begin
+      root <= zc_root(long_zc, group_q);
+      t_step <= zc_root(long_zc, group_q);
     end else if (start) begin
       n_index <= n_index + 7'd1;
       cs_acc <= (cs_sum >= 5'd12) ? 4'(cs_sum - 5'd12) : cs_sum[3:0];
@@ -154,6 +168,8 @@ module est_refgen
     end
   end
 
+  assign started_last = valid_1;
+
   always_ff @(posedge clk) begin
     zc_1 <= zc;
     shift_phase_1 <= shift_phase(cs_acc);
@@ -181,39 +197,53 @@ module est_refgen
     end
   end
 
-  // stage 3: quarter-wave lookup into the queue
-  logic [12:0] cos_value;
+  // stage 3: one quarter-wave table read twice, cos then sin, so a new
+  // element may start only every other cycle
+  logic        valid_3;
+  logic [9:0]  phase_3;
+  logic [12:0] cos_3;
+  logic [12:0] table_value;
   logic [12:0] sin_value;
   logic signed [13:0] new_i;
   logic signed [13:0] new_q;
 
   est_cos_rom u_cos_rom (
-    .index ({1'b0, phase_2[7:0]}),
-    .value (cos_value)
+    .index (valid_3 ? 9'd256 - {1'b0, phase_3[7:0]} : {1'b0, phase_2[7:0]}),
+    .value (table_value)
   );
 
-  est_cos_rom u_sin_rom (
-    .index (9'd256 - {1'b0, phase_2[7:0]}),
-    .value (sin_value)
-  );
+  assign sin_value = table_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_3 <= phase_2;
+    cos_3 <= table_value;
+  end
 
   always_comb begin
-    case (phase_2[9:8])
+    case (phase_3[9:8])
       2'd0: begin
-        new_i = $signed({1'b0, cos_value});
+        new_i = $signed({1'b0, cos_3});
         new_q = $signed({1'b0, sin_value});
       end
       2'd1: begin
         new_i = -$signed({1'b0, sin_value});
-        new_q = $signed({1'b0, cos_value});
+        new_q = $signed({1'b0, cos_3});
       end
       2'd2: begin
-        new_i = -$signed({1'b0, cos_value});
+        new_i = -$signed({1'b0, cos_3});
         new_q = -$signed({1'b0, sin_value});
       end
       default: begin
         new_i = $signed({1'b0, sin_value});
-        new_q = -$signed({1'b0, cos_value});
+        new_q = -$signed({1'b0, cos_3});
       end
     endcase
   end
@@ -228,7 +258,7 @@ module est_refgen
       write_ptr <= '0;
       read_ptr <= '0;
     end else begin
-      if (valid_2) begin
+      if (valid_3) begin
         write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
@@ -238,7 +268,7 @@ module est_refgen
   end
 
   always_ff @(posedge clk) begin
-    if (valid_2) begin
+    if (valid_3) begin
       queue_i[write_ptr] <= new_i;
       queue_q[write_ptr] <= new_q;
     end
@@ -254,6 +284,6 @@ module est_refgen
 
   assign r_i = queue_i[read_ptr];
   assign r_q = queue_q[read_ptr];
-  assign busy = running | valid_1 | valid_2;
+  assign busy = priming | running | valid_1 | valid_2 | valid_3;
 
 endmodule

@@ -15,7 +15,7 @@ module irc_weights
   input  logic                       cov_valid,
   output logic                       cov_ready,
   input  logic [COV_TERMS*ACC_W-1:0] cov_data,
-  input  logic [9:0]                 cov_count,
+  input  logic [10:0]                cov_count,
   input  job_t                       cov_job,
 
   output logic                       ce_rd_valid,
@@ -40,7 +40,6 @@ module irc_weights
   localparam logic [47:0] DEN_MAX = '1;
   localparam logic [47:0] DQ_MIN = 48'd1 << 26;
 
-  // ------------------------------------------------------------------
   // operand codes of the two read ports (complex pairs)
   localparam logic [4:0] C_PAIR0 = 5'd4;
   localparam logic [4:0] C_TEMP  = 5'd10;
@@ -136,35 +135,37 @@ module irc_weights
       6'd17: op_at = '{OP_LS,   2'd3, 2'd2, 1'b0};
       6'd18: op_at = '{OP_DQ,   2'd3, 2'd3, 1'b1};
       6'd19: op_at = '{OP_WAIT, 2'd3, 2'd3, 1'b1};
+      // S(i,j) replaces L(i,j) once no other S of row i reads it
       6'd20: op_at = '{OP_S,    2'd1, 2'd0, 1'b1};
       6'd21: op_at = '{OP_AS,   2'd1, 2'd0, 1'b1};
       6'd22: op_at = '{OP_S,    2'd2, 2'd0, 1'b1};
-      6'd23: op_at = '{OP_AS,   2'd2, 2'd0, 1'b1};
-      6'd24: op_at = '{OP_S,    2'd3, 2'd0, 1'b1};
-      6'd25: op_at = '{OP_AS,   2'd3, 2'd0, 1'b1};
-      6'd26: op_at = '{OP_S,    2'd2, 2'd1, 1'b1};
-      6'd27: op_at = '{OP_AS,   2'd2, 2'd1, 1'b1};
-      6'd28: op_at = '{OP_S,    2'd3, 2'd1, 1'b1};
-      6'd29: op_at = '{OP_AS,   2'd3, 2'd1, 1'b1};
-      6'd30: op_at = '{OP_S,    2'd3, 2'd2, 1'b1};
-      6'd31: op_at = '{OP_AS,   2'd3, 2'd2, 1'b1};
+      6'd23: op_at = '{OP_S,    2'd2, 2'd1, 1'b0};
+      6'd24: op_at = '{OP_AS,   2'd2, 2'd0, 1'b1};
+      6'd25: op_at = '{OP_AS,   2'd2, 2'd1, 1'b0};
+      6'd26: op_at = '{OP_S,    2'd3, 2'd0, 1'b1};
+      6'd27: op_at = '{OP_S,    2'd3, 2'd1, 1'b0};
+      6'd28: op_at = '{OP_S,    2'd3, 2'd2, 1'b0};
+      6'd29: op_at = '{OP_AS,   2'd3, 2'd0, 1'b1};
+      6'd30: op_at = '{OP_AS,   2'd3, 2'd1, 1'b0};
+      6'd31: op_at = '{OP_AS,   2'd3, 2'd2, 1'b0};
       6'd32: op_at = '{OP_PD1,  2'd0, 2'd0, 1'b1};
       6'd33: op_at = '{OP_PD1,  2'd1, 2'd1, 1'b0};
       6'd34: op_at = '{OP_PD1,  2'd2, 2'd2, 1'b0};
       6'd35: op_at = '{OP_PD1,  2'd3, 2'd3, 1'b0};
       6'd36: op_at = '{OP_EXP,  2'd0, 2'd0, 1'b1};
-      6'd37: op_at = '{OP_PD2,  2'd0, 2'd0, 1'b0};
-      6'd38: op_at = '{OP_PD2,  2'd1, 2'd1, 1'b0};
-      6'd39: op_at = '{OP_PD2,  2'd2, 2'd2, 1'b0};
-      6'd40: op_at = '{OP_PD2,  2'd3, 2'd3, 1'b0};
-      6'd41: op_at = '{OP_PO,   2'd1, 2'd0, 1'b0};
-      6'd42: op_at = '{OP_PO,   2'd2, 2'd0, 1'b0};
-      6'd43: op_at = '{OP_PO,   2'd2, 2'd1, 1'b0};
-      6'd44: op_at = '{OP_PO,   2'd3, 2'd0, 1'b0};
-      6'd45: op_at = '{OP_PO,   2'd3, 2'd1, 1'b0};
-      6'd46: op_at = '{OP_PO,   2'd3, 2'd2, 1'b0};
-      6'd47: op_at = '{OP_TC,   2'd0, 2'd0, 1'b1};
-      6'd48: op_at = '{OP_KO,   2'd0, 2'd0, 1'b0};
+      6'd37: op_at = '{OP_KO,   2'd0, 2'd0, 1'b0};
+      6'd38: op_at = '{OP_PD2,  2'd0, 2'd0, 1'b0};
+      6'd39: op_at = '{OP_PD2,  2'd1, 2'd1, 1'b0};
+      6'd40: op_at = '{OP_PD2,  2'd2, 2'd2, 1'b0};
+      6'd41: op_at = '{OP_PD2,  2'd3, 2'd3, 1'b0};
+      6'd42: op_at = '{OP_PO,   2'd1, 2'd0, 1'b0};
+      6'd43: op_at = '{OP_PO,   2'd2, 2'd0, 1'b0};
+      6'd44: op_at = '{OP_PO,   2'd2, 2'd1, 1'b0};
+      6'd45: op_at = '{OP_PO,   2'd3, 2'd0, 1'b0};
+      6'd46: op_at = '{OP_PO,   2'd3, 2'd1, 1'b0};
+      6'd47: op_at = '{OP_PO,   2'd3, 2'd2, 1'b0};
+      // the diagonal of P was written at least six cycles before
+      6'd48: op_at = '{OP_TC,   2'd0, 2'd0, 1'b0};
       default: op_at = '{OP_END, 2'd0, 2'd0, 1'b1};
     endcase
   endfunction
@@ -180,18 +181,11 @@ module irc_weights
     pair = C_PAIR0 + 5'(base) + 5'(j);
   endfunction
 
-  // round half up by shift bits
-  function automatic logic signed [63:0] round_shift(input logic signed [63:0] value,
-                                                     input logic [5:0] shift);
-    logic signed [63:0] half;
-    half = (shift == 6'd0) ? 64'sd0 : (64'sd1 <<< (shift - 6'd1));
-    round_shift = (value + half) >>> shift;
-  endfunction
-
-  function automatic logic signed [BW-1:0] sat25(input logic signed [63:0] value);
-    if (value > 64'sd16777215) begin
+  // saturation of a write-back result
+  function automatic logic signed [BW-1:0] sat25(input logic signed [AW:0] value);
+    if (value > (AW+1)'(16777215)) begin
       sat25 = 25'sd16777215;
-    end else if (value < -64'sd16777216) begin
+    end else if (value < -(AW+1)'(16777216)) begin
       sat25 = -25'sd16777216;
     end else begin
       sat25 = value[BW-1:0];
@@ -199,20 +193,20 @@ module irc_weights
   endfunction
 
   // symmetric, so that every entry of P can be negated in 18 bits
-  function automatic logic signed [17:0] sat18(input logic signed [63:0] value);
-    if (value > 64'sd131071) begin
+  function automatic logic signed [17:0] sat18(input logic signed [AW:0] value);
+    if (value > (AW+1)'(131071)) begin
       sat18 = 18'sd131071;
-    end else if (value < -64'sd131071) begin
+    end else if (value < -(AW+1)'(131071)) begin
       sat18 = -18'sd131071;
     end else begin
       sat18 = value[17:0];
     end
   endfunction
 
-  function automatic logic signed [15:0] sat16(input logic signed [63:0] value);
-    if (value > 64'sd32767) begin
+  function automatic logic signed [15:0] sat16(input logic signed [AW:0] value);
+    if (value > (AW+1)'(32767)) begin
       sat16 = 16'sd32767;
-    end else if (value < -64'sd32768) begin
+    end else if (value < -(AW+1)'(32768)) begin
       sat16 = -16'sd32768;
     end else begin
       sat16 = value[15:0];
@@ -228,7 +222,6 @@ module irc_weights
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // hop state
   typedef enum logic [2:0] {
     HOP_IDLE,
@@ -240,11 +233,11 @@ module irc_weights
 
   hop_state_t        state;
   job_t              job;
-  logic [9:0]        count;
+  logic [10:0]       count;
   logic [15:0]       load;
   logic [7:0]        size_m;
   logic [4:0]        load_step;
-  logic [25:0]       count_load;
+  logic [26:0]       count_load;
   logic [45:0]       top_or;
   logic signed [6:0] cov_shift;
 
@@ -263,7 +256,7 @@ module irc_weights
   logic signed [7:0]    safe_shift;
   logic [4:0]           shift;
 
-  // solver sequencer
+  // solver state
   logic [5:0]  op_pc;
   logic [2:0]  term;
   op_t         op;
@@ -285,7 +278,6 @@ module irc_weights
   logic        wb_neg;
   logic [1:0]  wb_index;
 
-  // ------------------------------------------------------------------
   // term decoder of the solver
   logic [1:0] k_dq;
   logic [1:0] k_n;
@@ -378,11 +370,11 @@ module irc_weights
           acc_mode = imag_s ? AC_SUM1 : AC_SUM0;
           neg_b = ~imag_s;
         end
-        wb_kind = WB_TEMP;
+        wb_kind = WB_PAIR;
         wb_shift = 7'd23;
       end
       OP_AS: begin
-        x_code = C_TEMP;
+        x_code = pair(op.i, op.j);
         y_code = C_MANT0 + 5'(op.i);
         pattern = PT_RR_IR;
         acc_mode = AC_SPLIT;
@@ -441,43 +433,45 @@ module irc_weights
     endcase
   end
 
-  // ------------------------------------------------------------------
   // solver sequencer
   logic issue_ok;
   logic solve_end;
 
-  assign op = op_at(op_pc);
-
+  // an operation that needs earlier results starts on an empty pipeline, and a
+  // wait ends when its pivot is done
   always_comb begin
-    issue_ok = (state == HOP_SOLVE) && !(op.drain && pipe_busy);
-    case (op.kind)
-      OP_WAIT: issue_ok = issue_ok && m_valid[op.j];
-      OP_EXP: issue_ok = issue_ok;
-      OP_END: issue_ok = 1'b0;
-      default: issue_ok = issue_ok;
-    endcase
+    issue_ok = (state == HOP_SOLVE) && !(op.drain && term == 3'd0 && pipe_busy);
+    if (op.kind == OP_WAIT) begin
+      issue_ok = issue_ok && m_valid[op.j];
+    end
+    if (op.kind == OP_END) begin
+      issue_ok = 1'b0;
+    end
   end
 
   assign issue = issue_ok && (op.kind != OP_WAIT) && (op.kind != OP_EXP);
   assign solve_end = (state == HOP_SOLVE) && (op.kind == OP_END) && !pipe_busy;
 
+  // the program word is fetched one step ahead, so the decode starts from a register
   always_ff @(posedge clk) begin
     if (rst) begin
       op_pc <= '0;
       term <= '0;
+      op <= op_at(6'd0);
     end else if (state != HOP_SOLVE) begin
       op_pc <= '0;
       term <= '0;
+      op <= op_at(6'd0);
     end else if (issue_ok) begin
       if (term == term_count - 3'd1) begin
         term <= '0;
         op_pc <= op_pc + 6'd1;
+        op <= op_at(op_pc + 6'd1);
       end else begin
         term <= term + 3'd1;
       end
     end
   end
-  // ------------------------------------------------------------------
   // per-subcarrier schedule, one start every eight cycles
   logic [2:0]   phase;
   logic         sub_start;
@@ -499,7 +493,7 @@ module irc_weights
   logic [24:0]  peak;
   logic         first_pending;
   logic signed [48:0] gamma;
-  logic [15:0]  rm_hold;
+  logic [13:0]  rm_hold;
   logic [5:0]   exp_hold;
   logic [15:0]  w_word [8];
   logic         w_pending;
@@ -544,7 +538,6 @@ module irc_weights
     end
   end
 
-  // ------------------------------------------------------------------
   // operand read ports
   logic signed [BW-1:0] x_re;
   logic signed [BW-1:0] x_im;
@@ -552,16 +545,18 @@ module irc_weights
   logic signed [BW-1:0] y_im;
   logic [19:0]          trace;
   logic [31:0]          h_sel;
-  logic [15:0]          rm_now;
+  logic [13:0]          rm_now;
   logic                 recip_done;
   logic [23:0]          recip_mant;
   logic [5:0]           recip_exp;
 
   assign trace = 20'(p_diag[0]) + 20'(p_diag[1]) + 20'(p_diag[2]) + 20'(p_diag[3]);
   assign h_sel = h_hold[sub_a];
-  assign rm_now = stage[26] ? recip_mant[15:0] : rm_hold;
+  assign rm_now = stage[26] ? recip_mant[13:0] : rm_hold;
 
-  function automatic logic [2*BW-1:0] port_read(input logic [4:0] code);
+  // Each read port has only the sources its operands come from: bank entries,
+  // count, the count reciprocal and G on X, and the scale factors and h on Y.
+  function automatic logic [2*BW-1:0] port_x(input logic [4:0] code);
     logic signed [BW-1:0] re;
     logic signed [BW-1:0] im;
     re = '0;
@@ -577,15 +572,36 @@ module irc_weights
           re = bank[16];
           im = bank[17];
         end
-        5'd11, 5'd12, 5'd13, 5'd14: re = BW'(m_mant[2'(code - C_MANT0)]);
         C_COUNT: re = BW'(count);
-        C_LOAD: re = BW'(load);
-        C_TRACE: re = BW'(trace);
         C_RMC: re = BW'(rm_count);
         C_G: begin
           re = g_re[sub_slot][sub_a];
           im = g_im[sub_slot][sub_a];
         end
+        default: begin
+          re = '0;
+          im = '0;
+        end
+      endcase
+    end
+    port_x = {im, re};
+  endfunction
+
+  function automatic logic [2*BW-1:0] port_y(input logic [4:0] code);
+    logic signed [BW-1:0] re;
+    logic signed [BW-1:0] im;
+    re = '0;
+    im = '0;
+    if (code < 5'd4) begin
+      re = bank[5'(code[1:0])];
+    end else if (code < C_TEMP) begin
+      re = bank[4 + 2 * (code - C_PAIR0)];
+      im = bank[5 + 2 * (code - C_PAIR0)];
+    end else begin
+      case (code)
+        5'd11, 5'd12, 5'd13, 5'd14: re = BW'(m_mant[2'(code - C_MANT0)]);
+        C_LOAD: re = BW'(load);
+        C_TRACE: re = BW'(trace);
         C_H: begin
           re = BW'($signed(h_sel[15:0]));
           im = BW'($signed(h_sel[31:16]));
@@ -598,7 +614,7 @@ module irc_weights
         end
       endcase
     end
-    port_read = {im, re};
+    port_y = {im, re};
   endfunction
 
   // the issue bundle of this cycle: hop scale step, solver or subcarrier pipeline
@@ -625,7 +641,7 @@ module irc_weights
   assign scale_issue = (state == HOP_SCALE) && (load_step == 5'd0);
   assign shift_now = first_pending ? shift_choice : shift;
   assign exp_now = stage[26] ? recip_exp : exp_hold;
-  assign weight_shift = 8'(exp_now) + 8'sd4 - 8'(shift_now);
+  assign weight_shift = 8'(exp_now) + 8'sd2 - 8'(shift_now);
 
   always_comb begin
     any_issue = 1'b0;
@@ -676,8 +692,8 @@ module irc_weights
   logic signed [BW-1:0] mb_a_q;
   logic signed [BW-1:0] mb_b_q;
 
-  assign x_pair = port_read(use_x);
-  assign y_pair = port_read(use_y);
+  assign x_pair = port_x(use_x);
+  assign y_pair = port_y(use_y);
   assign x_re = x_pair[BW-1:0];
   assign x_im = x_pair[2*BW-1:BW];
   assign y_re = y_pair[BW-1:0];
@@ -761,7 +777,6 @@ module irc_weights
     .p   (prod_b)
   );
 
-  // ------------------------------------------------------------------
   // accumulate three cycles after issue, write back in the two cycles after that
   typedef struct packed {
     acc_mode_t  acc;
@@ -855,8 +870,13 @@ module irc_weights
     end
   end
 
-  // write-back: shift in the first cycle, round, negate and saturate in the second
+  // Write-back: shift in the first cycle, round and saturate in the second.
+  // A negated result uses -rnd(x, s) = rnd(~x, s), true for s >= 1, which
+  // holds for every negated write-back (the A scalings shift by 14 to 24).
   logic [5:0]          wb_amount;
+  logic                 wb_flip;
+  logic signed [AW-1:0] source0;
+  logic signed [AW-1:0] source1;
   logic signed [AW-1:0] shifted0;
   logic signed [AW-1:0] shifted1;
   logic                 round_bit0;
@@ -869,10 +889,13 @@ module irc_weights
   logic signed [AW:0]   out1;
 
   assign wb_amount = (wb_a.shift > 7'd55) ? 6'd55 : wb_a.shift[5:0];
-  assign shifted0 = acc0 >>> wb_amount;
-  assign shifted1 = acc1 >>> wb_amount;
-  assign round_bit0 = (wb_amount == 6'd0) ? 1'b0 : acc0[wb_amount - 6'd1];
-  assign round_bit1 = (wb_amount == 6'd0) ? 1'b0 : acc1[wb_amount - 6'd1];
+  assign wb_flip = wb_a.neg && (wb_a.kind != WB_OFFSET);
+  assign source0 = wb_flip ? ~acc0 : acc0;
+  assign source1 = wb_flip ? ~acc1 : acc1;
+  assign shifted0 = source0 >>> wb_amount;
+  assign shifted1 = source1 >>> wb_amount;
+  assign round_bit0 = (wb_amount == 6'd0) ? 1'b0 : source0[wb_amount - 6'd1];
+  assign round_bit1 = (wb_amount == 6'd0) ? 1'b0 : source1[wb_amount - 6'd1];
 
   always_ff @(posedge clk) begin
     shifted0_q <= shifted0;
@@ -881,14 +904,9 @@ module irc_weights
     round_bit1_q <= round_bit1;
   end
 
-  assign out0 = (wb_b.neg && wb_b.kind != WB_OFFSET) ?
-                (AW+1)'(~shifted0_q) + (AW+1)'(!round_bit0_q) :
-                (AW+1)'(shifted0_q) + (AW+1)'(round_bit0_q);
-  assign out1 = wb_b.neg ?
-                (AW+1)'(~shifted1_q) + (AW+1)'(!round_bit1_q) :
-                (AW+1)'(shifted1_q) + (AW+1)'(round_bit1_q);
+  assign out0 = (AW+1)'(shifted0_q) + (AW+1)'(round_bit0_q);
+  assign out1 = (AW+1)'(shifted1_q) + (AW+1)'(round_bit1_q);
 
-  // ------------------------------------------------------------------
   // square root and reciprocal
   logic        sqrt_start;
   logic        sqrt_done;
@@ -932,7 +950,7 @@ module irc_weights
     if (state == HOP_WEIGHTS) begin
       recip_wide = 1'b0;
       recip_prepare = stage[17];
-      recip_start = stage[18];
+      recip_start = stage[19];
     end else if (scale_issue) begin
       recip_prepare = 1'b1;
       recip_value = 48'(count);
@@ -942,21 +960,21 @@ module irc_weights
     end
   end
 
-  logic recip_prepared;
+  logic [1:0] recip_prepared;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      recip_prepared <= 1'b0;
+      recip_prepared <= '0;
     end else begin
-      recip_prepared <= recip_prepare && (state != HOP_WEIGHTS);
+      recip_prepared <= {recip_prepared[0], recip_prepare && (state != HOP_WEIGHTS)};
     end
   end
 
   wgt_recip u_recip (
     .clk     (clk),
     .rst     (rst),
-    .prepare (recip_prepare),
-    .start   (recip_start || recip_prepared),
+    .load    (recip_prepare),
+    .start   (recip_start || recip_prepared[1]),
     .wide    (recip_wide),
     .value   (recip_value),
     .done    (recip_done),
@@ -964,7 +982,6 @@ module irc_weights
     .exp     (recip_exp)
   );
 
-  // ------------------------------------------------------------------
   // hop sequencing, covariance normalization and engine storage
   logic signed [43:0] cov_term;
   logic signed [46:0] cov_diag;
@@ -1074,7 +1091,7 @@ module irc_weights
   always_ff @(posedge clk) begin
     if (state == HOP_IDLE) begin
       job <= cov_job;
-      count <= (cov_count == '0) ? 10'd1 : cov_count;
+      count <= (cov_count == '0) ? 11'd1 : 11'(cov_count);
       load <= occ_table[cov_job.slot].diag_load;
       size_m <= 8'(n_sc(cov_job.size));
     end
@@ -1095,7 +1112,7 @@ module irc_weights
   always_ff @(posedge clk) begin
     if (state == HOP_SCALE) begin
       if (load_step == 5'd3) begin
-        count_load <= 26'(prod_a);
+        count_load <= 27'(prod_a);
         top_or <= '0;
       end
       if (load_step >= 5'd5 && load_step <= 5'd8) begin
@@ -1132,24 +1149,28 @@ module irc_weights
   end
 
   // bank writes
-  logic signed [63:0] a_fixed;
+  logic [3:0]  a_amount;
+  logic [24:0] a_shifted;
+  logic [24:0] a_fixed;
 
-  assign a_fixed = round_shift(64'(recip_mant), recip_exp - 6'd14);
+  assign a_amount = 4'(recip_exp - 6'd14);
+  assign a_shifted = {1'b0, recip_mant} >> a_amount;
+  assign a_fixed = a_shifted + ((a_amount == 4'd0) ? 25'd0 : 25'(recip_mant[5'(a_amount) - 5'd1]));
 
   always_ff @(posedge clk) begin
     if (state == HOP_SCALE && load_step >= 5'd10) begin
       bank[5'(load_step - 5'd10)] <= cov_clip;
     end
     if (recip_done && recip_owner == RO_COLUMN) begin
-      bank[5'(sqrt_column)] <= sat25(a_fixed);
+      bank[5'(sqrt_column)] <= $signed(a_fixed);
     end
     if (wb_b.kind == WB_PAIR) begin
-      bank[4 + 2 * (wb_b.dst - C_PAIR0)] <= sat25(64'(out0));
-      bank[5 + 2 * (wb_b.dst - C_PAIR0)] <= sat25(64'(out1));
+      bank[4 + 2 * (wb_b.dst - C_PAIR0)] <= sat25(out0);
+      bank[5 + 2 * (wb_b.dst - C_PAIR0)] <= sat25(out1);
     end
     if (wb_b.kind == WB_TEMP) begin
-      bank[16] <= sat25(64'(out0));
-      bank[17] <= sat25(64'(out1));
+      bank[16] <= sat25(out0);
+      bank[17] <= sat25(out1);
     end
   end
 
@@ -1168,11 +1189,11 @@ module irc_weights
       p_exp <= 6'(length64(64'(p_or)) - 7'd17);
     end
     if (wb_b.kind == WB_PDIAG) begin
-      p_diag[wb_b.index] <= sat18(64'(out0));
+      p_diag[wb_b.index] <= sat18(out0);
     end
     if (wb_b.kind == WB_PLOW) begin
-      p_re[3'(wb_b.dst - C_PAIR0)] <= sat18(64'(out0));
-      p_im[3'(wb_b.dst - C_PAIR0)] <= sat18(64'(out1));
+      p_re[3'(wb_b.dst - C_PAIR0)] <= sat18(out0);
+      p_im[3'(wb_b.dst - C_PAIR0)] <= sat18(out1);
     end
     if (wb_b.kind == WB_TRACE) begin
       safe_shift <= (8'sd60 - 8'(p_exp) + 8'(cov_shift) - 8'(trace_length)) >>> 1;
@@ -1186,7 +1207,6 @@ module irc_weights
     end
   end
 
-  // ------------------------------------------------------------------
   // channel-estimate reads into a two-word queue
   assign ce_rd_valid = (state == HOP_SOLVE || state == HOP_WEIGHTS) &&
                        (fill + inflight < 2'd2) && (issued < size_m);
@@ -1232,15 +1252,14 @@ module irc_weights
       end
     end
   end
-  // ------------------------------------------------------------------
-  // subcarrier lanes: lane l forms G[l] in phases 0-3 and G[l+2] in phases 4-7
+  // subcarrier lanes: lane l forms G[l] in phases 0-3 and G[l+2] in phases 4-7,
+  // each complex product with three multipliers:
+  // re = p_r (h_r + h_i) - (p_r + p_i) h_i, im = p_r (h_r + h_i) + (p_i - p_r) h_r
   logic [1:0]  lane_phase_d1;
   logic [1:0]  lane_phase_d2;
-  logic [1:0]  lane_phase_d3;
   logic        lane_on;
   logic        lane_on_d1;
   logic        lane_on_d2;
-  logic        lane_on_d3;
   logic signed [35:0] lane_re [2];
   logic signed [35:0] lane_im [2];
 
@@ -1251,14 +1270,17 @@ module irc_weights
     logic [1:0] b;
     logic signed [17:0] p_r;
     logic signed [17:0] p_i;
+    logic signed [15:0] h_r;
+    logic signed [15:0] h_i;
     logic signed [17:0] p_r_q;
-    logic signed [17:0] p_i_q;
+    logic signed [18:0] p_diff_q;
+    logic signed [18:0] p_sum_q;
+    logic signed [16:0] h_sum_q;
     logic signed [15:0] h_r_q;
     logic signed [15:0] h_i_q;
-    logic signed [33:0] rr;
-    logic signed [33:0] ii;
-    logic signed [33:0] ri;
-    logic signed [33:0] ir;
+    logic signed [34:0] common;
+    logic signed [34:0] imag_part;
+    logic signed [34:0] real_part;
 
     assign a = 2'(l) + {phase[2], 1'b0};
     assign b = phase[1:0];
@@ -1276,26 +1298,31 @@ module irc_weights
       end
     end
 
+    assign h_r = $signed(h_head[32*b +: 16]);
+    assign h_i = $signed(h_head[32*b+16 +: 16]);
+
     always_ff @(posedge clk) begin
       p_r_q <= p_r;
-      p_i_q <= p_i;
-      h_r_q <= $signed(h_head[32*b +: 16]);
-      h_i_q <= $signed(h_head[32*b+16 +: 16]);
+      p_diff_q <= 19'(p_i) - 19'(p_r);
+      p_sum_q <= 19'(p_r) + 19'(p_i);
+      h_sum_q <= 17'(h_r) + 17'(h_i);
+      h_r_q <= h_r;
+      h_i_q <= h_i;
     end
 
-    wgt_mult #(.AW(18), .BW(16)) u_rr (.clk(clk), .a(p_r_q), .b(h_r_q), .p(rr));
-    wgt_mult #(.AW(18), .BW(16)) u_ii (.clk(clk), .a(p_i_q), .b(h_i_q), .p(ii));
-    wgt_mult #(.AW(18), .BW(16)) u_ri (.clk(clk), .a(p_r_q), .b(h_i_q), .p(ri));
-    wgt_mult #(.AW(18), .BW(16)) u_ir (.clk(clk), .a(p_i_q), .b(h_r_q), .p(ir));
+    wgt_mult #(.AW(18), .BW(17), .SUM_REG(1'b0)) u_common (.clk(clk), .a(p_r_q), .b(h_sum_q), .p(common));
+    wgt_mult #(.AW(19), .BW(16), .SUM_REG(1'b0)) u_imag (.clk(clk), .a(p_diff_q), .b(h_r_q), .p(imag_part));
+    wgt_mult #(.AW(19), .BW(16), .SUM_REG(1'b0)) u_real (.clk(clk), .a(p_sum_q), .b(h_i_q), .p(real_part));
 
+    // the multipliers' second stage is this accumulator
     always_ff @(posedge clk) begin
-      if (lane_on_d3) begin
-        if (lane_phase_d3 == 2'd0) begin
-          lane_re[l] <= 36'(rr) - 36'(ii);
-          lane_im[l] <= 36'(ri) + 36'(ir);
+      if (lane_on_d2) begin
+        if (lane_phase_d2 == 2'd0) begin
+          lane_re[l] <= 36'(common) - 36'(real_part);
+          lane_im[l] <= 36'(common) + 36'(imag_part);
         end else begin
-          lane_re[l] <= lane_re[l] + 36'(rr) - 36'(ii);
-          lane_im[l] <= lane_im[l] + 36'(ri) + 36'(ir);
+          lane_re[l] <= lane_re[l] + 36'(common) - 36'(real_part);
+          lane_im[l] <= lane_im[l] + 36'(common) + 36'(imag_part);
         end
       end
     end
@@ -1304,30 +1331,29 @@ module irc_weights
   always_ff @(posedge clk) begin
     lane_phase_d1 <= phase[1:0];
     lane_phase_d2 <= lane_phase_d1;
-    lane_phase_d3 <= lane_phase_d2;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_on_d1 <= 1'b0;
       lane_on_d2 <= 1'b0;
-      lane_on_d3 <= 1'b0;
     end else begin
       lane_on_d1 <= lane_on;
       lane_on_d2 <= lane_on_d1;
-      lane_on_d3 <= lane_on_d2;
     end
   end
 
-  // G capture at stages 7 and 11, peak of the first subcarrier
-  logic signed [63:0] g_round [2][2];
+  // G capture at stages 6 and 10, peak of the first subcarrier. Subcarrier k+3
+  // reuses the slot of k from stage 30 on: G0 and G1 of k are read by then,
+  // and G2 and G3 are overwritten only at stage 34.
+  logic signed [25:0] g_round [2][2];
   logic [24:0]        peak_new;
   logic               g_first;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      g_round[l][0] = round_shift(64'(lane_re[l]), 6'd11);
-      g_round[l][1] = round_shift(64'(lane_im[l]), 6'd11);
+      g_round[l][0] = 26'((37'(lane_re[l]) + 37'sd1024) >>> 11);
+      g_round[l][1] = 26'((37'(lane_im[l]) + 37'sd1024) >>> 11);
     end
   end
 
@@ -1341,15 +1367,15 @@ module irc_weights
   end
 
   always_ff @(posedge clk) begin
-    if (stage[7] || stage[11]) begin
+    if (stage[6] || stage[10]) begin
       for (int l = 0; l < 2; l++) begin
-        g_re[g_wr_slot][l + (stage[11] ? 2 : 0)] <= sat25(g_round[l][0]);
-        g_im[g_wr_slot][l + (stage[11] ? 2 : 0)] <= sat25(g_round[l][1]);
+        g_re[g_wr_slot][l + (stage[10] ? 2 : 0)] <= sat25((AW+1)'(g_round[l][0]));
+        g_im[g_wr_slot][l + (stage[10] ? 2 : 0)] <= sat25((AW+1)'(g_round[l][1]));
       end
     end
     if (state != HOP_WEIGHTS) begin
       peak <= '0;
-    end else if ((stage[7] || stage[11]) && g_first) begin
+    end else if ((stage[6] || stage[10]) && g_first) begin
       peak <= peak | peak_new;
     end
     if (state != HOP_WEIGHTS) begin
@@ -1360,9 +1386,9 @@ module irc_weights
   end
 
   // The hop's output shift is chosen from the first subcarrier, whose
-  // reciprocal exponent is known from stage 19 on.
+  // reciprocal exponent is known from stage 20 on.
   always_ff @(posedge clk) begin
-    if (stage[19] && first_pending) begin
+    if (stage[20] && first_pending) begin
       shift_choice <= 5'(shift_pick);
     end
   end
@@ -1370,7 +1396,7 @@ module irc_weights
   // reciprocal of the subcarrier in flight is held for its weights
   always_ff @(posedge clk) begin
     if (stage[26]) begin
-      rm_hold <= recip_mant[15:0];
+      rm_hold <= recip_mant[13:0];
       exp_hold <= recip_exp;
     end
   end
@@ -1378,8 +1404,8 @@ module irc_weights
   // weight words and their write between combiner reads
   always_ff @(posedge clk) begin
     if (wb_b.kind == WB_WEIGHT) begin
-      w_word[2 * wb_b.index] <= sat16(64'(out0));
-      w_word[2 * wb_b.index + 1] <= sat16(64'(out1));
+      w_word[2 * wb_b.index] <= sat16(out0);
+      w_word[2 * wb_b.index + 1] <= sat16(out1);
     end
   end
 
@@ -1427,7 +1453,6 @@ module irc_weights
     end
   end
 
-  // ------------------------------------------------------------------
   // weight memory
   logic            mem_ce;
   logic            mem_we;
@@ -1470,6 +1495,6 @@ module irc_weights
     w_rdata <= mem_rdata;
   end
 
-  assign active = (state != HOP_IDLE) || cov_valid || w_rd_valid || read_d1 || w_rvalid;
+  assign active = (state != HOP_IDLE) || cov_valid || done || w_rd_valid || read_d1 || w_rvalid;
 
 endmodule

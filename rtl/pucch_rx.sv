@@ -271,7 +271,7 @@ module pucch_rx
   logic                       cov_valid;
   logic                       cov_ready;
   logic [COV_TERMS*ACC_W-1:0] cov_data;
-  logic [9:0]                 cov_count;
+  logic [10:0]                cov_count;
   job_t                       cov_job;
   logic                       ce_w_valid;
   logic [7:0]                 ce_w_addr;

@@ -83,9 +83,9 @@ module rebuild
   logic        setup;
   logic        generate_now;
 
-  assign job_ready = !rst && !running && warmup == 2'd0;
   assign take_job = job_valid && job_ready;
   assign job_occ = occ_table[job.slot];
+
   // first coded bit and LLR words of the job, from the job register
   assign times_twelve = {data_index, 3'd0} + {2'd0, data_index, 2'd0};
   assign llr_start = 12'(times_twelve) << (3'(size) + 3'(!bpsk));
@@ -93,15 +93,19 @@ module rebuild
   assign job_words = ((9'(llr_start[2:0]) + llr_per_job - 9'd1) >> 3) + 9'd1;
   assign setup = warmup == 2'd2;
 
+  // job_ready is a flop: it rises in the cycle after the last symbol of the
+  // previous job has been generated.
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       warmup <= 2'd0;
       restart <= 1'b0;
+      job_ready <= 1'b0;
     end else begin
       restart <= take_job && job.data_index == 4'd0;
       if (take_job) begin
         warmup <= 2'd2;
+        job_ready <= 1'b0;
       end else if (warmup != 2'd0) begin
         warmup <= warmup - 2'd1;
         if (warmup == 2'd1) begin
@@ -109,6 +113,9 @@ module rebuild
         end
       end else if (generate_now && symbol == symbol_end) begin
         running <= 1'b0;
+        job_ready <= 1'b1;
+      end else if (!running) begin
+        job_ready <= 1'b1;
       end
     end
   end
@@ -151,27 +158,27 @@ module rebuild
     end
   end
 
-  // stored LLRs: requests, words in flight and a four-word queue
+  // Stored LLRs: requests, words in flight and a two-word queue. A QPSK
+  // symbol takes a word every four cycles, which two words in reserve cover.
   logic [8:0]  next_word;
   logic [8:0]  fetch_left;
-  logic [2:0]  in_flight;
-  logic [63:0] queue [4];
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_write;
-  logic [2:0]  queue_count;
+  logic [1:0]  in_flight;
+  logic [63:0] queue [2];
+  logic        queue_read;
+  logic        queue_write;
+  logic [1:0]  queue_count;
   logic        queue_pop;
   logic [2:0]  reserved;
   logic        issue;
-  logic [2:0]  byte_index;
 
-  assign reserved = queue_count + in_flight + 3'(lrd_valid);
-  assign issue = (!lrd_valid || lrd_ready) && fetch_left != 9'd0 && reserved < 3'd4;
+  assign reserved = 3'(queue_count) + 3'(in_flight) + 3'(lrd_valid);
+  assign issue = (!lrd_valid || lrd_ready) && fetch_left != 9'd0 && reserved < 3'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lrd_valid <= 1'b0;
       fetch_left <= 9'd0;
-      in_flight <= 3'd0;
+      in_flight <= 2'd0;
     end else begin
       if (setup) begin
         fetch_left <= reed_muller ? 9'd0 : job_words;
@@ -183,7 +190,7 @@ module rebuild
       end else if (lrd_ready) begin
         lrd_valid <= 1'b0;
       end
-      in_flight <= in_flight + 3'(lrd_valid && lrd_ready) - 3'(lrd_rvalid);
+      in_flight <= in_flight + 2'(lrd_valid && lrd_ready) - 2'(lrd_rvalid);
     end
   end
 
@@ -202,17 +209,17 @@ module rebuild
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 2'd0;
-      queue_write <= 2'd0;
-      queue_count <= 3'd0;
+      queue_read <= 1'b0;
+      queue_write <= 1'b0;
+      queue_count <= 2'd0;
     end else begin
       if (lrd_rvalid) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= !queue_write;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= !queue_read;
       end
-      queue_count <= queue_count + 3'(lrd_rvalid) - 3'(queue_pop);
+      queue_count <= queue_count + 2'(lrd_rvalid) - 2'(queue_pop);
     end
   end
 
@@ -238,15 +245,54 @@ module rebuild
   logic signed [7:0] llr_a;
   logic signed [7:0] llr_b;
   logic [63:0]       head_word;
+  logic [63:0]       current;
+  logic              current_valid;
+  logic [3:0]        current_left;
+  logic              first_word;
+  logic              word_used;
+  logic              load_word;
+  logic [2:0]        skip;
 
-  assign source_ready = reed_muller || queue_count != 3'd0;
+  assign source_ready = reed_muller || current_valid;
   assign credit = 3'(out_fill) + 3'(p_valid) < 3'd3;
   assign generate_now = running && source_ready && credit;
   assign head_word = queue[queue_read];
-  assign llr_a = head_word[8*byte_index +: 8];
-  assign llr_b = head_word[8*(byte_index + 3'd1) +: 8];
-  assign queue_pop = generate_now && !reed_muller
-                     && (symbol == symbol_end || byte_index + (bpsk ? 3'd1 : 3'd2) == 3'd0);
+
+  // The word in use is shifted down as its LLRs are taken, so they always
+  // sit in its two low bytes. The first word of a job skips the LLRs of the
+  // previous job.
+  assign word_used = generate_now && !reed_muller
+                     && (symbol == symbol_end || current_left == (bpsk ? 4'd1 : 4'd2));
+  assign load_word = (!current_valid || word_used) && queue_count != 2'd0;
+  assign queue_pop = load_word;
+  assign skip = first_word ? llr_start[2:0] : 3'd0;
+  assign llr_a = current[7:0];
+  assign llr_b = current[15:8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+    end else if (load_word) begin
+      current_valid <= 1'b1;
+    end else if (word_used) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup) begin
+      first_word <= 1'b1;
+    end else if (load_word) begin
+      first_word <= 1'b0;
+    end
+    if (load_word) begin
+      current <= head_word >> {skip, 3'd0};
+      current_left <= 4'd8 - 4'(skip);
+    end else if (generate_now && !reed_muller) begin
+      current <= current >> (bpsk ? 8 : 16);
+      current_left <= current_left - (bpsk ? 4'd1 : 4'd2);
+    end
+  end
 
   // re-scrambled soft value, clamped to the unit amplitude
   function automatic logic signed [7:0] soft_value(input logic signed [7:0] llr, input logic flip);
@@ -275,11 +321,9 @@ module rebuild
     if (setup) begin
       symbol <= 7'd0;
       coded_index <= llr_start[4:0];
-      byte_index <= llr_start[2:0];
     end else if (generate_now) begin
       symbol <= symbol + 7'd1;
       coded_index <= coded_index + (bpsk ? 5'd1 : 5'd2);
-      byte_index <= byte_index + (bpsk ? 3'd1 : 3'd2);
     end
   end
 
@@ -305,17 +349,22 @@ module rebuild
   end
 
   // scaling, then the output register and its skid
-  logic signed [17:0] scaled_i;
-  logic signed [17:0] scaled_q;
+  logic signed [15:0] scaled_i;
+  logic signed [15:0] scaled_q;
   logic [15:0]        sample_i;
   logic [15:0]        sample_q;
   logic [44:0]        head;
+  // the queue's first-offer flag has no use here
+  /* verilator lint_off UNUSEDSIGNAL */
   logic               out_first;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scaled_i = 18'(p_i) * 18'sd1448 + (p_i_down ? 18'sd31 : 18'sd32);
-  assign scaled_q = 18'(p_q) * 18'sd1448 + 18'sd32;
-  assign sample_i = 16'(scaled_i >>> 6);
-  assign sample_q = 16'(scaled_q >>> 6);
+  // 1448 = 8 x 181, so (1448 x + 32) >> 6 is (181 x + 4) >> 3, and the
+  // odd pi/2-BPSK form (1448 x + 31) >> 6 is (181 x + 3) >> 3.
+  assign scaled_i = 16'(p_i) * 16'sd181 + (p_i_down ? 16'sd3 : 16'sd4);
+  assign scaled_q = 16'(p_q) * 16'sd181 + 16'sd4;
+  assign sample_i = scaled_i >>> 3;
+  assign sample_q = scaled_q >>> 3;
 
   dec_out_queue #(.W(45)) u_out (
     .clk       (clk),
@@ -357,7 +406,8 @@ module rebuild
   end
 
   assign active = job_valid || running || warmup != 2'd0 || restart || p_valid || out_fill != 2'd0
-                  || job_done || lrd_valid || in_flight != 3'd0 || queue_count != 3'd0
+                  || job_done || lrd_valid || in_flight != 2'd0 || queue_count != 2'd0
+                  || current_valid
                   || dec_valid || ret_in_valid || ret_valid;
 
 endmodule

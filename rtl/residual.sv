@@ -75,8 +75,9 @@ module residual
     end
   end
 
+  // the job is copied in every cycle without one, so the handshake drives few loads
   always_ff @(posedge clk) begin
-    if (job_take) begin
+    if (!issuing) begin
       job_q <= job;
       last_k <= 7'((12 << job.size) - 1);
       req_k <= 7'd0;

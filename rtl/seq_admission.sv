@@ -21,6 +21,9 @@ module seq_admission #(
   logic [15:0] elapsed;
   logic [2:0]  admitted;
   logic [16:0] remaining;
+  logic [14:0] cost;
+  logic        retired;
+  logic [14:0] retired_cost;
   logic [16:0] limit;
   logic        fits;
   logic [1:0]  settle;
@@ -33,36 +36,43 @@ module seq_admission #(
 
   assign admit = force_admit || (request && fits && settle == 2'd0);
 
+  // The head's cost is taken from the register of the comparison, which the
+  // settle time keeps in step with the head. Results are counted a cycle late.
   always_comb begin
     backlog_next = backlog;
     if (admit) begin
-      backlog_next = backlog_next + {2'b00, request_cost};
+      backlog_next = backlog_next + {2'b00, cost};
     end
-    if (retire) begin
-      backlog_next = backlog_next - {2'b00, retire_cost};
+    if (retired) begin
+      backlog_next = backlog_next - {2'b00, retired_cost};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       backlog <= '0;
+      retired <= 1'b0;
+      retired_cost <= '0;
       elapsed <= '0;
       admitted <= '0;
       remaining <= '0;
+      cost <= '0;
       limit <= '0;
       fits <= 1'b0;
       settle <= 2'd3;
     end else begin
       backlog <= backlog_next;
+      retired <= retire;
+      retired_cost <= retire_cost;
 
-      case ({admit, retire})
+      case ({admit, retired})
         2'b10: admitted <= admitted + 3'd1;
         2'b01: admitted <= admitted - 3'd1;
         default: admitted <= admitted;
       endcase
 
       // the oldest occasion's clock restarts at every result
-      if (retire || (admit && admitted == 3'd0)) begin
+      if (retired || (admit && admitted == 3'd0)) begin
         elapsed <= '0;
       end else if (admitted != 3'd0 && !oldest_ingesting && elapsed != 16'hffff) begin
         elapsed <= elapsed + 16'd1;
@@ -73,11 +83,16 @@ module seq_admission #(
       end else begin
         remaining <= '0;
       end
-      limit <= 17'(BOUND) - {2'b00, request_cost};
+      cost <= request_cost;
+      if ({2'b00, cost} >= 17'(BOUND)) begin
+        limit <= '0;
+      end else begin
+        limit <= 17'(BOUND) - {2'b00, cost};
+      end
       fits <= backlog == 17'd0 || remaining <= limit;
 
-      // the comparison pipeline holds stale figures for two cycles after a change
-      if (admit || retire || head_change) begin
+      // the comparison pipeline holds stale figures for three cycles after a change
+      if (admit || retire || retired || head_change) begin
         settle <= 2'd3;
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;

@@ -107,7 +107,7 @@ module seq_desc_decode
     end
   end
 
-  // hops: with hopping, half of the DMRS symbols fall in each hop
+  // with hopping, half of the DMRS symbols fall in each hop
   assign first_dmrs_hop1 = desc.hopping ? (n_dmrs >> 1) : n_dmrs;
   assign first_symbol_hop1 = desc.hopping ? (desc.n_symb >> 1) : 4'd15;
   assign n_data = desc.n_symb - {1'b0, n_dmrs};

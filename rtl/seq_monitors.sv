@@ -20,7 +20,10 @@ module seq_monitors
   output logic [15:0]   ret_value
 );
 
-  localparam int RET_DEPTH = 8;
+  // An RE takes 4 / LANES cycles and its return latency is at most 12, so
+  // 4 LANES entries cover every RE in flight.
+  localparam int RET_DEPTH = 4 * LANES;
+  localparam int RET_AW = $clog2(RET_DEPTH);
 
   // occasion latency counters
   logic [QDEPTH-1:0]        armed;
@@ -54,8 +57,8 @@ module seq_monitors
   // return latency, matched in order
   logic [RET_DEPTH-1:0][7:0] ret_age;
   logic [RET_DEPTH-1:0]      ret_busy;
-  logic [2:0]                ret_head;
-  logic [2:0]                ret_tail;
+  logic [RET_AW-1:0]         ret_head;
+  logic [RET_AW-1:0]         ret_tail;
   logic                      ret_full;
 
   assign ret_full = ret_busy[ret_tail];
@@ -81,18 +84,18 @@ module seq_monitors
         ret_valid <= 1'b1;
         ret_value <= {8'd0, ret_age[ret_head]};
         ret_busy[ret_head] <= 1'b0;
-        ret_head <= ret_head + 3'd1;
+        ret_head <= ret_head + RET_AW'(1);
       end
 
-      // An overflowing start is reported as the largest latency rather than lost,
-      // because more than eight REs in flight means the bound is broken anyway.
+      // An overflowing start is reported as the largest latency rather than
+      // lost, because that many REs in flight means the bound is broken anyway.
       if (ret_start && ret_full) begin
         ret_valid <= 1'b1;
         ret_value <= 16'hffff;
       end else if (ret_start) begin
         ret_busy[ret_tail] <= 1'b1;
         ret_age[ret_tail] <= 8'd1;
-        ret_tail <= ret_tail + 3'd1;
+        ret_tail <= ret_tail + RET_AW'(1);
       end
     end
   end

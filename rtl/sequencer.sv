@@ -88,8 +88,8 @@ module sequencer
 );
 
   // Conservative figures for admission. The weights and decode figures are the
-  // budgets of those units with some margin; every pass and transform gets a
-  // fixed allowance for pipeline fill on top of its cycles per RE.
+  // budgets of those units with some margin, and the fill figure covers the
+  // pipelines of all passes and transforms of an occasion.
   localparam int LATENCY_BOUND = 20000;
   localparam int WEIGHT_CYCLES = 768;
   localparam int DECODE_CYCLES = 320;
@@ -97,15 +97,18 @@ module sequencer
   localparam int JOBS_IN_FLIGHT = 4;
 
   //--------------------------------------------------------------------------
-  // descriptor pipeline: input register, checks, products, table write
+  // Descriptor pipeline. The checks run on the input register and the table
+  // entry is written one cycle after the transfer, so the ingest sees the new
+  // occasion at once. E, the LLR words and the cost follow two cycles later.
 
-  logic        in_valid;
-  desc_t       in_desc;
-  logic [4:0]  in_group;
-  logic [9:0]  in_n_id;
-  logic [2:0]  in_llr_shift;
-  logic [15:0] in_diag_load;
-  logic        accept;
+  logic          in_valid;
+  desc_t         in_desc;
+  logic [4:0]    in_group;
+  logic [9:0]    in_n_id;
+  logic [2:0]    in_llr_shift;
+  logic [15:0]   in_diag_load;
+  logic          accept;
+  logic [QW-1:0] alloc_ptr;
 
   assign accept = desc_valid && desc_ready;
 
@@ -135,6 +138,7 @@ module sequencer
   logic [3:0]       chk_first_symbol_hop1;
   logic [3:0]       chk_n_data;
   logic [5:0]       chk_cost_factor;
+  logic             chk_rejected;
 
   seq_desc_decode u_decode (
     .desc              (in_desc),
@@ -151,119 +155,103 @@ module sequencer
     .cost_factor       (chk_cost_factor)
   );
 
-  // checked descriptor
-  logic             ck_valid;
-  occ_t             ck_occ;
-  logic             ck_malformed;
-  logic             ck_unsupported;
-  logic [2:0]       ck_n_dmrs;
-  logic [2:0]       ck_first_dmrs_hop1;
-  logic [3:0][3:0]  ck_dmrs_pos;
-  logic [13:0]      ck_dmrs_mask;
-  logic [3:0]       ck_first_symbol_hop1;
-  logic [3:0]       ck_n_data;
-  logic [5:0]       ck_cost_factor;
+  assign chk_rejected = chk_malformed || chk_unsupported;
+
+  // the new table entry
+  occ_t new_occ;
+
+  always_comb begin
+    new_occ = '0;
+    new_occ.valid = 1'b1;
+    new_occ.rejected = chk_rejected;
+    if (chk_malformed) begin
+      new_occ.status = ST_MALFORMED;
+    end else if (chk_unsupported) begin
+      new_occ.status = ST_UNSUP_PRB;
+    end else if (in_desc.rm_bits == 4'd0) begin
+      new_occ.status = ST_POLAR_OK;
+    end else begin
+      new_occ.status = ST_RM_OK;
+    end
+    new_occ.occ_id = in_desc.occ_id;
+    new_occ.size = chk_size;
+    new_occ.n_symb = in_desc.n_symb;
+    new_occ.hopping = in_desc.hopping;
+    new_occ.add_dmrs = chk_add_dmrs;
+    new_occ.pi2bpsk = in_desc.pi2bpsk;
+    new_occ.rm_bits = chk_rejected ? 4'd0 : in_desc.rm_bits;
+    new_occ.rnti = in_desc.rnti;
+    new_occ.dmrs_cs = in_desc.dmrs_cs;
+    new_occ.n_id = in_n_id;
+    new_occ.group = in_group;
+    new_occ.llr_shift = in_llr_shift;
+    new_occ.diag_load = in_diag_load;
+  end
+
+  // products: 12 N_data and 12 times the cost factor
+  logic          ck_valid;
+  logic [QW-1:0] ck_slot;
+  logic          ck_rejected;
+  logic          ck_hopping;
+  logic          ck_pi2bpsk;
+  size_t         ck_size;
+  logic [3:0]    ck_n_data;
+  logic [5:0]    ck_cost_factor;
+  logic          pr_valid;
+  logic [QW-1:0] pr_slot;
+  logic          pr_rejected;
+  logic          pr_hopping;
+  logic          pr_pi2bpsk;
+  size_t         pr_size;
+  logic [7:0]    pr_data_x12;
+  logic [9:0]    pr_cost_x12;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ck_valid <= 1'b0;
-    end else begin
-      ck_valid <= in_valid;
-    end
-    if (in_valid) begin
-      ck_malformed <= chk_malformed;
-      ck_unsupported <= chk_unsupported;
-      ck_n_dmrs <= chk_n_dmrs;
-      ck_first_dmrs_hop1 <= chk_first_dmrs_hop1;
-      ck_dmrs_pos <= chk_dmrs_pos;
-      ck_dmrs_mask <= chk_dmrs_mask;
-      ck_first_symbol_hop1 <= chk_first_symbol_hop1;
-      ck_n_data <= chk_n_data;
-      ck_cost_factor <= chk_cost_factor;
-
-      ck_occ <= '0;
-      ck_occ.valid <= 1'b1;
-      ck_occ.rejected <= chk_malformed || chk_unsupported;
-      if (chk_malformed) begin
-        ck_occ.status <= ST_MALFORMED;
-      end else if (chk_unsupported) begin
-        ck_occ.status <= ST_UNSUP_PRB;
-      end else if (in_desc.rm_bits == 4'd0) begin
-        ck_occ.status <= ST_POLAR_OK;
-      end else begin
-        ck_occ.status <= ST_RM_OK;
-      end
-      ck_occ.occ_id <= in_desc.occ_id;
-      ck_occ.size <= chk_size;
-      ck_occ.n_symb <= in_desc.n_symb;
-      ck_occ.hopping <= in_desc.hopping;
-      ck_occ.add_dmrs <= chk_add_dmrs;
-      ck_occ.pi2bpsk <= in_desc.pi2bpsk;
-      ck_occ.rm_bits <= (chk_malformed || chk_unsupported) ? 4'd0 : in_desc.rm_bits;
-      ck_occ.rnti <= in_desc.rnti;
-      ck_occ.dmrs_cs <= in_desc.dmrs_cs;
-      ck_occ.n_id <= in_n_id;
-      ck_occ.group <= in_group;
-      ck_occ.llr_shift <= in_llr_shift;
-      ck_occ.diag_load <= in_diag_load;
-    end
-  end
-
-  // products: 12 N_data and 12 times the cost factor
-  logic             pr_valid;
-  occ_t             pr_occ;
-  logic             pr_malformed;
-  logic             pr_unsupported;
-  logic [2:0]       pr_n_dmrs;
-  logic [2:0]       pr_first_dmrs_hop1;
-  logic [3:0][3:0]  pr_dmrs_pos;
-  logic [13:0]      pr_dmrs_mask;
-  logic [3:0]       pr_first_symbol_hop1;
-  logic [3:0]       pr_n_data;
-  logic [7:0]       pr_data_x12;
-  logic [9:0]       pr_cost_x12;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
       pr_valid <= 1'b0;
     end else begin
+      ck_valid <= in_valid;
       pr_valid <= ck_valid;
     end
+    if (in_valid) begin
+      ck_slot <= alloc_ptr;
+      ck_rejected <= chk_rejected;
+      ck_hopping <= in_desc.hopping;
+      ck_pi2bpsk <= in_desc.pi2bpsk;
+      ck_size <= chk_size;
+      ck_n_data <= chk_n_data;
+      ck_cost_factor <= chk_cost_factor;
+    end
     if (ck_valid) begin
-      pr_occ <= ck_occ;
-      pr_malformed <= ck_malformed;
-      pr_unsupported <= ck_unsupported;
-      pr_n_dmrs <= ck_n_dmrs;
-      pr_first_dmrs_hop1 <= ck_first_dmrs_hop1;
-      pr_dmrs_pos <= ck_dmrs_pos;
-      pr_dmrs_mask <= ck_dmrs_mask;
-      pr_first_symbol_hop1 <= ck_first_symbol_hop1;
-      pr_n_data <= ck_n_data;
+      pr_slot <= ck_slot;
+      pr_rejected <= ck_rejected;
+      pr_hopping <= ck_hopping;
+      pr_pi2bpsk <= ck_pi2bpsk;
+      pr_size <= ck_size;
       pr_data_x12 <= {1'b0, ck_n_data, 3'b000} + {2'b00, ck_n_data, 2'b00};
       pr_cost_x12 <= {1'b0, ck_cost_factor, 3'b000} + {2'b00, ck_cost_factor, 2'b00};
     end
   end
 
-  // E coded bits, LLR words and the admission cost of the new occasion
+  // E coded bits, LLR words and the admission cost
   logic [11:0] new_n_llr;
-  logic [12:0] new_llr_sum;
+  logic [11:0] new_llr_sum;
   logic [8:0]  new_llr_need;
   logic [14:0] new_cost;
   logic [12:0] cost_ring;
-  logic        new_rejected;
 
-  assign new_rejected = pr_occ.rejected;
-  assign new_n_llr = (12'({4'd0, pr_data_x12} << pr_occ.size)) << (pr_occ.pi2bpsk ? 0 : 1);
-  assign new_llr_sum = {1'b0, new_n_llr} + 13'd7;
+  assign new_n_llr = (12'({4'd0, pr_data_x12} << pr_size)) << (pr_pi2bpsk ? 0 : 1);
+  assign new_llr_sum = new_n_llr + 12'd7;
   assign new_llr_need = new_llr_sum[11:3];
-  assign cost_ring = 13'({3'd0, pr_cost_x12} << pr_occ.size);
+  assign cost_ring = 13'({3'd0, pr_cost_x12} << pr_size);
 
   always_comb begin
     new_cost = 15'(cost_ring) * 15'(SLOT_PERIOD) + 15'(2 * DECODE_CYCLES + FILL_CYCLES + 2 * WEIGHT_CYCLES);
-    if (pr_occ.hopping) begin
+    if (pr_hopping) begin
       new_cost = new_cost + 15'(WEIGHT_CYCLES);
     end
-    if (new_rejected) begin
+    if (pr_rejected) begin
       new_cost = '0;
     end
   end
@@ -286,6 +274,7 @@ module sequencer
   logic [QDEPTH-1:0]           ing_fin;
   logic [QDEPTH-1:0]           admitted;
   logic [QDEPTH-1:0]           est_fin;
+  logic [QDEPTH-1:0][1:0]      cov_started;
   logic [QDEPTH-1:0][1:0]      w1_done;
   logic [QDEPTH-1:0]           p1_issued;
   logic [QDEPTH-1:0]           p1_done;
@@ -301,14 +290,12 @@ module sequencer
 
   assign occ_table = table_q;
 
-  logic [QW-1:0] alloc_ptr;
   logic [QW-1:0] free_ptr;
   logic [QW-1:0] head_ptr;
   logic [QW-1:0] est_ptr;
   logic [QW-1:0] pass_ptr;
   logic [QW-1:0] rel_ptr;
   logic [QW-1:0] res_ptr;
-  logic [2:0]    used;
   logic [2:0]    occupancy;
   logic          next_half;
   logic          free_slot;
@@ -338,12 +325,22 @@ module sequencer
   assign free_slot = table_q[free_ptr].valid && result_done[free_ptr] && ing_fin[free_ptr]
                      && released[free_ptr] && est_fin[free_ptr] && pass_fin[free_ptr];
 
+  // STATUS counts the occasions without a result. A rejected occasion keeps
+  // its slot after its result until its REs have passed, and is not counted.
+  logic [2:0] waiting_count;
+
+  always_comb begin
+    waiting_count = {2'b00, in_valid};
+    for (int s = 0; s < QDEPTH; s++) begin
+      waiting_count = waiting_count + {2'b00, table_q[s].valid && !result_done[s]};
+    end
+  end
+
   // descriptor queue occupancy, counting the pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
       occupancy <= '0;
       desc_ready <= 1'b0;
-      used <= '0;
       alloc_ptr <= '0;
       free_ptr <= '0;
       next_half <= 1'b0;
@@ -355,10 +352,9 @@ module sequencer
       occupancy <= occupancy + {2'b00, accept} - {2'b00, free_slot};
       desc_ready <= (occupancy + {2'b00, accept} - {2'b00, free_slot}) < 3'(QDEPTH);
 
-      used <= used + {2'b00, pr_valid} - {2'b00, free_slot};
-      if (pr_valid) begin
+      if (in_valid) begin
         alloc_ptr <= alloc_ptr + QW'(1);
-        if (!new_rejected && !pr_occ.hopping) begin
+        if (!chk_rejected && !in_desc.hopping) begin
           next_half <= !next_half;
         end
       end
@@ -366,25 +362,27 @@ module sequencer
         free_ptr <= free_ptr + QW'(1);
       end
 
-      st_idle <= occupancy == 3'd0;
-      st_queue <= used;
-      ev_malformed <= pr_valid && pr_malformed;
-      ev_unsupported <= pr_valid && pr_unsupported;
+      st_idle <= waiting_count == 3'd0;
+      st_queue <= waiting_count;
+      ev_malformed <= in_valid && chk_malformed;
+      ev_unsupported <= in_valid && chk_unsupported;
     end
   end
 
   // slot geometry, written once at acceptance
   always_ff @(posedge clk) begin
-    if (pr_valid) begin
-      dmrs_pos[alloc_ptr] <= pr_dmrs_pos;
-      n_dmrs[alloc_ptr] <= pr_n_dmrs;
-      first_dmrs_hop1[alloc_ptr] <= pr_first_dmrs_hop1;
-      dmrs_mask[alloc_ptr] <= {2'b00, pr_dmrs_mask};
-      first_symbol_hop1[alloc_ptr] <= pr_first_symbol_hop1;
-      n_data[alloc_ptr] <= pr_n_data;
-      llr_need[alloc_ptr] <= new_llr_need;
-      cost[alloc_ptr] <= new_cost;
+    if (in_valid) begin
+      dmrs_pos[alloc_ptr] <= chk_dmrs_pos;
+      n_dmrs[alloc_ptr] <= chk_n_dmrs;
+      first_dmrs_hop1[alloc_ptr] <= chk_first_dmrs_hop1;
+      dmrs_mask[alloc_ptr] <= {2'b00, chk_dmrs_mask};
+      first_symbol_hop1[alloc_ptr] <= chk_first_symbol_hop1;
+      n_data[alloc_ptr] <= chk_n_data;
       half0[alloc_ptr] <= next_half;
+    end
+    if (pr_valid) begin
+      llr_need[pr_slot] <= new_llr_need;
+      cost[pr_slot] <= new_cost;
     end
   end
 
@@ -408,7 +406,7 @@ module sequencer
     .request        (head_valid && !head_admitted),
     .request_cost   (cost[head_ptr]),
     .force_admit    (ing_done && !head_admitted),
-    .head_change    (ing_done),
+    .head_change    (ing_done || in_valid || ck_valid || pr_valid),
     .head_ingesting (head_valid && head_admitted),
     .retire         (result_offer && !table_q[result_slot].rejected),
     .retire_cost    (cost[result_slot]),
@@ -458,7 +456,7 @@ module sequencer
   logic          res_window;
   logic          pass_exists;
   logic          pass_resid_over;
-  logic [2:0]    acc_hops;
+  logic          acc_open;
   logic [1:0]    ce_busy;
   logic [1:0]    w_busy;
 
@@ -473,8 +471,8 @@ module sequencer
 
   // The pass occasion's residual pass owns the accumulator, so other occasions
   // start a covariance hop only once its pass-2 weights are written. At two
-  // lanes the estimator also shares a fetch slot with the residual path, so
-  // there an LS hop starts only when all its DMRS symbols are written: a
+  // lanes the estimator also shares a fetch slot with the residual path, and
+  // there an LS hop starts only when all its DMRS symbols are written. A
   // started hop then never waits on the ring while the residual pass waits on it.
   always_comb begin
     est_go = est_count < 3'(JOBS_IN_FLIGHT);
@@ -775,7 +773,7 @@ module sequencer
   logic [3:0]   res_done_count;
 
   assign resid_go = pass_exists && p1_issued[pass_slot] && p1_done[pass_slot] && !resid_started[pass_slot]
-                    && acc_hops == 3'd0 && (LANES == 1 || est_quiet);
+                    && !acc_open && (LANES == 1 || est_quiet);
   assign resid_finish = resid_started[pass_slot] && !resid_fin[pass_slot] && !reb_busy
                         && !res_busy && reb_done_count == n_data[pass_slot]
                         && res_done_count == n_data[pass_slot];
@@ -878,8 +876,8 @@ module sequencer
   end
 
   //--------------------------------------------------------------------------
-  // results in descriptor order: a rejected occasion's result is queued once
-  // every earlier result has been offered
+  // Results in descriptor order. A rejected occasion's result is queued once
+  // every earlier result has been offered.
 
   assign rej_raise = table_q[res_ptr].valid && table_q[res_ptr].rejected && !rej_sent[res_ptr]
                      && !result_done[res_ptr] && !rej_valid;
@@ -905,13 +903,15 @@ module sequencer
   end
 
   //--------------------------------------------------------------------------
-  // memory halves and the accumulator
+  // memory halves and the accumulator, which a covariance hop holds from its
+  // first job until its weights are written
+
+  assign acc_open = (cov_started & ~w1_done) != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ce_busy <= '0;
       w_busy <= '0;
-      acc_hops <= '0;
     end else begin
       if (wgt_done && wgt_done_job.pass != PASS_1) begin
         ce_busy[wgt_done_job.half] <= 1'b0;
@@ -926,8 +926,6 @@ module sequencer
           ce_busy[est_job.half] <= 1'b1;
         end
       end
-      acc_hops <= acc_hops + {2'b00, est_push && est_job.first_of_hop && est_job_cov}
-                  - {2'b00, wgt_done && wgt_done_job.pass == PASS_1};
     end
   end
 
@@ -941,6 +939,7 @@ module sequencer
       ing_fin <= '0;
       admitted <= '0;
       est_fin <= '0;
+      cov_started <= '0;
       w1_done <= '0;
       p1_issued <= '0;
       p1_done <= '0;
@@ -955,13 +954,13 @@ module sequencer
       p2_done <= '0;
     end else begin
       for (int s = 0; s < QDEPTH; s++) begin
-        if (pr_valid && alloc_ptr == QW'(s)) begin
-          table_q[s] <= pr_occ;
-          table_q[s].n_llr <= new_n_llr;
+        if (in_valid && alloc_ptr == QW'(s)) begin
+          table_q[s] <= new_occ;
           written[s] <= '0;
           ing_fin[s] <= 1'b0;
-          admitted[s] <= new_rejected;
+          admitted[s] <= chk_rejected;
           est_fin[s] <= 1'b0;
+          cov_started[s] <= '0;
           w1_done[s] <= '0;
           p1_issued[s] <= 1'b0;
           p1_done[s] <= 1'b0;
@@ -977,6 +976,10 @@ module sequencer
         end else if (free_slot && free_ptr == QW'(s)) begin
           table_q[s].valid <= 1'b0;
         end
+      end
+
+      if (pr_valid) begin
+        table_q[pr_slot].n_llr <= new_n_llr;
       end
 
       // ingest
@@ -999,6 +1002,9 @@ module sequencer
       // estimation and weights
       if (est_skip || est_finish) begin
         est_fin[est_slot] <= 1'b1;
+      end
+      if (est_push && est_job_cov && est_job.first_of_hop) begin
+        cov_started[est_job.slot][est_job.hop] <= 1'b1;
       end
       if (est_pop && est_pop_cov) begin
         cov_done[est_pop_slot] <= cov_done[est_pop_slot] + 3'd1;

@@ -64,7 +64,6 @@ module soft_demap
   logic [2:0]  sym_shift;
   logic [30:0] sym_c_init;
   logic        restart;
-  logic        load_gold;
   occ_t        start_occ;
 
   assign start_occ = occ_table[in_tag.slot];
@@ -86,8 +85,6 @@ module soft_demap
       restart <= start && in_tag.data_index == 4'd0;
     end
   end
-
-  assign load_gold = restart;
 
   // input register
   logic            s0_valid;
@@ -113,11 +110,11 @@ module soft_demap
   logic [1:0] c_bits;
   logic       take;
 
-  assign take = s0_valid && !load_gold;
+  assign take = s0_valid && !restart;
 
   demap_gold u_gold (
     .clk      (clk),
-    .load     (load_gold),
+    .load     (restart),
     .c_init   (sym_c_init),
     .step_one (take && sym_bpsk),
     .step_two (take && !sym_bpsk),
@@ -288,6 +285,7 @@ module soft_demap
     end
   end
 
-  assign active = in_avail || pulling || settle != 2'd0 || restart || in_valid || s0_valid || s1_valid || s2_valid || s3_valid || llr_valid;
+  assign active = in_avail || pulling || settle != 2'd0 || restart || in_valid || s0_valid
+                  || s1_valid || s2_valid || s3_valid || llr_valid;
 
 endmodule

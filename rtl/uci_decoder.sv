@@ -56,9 +56,11 @@ module uci_decoder
   logic        llr_in_valid;
   logic [1:0]  llr_in_count;
   logic [15:0] llr_in_data;
-  tag_t        llr_in_tag;
+  logic [QW-1:0] llr_in_slot;
+  logic        llr_in_pass_2;
   logic        llr_in_last;
   logic        llr_in_rm;
+  logic [3:0]  llr_in_k;
   logic [8:0]  llr_in_words;
   occ_t        arriving_occ;
 
@@ -76,20 +78,17 @@ module uci_decoder
     if (in_valid) begin
       llr_in_count <= in_count;
       llr_in_data <= in_data;
-      llr_in_tag <= in_tag;
+      llr_in_slot <= in_tag.slot;
+      llr_in_pass_2 <= in_tag.pass == PASS_2;
       llr_in_last <= in_last;
       llr_in_rm <= arriving_occ.rm_bits != 4'd0;
+      llr_in_k <= arriving_occ.rm_bits;
       llr_in_words <= 9'((arriving_occ.n_llr + 12'd7) >> 3);
     end
   end
 
   // LLR position in the pass
-  logic        in_rm;
-  logic        in_pass_2;
   logic [11:0] llr_index;
-
-  assign in_rm = llr_in_rm;
-  assign in_pass_2 = llr_in_tag.pass == PASS_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,7 +106,7 @@ module uci_decoder
   dec_combine u_combine (
     .clk       (clk),
     .rst       (rst),
-    .llr_valid (llr_in_valid && in_rm),
+    .llr_valid (llr_in_valid && llr_in_rm),
     .llr_count (llr_in_count),
     .llr_data  (llr_in_data),
     .position  (llr_index[4:0]),
@@ -116,8 +115,7 @@ module uci_decoder
     .written   (sums_written)
   );
 
-  // A finished pass waits in the combiner while the engine still decodes the
-  // one before. The schedule never lets a third pass end in that time.
+  // decoding
   logic          rm_pending;
   logic [QW-1:0] rm_slot;
   logic          rm_pass_2;
@@ -131,10 +129,16 @@ module uci_decoder
 
   assign fht_start = rm_pending && !fht_busy;
 
+  // A finished pass waits in the combiner while the engine still decodes the
+  // one before. The schedule never lets a third pass end in that time.
+  assert property (@(posedge clk) disable iff (rst)
+                   !(rm_pending && fht_busy && llr_in_valid && llr_in_rm))
+    else $error("Reed-Muller LLRs arrived while a finished pass waited for the decoder");
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rm_pending <= 1'b0;
-    end else if (llr_in_valid && llr_in_last && in_rm) begin
+    end else if (llr_in_valid && llr_in_last && llr_in_rm) begin
       rm_pending <= 1'b1;
     end else if (fht_start) begin
       rm_pending <= 1'b0;
@@ -142,10 +146,10 @@ module uci_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (llr_in_valid && llr_in_last && in_rm) begin
-      rm_slot <= llr_in_tag.slot;
-      rm_pass_2 <= in_pass_2;
-      rm_k <= occ_table[llr_in_tag.slot].rm_bits;
+    if (llr_in_valid && llr_in_last && llr_in_rm) begin
+      rm_slot <= llr_in_slot;
+      rm_pass_2 <= llr_in_pass_2;
+      rm_k <= llr_in_k;
     end
     if (fht_start) begin
       fht_slot <= rm_slot;
@@ -217,13 +221,13 @@ module uci_decoder
   dec_store u_store (
     .clk            (clk),
     .rst            (rst),
-    .llr_valid      (llr_in_valid && !in_rm),
+    .llr_valid      (llr_in_valid && !llr_in_rm),
     .llr_count      (llr_in_count),
     .llr_data       (llr_in_data),
     .llr_index      (llr_index),
     .llr_last       (llr_in_last),
-    .llr_slot       (llr_in_tag.slot),
-    .llr_pass_2     (in_pass_2),
+    .llr_slot       (llr_in_slot),
+    .llr_pass_2     (llr_in_pass_2),
     .llr_words      (llr_in_words),
     .stored         (stored),
     .stored_slot    (stored_slot),
@@ -283,7 +287,7 @@ module uci_decoder
   logic            head_rm;
   logic            head_tag_error;
 
-  assign order_push = llr_in_valid && llr_in_last && in_pass_2;
+  assign order_push = llr_in_valid && llr_in_last && llr_in_pass_2;
   assign head = order[order_read];
   assign head_occ = occ_table[head];
   assign head_rm = head_occ.rm_bits != 4'd0;
@@ -307,7 +311,7 @@ module uci_decoder
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order[order_write] <= llr_in_tag.slot;
+      order[order_write] <= llr_in_slot;
     end
   end
 
@@ -317,7 +321,8 @@ module uci_decoder
   logic header_seen;
   logic header_offered;
 
-  assign frame_start = order_count != '0 && !head_rm && frame_ready[head] && !frame_opened && !frame_busy;
+  assign frame_start = order_count != '0 && !head_rm && frame_ready[head] && !frame_opened
+                       && !frame_busy;
   assign frame_slot = head;
   assign frame_header = {head_occ.n_llr, head_tag_error, head_occ.occ_id};
   assign frame_words = 9'((head_occ.n_llr + 12'd7) >> 3);
@@ -358,45 +363,85 @@ module uci_decoder
   end
 
   // result words
-  logic [63:0]   head_word;
-  logic [63:0]   reject_word;
+  logic [52:0]   head_word;
+  logic [52:0]   reject_word;
   logic          head_done;
   logic [1:0]    uci_fill;
   logic          uci_room;
   logic          uci_push;
-  logic [63:0]   uci_word;
+  logic [52:0]   uci_word;
   logic [QW-1:0] uci_slot;
   logic          result_event;
 
+  // The words travel without their reserved bits: occ_id, status, rm_bits,
+  // payload, metric and pass-1 payload from bit 0 up, 53 bits in all.
   always_comb begin
-    head_word = 64'd0;
+    head_word = '0;
     head_word[7:0] = head_occ.occ_id;
-    head_word[15:12] = head_occ.rm_bits;
+    head_word[14:11] = head_occ.rm_bits;
     if (head_tag_error) begin
       head_word[10:8] = ST_TAG_ERROR;
     end else if (head_rm) begin
       head_word[10:8] = ST_RM_OK;
-      head_word[26:16] = payload_2[head];
-      head_word[47:32] = metric_2[head];
-      head_word[58:48] = payload_1[head];
+      head_word[25:15] = payload_2[head];
+      head_word[41:26] = metric_2[head];
+      head_word[52:42] = payload_1[head];
     end else begin
       head_word[10:8] = ST_POLAR_OK;
     end
   end
 
   always_comb begin
-    reject_word = 64'd0;
+    reject_word = '0;
     reject_word[7:0] = occ_table[rej_slot].occ_id;
     reject_word[10:8] = occ_table[rej_slot].status;
   end
 
+  // Slots are handed out in descriptor order, so a word may leave only when
+  // its slot is the next one: a rejected occasion between two decoded ones
+  // then keeps its place even while the port is stalled. A finished head is
+  // staged in a register first, which keeps the table lookups off the path
+  // into the port.
+  logic          staged;
+  logic [52:0]   staged_word;
+  logic [QW-1:0] staged_slot;
+  logic [QW-1:0] next_slot;
+  logic          staged_push;
+  logic          reject_push;
+
   assign uci_room = uci_fill != 2'd3 && !result_event;
-  assign head_done = order_count != '0 && (head_rm ? decided[head] : header_seen);
-  assign order_pop = head_done && uci_room;
-  assign rej_ready = !rst && uci_room && !head_done;
-  assign uci_push = order_pop || (rej_valid && rej_ready);
-  assign uci_word = order_pop ? head_word : reject_word;
-  assign uci_slot = order_pop ? head : rej_slot;
+  assign head_done = order_count != '0 && head == next_slot
+                     && (head_rm ? decided[head] : header_seen);
+  assign order_pop = head_done && !staged;
+  assign staged_push = staged && uci_room;
+  assign rej_ready = !rst && uci_room && !staged;
+  assign reject_push = rej_valid && rej_ready;
+  assign uci_push = staged_push || reject_push;
+  assign uci_word = staged ? staged_word : reject_word;
+  assign uci_slot = staged ? staged_slot : rej_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged <= 1'b0;
+      next_slot <= '0;
+    end else begin
+      if (order_pop) begin
+        staged <= 1'b1;
+      end else if (staged_push) begin
+        staged <= 1'b0;
+      end
+      if (uci_push) begin
+        next_slot <= next_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_pop) begin
+      staged_word <= head_word;
+      staged_slot <= head;
+    end
+  end
 
   // progress events, one a cycle
   logic          decision_event;
@@ -426,7 +471,7 @@ module uci_decoder
       if (stored && !stored_pass_2) begin
         stored_event <= 1'b1;
       end
-      if (order_pop) begin
+      if (staged_push) begin
         result_event <= 1'b1;
       end
     end
@@ -439,8 +484,8 @@ module uci_decoder
     if (stored && !stored_pass_2) begin
       stored_event_slot <= stored_slot;
     end
-    if (order_pop) begin
-      result_event_slot <= head;
+    if (staged_push) begin
+      result_event_slot <= staged_slot;
     end
     if (decision_event) begin
       pass_done_slot <= decision_slot;
@@ -492,7 +537,7 @@ module uci_decoder
   );
 
   assign active = in_valid || llr_in_valid || rm_pending || fht_busy || fht_done || dec_valid
-                  || order_count != '0 || store_busy || lrd_valid || rej_valid
+                  || order_count != '0 || staged || store_busy || lrd_valid || rej_valid
                   || decision_event || stored_event || result_event || pass_done
                   || llr_port_busy || uci_port_busy || result_offer;
 

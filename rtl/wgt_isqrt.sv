@@ -1,4 +1,6 @@
-// Floor square root of a 48-bit value, one result bit per cycle
+// Floor square root of a 48-bit value, two result bits per cycle. Each step
+// brings down two bits of the value and tries the next root bit against a
+// remainder that stays below twice the root, so no step is wider than 27 bits.
 module wgt_isqrt (
   input  logic        clk,
   input  logic        rst,
@@ -8,16 +10,34 @@ module wgt_isqrt (
   output logic [23:0] root
 );
 
-  logic [47:0] remainder;
-  logic [47:0] result;
-  logic [47:0] one;
-  logic [4:0]  steps;
+  logic [47:0] pending;
+  logic [24:0] remainder;
+  logic [3:0]  steps;
   logic        busy;
-  logic [47:0] trial;
-  logic        fits;
 
-  assign trial = result | one;
-  assign fits = remainder >= trial;
+  // two digit steps
+  logic [26:0] bring_1;
+  logic [26:0] trial_1;
+  logic        fits_1;
+  logic [24:0] rest_1;
+  logic [23:0] root_1;
+  logic [26:0] bring_2;
+  logic [26:0] trial_2;
+  logic        fits_2;
+  logic [24:0] rest_2;
+  logic [23:0] root_2;
+
+  assign bring_1 = {remainder, pending[47:46]};
+  assign trial_1 = {1'b0, root[23:0], 2'b01};
+  assign fits_1 = bring_1 >= trial_1;
+  assign rest_1 = 25'(fits_1 ? bring_1 - trial_1 : bring_1);
+  assign root_1 = {root[22:0], fits_1};
+
+  assign bring_2 = {rest_1, pending[45:44]};
+  assign trial_2 = {1'b0, root_1, 2'b01};
+  assign fits_2 = bring_2 >= trial_2;
+  assign rest_2 = 25'(fits_2 ? bring_2 - trial_2 : bring_2);
+  assign root_2 = {root_1[22:0], fits_2};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -28,10 +48,10 @@ module wgt_isqrt (
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-        steps <= 5'd23;
+        steps <= 4'd11;
       end else if (busy) begin
-        steps <= steps - 5'd1;
-        if (steps == 5'd0) begin
+        steps <= steps - 4'd1;
+        if (steps == 4'd0) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
@@ -39,23 +59,16 @@ module wgt_isqrt (
     end
   end
 
-  // The running root never has a bit at or below the trial bit, so OR is the sum.
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= value;
-      result <= '0;
-      one <= 48'd1 << 46;
+      pending <= value;
+      remainder <= '0;
+      root <= '0;
     end else if (busy) begin
-      if (fits) begin
-        remainder <= remainder - trial;
-        result <= (result >> 1) | one;
-      end else begin
-        result <= result >> 1;
-      end
-      one <= one >> 2;
+      pending <= {pending[43:0], 4'd0};
+      remainder <= rest_2;
+      root <= root_2;
     end
   end
-
-  assign root = result[23:0];
 
 endmodule

@@ -1,12 +1,13 @@
 // Reciprocal mantissa of a positive value by restoring division, two quotient
-// bits per cycle. The value is normalized to bits+1 bits when prepared, and the
-// mantissa is (2^(2 bits) - 1) / norm, so 1/value is about
-// mant * 2^-(bits - 1 + exp). A new division may start in the cycle after the
-// last step of the previous one.
+// bits per cycle, with bits = 24 (wide) or 14. The value is taken with load,
+// normalized to bits+1 bits in the next cycle, and the mantissa is
+// (2^(2 bits) - 1) / norm, so 1/value is about mant * 2^-(bits - 1 + exp).
+// A division may start two cycles after its load, and a new one in the cycle
+// after the last step of the previous one.
 module wgt_recip (
   input  logic        clk,
   input  logic        rst,
-  input  logic        prepare,
+  input  logic        load,
   input  logic        start,
   input  logic        wide,
   input  logic [47:0] value,
@@ -17,6 +18,8 @@ module wgt_recip (
 
   logic [5:0]  length;
   logic [47:0] safe_value;
+  logic [47:0] value_q;
+  logic        wide_d;
   logic [24:0] norm;
   logic [24:0] norm_q;
   logic [5:0]  length_q;
@@ -37,7 +40,7 @@ module wgt_recip (
   logic        bit_2;
 
   // value length
-  assign safe_value = (value == '0) ? 48'd1 : value;
+  assign safe_value = (value_q == '0) ? 48'd1 : value_q;
 
   always_comb begin
     length = '0;
@@ -48,34 +51,52 @@ module wgt_recip (
     end
   end
 
-  // normalize to 25 bits (wide) or 17 bits
+  // normalize to 25 bits (wide) or 15 bits
   always_comb begin
-    if (wide) begin
+    if (wide_d) begin
       if (length > 6'd25) begin
         norm = 25'(safe_value >> (length - 6'd25));
       end else begin
         norm = 25'(safe_value << (6'd25 - length));
       end
     end else begin
-      if (length > 6'd17) begin
-        norm = 25'(safe_value >> (length - 6'd17));
+      if (length > 6'd15) begin
+        norm = 25'(safe_value >> (length - 6'd15));
       end else begin
-        norm = 25'(safe_value << (6'd17 - length));
+        norm = 25'(safe_value << (6'd15 - length));
       end
     end
   end
 
+  logic prepare;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prepare <= 1'b0;
+    end else begin
+      prepare <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      value_q <= value;
+      wide_d <= wide;
+    end
+  end
+
+  // length and normalizing shift in the cycle after the load
   always_ff @(posedge clk) begin
     if (prepare) begin
       norm_q <= norm;
       length_q <= length;
-      wide_q <= wide;
+      wide_q <= wide_d;
     end
   end
 
   // two restoring steps per cycle, the dividend bits are all ones
   assign divisor_now = start ? norm_q : divisor;
-  assign remainder_now = start ? (wide_q ? 25'h0FF_FFFF : 25'h000_FFFF) : remainder;
+  assign remainder_now = start ? (wide_q ? 25'h0FF_FFFF : 25'h000_3FFF) : remainder;
   assign shifted_1 = {remainder_now, 1'b1};
   assign bit_1 = shifted_1 >= {1'b0, divisor_now};
   assign step_1 = 25'(bit_1 ? shifted_1 - {1'b0, divisor_now} : shifted_1);
@@ -92,7 +113,7 @@ module wgt_recip (
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-        steps <= wide_q ? 4'd10 : 4'd6;
+        steps <= wide_q ? 4'd10 : 4'd5;
       end else if (busy) begin
         steps <= steps - 4'd1;
         if (steps == 4'd0) begin
@@ -116,6 +137,6 @@ module wgt_recip (
     end
   end
 
-  assign mant = mode_wide ? quotient : {8'd0, quotient[15:0]};
+  assign mant = mode_wide ? quotient : {10'd0, quotient[13:0]};
 
 endmodule

@@ -162,6 +162,7 @@ module pucch_rx_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("max_errors=%d", max_errors));
     folder = {"tests/cases/", test, "/"};
     for (int i = 0; i < 8; i++) begin
       meta_mem[i] = '0;
@@ -217,11 +218,12 @@ module pucch_rx_tb;
 
   // failures
   int errors = 0;
+  int max_errors = 20;
 
   task automatic fail(input string message);
     errors++;
     $display("BENCH ERROR at cycle %0d: %s", cycle, message);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       $display("BENCH: too many errors, stopping");
       finish_run();
     end
@@ -359,8 +361,9 @@ module pucch_rx_tb;
         interval_worst[uci_mem[uci_ptr][114:113]] = uci_offer_cycle - previous_offer;
       end
     end
-    $display("BENCH: result %0d, occ_id %0d, status %0d, offered at cycle %0d, latency %0d", index,
-             word[7:0], word[10:8], uci_offer_cycle, latency_of[index]);
+    $display("BENCH: result %0d, occ_id %0d, status %0d, offered at cycle %0d, %0d after the last, latency %0d",
+             index, word[7:0], word[10:8], uci_offer_cycle,
+             previous_offer >= 0 ? uci_offer_cycle - previous_offer : 0, latency_of[index]);
     previous_offer = uci_offer_cycle;
     check_frame_order(int'(uci_mem[uci_ptr][111:96]), index);
     uci_ptr++;
@@ -791,6 +794,10 @@ module pucch_rx_tb;
     reg_read(REG_MON_OCC_WORST, value);
     if (value[30:16] != 0 || value[31] !== (value[15:0] > LATENCY_BOUND)) begin
       fail($sformatf("MON_OCC_WORST reads %h: sticky bit disagrees with the value", value));
+    end
+    reg_read(REG_STATUS, value);
+    if (value[31:4] != 0 || value[3:1] > 3'd4 || (value[0] && value[3:1] != 0)) begin
+      fail($sformatf("STATUS reads %h: idle with descriptors queued, or more than four", value));
     end
   endtask
 

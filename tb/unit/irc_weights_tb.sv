@@ -134,8 +134,11 @@ module irc_weights_tb;
   logic [7:0]   ce_addr_d2;
   int unsigned  seed = 1;
 
+  // grant rate of the channel-estimate reads in percent (+ce_ready=N)
+  int ce_ready_pct = 75;
+
   always_ff @(posedge clk) begin
-    ce_rd_ready <= ($urandom % 4) != 0;
+    ce_rd_ready <= ($urandom % 100) < ce_ready_pct;
     ce_d1 <= ce_rd_valid && ce_rd_ready;
     ce_addr_d1 <= ce_rd_addr;
     ce_d2 <= ce_d1;
@@ -200,8 +203,22 @@ module irc_weights_tb;
   int  outputs = 0;
   job_t out_job;
 
+  // output backpressure; +ready_always measures the symbol time instead
+  int ready_always = 0;
+  int job_start;
+  int symbol_cycles = 0;
+
   always_ff @(posedge clk) begin
-    out_ready <= ($urandom % 5) != 0;
+    out_ready <= (ready_always != 0) || (($urandom % 5) != 0);
+  end
+
+  always @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      job_start = int'($time / 2);
+    end
+    if (job_done && out_job.size == 2'd3 && int'($time / 2) - job_start > symbol_cycles) begin
+      symbol_cycles = int'($time / 2) - job_start;
+    end
   end
 
   always @(posedge clk) begin
@@ -237,6 +254,7 @@ module irc_weights_tb;
   int expect_shift;
   int longest [4];
   int started_at;
+  int reset_hop;
   string cases;
 
   task automatic read_weights(input int half, input int base, input int size);
@@ -257,6 +275,15 @@ module irc_weights_tb;
   endtask
 
   initial begin
+    if (!$value$plusargs("ce_ready=%d", ce_ready_pct)) begin
+      ce_ready_pct = 75;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_hop)) begin
+      reset_hop = -1;
+    end
+    if ($test$plusargs("ready_always")) begin
+      ready_always = 1;
+    end
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/unit/weights";
     end
@@ -324,6 +351,31 @@ module irc_weights_tb;
       cov_valid = 1'b0;
       cov_data = 'x;
 
+      // a core reset in the middle of this hop, then the hop once more
+      if (n == reset_hop) begin
+        repeat (200 + 37 * (n % 7)) @(posedge clk);
+        @(negedge clk);
+        rst = 1'b1;
+        cov_valid = 1'b0;
+        repeat (3) @(negedge clk);
+        rst = 1'b0;
+        if (done) begin
+          $display("FAIL done during reset");
+          errors = errors + 1;
+        end
+        cov_valid = 1'b1;
+        for (int t = 0; t < 16; t++) begin
+          cov_data[44 * t +: 44] = cov_mem[16 * n + t];
+        end
+        do begin
+          @(posedge clk);
+        end while (!cov_ready);
+        @(negedge clk);
+        cov_valid = 1'b0;
+        cov_data = 'x;
+        $display("core reset in hop %0d", n);
+      end
+
       do begin
         @(posedge clk);
       end while (!done);
@@ -374,6 +426,7 @@ module irc_weights_tb;
     repeat (20) @(posedge clk);
     $display("hops %0d, combined samples %0d, longest hop in cycles: 12 %0d, 24 %0d, 48 %0d, 96 %0d",
              hops, outputs, longest[0], longest[1], longest[2], longest[3]);
+    $display("longest 96-subcarrier symbol in the combiner: %0d cycles", symbol_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -122,7 +122,9 @@ module rebuild_tb;
         end
         if (out_last != expected_last[seen] || out_tag != expected_tag[seen]
             || out_size != expected_size[seen]) begin
-          $display("ERROR: sample %0d has last %b tag %h size %0d, expected %b %h %0d", seen, out_last, out_tag, out_size, expected_last[seen], expected_tag[seen], expected_size[seen]);
+          $display("ERROR: sample %0d has last %b tag %h size %0d, expected %b %h %0d", seen,
+                   out_last, out_tag, out_size, expected_last[seen], expected_tag[seen],
+                   expected_size[seen]);
           errors++;
         end
       end
@@ -179,7 +181,8 @@ module rebuild_tb;
     ret_expected_valid <= ret_in_valid;
     ret_expected_data <= ret_in_data;
     ret_checked <= !rst;
-    if (ret_checked && (ret_valid != ret_expected_valid || (ret_valid && ret_data != ret_expected_data))) begin
+    if (ret_checked && (ret_valid != ret_expected_valid
+                        || (ret_valid && ret_data != ret_expected_data))) begin
       $display("ERROR: return station");
       errors++;
     end
@@ -242,8 +245,9 @@ module rebuild_tb;
             for (int s = 0; s < n; s++) begin
               expected[expected_count + s] = commands[position][31:0];
               expected_last[expected_count + s] = s == n - 1;
-              expected_tag[expected_count + s] = '{slot: slot, pass: PASS_RESID, data_index: command[3:0],
-                                                   hop: 1'b0, last_of_pass: command[40]};
+              expected_tag[expected_count + s] = '{slot: slot, pass: PASS_RESID,
+                                                   data_index: command[3:0], hop: 1'b0,
+                                                   last_of_pass: command[40]};
               expected_size[expected_count + s] = command[45:44];
               position++;
             end

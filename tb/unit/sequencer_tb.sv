@@ -113,6 +113,16 @@ module sequencer_tb;
     return d.reserved || !(d.n_prb inside {1, 2, 4, 8}) || d.rm_bits inside {1, 2} || d.rm_bits > 11;
   endfunction
 
+  // the sequencer's conservative processing time of an occasion
+  function automatic int cost_of(occ_def_t d);
+    int pos[4];
+    int nd;
+    int m;
+    nd = dmrs_list(d.n_symb, d.add_dmrs, d.hopping, pos);
+    m = 12 * d.n_prb;
+    return SLOT_PERIOD * m * (2 * nd + 3 * (d.n_symb - nd) + 3) + (d.hopping ? 3 : 2) * 768 + 2 * 320 + 256;
+  endfunction
+
   function automatic int size_code(int n_prb);
     return n_prb == 8 ? 3 : n_prb == 4 ? 2 : n_prb == 2 ? 1 : 0;
   endfunction
@@ -234,6 +244,7 @@ module sequencer_tb;
   bit  w1[MAX_OCC][2];
   bit  w2[MAX_OCC][2];
   bit  p1_done[MAX_OCC];
+  bit  pass2_issued[MAX_OCC];
   int  res_done[MAX_OCC];
   int  n_data[MAX_OCC];
   int  last_accept_cycle[MAX_OCC];
@@ -328,18 +339,36 @@ module sequencer_tb;
   work_t wgt_current;
 
   bit trace = 0;
+  bit randomize_units = 0;
+  int last_pass_done = 0;
+
+  function automatic int jitter(int range);
+    return randomize_units ? int'($urandom_range(0, range)) : 0;
+  endfunction
+
+  function automatic bit stall();
+    return randomize_units && $urandom_range(0, 3) == 0;
+  endfunction
   bit ignore_hold = 0;
+  bit check_latency = 1;
 
   always @(posedge clk) begin
     cycle++;
-    if (trace && cycle < 0) begin
-      $display("%0d desc %b/%b occupancy %0d ingest %b hold %b est %0d", cycle, desc_valid, desc_ready,
-               dut.occupancy, ing_valid, ing_hold, dut.est_state);
-      $display("   ing_occ %0d slot %0d->%0d wait %0d re %0d sym %0d wp %0d tail %0d", ing_occ, ing_slot,
-               slot_to_occ(ing_slot), ing_wait, ing_re, ing_symbol, wp, tail_abs);
-    end
     if (!rst) begin
       int o;
+
+      // no control output is unknown once reset has acted
+      if ($isunknown({desc_ready, ing_valid, ing_slot, ing_hold, ring_tail, est_job_valid, est_job_cov,
+                      comb_job_valid, rej_valid, rej_slot, reb_job_valid, res_job_valid, st_idle, st_queue,
+                      ev_malformed, ev_unsupported, ev_tag_error, ev_result, mon_ret_valid, mon_occ_valid}))
+        fail("unknown control output");
+      if (est_job_valid && $isunknown(est_job)) fail("unknown estimator job");
+      if (comb_job_valid && $isunknown(comb_job)) fail("unknown combiner job");
+      if (reb_job_valid && $isunknown(reb_job)) fail("unknown rebuild job");
+      if (res_job_valid && $isunknown(res_job)) fail("unknown residual job");
+      for (int s = 0; s < QDEPTH; s++) begin
+        if ($isunknown(occ_table[s].valid) || (occ_table[s].valid && $isunknown(occ_table[s]))) fail("unknown table entry");
+      end
 
       // defaults for pulses
       ing_start <= 1'b0;
@@ -435,13 +464,18 @@ module sequencer_tb;
           ce_holder[est_job.half] = o;
         end
         if (est_job_cov && est_job.first_of_hop) begin
+          int p;
           if (acc_mode == 2) fail("DMRS covariance during a residual pass");
           acc_mode = 1;
+          p = 0;
+          while (p < n_occ && (rejected_def(occ_defs[p]) || pass2_issued[p])) p++;
+          if (p < o && !(w2[p][0] && (w2[p][1] || !occ_defs[p].hopping)))
+            fail($sformatf("covariance hop of occasion %0d before occasion %0d has its pass-2 weights", o, p));
         end
         est_work.push_back('{est_job, est_job_cov, o, 0});
       end
       if (est_work.size() > 0 && est_work[0].finish == 0) begin
-        est_work[0].finish = cycle + SLOT_PERIOD * m_of(est_work[0].occ) + 6;
+        est_work[0].finish = cycle + SLOT_PERIOD * m_of(est_work[0].occ) + 6 + jitter(20);
       end
       if (est_work.size() > 0 && est_work[0].finish == cycle) begin
         work_t w;
@@ -452,13 +486,13 @@ module sequencer_tb;
           acc_mode = 0;
         end
       end
-      est_job_ready <= est_work.size() < 2;
+      est_job_ready <= est_work.size() < 2 && !stall();
 
       // weight unit
       if (!wgt_busy && wgt_queue.size() > 0) begin
         wgt_current = wgt_queue.pop_front();
         wgt_busy = 1;
-        wgt_busy_until = cycle + WEIGHT_LAT;
+        wgt_busy_until = cycle + WEIGHT_LAT - (randomize_units ? 200 : 0) + jitter(500);
         if (wgt_current.job.pass == PASS_1) begin
           if (w_holder[wgt_current.job.half] >= 0 && w_holder[wgt_current.job.half] != wgt_current.occ)
             fail($sformatf("weight half %0d written while occasion %0d still reads it", wgt_current.job.half,
@@ -488,12 +522,16 @@ module sequencer_tb;
           check_job("combiner", e, comb_job, 1'b0);
         end
         if (comb_job.pass == PASS_1 && !w1[o][comb_job.hop]) fail("pass 1 before its weights");
+        if (comb_job.pass == PASS_1 && comb_job.data_index == 0 && occ_defs[o].rm_bits == 0
+            && int'(llr_free) < (n_data[o] * m_of(o) * (occ_defs[o].pi2bpsk ? 1 : 2) + 7) / 8)
+          fail("polar pass 1 without room for its LLRs");
         if (comb_job.pass == PASS_2 && !w2[o][comb_job.hop]) fail("pass 2 before its weights");
         if (comb_job.pass == PASS_2 && res_done[o] != n_data[o]) fail("pass 2 before the residual pass ended");
+        if (comb_job.pass == PASS_2 && comb_job.last_of_pass) pass2_issued[o] = 1;
         comb_work.push_back('{comb_job, 1'b0, o, 0});
       end
       if (comb_work.size() > 0 && comb_work[0].finish == 0) begin
-        comb_work[0].finish = cycle + SLOT_PERIOD * m_of(comb_work[0].occ) + 8;
+        comb_work[0].finish = cycle + SLOT_PERIOD * m_of(comb_work[0].occ) + 8 + jitter(20);
       end
       if (comb_work.size() > 0 && comb_work[0].finish == cycle) begin
         work_t w;
@@ -501,12 +539,15 @@ module sequencer_tb;
         comb_job_done <= 1'b1;
         if (w.job.pass == PASS_2 && w.job.last_of_hop) w_holder[w.job.half] = -1;
         if (w.job.last_of_pass) begin
-          pass_done_at.push_back(cycle + SLOT_PERIOD * m_of(w.occ) + DECODE_LAT);
+          int at;
+          at = cycle + SLOT_PERIOD * m_of(w.occ) + DECODE_LAT - (randomize_units ? 150 : 0) + jitter(200);
+          last_pass_done = at > last_pass_done ? at : last_pass_done + 1;
+          pass_done_at.push_back(last_pass_done);
           pass_done_occ.push_back(w.occ);
           pass_done_pass_q.push_back(w.job.pass);
         end
       end
-      comb_job_ready <= comb_work.size() < 2;
+      comb_job_ready <= comb_work.size() < 2 && !stall();
       if (pass_done_at.size() > 0 && pass_done_at[0] == cycle) begin
         o = pass_done_occ.pop_front();
         void'(pass_done_at.pop_front());
@@ -531,7 +572,7 @@ module sequencer_tb;
         reb_work.push_back('{reb_job, 1'b0, o, 0});
       end
       if (reb_work.size() > 0 && reb_work[0].finish == 0) begin
-        reb_work[0].finish = cycle + m_of(reb_work[0].occ) + 4;
+        reb_work[0].finish = cycle + m_of(reb_work[0].occ) + 4 + jitter(30);
       end
       if (reb_work.size() > 0 && reb_work[0].finish == cycle) begin
         work_t w;
@@ -539,7 +580,7 @@ module sequencer_tb;
         reb_job_done <= 1'b1;
         reb_done_cycle[w.occ][w.job.data_index] = cycle + SLOT_PERIOD * m_of(w.occ);
       end
-      reb_job_ready <= reb_work.size() < 2;
+      reb_job_ready <= reb_work.size() < 2 && !stall();
 
       // residual path, waiting for the forward transform's symbol
       if (res_job_valid && res_job_ready) begin
@@ -561,7 +602,7 @@ module sequencer_tb;
         int start;
         start = reb_done_cycle[res_work[0].occ][res_work[0].job.data_index];
         if (start > 0 && cycle >= start) begin
-          res_work[0].finish = cycle + SLOT_PERIOD * m_of(res_work[0].occ) + 3;
+          res_work[0].finish = cycle + SLOT_PERIOD * m_of(res_work[0].occ) + 3 + jitter(10);
         end
       end
       if (res_work.size() > 0 && res_work[0].finish > 0 && (res_work[0].finish - cycle) % SLOT_PERIOD == 0
@@ -583,7 +624,8 @@ module sequencer_tb;
           acc_mode = 0;
         end
       end
-      res_job_ready <= res_work.size() < 2;
+      res_job_ready <= res_work.size() < 2 && !stall();
+      if (randomize_units) rej_ready <= !stall();
 
       // at two lanes the estimator and the residual path share a fetch slot
       if (LANES == 2 && est_work.size() > 0 && est_work[0].finish > 0 && res_work.size() > 0
@@ -606,6 +648,13 @@ module sequencer_tb;
         if (!rejected_def(occ_defs[o])) begin
           if (last_result_cycle >= 0 && cycle + 1 - last_result_cycle > worst_interval && results_seen >= 3)
             worst_interval = cycle + 1 - last_result_cycle;
+          if (last_accept_cycle[o] > 0 && check_latency) begin
+            int reference;
+            reference = last_accept_cycle[o] > last_result_cycle ? last_accept_cycle[o] : last_result_cycle;
+            if (result_cycle[o] - reference > cost_of(occ_defs[o]))
+              fail($sformatf("occasion %0d took %0d cycles from its reference, cost %0d", o,
+                             result_cycle[o] - reference, cost_of(occ_defs[o])));
+          end
           last_result_cycle = cycle + 1;
           results_seen++;
           if (last_accept_cycle[o] > 0 && result_cycle[o] - last_accept_cycle[o] > worst_latency)
@@ -694,6 +743,56 @@ module sequencer_tb;
     end else if (test == "workload") begin
       for (int o = 0; o < 6; o++) add(def(8, 14, 0, 0, 11, 0));
       for (int o = 0; o < 6; o++) add(def(8, 14, 1, 0, 11, 0));
+    end else if (test == "idle") begin
+      add(def(8, 14, 0, 0, 11, 0));
+      add(def(8, 14, 1, 0, 11, 25000));
+      add(def(8, 14, 1, 1, 11, 25000));
+      add(def(8, 14, 0, 1, 0, 25000));
+      add(def(1, 4, 0, 0, 3, 25000));
+    end else if (test == "random") begin
+      int seed;
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      void'($urandom(seed));
+      randomize_units = 1;
+      check_latency = 0;
+      for (int o = 0; o < 30; o++) begin
+        int prbs[4] = '{1, 2, 4, 8};
+        d = def(prbs[$urandom_range(0, 3)], $urandom_range(4, 14), $urandom_range(0, 1), $urandom_range(0, 1),
+                $urandom_range(0, 2) == 0 ? 0 : $urandom_range(3, 11), $urandom_range(0, 3) == 0 ? $urandom_range(0, 3000) : 0);
+        d.pi2bpsk = $urandom_range(0, 1);
+        case ($urandom_range(0, 9))
+          0: d.n_prb = $urandom_range(5, 7);
+          1: d.rm_bits = $urandom_range(1, 2);
+          2: d.reserved = 1;
+          3: d.tag_error_symbol = $urandom_range(0, d.n_symb - 1);
+          default: ;
+        endcase
+        add(d);
+      end
+      fork
+        forever begin
+          repeat ($urandom_range(500, 3000)) @(posedge clk);
+          llr_free <= $urandom_range(0, 1) ? 10'd200 : 10'd512;
+        end
+      join_none
+    end else if (test == "llr_space") begin
+      add(def(8, 14, 1, 1, 0, 0));
+      add(def(4, 12, 0, 0, 0, 0));
+      d = def(2, 9, 1, 0, 0, 0);
+      d.pi2bpsk = 1;
+      add(d);
+      llr_free = 10'd100;
+      check_latency = 0;
+      fork
+        begin
+          repeat (30000) @(posedge clk);
+          llr_free <= 10'd239;
+          repeat (20000) @(posedge clk);
+          llr_free <= 10'd240;
+          repeat (30000) @(posedge clk);
+          llr_free <= 10'd512;
+        end
+      join_none
     end else if (test == "queued") begin
       add(def(4, 14, 0, 0, 11, 0));
       add(def(8, 14, 0, 0, 11, 0));
@@ -725,9 +824,9 @@ module sequencer_tb;
         $display("state: est %0d/%0d hop %0d cov %0d index %0d, comb %0d/%0d pass2 %0d symbol %0d, results %0d",
                  dut.est_ptr, dut.est_state, dut.est_hop, dut.est_cov, dut.est_index, dut.pass_ptr,
                  dut.comb_state, dut.comb_pass2, dut.comb_symbol, next_result);
-        $display("flags: w1 %b w2 %b p1i %b p1d %b rs %b rf %b ce %b w %b acc %0d written %h ingfin %b",
+        $display("flags: w1 %b w2 %b p1i %b p1d %b rs %b rf %b ce %b w %b acc %b written %h ingfin %b",
                  dut.w1_done, dut.w2_done, dut.p1_issued, dut.p1_done, dut.resid_started, dut.resid_fin,
-                 dut.ce_busy, dut.w_busy, dut.acc_hops, dut.written, dut.ing_fin);
+                 dut.ce_busy, dut.w_busy, dut.acc_open, dut.written, dut.ing_fin);
       end
     join_any
 
@@ -735,7 +834,7 @@ module sequencer_tb;
       fail($sformatf("jobs not issued: est %0d comb %0d reb %0d res %0d", exp_est.size(), exp_comb.size(),
                      exp_reb.size(), exp_res.size()));
     if (!st_idle) fail("not idle at the end");
-    if (worst_latency > 20000) fail($sformatf("occasion latency %0d above 20000", worst_latency));
+    if (worst_latency > 20000 && check_latency) fail($sformatf("occasion latency %0d above 20000", worst_latency));
     if (test == "workload" && worst_interval > 16128) fail($sformatf("interval %0d above 16128", worst_interval));
     if (trace) begin
       for (int o = 0; o < n_occ; o++) begin

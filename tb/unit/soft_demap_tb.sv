@@ -103,9 +103,9 @@ module soft_demap_tb;
   int   pull_symbol [1];
 
   always @(posedge clk) begin
-    if (in_req) begin
+    if (in_req && !rst) begin
       if (!in_avail || requests >= symbol_size[current]) begin
-        $display("ERROR: pull without an available sample at %0t avail %b requests %0d current %0d", $time, in_avail, requests, current);
+        $display("ERROR: pull without an available sample at %0t", $time);
         errors++;
       end
       requests <= requests + 1;
@@ -119,7 +119,8 @@ module soft_demap_tb;
     pull_symbol[0] <= current;
     in_valid <= pull_valid[0];
     in_data <= stream[pull_index[0]];
-    in_last <= pull_valid[0] && pull_index[0] == symbol_start[pull_symbol[0]] + symbol_size[pull_symbol[0]] - 1;
+    in_last <= pull_valid[0]
+               && pull_index[0] == symbol_start[pull_symbol[0]] + symbol_size[pull_symbol[0]] - 1;
   end
 
   // output check

@@ -17,6 +17,7 @@ module uci_decoder_tb;
   localparam logic [7:0] OP_REJECT = 8'h05;
   localparam logic [7:0] OP_IDLE = 8'h06;
   localparam logic [7:0] OP_RESET = 8'h07;
+  localparam logic [7:0] OP_STALL = 8'h0B;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -117,7 +118,7 @@ module uci_decoder_tb;
   int llr_total;
   int decision_total;
 
-  // east port stalls: 0 always ready, 1 random, 2 long stalls
+  // east port stalls: 0 always ready, 1 random, 2 long stalls, 3 UCI port held
   int stall_mode = 1;
 
   always @(posedge clk) begin
@@ -130,9 +131,13 @@ module uci_decoder_tb;
         llr_ready <= draw(100) < 60;
         uci_ready <= draw(100) < 50;
       end
-      default: begin
+      2: begin
         llr_ready <= draw(1000) < 30;
         uci_ready <= draw(1000) < 20;
+      end
+      default: begin
+        llr_ready <= 1'b1;
+        uci_ready <= 1'b0;
       end
     endcase
   end
@@ -231,8 +236,26 @@ module uci_decoder_tb;
     end
   end
 
-  // pass-1 decisions
+  // pass-1 decisions, and the decode time from the last LLR
   int decisions_seen = 0;
+  int cycle = 0;
+  int last_llr_cycle = 0;
+  int decode_cycles [16];
+  int dec_k;
+
+  assign dec_k = int'(occ_table[dec_slot].rm_bits);
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (in_valid && in_last) begin
+      last_llr_cycle <= cycle;
+    end
+    // the shortest time is the one of an idle engine
+    if (!rst && dec_valid
+        && (decode_cycles[dec_k] == 0 || cycle - last_llr_cycle < decode_cycles[dec_k])) begin
+      decode_cycles[dec_k] <= cycle - last_llr_cycle;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst && dec_valid) begin
@@ -367,6 +390,9 @@ module uci_decoder_tb;
     uci_total = int'(counts[0]);
     llr_total = int'(counts[1]);
     decision_total = int'(counts[2]);
+    for (int k = 0; k < 16; k++) begin
+      decode_cycles[k] = 0;
+    end
     for (int s = 0; s < QDEPTH; s++) begin
       claims[s] = 0;
       frees[s] = 0;
@@ -438,6 +464,10 @@ module uci_decoder_tb;
           rej_valid = 1'b0;
           position++;
         end
+        OP_STALL: begin
+          stall_mode = int'(command[3:0]);
+          position++;
+        end
         OP_IDLE: begin
           repeat (int'(command[15:0])) @(negedge clk);
           position++;
@@ -481,6 +511,13 @@ module uci_decoder_tb;
       @(negedge clk);
     end
     repeat (20) @(negedge clk);
+    for (int k = 3; k < 12; k++) begin
+      $display("uci_decoder: K = %0d decided %0d cycles after the last LLR", k, decode_cycles[k]);
+    end
+    if (decode_cycles[11] > 300) begin
+      $display("ERROR: K = 11 took more than 300 cycles");
+      errors++;
+    end
     if (decisions_seen != decision_total) begin
       $display("ERROR: %0d decisions seen, %0d expected", decisions_seen, decision_total);
       errors++;
@@ -494,8 +531,8 @@ module uci_decoder_tb;
       errors++;
     end
     $display("uci_decoder: seed %0d, finished at %0t", seed, $realtime);
-    $display("uci_decoder: %0d results, %0d frame words (%0d zero-filled), %0d decisions, %0d errors",
-             uci_seen, llr_seen, zero_filled, decisions_seen, errors);
+    $display("uci_decoder: %0d results, %0d frame words (%0d zero-filled), %0d decisions",
+             uci_seen, llr_seen, zero_filled, decisions_seen);
     if (zero_filled == 0) begin
       $display("ERROR: the core reset left no frame to complete");
       errors++;

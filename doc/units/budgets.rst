@@ -1,0 +1,62 @@
+Cycle budgets
+~~~~~~~~~~~~~
+
+The budgets are worked out for one lane and a full-size occasion: 8 PRBs
+(M = 96), 14 symbols, DMRS on symbols 3 and 10, so 1,152 data REs and 192
+DMRS REs. Every ring reader takes four cycles per RE. The weights (about 700
+cycles per hop) and the decode (at most 300) are the budgets of those units,
+and a transform returns a symbol about one symbol time (4 M) after its last
+input.
+
+======================================  ========  =======  ======================================
+item                                    cycles    model    derivation
+======================================  ========  =======  ======================================
+ingest                                  1,344              one RE per cycle
+DMRS estimation                         1,536              192 REs read twice
+each ring pass over the data            4,608              1,152 REs
+weights of one hop                      700                weight unit
+transform latency                       384                one symbol
+Reed-Muller decode, K = 11              300                decoder
+gap, pass 1 to residual pass            1,164              384 + 300 + 96 + 384
+gap, residual pass to pass 2            700                last hop's pass-2 weights
+gap, with hopping                       0                  hop 0 weights ready in time
+pass 2 to result                        684                384 + 300
+last RE to result, idle                 17,936    18,243   see below
+the same, with hopping                            16,480
+last RE to result, queued               20,000    17,002   bound held by admission
+interval, back-to-back                  15,688    15,966   bound 16,128
+interval, back-to-back with hopping     14,988    15,266
+rebuilt symbol to last covariance term  11        11       bound 12
+======================================  ========  =======  ======================================
+
+The column "model" gives what the sequencer's unit bench measures with fixed
+latencies of the other units, which add a few cycles of pipeline fill per
+job to the figures above. Every figure is an estimate until the top-level
+testbench measures it on the whole design.
+
+Idle latency. The last DMRS symbol (10) is written 1,056 cycles after the
+first RE, 288 cycles before the last. Its LS job (384), the two covariance
+jobs (768) and the weights (700) end 1,564 cycles after the last RE. Pass 1
+(4,608), the gap (1,164), the residual pass (4,608), the pass-2 weights (700),
+pass 2 (4,608) and its end (684) follow, 17,936 cycles in all. With hopping,
+pass 1 of hop 0 starts before the last RE, and the weights of hop 1 are ready
+before pass 1 needs them.
+
+Interval. With occasions back to back, the next occasion's estimation and
+pass-1 weights run during the current one's pass 2, and its pass 1 follows
+the current pass 2 on the combiner without a gap. An occasion then holds the
+combiner and residual path for pass 1, the gap, the residual pass, the
+pass-2 weights and pass 2: 4,608 + 1,164 + 4,608 + 700 + 4,608 = 15,688
+cycles. With hopping, hop 0's pass-2 weights are written during the residual
+pass of hop 1, and hop 1's during pass 2 of hop 0, which saves the 700.
+
+Queued latency. Admission keeps every occasion within 20,000 cycles as long
+as each unit stays within its budget and ``llr_ready`` is not held low for
+long. In the unit bench the R10 sequences give 16,701 cycles for a full-size
+occasion behind a 4-PRB one, and 17,002 for a full-size occasion behind a
+full-size and two 1-PRB ones. Without admission the same runs give 25,088.
+
+At two lanes the ring passes, the estimation and the transform latencies
+halve (2,304, 768 and 192 cycles), while the weights and the decode stay the
+same. The unit bench gives an interval of 8,670 cycles and an idle latency of
+10,380 there.
