@@ -31,6 +31,7 @@ SYNTH_FIGURES = grep -h "FLOW-040" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/repo
 # refuses links in its path and inputs in its own folder, so it runs in the
 # real folder with its inputs below.
 EQUIVALENCE_WALL ?= 1800
+EQUIVALENCE_THREADS ?= 6
 
 equivalence: place
 	rm -rf $(LAYOUT_DIR)/equivalence
@@ -56,6 +57,7 @@ equivalence: place
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "report_json: report.json"; \
+	  echo "threads: $(EQUIVALENCE_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_WALL)" ) > $(LAYOUT_DIR)/equivalence/job.yaml
 	cd $$(realpath $(LAYOUT_DIR)/equivalence) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
