@@ -10,7 +10,7 @@ BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 MODEL_FILES = $(wildcard tb/models/*.v)
 SIM_DIR = build/sim
 
-.PHONY: cases check-cases lint sim bench check-reset-x check-reset-x-fails ci signoff signoff-early
+.PHONY: cases check-cases lint sim bench unit check-reset-x check-reset-x-fails ci signoff signoff-early
 
 # test cases from the reference model
 cases:
@@ -32,6 +32,13 @@ sim:
 # every bench run in the simulator
 bench:
 	@for run in $(BENCH_RUNS); do $(MAKE) --no-print-directory sim TEST=$$run | tail -1 | sed "s/^/$$run: /"; done
+
+# every unit bench under tb/unit, in the simulator
+UNIT_BENCHES = $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+unit:
+	@for bench in $(UNIT_BENCHES); do \
+	  $(SIM_RUN) $(filter-out rtl/pucch_rx.sv,$(RTL_FILES)) $(MODEL_FILES) tb/unit/$$bench.sv --top $$bench 2>&1 | tail -1 | sed "s/^/$$bench: /"; \
+	done
 
 # no control output unknown after power-on reset, in four-state simulation
 check-reset-x:
