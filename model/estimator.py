@@ -8,7 +8,6 @@ SIZES = (12, 24, 48, 96)
 ZC_LENGTH = {48: 47, 96: 89}
 
 # phase grid of 1,024 steps per turn, amplitude 4,096
-PHASE_BITS = 10
 AMPLITUDE_BITS = 12
 QUARTER = [int(math.floor((1 << AMPLITUDE_BITS) * math.cos(2 * math.pi * i / 1024) + 0.5))
            for i in range(257)]

@@ -119,7 +119,7 @@ def main():
     for size in (0, 3):
         words += make_case(rng, size, rng.choice([1, 2, 4]), True)
         cases += 1
-    for _ in range(6):
+    for _ in range(20):
         words += make_case(rng, rng.randrange(4), rng.choice([1, 2, 4]), False)
         cases += 1
     words.append(END_MARK)

@@ -65,7 +65,7 @@ module chan_est
   localparam int DW = 28;
   localparam int PW = 31;
   localparam int UW = 18;
-  localparam int SW3 = 20;
+  localparam int SUM_W = 20;
 
   // job
   logic          busy;
@@ -361,30 +361,30 @@ module chan_est
     return result;
   endfunction
 
-  logic                 ue_valid;
-  logic                 ue_flush;
-  logic [GW-1:0]        ue_group;
-  logic [6:0]           ue_k;
-  logic                 ue_last_k;
-  logic signed [UW-1:0] ue_i [LANES];
-  logic signed [UW-1:0] ue_q [LANES];
+  logic                 rounded_valid;
+  logic                 rounded_flush;
+  logic [GW-1:0]        rounded_group;
+  logic [6:0]           rounded_k;
+  logic                 rounded_last_k;
+  logic signed [UW-1:0] rounded_i [LANES];
+  logic signed [UW-1:0] rounded_q [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ue_valid <= 1'b0;
+      rounded_valid <= 1'b0;
     end else begin
-      ue_valid <= pre_valid;
+      rounded_valid <= pre_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    ue_flush <= flushing;
-    ue_group <= pre_group;
-    ue_k <= mul2_k;
-    ue_last_k <= mul2_last_k;
+    rounded_flush <= flushing;
+    rounded_group <= pre_group;
+    rounded_k <= mul2_k;
+    rounded_last_k <= mul2_last_k;
     for (int l = 0; l < LANES; l++) begin
-      ue_i[l] <= limit(prod_i[l], cov_mode);
-      ue_q[l] <= limit(prod_q[l], cov_mode);
+      rounded_i[l] <= limit(prod_i[l], cov_mode);
+      rounded_q[l] <= limit(prod_q[l], cov_mode);
     end
   end
 
@@ -394,13 +394,13 @@ module chan_est
   logic                est_e_last_ant;
   logic                est_e_last_of_hop;
 
-  assign est_e_valid = ue_valid & cov_mode;
-  assign est_e_last_ant = ue_group == GW'(GROUPS - 1);
-  assign est_e_last_of_hop = est_e_last_ant & ue_last_k & job_q.last_of_hop;
+  assign est_e_valid = rounded_valid & cov_mode;
+  assign est_e_last_ant = rounded_group == GW'(GROUPS - 1);
+  assign est_e_last_of_hop = est_e_last_ant & rounded_last_k & job_q.last_of_hop;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      est_e_data[36*l +: 36] = {ue_q[l], ue_i[l]};
+      est_e_data[36*l +: 36] = {rounded_q[l], rounded_i[l]};
     end
   end
 
@@ -412,18 +412,18 @@ module chan_est
   logic                 out_valid;
   logic [6:0]           out_k;
 
-  assign out_valid = ue_valid & !cov_mode & (ue_flush | (ue_k != 7'd0));
-  assign out_k = ue_flush ? last_k : ue_k - 7'd1;
+  assign out_valid = rounded_valid & !cov_mode & (rounded_flush | (rounded_k != 7'd0));
+  assign out_k = rounded_flush ? last_k : rounded_k - 7'd1;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      right_i[l] = ue_flush ? line_i[GROUPS-1][l] : ue_i[l];
-      right_q[l] = ue_flush ? line_q[GROUPS-1][l] : ue_q[l];
+      right_i[l] = rounded_flush ? line_i[GROUPS-1][l] : rounded_i[l];
+      right_q[l] = rounded_flush ? line_q[GROUPS-1][l] : rounded_q[l];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ue_valid && !cov_mode) begin
+    if (rounded_valid && !cov_mode) begin
       for (int l = 0; l < LANES; l++) begin
         line_i[0][l] <= right_i[l];
         line_q[0][l] <= right_q[l];
@@ -438,8 +438,8 @@ module chan_est
   logic                  sum_valid;
   logic [GW-1:0]         sum_group;
   logic [6:0]            sum_k;
-  logic signed [SW3-1:0] sum_i [LANES];
-  logic signed [SW3-1:0] sum_q [LANES];
+  logic signed [SUM_W-1:0] sum_i [LANES];
+  logic signed [SUM_W-1:0] sum_q [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -450,41 +450,41 @@ module chan_est
   end
 
   always_ff @(posedge clk) begin
-    sum_group <= ue_group;
+    sum_group <= rounded_group;
     sum_k <= out_k;
     for (int l = 0; l < LANES; l++) begin
       if (out_k == 7'd0) begin
-        sum_i[l] <= 3 * SW3'(line_i[GROUPS-1][l]) + SW3'(right_i[l]);
-        sum_q[l] <= 3 * SW3'(line_q[GROUPS-1][l]) + SW3'(right_q[l]);
+        sum_i[l] <= 3 * SUM_W'(line_i[GROUPS-1][l]) + SUM_W'(right_i[l]);
+        sum_q[l] <= 3 * SUM_W'(line_q[GROUPS-1][l]) + SUM_W'(right_q[l]);
       end else begin
-        sum_i[l] <= SW3'(line_i[2*GROUPS-1][l]) + 2 * SW3'(line_i[GROUPS-1][l]) + SW3'(right_i[l]);
-        sum_q[l] <= SW3'(line_q[2*GROUPS-1][l]) + 2 * SW3'(line_q[GROUPS-1][l]) + SW3'(right_q[l]);
+        sum_i[l] <= SUM_W'(line_i[2*GROUPS-1][l]) + 2 * SUM_W'(line_i[GROUPS-1][l]) + SUM_W'(right_i[l]);
+        sum_q[l] <= SUM_W'(line_q[2*GROUPS-1][l]) + 2 * SUM_W'(line_q[GROUPS-1][l]) + SUM_W'(right_q[l]);
       end
     end
   end
 
   // hop sum: h = sat16(old + rnd(s, 2 + log2 D)) in a single add
-  function automatic logic [15:0] hop_add(input logic signed [SW3-1:0] s,
+  function automatic logic [15:0] hop_add(input logic signed [SUM_W-1:0] s,
                                           input logic [15:0] old,
                                           input logic first,
                                           input logic [1:0] average);
-    logic signed [SW3+4:0] total;
-    logic signed [SW3+4:0] scaled;
-    logic signed [SW3+4:0] old_wide;
-    old_wide = first ? '0 : (SW3+5)'($signed(old));
+    logic signed [SUM_W+4:0] total;
+    logic signed [SUM_W+4:0] scaled;
+    logic signed [SUM_W+4:0] old_wide;
+    old_wide = first ? '0 : (SUM_W+5)'($signed(old));
     case (average)
-      2'd0: total = (SW3+5)'(s) + (old_wide <<< 2) + (SW3+5)'(2);
-      2'd1: total = (SW3+5)'(s) + (old_wide <<< 3) + (SW3+5)'(4);
-      default: total = (SW3+5)'(s) + (old_wide <<< 4) + (SW3+5)'(8);
+      2'd0: total = (SUM_W+5)'(s) + (old_wide <<< 2) + (SUM_W+5)'(2);
+      2'd1: total = (SUM_W+5)'(s) + (old_wide <<< 3) + (SUM_W+5)'(4);
+      default: total = (SUM_W+5)'(s) + (old_wide <<< 4) + (SUM_W+5)'(8);
     endcase
     case (average)
       2'd0: scaled = total >>> 2;
       2'd1: scaled = total >>> 3;
       default: scaled = total >>> 4;
     endcase
-    if (scaled > (SW3+5)'(32767)) begin
+    if (scaled > (SUM_W+5)'(32767)) begin
       return 16'h7fff;
-    end else if (scaled < -(SW3+5)'(32768)) begin
+    end else if (scaled < -(SUM_W+5)'(32768)) begin
       return 16'h8000;
     end else begin
       return scaled[15:0];
@@ -556,7 +556,7 @@ module chan_est
 
   // job end: last estimate written, or last residual sent
   assign done_now = write_go & (write_go_addr[6:0] == last_k)
-                  | est_e_valid & est_e_last_ant & ue_last_k;
+                  | est_e_valid & est_e_last_ant & rounded_last_k;
 
   // Memory port: residual reads first, then the unit's own accesses, then the
   // weight unit. Every access of the unit sits at a fixed offset from its fetch
@@ -636,7 +636,7 @@ module chan_est
       acc_meta = res_meta;
     end else begin
       acc_valid = est_e_valid;
-      acc_group = 2'(ue_group);
+      acc_group = 2'(rounded_group);
       acc_data = est_e_data;
       acc_last_ant = est_e_last_ant;
       acc_last_of_hop = est_e_last_of_hop;
@@ -665,27 +665,30 @@ module chan_est
   );
 
   assign active = job_valid | busy | job_start | job_done | ref_busy | smp_valid | op_valid | mul1_valid
-                | mul2_valid | flushing | ue_valid | sum_valid | write_pending | write_go
+                | mul2_valid | flushing | rounded_valid | sum_valid | write_pending | write_go
                 | cov_busy | res_valid | ce_r_valid | ce_w_valid | back_res | back_wgt
                 | back_own | ce_r_rvalid | ce_w_rvalid | cov_read;
 
-  // checks
+  // checks: the last term of a residual RE is added a fixed time after its
+  // last group, which the residual path counts into the return latency
   localparam int RETURN_TAIL = (LANES == 1) ? 4 : 3;
 
-  logic [RETURN_TAIL-1:0] res_end_seen;
+  logic [RETURN_TAIL-1:0] residual_ends;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_end_seen <= '0;
+      residual_ends <= '0;
     end else begin
-      res_end_seen <= {res_end_seen[RETURN_TAIL-2:0], res_valid & res_last_ant};
+      residual_ends <= {residual_ends[RETURN_TAIL-2:0], res_valid & res_last_ant};
     end
   end
 
+  a_return_tail: assert property (@(posedge clk) disable iff (rst)
+    ret_end == residual_ends[RETURN_TAIL-1])
+    else $error("chan_est: last covariance term of an RE late");
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (ret_end == res_end_seen[RETURN_TAIL-1])
-        else $error("chan_est: last covariance term of an RE late");
       assert (!(ce_r_valid && (own_write || own_read)))
         else $error("chan_est: own memory access met a residual read");
       assert (!(own_write && own_read))

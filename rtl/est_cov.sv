@@ -1,11 +1,10 @@
-// Covariance accumulator of both passes. Each new residual group is registered,
-// then multiplied with itself and with the earlier antennas of its RE, and the
+// Covariance accumulator of both passes. Each new residual group is registered
+// and multiplied with itself and with the earlier antennas of its RE, and the
 // products are added into 44-bit sums in the cycle after the multipliers' first
-// stage. At one
-// lane two cross multipliers serve the six cross terms: the fourth antenna's
-// product with the third one waits a cycle, while the next RE's first antenna
-// needs only its square. At the end of a hop the sums move to a holding
-// register that drives the cov bus, so the next hop starts at once.
+// stage. At one lane two cross multipliers serve the six cross terms, because
+// the product of antenna 3 with antenna 2 waits a cycle, when the next RE's
+// antenna 0 needs only its square. At the end of a hop the sums move to a
+// holding register that drives the cov bus, so the next hop starts at once.
 module est_cov
   import pucch_pkg::*;
 (
@@ -90,10 +89,10 @@ module est_cov
   logic signed [ACC_W-1:0] acc_im [CROSS];
   logic                    fresh_diag [ANTENNAS];
   logic                    fresh_cross [CROSS];
-  logic                    upd_diag [ANTENNAS];
-  logic                    upd_cross [CROSS];
-  logic                    fin_diag [ANTENNAS];
-  logic                    fin_cross [CROSS];
+  logic                    update_diag [ANTENNAS];
+  logic                    update_cross [CROSS];
+  logic                    final_diag [ANTENNAS];
+  logic                    final_cross [CROSS];
   logic signed [ACC_W-1:0] sum_diag [ANTENNAS];
   logic signed [ACC_W-1:0] sum_re [CROSS];
   logic signed [ACC_W-1:0] sum_im [CROSS];
@@ -285,21 +284,21 @@ module est_cov
 
     always_comb begin
       for (int a = 0; a < ANTENNAS; a++) begin
-        upd_diag[a] = d_valid & (d_term == 2'(a));
-        fin_diag[a] = 1'b0;
+        update_diag[a] = d_valid & (d_term == 2'(a));
+        final_diag[a] = 1'b0;
         sum_diag[a] = d_sum;
       end
       for (int c = 0; c < CROSS; c++) begin
         if (c == 2 || c == 4) begin
-          upd_cross[c] = y_valid & (y_term == 3'(c));
+          update_cross[c] = y_valid & (y_term == 3'(c));
           sum_re[c] = y_sum_re;
           sum_im[c] = y_sum_im;
         end else begin
-          upd_cross[c] = x_valid & (x_term == 3'(c));
+          update_cross[c] = x_valid & (x_term == 3'(c));
           sum_re[c] = x_sum_re;
           sum_im[c] = x_sum_im;
         end
-        fin_cross[c] = c == 5;
+        final_cross[c] = c == 5;
       end
     end
 
@@ -386,14 +385,14 @@ module est_cov
 
     always_comb begin
       for (int a = 0; a < ANTENNAS; a++) begin
-        upd_diag[a] = valid_1 & (32'(group_1) == a / LANES);
-        fin_diag[a] = last_ant_1;
+        update_diag[a] = valid_1 & (32'(group_1) == a / LANES);
+        final_diag[a] = last_ant_1;
         sum_diag[a] = (fresh_diag[a] ? '0 : acc_diag[a]) + ACC_W'(diag[a % LANES]);
       end
       for (int i = 1; i < ANTENNAS; i++) begin
         for (int j = 0; j < i; j++) begin
-          upd_cross[i*(i-1)/2+j] = valid_1 & (32'(group_1) == i / LANES);
-          fin_cross[i*(i-1)/2+j] = last_ant_1;
+          update_cross[i*(i-1)/2+j] = valid_1 & (32'(group_1) == i / LANES);
+          final_cross[i*(i-1)/2+j] = last_ant_1;
           sum_re[i*(i-1)/2+j] = (fresh_cross[i*(i-1)/2+j] ? '0 : acc_re[i*(i-1)/2+j])
                               + ACC_W'(cross_i[i % LANES][j]);
           sum_im[i*(i-1)/2+j] = (fresh_cross[i*(i-1)/2+j] ? '0 : acc_im[i*(i-1)/2+j])
@@ -412,12 +411,12 @@ module est_cov
   // sums and their first-RE flags
   always_ff @(posedge clk) begin
     for (int a = 0; a < ANTENNAS; a++) begin
-      if (upd_diag[a]) begin
+      if (update_diag[a]) begin
         acc_diag[a] <= sum_diag[a];
       end
     end
     for (int c = 0; c < CROSS; c++) begin
-      if (upd_cross[c]) begin
+      if (update_cross[c]) begin
         acc_re[c] <= sum_re[c];
         acc_im[c] <= sum_im[c];
       end
@@ -429,8 +428,8 @@ module est_cov
       if (rst) begin
         fresh_diag[a] <= 1'b1;
       end else if (closing) begin
-        fresh_diag[a] <= !(upd_diag[a] && !fin_diag[a]);
-      end else if (upd_diag[a]) begin
+        fresh_diag[a] <= !(update_diag[a] && !final_diag[a]);
+      end else if (update_diag[a]) begin
         fresh_diag[a] <= 1'b0;
       end
     end
@@ -438,8 +437,8 @@ module est_cov
       if (rst) begin
         fresh_cross[c] <= 1'b1;
       end else if (closing) begin
-        fresh_cross[c] <= !(upd_cross[c] && !fin_cross[c]);
-      end else if (upd_cross[c]) begin
+        fresh_cross[c] <= !(update_cross[c] && !final_cross[c]);
+      end else if (update_cross[c]) begin
         fresh_cross[c] <= 1'b0;
       end
     end
@@ -488,11 +487,11 @@ module est_cov
   always_ff @(posedge clk) begin
     if (closing) begin
       for (int a = 0; a < ANTENNAS; a++) begin
-        cov_data[ACC_W*a +: ACC_W] <= (upd_diag[a] && fin_diag[a]) ? sum_diag[a] : acc_diag[a];
+        cov_data[ACC_W*a +: ACC_W] <= (update_diag[a] && final_diag[a]) ? sum_diag[a] : acc_diag[a];
       end
       for (int c = 0; c < CROSS; c++) begin
-        cov_data[ACC_W*(ANTENNAS+2*c) +: ACC_W] <= (upd_cross[c] && fin_cross[c]) ? sum_re[c] : acc_re[c];
-        cov_data[ACC_W*(ANTENNAS+2*c+1) +: ACC_W] <= (upd_cross[c] && fin_cross[c]) ? sum_im[c] : acc_im[c];
+        cov_data[ACC_W*(ANTENNAS+2*c) +: ACC_W] <= (update_cross[c] && final_cross[c]) ? sum_re[c] : acc_re[c];
+        cov_data[ACC_W*(ANTENNAS+2*c+1) +: ACC_W] <= (update_cross[c] && final_cross[c]) ? sum_im[c] : acc_im[c];
       end
       cov_count <= count + 11'd1;
       cov_job <= hop_job;

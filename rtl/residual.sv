@@ -1,8 +1,8 @@
 // Residual path of the residual pass. For each RE of a data symbol it fetches y
 // from the ring, pulls the rebuilt symbol s from the transform and reads h, and
 // sends e = y - rnd(h s, 11) per antenna to the estimator's accumulator. The
-// ring read and the pull leave in the same cycle; y is held one cycle so that
-// it meets s and h, and everything after that runs at a fixed latency.
+// ring read and the pull leave in the same cycle, and y waits one cycle for s
+// and h, so everything after that runs at a fixed latency.
 module residual
   import pucch_pkg::*;
 (
@@ -75,7 +75,7 @@ module residual
     end
   end
 
-  // the job is copied in every cycle without one, so the handshake drives few loads
+  // the job is copied while none is issuing, so the handshake drives few loads
   always_ff @(posedge clk) begin
     if (!issuing) begin
       job_q <= job;
@@ -110,7 +110,7 @@ module residual
   // rebuilt symbol, negated so that the multiplier adds y - h s
   logic signed [16:0] s_neg_i;
   logic signed [16:0] s_neg_q;
-  logic [RE_W-1:0]    h_word;
+  logic [RE_W-1:32*LANES] h_word;
 
   always_ff @(posedge clk) begin
     if (s_valid) begin
@@ -118,12 +118,12 @@ module residual
       s_neg_q <= -17'($signed(s_data[31:16]));
     end
     if (ce_r_rvalid) begin
-      h_word <= ce_rdata;
+      h_word <= ce_rdata[RE_W-1:32*LANES];
     end
   end
 
-  // y held one cycle, with the antenna's h picked beside it; the first group's
-  // h comes straight from the read data, which arrives with it
+  // y held one cycle, with the antenna's h picked beside it. The first group's
+  // h comes straight from the read data, which arrives in the same cycle.
   logic                y_valid;
   logic [GW-1:0]       y_group;
   logic                y_first_k;
@@ -236,7 +236,8 @@ module residual
     end
   end
 
-  // the job register may already hold the next job when this one's tail leaves
+  // The job register may already hold the next job when this one's tail
+  // leaves, so the metadata is taken with the job's first residual.
   always_ff @(posedge clk) begin
     if (mul_valid && job_first) begin
       res_meta <= job_q;

@@ -26,9 +26,9 @@ the occasion (TS 38.211, clause 6.4.1.3.3.1). We work on a phase grid of 1,024
 steps per turn and build every phase with integer arithmetic:
 
 * cyclic shift: c(n) = cs n mod 12, phase round(1024 c / 12), a table of 12
-  entries (0, 85, 171, 256, 341, 427, 512, 597, 683, 768, 853, 939);
+  entries (0, 85, 171, 256, 341, 427, 512, 597, 683, 768, 853, 939),
 * M = 12 and 24: phase 256 c - 384 for the two-bit code c of element n in
-  ``PHI12`` or ``PHI24``, that is phi(n) pi / 4;
+  ``PHI12`` or ``PHI24``, that is phi(n) pi / 4,
 * M = 48 and 96: the Zadoff-Chu sequence of TS 38.211, clause 5.2.2.1, with
   N_ZC = 47 or 89, group u from the occasion and v = 0. The root is
   q = floor((2 N_ZC (u + 1) + 31) / 62), from a table of 30 entries per
@@ -42,14 +42,14 @@ so no product with m is needed. The phase p then selects cos and sin from a
 quarter-wave table of 257 entries, C[i] = round(4096 cos(2 pi i / 1024)),
 with the quadrant p >> 8 and the index i = p mod 256:
 
-========  ==========  ==========
-quadrant  real part   imaginary
-========  ==========  ==========
-0         C[i]        C[256 - i]
-1         -C[256 - i] C[i]
-2         -C[i]       -C[256 - i]
-3         C[256 - i]  -C[i]
-========  ==========  ==========
+========  ===========  ===========
+quadrant  real part    imaginary
+========  ===========  ===========
+0         C[i]         C[256 - i]
+1         -C[256 - i]  C[i]
+2         -C[i]        -C[256 - i]
+3         C[256 - i]   -C[i]
+========  ===========  ===========
 
 So the reference has amplitude 4,096 and 14-bit components. Its phase error
 against the exact sequence stays below 0.004 rad. The generator runs ahead of
@@ -84,7 +84,7 @@ the finished estimate there. The add and the rounding are one sum,
 The smoothing needs the same antenna of the two previous REs. A delay line of
 two REs (eight groups at one lane) holds the u values, and the output of RE
 k appears when RE k + 1 arrives. After the symbol's last RE we run one RE of
-flush groups that repeat the centre value.
+flush groups that repeat the middle value.
 
 Residuals and covariance
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,22 +121,24 @@ covariance within the next hop.
 ``cov_count`` has 11 bits, because a hop without hopping in a 14-symbol
 occasion of eight PRBs has 12 data symbols, 1,152 REs.
 
-At one lane two cross multipliers serve the six cross terms. The new antenna
-is multiplied with antenna 0 by the first and with antenna 1 by the second;
-antenna 3 with antenna 2 follows in the next cycle on the first multiplier,
-when the next RE's antenna 0 needs only its square. A term that is updated for
+At one lane two cross multipliers serve the six cross terms. The first
+multiplies the new antenna with antenna 0 and the second with antenna 1. The
+product of antenna 3 with antenna 2 follows in the next cycle on the first
+multiplier, when the next RE's antenna 0 needs only its square. A term that is updated for
 the first time in a hop adds to zero, so the sums need no clearing cycle.
 
 Jobs
 ~~~~
 
-The estimator takes a job while it is idle. A covariance job also waits for
-an empty holding register. It reads the symbol's M REs at ``job.ring_addr``
+The estimator takes a job while it is idle. It reads the symbol's M REs at ``job.ring_addr``
 + k, one per fetch slot, with tag bits 6:0 = k, bit 7 on the last RE and bit 8
 on the first. ``job_done`` pulses after the last estimate word is written (LS)
-or after the last residual enters the accumulator (covariance). With ring
-reads in every slot an LS job takes 4M + 19 cycles and a covariance job
-4M + 12 at one lane (2M + 16 and 2M + 11 at two lanes).
+or after the last residual enters the accumulator (covariance). The job is
+copied into the unit in every idle cycle, so the handshake itself only starts
+the work one cycle later. With ring reads in every slot an LS job takes
+4M + 20 cycles from the handshake to ``job_done`` and a covariance job
+4M + 14 at one lane (2M + 17 and 2M + 12 at two lanes). A covariance job also
+waits while the holding register is full or a hop is still closing.
 
 The residual path takes a job once it has issued every ring read of the
 previous one, so consecutive symbols follow without a gap. For each RE it
@@ -184,15 +186,15 @@ cycle  step
 =====  =================================================================
 -1     estimate read of {half, k}
 0      s in the transform's output register, ``ret_start``
-1      s on the return bus after the bus station; ``ce_rdata`` and the
+1      s on the return bus after the bus station, ``ce_rdata`` and the
        first antenna sample y_0 arrive
 2      s (negated), h, y_0 and the h of antenna 0 are held in
-       ``u_resid``; stage 1 of y_0 - h_0 s
+       ``u_resid``, stage 1 of y_0 - h_0 s
 3      stage 2 of antenna 0: sum, rounding and saturation
 4-7    e_0 to e_3 on the residual stream, one per cycle
-5-8    e_a in the accumulator's input register; products stage 1
-6-9    products of e_a added into the sums; stage 1 of e_3 conj(e_2)
-       in cycle 9
+5-8    e_a in the accumulator's input register, products stage 1
+6-9    products of e_a added into the sums, and stage 1 of
+       e_3 conj(e_2) in cycle 9
 10     e_3 conj(e_2) added, the RE's last term
 11     ``ret_end``
 =====  =================================================================
@@ -207,19 +209,41 @@ Budget
 ~~~~~~
 
 Synthesis at the slow corner with the register policy of the flow (a
-register with an enable is a flip-flop, an inverter and a multiplexer) gives,
-at one lane:
+register with an enable costs a flip-flop, an inverter and a multiplexer)
+gives, at one lane:
 
-==========================  ======  =========  ========
-part                        cells   registers  of which
-==========================  ======  =========  ========
-``chan_est`` in all         21,700  3,300
-covariance accumulator      13,600  2,000      sums 704, holding register 704
-reference generator         1,800   170
-``residual``                3,600   430
-==========================  ======  =========  ========
+===========================  ======  =========
+part                         cells   registers
+===========================  ======  =========
+``chan_est`` in all          21,100  3,380
+covariance accumulator       13,300  2,050
+reference generator          1,500   200
+``residual``                 3,600   430
+===========================  ======  =========
 
-The accumulator dominates: five multipliers of 18 x 18 bits (two complex
-products and two squares) and 1,408 bits of sums and holding register. The
-worst paths before layout are the first stages of the 18 x 18 multipliers,
-about 60 ps short of the period, with the operand fan-out not yet buffered.
+The accumulator dominates: two complex multipliers and two squarers of 18
+bits, and 1,408 register bits for the sums and the holding register. Most of
+the other registers have enables (the smoothing window, the memory words), so
+clock gating inferred by synthesis would remove about 2,000 multiplexers. The
+synthesis estimate of the layout meets the clock with 3 to 9 ps to spare. The
+worst paths are the first stages of the multipliers, whose operands fan out
+to about 30 pins before buffering. At two lanes ``chan_est`` takes about 37,000
+cells and ``residual`` 6,000.
+
+Verification
+~~~~~~~~~~~~
+
+``tb/unit/chan_est_tb.sv`` drives both units together with a ring model
+(fetch slots, three cycles to the first group), a transform and bus-station
+model with the fixed pull latency, and a weight unit that reads at random
+and stalls ``cov_ready``. ``model/gen_unit_estimator.py`` writes 34 hops to
+``tests/cases/unit/estimator/``: every size with 1, 2 and 4 DMRS symbols, two
+hops near full scale that saturate, and 20 random hops, with random groups,
+cyclic shifts and phase codes, channel amplitudes from 2^6 to 2^13 and one to
+three data symbols. For each hop the bench
+checks every estimate word through the weight port, the 16 terms, the count
+and the job of both covariances, and the timing of every memory read. It
+runs the hops one after the other, then each residual pass beside the next
+hop's LS jobs (at one lane), then a reset in the middle of both and a clean
+hop after it. It reports the worst return latency and the job lengths, and it
+checks that ``active`` is high whenever a unit works.

@@ -5,9 +5,10 @@ module chan_est_tb;
   import pucch_pkg::*;
 
   localparam int GROUPS = ANTENNAS / LANES;
-  localparam int VEC_WORDS = 65536;
+  localparam int VEC_WORDS = 262144;
 
   int errors;
+  int check_case;
   logic cov_watch = 1'b0;
 
   logic clk = 1'b0;
@@ -262,6 +263,8 @@ module chan_est_tb;
   logic [RE_W-1:0] w_expect [256];
   int          w_reads;
   logic        w_take_1;
+  logic        w_seq_1;
+  logic        w_seq_2;
   logic        w_take_2;
   logic [7:0]  w_addr_1;
   logic [7:0]  w_addr_2;
@@ -270,9 +273,13 @@ module chan_est_tb;
     if (rst) begin
       w_take_1 <= 1'b0;
       w_take_2 <= 1'b0;
+      w_seq_1 <= 1'b0;
+      w_seq_2 <= 1'b0;
     end else begin
       w_take_1 <= ce_w_valid & ce_w_ready;
       w_take_2 <= w_take_1;
+      w_seq_1 <= ce_w_valid & ce_w_ready & w_seq_busy;
+      w_seq_2 <= w_seq_1;
     end
     w_addr_1 <= ce_w_addr;
     w_addr_2 <= w_addr_1;
@@ -284,8 +291,9 @@ module chan_est_tb;
         $display("ERROR: weight read return at the wrong cycle");
         errors++;
       end
-      if (ce_w_rvalid && w_check && ce_rdata !== w_expect[w_addr_2]) begin
-        $display("ERROR: h word %0d is %h, model %h", w_addr_2, ce_rdata, w_expect[w_addr_2]);
+      if (ce_w_rvalid && w_seq_2 && ce_rdata !== w_expect[w_addr_2]) begin
+        $display("ERROR: case %0d, h word %0d is %h, model %h", check_case, w_addr_2, ce_rdata,
+                 w_expect[w_addr_2]);
         errors++;
       end
       if (ce_w_rvalid) begin
@@ -566,6 +574,7 @@ module chan_est_tb;
 
   // channel estimates through the weight port
   task automatic estimate_check(int c);
+    check_case = c;
     w_check = 1'b1;
     w_seq_half = case_half(c);
     w_seq_last = 7'(case_size(c) - 1);
