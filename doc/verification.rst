@@ -88,7 +88,7 @@ Runs
 ----
 
 The last column names the findings of the design review that a run covers.
-Together the twelve runs take about 890,000 cycles, a few seconds in
+Together the twelve runs take about 870,000 cycles, a few seconds in
 Verilator.
 
 .. list-table::
@@ -131,8 +131,9 @@ Verilator.
      - core reset in mid-traffic, after which the upstream still sends the rest of
        the interrupted occasion's REs, which must be discarded; a core reset in mid
        LLR frame with random ``llr_ready``; four more during register reads at
-       different offsets; a register read and a descriptor in the first cycle after
-       each reset, and occasions after each
+       different offsets; one while a UCI word waits for ``uci_ready``, which must
+       stay offered; a register read and a descriptor in the first cycle after each
+       reset, and occasions after each
      - R8, R9, S2
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle

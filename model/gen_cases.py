@@ -36,6 +36,9 @@ OP_CHECK_OCC_LAST = 0x11
 OP_CHECK_PORT = 0x12
 OP_QUIET = 0x13
 OP_WATCHDOG = 0x14
+OP_KEEP = 0x15
+OP_SAME = 0x16
+OP_WAIT_VALID = 0x17
 
 # counters for OP_WAIT_COUNT and the gates
 CNT_DESC_OFFERED = 0
@@ -532,6 +535,14 @@ def run_core_reset():
         run.op(OP_WAIT, offset)
         run.core_reset(12)
         run.op(OP_WAIT_ACCESS)
+    run.op(OP_READY, PORT_UCI, READY_LOW)
+    run.occasion(run.descriptor(1, 5, rm_bits=6), typical_channel(run.rng), latency=False)
+    run.occasion(run.descriptor(1, 5, rm_bits=0), typical_channel(run.rng), latency=False)
+    run.op(OP_WAIT_VALID, PORT_UCI)
+    run.op(OP_WAIT, 40)
+    run.core_reset(20)
+    run.op(OP_WAIT, 200)
+    run.op(OP_READY, PORT_UCI, READY_HIGH)
     run.occasion(run.descriptor(2, 10, rm_bits=7), typical_channel(run.rng))
     figures(run, False, compare=False)
     run.end()
@@ -624,6 +635,15 @@ def run_registers():
                  desc_gate=(CNT_TOKEN, token))
     run.occasion(run.descriptor(3, 6), send_res=False)
     run.wait_results()
+    for address in (REG_MON_RETURN, REG_MON_OCC_WORST, REG_MON_OCC_LAST, REG_RESULTS):
+        run.op(OP_KEEP, address)
+        run.write(REG_CELL, changed.registers()[0][1])
+        run.write(REG_DIAG_LOAD, changed.diag_load)
+        run.write(REG_ERRORS, 0)
+        run.write(REG_MON_RETURN, 0x7FFFFFFF)
+        run.write(REG_MON_OCC_WORST, 0x7FFFFFFF)
+        run.write(address, 0x7FFFFFFF)
+        run.op(OP_SAME, address)
     run.op(OP_CHECK_RESULTS)
     run.op(OP_CHECK_OCC_LAST)
     run.read(REG_ERRORS, 0x2, 0x2)

@@ -39,7 +39,7 @@ def random_hop(rng, size, special):
     inr = rng.uniform(0, 40)
     if amp_n * 10 ** (inr / 20) > 2 ** 14:
         inr = 20 * math.log10(2 ** 14 / amp_n)
-    count = int(rng.choice((12, 24, 48, 96, 192, 288, 384, 576, 672)))
+    count = int(rng.choice((12, 24, 48, 96, 192, 288, 384, 576, 672, 960, 1152)))
     load = 16 if rng.random() < 0.5 else int(rng.integers(0, 1 << 12))
 
     channel = gaussian(rng, 4) * amp_h
@@ -74,6 +74,11 @@ def random_hop(rng, size, special):
         terms += [int(round(cov[i, j].real)), int(round(cov[i, j].imag))]
     if special == "count_zero":
         terms = [t // 96 for t in terms]
+    elif special == "wild":
+        terms = [int(rng.integers(-(1 << 43), 1 << 43)) for _ in range(16)]
+        count = int(rng.integers(0, 2048))
+    elif special == "full_scale":
+        terms = [(1 << 43) - 1] * 4 + [int(rng.choice((-1, 1))) * ((1 << 43) - 1) for _ in range(12)]
 
     h_re, h_im = clip16(h)
     y_re, y_im = clip16(y)
@@ -87,22 +92,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--hops", type=int, default=60, help="hops per size")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--special", default=None, help="give every hop this special case")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests",
                                                       "cases", "unit", "weights"))
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
-    specials = ("zero_cov", "zero_h", "max_h", "no_load", "count_zero")
+    specials = ("zero_cov", "zero_h", "max_h", "no_load", "count_zero", "wild", "full_scale")
 
     meta, cov, h_words, w_words, y_words, x_words = [], [], [], [], [], []
     for n in range(args.hops * len(SIZES)):
         size_code = n % len(SIZES)
         size = SIZES[size_code]
         special = specials[n // len(SIZES)] if n // len(SIZES) < len(specials) else None
+        if args.special:
+            special = args.special
         terms, count, load, h, y = random_hop(rng, size, special)
         w, shift = hop_weights(terms, count, h, load)
         x = combine(y, w, shift)
         half = n % 2
-        meta.append(size_code | (half << 2) | (count << 3) | (load << 13) | (shift << 29))
+        meta.append(size_code | (half << 2) | (count << 3) | (load << 14) | (shift << 30))
         cov += [t & ((1 << 44) - 1) for t in terms]
         h_words += [word(v) for v in h]
         w_words += [word(v) for v in w]

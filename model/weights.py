@@ -26,21 +26,21 @@ def bitlen(value):
 
 
 def isqrt(value):
-    """Floor square root by the 24-step digit recurrence of the RTL."""
-    remainder = value
+    """Floor square root of a 48-bit value, one root bit per step as in the RTL."""
+    remainder = 0
     root = 0
-    one = 1 << 46
-    for _ in range(24):
-        if remainder >= root + one:
-            remainder -= root + one
-            root = (root >> 1) + one
+    for step in range(23, -1, -1):
+        remainder = (remainder << 2) | ((value >> (2 * step)) & 3)
+        trial = (root << 2) | 1
+        if remainder >= trial:
+            remainder -= trial
+            root = (root << 1) | 1
         else:
-            root >>= 1
-        one >>= 2
+            root <<= 1
     return root
 
 
-def recip(value, bits=16):
+def recip(value, bits):
     """Reciprocal mantissa of bits bits and exponent: 1/value is about mant * 2^-(bits - 1 + exp)."""
     value = max(value, 1)
     exp = bitlen(value)

@@ -1,7 +1,7 @@
 // Combiner: x[k] = sat16(rnd(sum_a conj(w_a[k]) y_a[k], w_shift[half])) for
 // every RE of a data-symbol job. Each RE is fetched through ring reader 1 and
-// its weight word is read one cycle after the fetch is accepted, so both meet
-// at the multipliers. Fetches are issued only while the output queue has room
+// its weight word is read one cycle after the fetch is accepted, so the word
+// arrives with the RE's first antenna group. Fetches are issued only while the output queue has room
 // for every RE in flight, because the ring stream cannot be stalled.
 module combiner
   import pucch_pkg::*;
@@ -121,10 +121,10 @@ module combiner
   // sample and weight registers
   logic                 sample_valid;
   logic [1:0]           sample_ant;
-  logic [32*LANES-1:0]  sample_data;
   ring_tag_t            sample_tag;
   logic                 sample_last;
   logic [RE_W-1:0]      weight;
+  logic [RE_W-1:0]      weight_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,7 +136,6 @@ module combiner
 
   always_ff @(posedge clk) begin
     sample_ant <= smp_ant;
-    sample_data <= smp_data;
     sample_tag <= smp_tag;
     sample_last <= smp_last;
     if (w_rvalid) begin
@@ -144,8 +143,12 @@ module combiner
     end
   end
 
+  // the first antenna group of an RE arrives with its weight word
+  assign weight_now = w_rvalid ? w_rdata : weight;
+
   // conj(w) y per lane with three two-stage multipliers:
-  // re = y_r (w_r - w_i) + w_i (y_r + y_i), im = y_r (w_r - w_i) + w_r (y_i - y_r)
+  // re = y_r (w_r - w_i) + w_i (y_r + y_i), im = y_r (w_r - w_i) + w_r (y_i - y_r).
+  // The weight of the antenna and the sums are formed before the operand registers.
   logic signed [35:0] lane_re [LANES];
   logic signed [35:0] lane_im [LANES];
 
@@ -155,26 +158,34 @@ module combiner
     logic signed [15:0] w_i;
     logic signed [15:0] y_r;
     logic signed [15:0] y_i;
-    logic signed [16:0] w_diff;
-    logic signed [16:0] y_sum;
-    logic signed [16:0] y_diff;
+    logic signed [15:0] w_r_q;
+    logic signed [15:0] w_i_q;
+    logic signed [15:0] y_r_q;
+    logic signed [16:0] w_diff_q;
+    logic signed [16:0] y_sum_q;
+    logic signed [16:0] y_diff_q;
     logic signed [32:0] common;
     logic signed [32:0] real_part;
     logic signed [32:0] imag_part;
 
-    assign ant = sample_ant + 2'(l);
-    assign w_r = $signed(weight[32*ant +: 16]);
-    assign w_i = $signed(weight[32*ant+16 +: 16]);
-    assign y_r = $signed(sample_data[32*l +: 16]);
-    assign y_i = $signed(sample_data[32*l+16 +: 16]);
+    assign ant = smp_ant + 2'(l);
+    assign w_r = $signed(weight_now[32*ant +: 16]);
+    assign w_i = $signed(weight_now[32*ant+16 +: 16]);
+    assign y_r = $signed(smp_data[32*l +: 16]);
+    assign y_i = $signed(smp_data[32*l+16 +: 16]);
 
-    assign w_diff = 17'(w_r) - 17'(w_i);
-    assign y_sum = 17'(y_r) + 17'(y_i);
-    assign y_diff = 17'(y_i) - 17'(y_r);
+    always_ff @(posedge clk) begin
+      w_r_q <= w_r;
+      w_i_q <= w_i;
+      y_r_q <= y_r;
+      w_diff_q <= 17'(w_r) - 17'(w_i);
+      y_sum_q <= 17'(y_r) + 17'(y_i);
+      y_diff_q <= 17'(y_i) - 17'(y_r);
+    end
 
-    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_common (.clk(clk), .a(y_r), .b(w_diff), .p(common));
-    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_real (.clk(clk), .a(w_i), .b(y_sum), .p(real_part));
-    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_imag (.clk(clk), .a(w_r), .b(y_diff), .p(imag_part));
+    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_common (.clk(clk), .a(y_r_q), .b(w_diff_q), .p(common));
+    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_real (.clk(clk), .a(w_i_q), .b(y_sum_q), .p(real_part));
+    wgt_mult #(.AW(16), .BW(17), .SUM_REG(1'b0)) u_imag (.clk(clk), .a(w_r_q), .b(y_diff_q), .p(imag_part));
 
     assign lane_re[l] = 36'(common) + 36'(real_part);
     assign lane_im[l] = 36'(common) + 36'(imag_part);

@@ -42,7 +42,7 @@ module irc_weights
 
   // operand codes of the two read ports (complex pairs)
   localparam logic [4:0] C_PAIR0 = 5'd4;
-  localparam logic [4:0] C_TEMP  = 5'd10;
+  localparam logic [4:0] C_PAIRS = 5'd10;
   localparam logic [4:0] C_MANT0 = 5'd11;
   localparam logic [4:0] C_COUNT = 5'd15;
   localparam logic [4:0] C_LOAD  = 5'd16;
@@ -80,7 +80,6 @@ module irc_weights
     WB_NONE,
     WB_SQRT,
     WB_PAIR,
-    WB_TEMP,
     WB_PDIAG,
     WB_PLOW,
     WB_OR,
@@ -181,6 +180,11 @@ module irc_weights
     pair = C_PAIR0 + 5'(base) + 5'(j);
   endfunction
 
+  // bank slot of the real part of pair code 4 to 9
+  function automatic logic [3:0] re_slot(input logic [4:0] code);
+    re_slot = {code[2:0] - 3'd4, 1'b0} + 4'd4;
+  endfunction
+
   // saturation of a write-back result
   function automatic logic signed [BW-1:0] sat25(input logic signed [AW:0] value);
     if (value > (AW+1)'(16777215)) begin
@@ -242,10 +246,11 @@ module irc_weights
   logic signed [6:0] cov_shift;
 
   // engine storage
-  logic signed [BW-1:0] bank [18];
+  logic signed [BW-1:0] bank [16];
   logic [23:0]          m_mant [4];
   logic [5:0]           m_exp [4];
   logic [3:0]           m_valid;
+  logic [3:0]           pivot_ready;
   logic [23:0]          rm_count;
   logic [5:0]           exp_count;
   logic signed [17:0]   p_diag [4];
@@ -442,7 +447,7 @@ module irc_weights
   always_comb begin
     issue_ok = (state == HOP_SOLVE) && !(op.drain && term == 3'd0 && pipe_busy);
     if (op.kind == OP_WAIT) begin
-      issue_ok = issue_ok && m_valid[op.j];
+      issue_ok = issue_ok && pivot_ready[op.j];
     end
     if (op.kind == OP_END) begin
       issue_ok = 1'b0;
@@ -472,6 +477,7 @@ module irc_weights
       end
     end
   end
+
   // per-subcarrier schedule, one start every eight cycles
   logic [2:0]   phase;
   logic         sub_start;
@@ -562,16 +568,12 @@ module irc_weights
     re = '0;
     im = '0;
     if (code < 5'd4) begin
-      re = bank[5'(code[1:0])];
-    end else if (code < C_TEMP) begin
-      re = bank[4 + 2 * (code - C_PAIR0)];
-      im = bank[5 + 2 * (code - C_PAIR0)];
+      re = bank[4'(code[1:0])];
+    end else if (code < C_PAIRS) begin
+      re = bank[re_slot(code)];
+      im = bank[re_slot(code) + 4'd1];
     end else begin
       case (code)
-        C_TEMP: begin
-          re = bank[16];
-          im = bank[17];
-        end
         C_COUNT: re = BW'(count);
         C_RMC: re = BW'(rm_count);
         C_G: begin
@@ -593,10 +595,10 @@ module irc_weights
     re = '0;
     im = '0;
     if (code < 5'd4) begin
-      re = bank[5'(code[1:0])];
-    end else if (code < C_TEMP) begin
-      re = bank[4 + 2 * (code - C_PAIR0)];
-      im = bank[5 + 2 * (code - C_PAIR0)];
+      re = bank[4'(code[1:0])];
+    end else if (code < C_PAIRS) begin
+      re = bank[re_slot(code)];
+      im = bank[re_slot(code) + 4'd1];
     end else begin
       case (code)
         5'd11, 5'd12, 5'd13, 5'd14: re = BW'(m_mant[2'(code - C_MANT0)]);
@@ -916,11 +918,12 @@ module irc_weights
   logic        recip_prepare;
   logic        recip_start;
   logic        recip_wide;
-  logic [47:0] recip_value;
+  logic        recip_direct;
+  logic [47:0] recip_direct_value;
   logic [47:0] den;
 
   // K + gamma, clamped to the reciprocal's range
-  assign den = (gamma < 0) ? 48'd0 : (gamma > 49'(DEN_MAX)) ? DEN_MAX : gamma[47:0];
+  assign den = (gamma < 0) ? 48'd0 : (gamma > $signed({1'b0, DEN_MAX})) ? DEN_MAX : gamma[47:0];
 
   typedef enum logic [1:0] {
     RO_COUNT,
@@ -930,8 +933,11 @@ module irc_weights
 
   recip_owner_t recip_owner;
 
+  // a pivot counts as ready in the cycle its reciprocal is done
+  assign pivot_ready = m_valid | ((recip_done && recip_owner == RO_COLUMN) ? (4'd1 << sqrt_column) : 4'd0);
+
   assign sqrt_start = (wb_b.kind == WB_SQRT);
-  assign sqrt_value = (shifted0_q < AW'(DQ_MIN)) ? DQ_MIN : shifted0_q[47:0];
+  assign sqrt_value = (shifted0_q < $signed({8'd0, DQ_MIN})) ? DQ_MIN : shifted0_q[47:0];
 
   wgt_isqrt u_isqrt (
     .clk   (clk),
@@ -942,44 +948,48 @@ module irc_weights
     .root  (sqrt_root)
   );
 
+  // the denominator goes through the reciprocal's input register, the count and
+  // a pivot's root are registers already and are normalized at once
   always_comb begin
     recip_prepare = 1'b0;
+    recip_direct = 1'b0;
     recip_start = 1'b0;
     recip_wide = 1'b1;
-    recip_value = den;
+    recip_direct_value = 48'(sqrt_root);
     if (state == HOP_WEIGHTS) begin
       recip_wide = 1'b0;
       recip_prepare = stage[17];
       recip_start = stage[19];
     end else if (scale_issue) begin
-      recip_prepare = 1'b1;
-      recip_value = 48'(count);
+      recip_direct = 1'b1;
+      recip_direct_value = 48'(count);
     end else if (sqrt_done) begin
-      recip_prepare = 1'b1;
-      recip_value = 48'(sqrt_root);
+      recip_direct = 1'b1;
     end
   end
 
-  logic [1:0] recip_prepared;
+  logic recip_prepared;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      recip_prepared <= '0;
+      recip_prepared <= 1'b0;
     end else begin
-      recip_prepared <= {recip_prepared[0], recip_prepare && (state != HOP_WEIGHTS)};
+      recip_prepared <= recip_direct;
     end
   end
 
   wgt_recip u_recip (
-    .clk     (clk),
-    .rst     (rst),
-    .load    (recip_prepare),
-    .start   (recip_start || recip_prepared[1]),
-    .wide    (recip_wide),
-    .value   (recip_value),
-    .done    (recip_done),
-    .mant    (recip_mant),
-    .exp     (recip_exp)
+    .clk          (clk),
+    .rst          (rst),
+    .load         (recip_prepare),
+    .load_direct  (recip_direct),
+    .start        (recip_start || recip_prepared),
+    .wide         (recip_wide),
+    .value        (den),
+    .value_direct (recip_direct_value),
+    .done         (recip_done),
+    .mant         (recip_mant),
+    .exp          (recip_exp)
   );
 
   // hop sequencing, covariance normalization and engine storage
@@ -1008,6 +1018,7 @@ module irc_weights
   assign cov_value = (term_index < 4'd4) ? ((cov_diag < 0) ? 47'sd0 : cov_diag) : 47'(cov_term);
   assign top_length = length64(64'(top_or | 46'd0));
   assign shift_need = (top_length == 7'd0) ? -7'sd22 : 7'(top_length) - 7'sd23;
+
   // second cycle of a term: shift, round and add the floor to the diagonal
   assign cov_wide = 68'(cov_value_q) <<< 22;
   assign cov_amount = 7'(cov_shift + 7'sd22);
@@ -1126,7 +1137,7 @@ module irc_weights
 
   // recip owner and results
   always_ff @(posedge clk) begin
-    if (recip_prepare) begin
+    if (recip_prepare || recip_direct) begin
       if (state == HOP_WEIGHTS) begin
         recip_owner <= RO_DEN;
       end else if (scale_issue) begin
@@ -1159,18 +1170,14 @@ module irc_weights
 
   always_ff @(posedge clk) begin
     if (state == HOP_SCALE && load_step >= 5'd10) begin
-      bank[5'(load_step - 5'd10)] <= cov_clip;
+      bank[4'(load_step - 5'd10)] <= cov_clip;
     end
     if (recip_done && recip_owner == RO_COLUMN) begin
-      bank[5'(sqrt_column)] <= $signed(a_fixed);
+      bank[4'(sqrt_column)] <= $signed(a_fixed);
     end
     if (wb_b.kind == WB_PAIR) begin
-      bank[4 + 2 * (wb_b.dst - C_PAIR0)] <= sat25(out0);
-      bank[5 + 2 * (wb_b.dst - C_PAIR0)] <= sat25(out1);
-    end
-    if (wb_b.kind == WB_TEMP) begin
-      bank[16] <= sat25(out0);
-      bank[17] <= sat25(out1);
+      bank[re_slot(wb_b.dst)] <= sat25(out0);
+      bank[re_slot(wb_b.dst) + 4'd1] <= sat25(out1);
     end
   end
 
@@ -1196,10 +1203,10 @@ module irc_weights
       p_im[3'(wb_b.dst - C_PAIR0)] <= sat18(out1);
     end
     if (wb_b.kind == WB_TRACE) begin
-      safe_shift <= (8'sd60 - 8'(p_exp) + 8'(cov_shift) - 8'(trace_length)) >>> 1;
+      safe_shift <= $signed(8'sd60 - 8'(p_exp) + 8'(cov_shift) - 8'(trace_length)) >>> 1;
     end
     if (wb_b.kind == WB_OFFSET) begin
-      if (wb_b.neg || out0 > (AW+1)'(DEN_MAX)) begin
+      if (wb_b.neg || out0 > $signed({9'd0, DEN_MAX})) begin
         offset <= DEN_MAX;
       end else begin
         offset <= out0[47:0];
@@ -1252,6 +1259,7 @@ module irc_weights
       end
     end
   end
+
   // subcarrier lanes: lane l forms G[l] in phases 0-3 and G[l+2] in phases 4-7,
   // each complex product with three multipliers:
   // re = p_r (h_r + h_i) - (p_r + p_i) h_i, im = p_r (h_r + h_i) + (p_i - p_r) h_r

@@ -2,6 +2,7 @@
 // We keep the sum of the conservative costs of every admitted occasion that has
 // no result yet, less the cycles the oldest of them has already worked, and let
 // the head's last symbol in once that remainder plus the head's own cost fits.
+// A cost at or above the bound lets the head in only once nothing is ahead.
 module seq_admission #(
   parameter int BOUND = 20000
 ) (

@@ -87,11 +87,12 @@ module sequencer
   output logic [15:0]        mon_occ_value
 );
 
-  // Conservative figures for admission. The weights and decode figures are the
-  // budgets of those units with some margin, and the fill figure covers the
-  // pipelines of all passes and transforms of an occasion.
+  // Conservative figures for admission. The weights figure is the weight
+  // unit's time for a hop of 96 subcarriers with some margin, the decode figure
+  // the decoder's budget, and the fill figure covers the pipelines of all passes
+  // and transforms of an occasion.
   localparam int LATENCY_BOUND = 20000;
-  localparam int WEIGHT_CYCLES = 768;
+  localparam int WEIGHT_CYCLES = 1152;
   localparam int DECODE_CYCLES = 320;
   localparam int FILL_CYCLES = 256;
   localparam int JOBS_IN_FLIGHT = 4;
@@ -247,12 +248,12 @@ module sequencer
   assign cost_ring = 13'({3'd0, pr_cost_x12} << pr_size);
 
   always_comb begin
-    new_cost = 15'(cost_ring) * 15'(SLOT_PERIOD) + 15'(2 * DECODE_CYCLES + FILL_CYCLES + 2 * WEIGHT_CYCLES);
-    if (pr_hopping) begin
-      new_cost = new_cost + 15'(WEIGHT_CYCLES);
-    end
     if (pr_rejected) begin
       new_cost = '0;
+    end else if (pr_hopping) begin
+      new_cost = 15'(cost_ring) * 15'(SLOT_PERIOD) + 15'(2 * DECODE_CYCLES + FILL_CYCLES + 3 * WEIGHT_CYCLES);
+    end else begin
+      new_cost = 15'(cost_ring) * 15'(SLOT_PERIOD) + 15'(2 * DECODE_CYCLES + FILL_CYCLES + 2 * WEIGHT_CYCLES);
     end
   end
 

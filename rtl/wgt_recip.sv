@@ -1,16 +1,20 @@
 // Reciprocal mantissa of a positive value by restoring division, two quotient
-// bits per cycle, with bits = 24 (wide) or 14. The value is taken with load,
-// normalized to bits+1 bits in the next cycle, and the mantissa is
-// (2^(2 bits) - 1) / norm, so 1/value is about mant * 2^-(bits - 1 + exp).
-// A division may start two cycles after its load, and a new one in the cycle
-// after the last step of the previous one.
+// bits per cycle, with bits = 24 (wide) or 14. The value is normalized to
+// bits+1 bits, and the mantissa is (2^(2 bits) - 1) / norm, so 1/value is
+// about mant * 2^-(bits - 1 + exp). A value taken with load is registered and
+// normalized in the next cycle, and its division may start two cycles after the
+// load. A value taken with load_direct, which must come from a register, is
+// normalized at once, and its division may start in the next cycle. A new
+// division may start in the cycle after the last step of the previous one.
 module wgt_recip (
   input  logic        clk,
   input  logic        rst,
   input  logic        load,
+  input  logic        load_direct,
   input  logic        start,
   input  logic        wide,
   input  logic [47:0] value,
+  input  logic [47:0] value_direct,
   output logic        done,
   output logic [23:0] mant,
   output logic [5:0]  exp
@@ -19,6 +23,8 @@ module wgt_recip (
   logic [5:0]  length;
   logic [47:0] safe_value;
   logic [47:0] value_q;
+  logic [47:0] source;
+  logic        source_wide;
   logic        wide_d;
   logic [24:0] norm;
   logic [24:0] norm_q;
@@ -40,7 +46,9 @@ module wgt_recip (
   logic        bit_2;
 
   // value length
-  assign safe_value = (value_q == '0) ? 48'd1 : value_q;
+  assign source = load_direct ? value_direct : value_q;
+  assign source_wide = load_direct ? wide : wide_d;
+  assign safe_value = (source == '0) ? 48'd1 : source;
 
   always_comb begin
     length = '0;
@@ -53,7 +61,7 @@ module wgt_recip (
 
   // normalize to 25 bits (wide) or 15 bits
   always_comb begin
-    if (wide_d) begin
+    if (source_wide) begin
       if (length > 6'd25) begin
         norm = 25'(safe_value >> (length - 6'd25));
       end else begin
@@ -87,10 +95,10 @@ module wgt_recip (
 
   // length and normalizing shift in the cycle after the load
   always_ff @(posedge clk) begin
-    if (prepare) begin
+    if (prepare || load_direct) begin
       norm_q <= norm;
       length_q <= length;
-      wide_q <= wide_d;
+      wide_q <= source_wide;
     end
   end
 

@@ -39,6 +39,9 @@ module pucch_rx_tb;
   localparam int OP_CHECK_PORT = 'h12;
   localparam int OP_QUIET = 'h13;
   localparam int OP_WATCHDOG = 'h14;
+  localparam int OP_KEEP = 'h15;
+  localparam int OP_SAME = 'h16;
+  localparam int OP_WAIT_VALID = 'h17;
 
   // counters that gates and waits refer to
   localparam int CNT_DESC_OFFERED = 0;
@@ -212,6 +215,7 @@ module pucch_rx_tb;
   bit finished = 1'b0;
 
   int op_index = 0;
+  logic [31:0] kept_value;
   logic [31:0] pending_expected;
   logic [11:0] pending_address;
   bit pending_check = 1'b0;
@@ -774,6 +778,7 @@ module pucch_rx_tb;
                worst_latency, value[15:0]);
     end
     if (flags[1]) begin
+      if (value[15:0] == 16'd0) fail("MON_RETURN holds no measurement after residual passes");
       reg_read(REG_MON_OCC_WORST, value);
       if (worst_latency >= 0 && (longint'(value[15:0]) > worst_latency + MONITOR_SLACK
           || longint'(value[15:0]) + MONITOR_SLACK < worst_latency)) begin
@@ -915,6 +920,19 @@ module pucch_rx_tb;
           repeat (int'(a)) begin
             @(posedge clk);
             if (llr_valid !== 1'b0 || uci_valid !== 1'b0) fail("output offered while the block should be quiet");
+          end
+        end
+        OP_WAIT_VALID: begin
+          while (!(int'(a) == PORT_UCI ? uci_valid === 1'b1 : llr_valid === 1'b1)) @(posedge clk);
+        end
+        OP_KEEP: begin
+          reg_read(a[11:0], kept_value);
+        end
+        OP_SAME: begin
+          reg_read(a[11:0], value);
+          if (value !== kept_value) begin
+            fail($sformatf("register %h changed from %h to %h, with no event that may change it",
+                           a[11:0], kept_value, value));
           end
         end
         OP_WATCHDOG: begin

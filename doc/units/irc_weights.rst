@@ -64,7 +64,7 @@ Using the mantissa m_j rather than a_j for L_ij matters. In a hop with a
 strong interferer the first pivots are large, a_j is then small and has few
 bits, and the later pivots are differences of nearly equal numbers.
 
-**Inverse factor.** For column j = 0 to 2 and i = j + 1 to 3, in this order:
+**Inverse factor.** For every i > j, once A_kj is known for j < k < i:
 S = L_ij a_j + sum over k = j + 1 to i - 1 of L_ik A_kj,
 S' = sat(rnd(S, 23), 25) and A_ij = sat(-rnd(S' m_i, e_i), 25), with LSB
 2^-25. The diagonal of A is a.
@@ -148,7 +148,7 @@ Setup engine
 ~~~~~~~~~~~~
 
 The setup runs on two 25 x 25 multipliers with two 56-bit accumulators and a
-bank of eighteen 25-bit registers, which holds R_n, then L with a in its
+bank of sixteen 25-bit registers, which holds R_n, then L with a in its
 diagonal, then A, in place. A short program of operations (a pivot, an
 off-diagonal entry, a scaling, an entry of P) steps through the factorization.
 An operation issues one term per cycle into the multipliers, each term being
@@ -156,10 +156,14 @@ two real products that go to one accumulator or one each. Loading
 R_n * 2^24 into an accumulator is also a term (R_n times 2^23, twice), so the
 bank needs only two read ports. The pipeline is: operand register, two
 multiplier stages, accumulate, shift, then round, negate, saturate and write.
-An operation that needs the result of the one before waits six cycles after
-its last term, and independent operations follow each other without a gap.
-The square root and the 24-bit reciprocal of a pivot (both two bits per cycle)
-run beside the off-diagonal terms of the same column.
+An operation that needs earlier results starts six cycles after the last term
+before it, and independent operations follow each other without a gap. S
+replaces the L entry of its own position in the bank once no other S of its
+row reads that entry, so the inverse factor needs no spare registers, and the
+rows advance side by side in six steps: S10, A10, then S20 and S21, A20 and
+A21, then S30, S31 and S32, and A30, A31 and A32. The square root and the
+24-bit reciprocal of a pivot (both two bits per cycle) run beside the
+off-diagonal terms of the same column.
 
 The covariance is read term by term from the bus while ``cov_valid`` holds it,
 and ``cov_ready`` is raised with the last term, 25 cycles after the hop
@@ -172,10 +176,9 @@ A subcarrier starts in a cycle whose phase (a free-running count modulo 8) is
 0, once its estimate has arrived. Two complex lanes form G, each complex
 product with three multipliers (p_r (h_r + h_i), (p_i - p_r) h_r and
 (p_r + p_i) h_i, which give the exact product), and the two setup multipliers
-do the rest. Because every
-start is aligned to the phase, the engine multipliers are used by one
-subcarrier's gamma in phases 0, 1, 4 and 5 and by an older subcarrier's
-weights in phases 2, 3, 6 and 7.
+do the rest. Because every start is aligned to the phase, the engine
+multipliers are used by one subcarrier's gamma in phases 0, 1, 4 and 5 and by
+an older subcarrier's weights in phases 2, 3, 6 and 7.
 
 ===============  ============================================================
 cycle after      action
@@ -195,29 +198,31 @@ start
 ===============  ============================================================
 
 The channel-estimate reads (``ce_rd_*``) fill a queue of two words and start
-during the setup. Each subcarrier thus takes eight cycles when the reads are
-granted often enough, which the residual path, reading one word per RE,
-always leaves room for.
+during the setup. Each subcarrier thus takes eight cycles as long as a read is
+granted within five cycles of its request, which the residual path alone (one
+read per RE) always leaves room for. With fewer grants the starts skip phases
+and the hop takes longer, but no result changes.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-The longest time from ``cov_valid`` to ``done`` seen in the unit testbench,
-with the channel-estimate reads granted three cycles in four:
+The time from ``cov_valid`` to ``done``, measured in the unit testbench with
+every channel-estimate read granted, is 311 + 8 M cycles:
 
 =============  ======
 subcarriers    cycles
 =============  ======
-12             496
-24             592
-48             784
-96             1,176
+12             407
+24             503
+48             695
+96             1,079
 =============  ======
 
-About 370 cycles are setup: the covariance read (25 cycles), the four pivots
-(about 35 cycles each, mostly square root and reciprocal), then the inverse
-factor, P and the hop constants (about 200 cycles with their waits). Each
-subcarrier adds eight cycles and the pipeline 37.
+About 280 cycles are setup: the covariance read (26 cycles), the four pivots
+(about 38 cycles each, mostly square root and reciprocal), the inverse factor
+(50) and P with the hop constants (48). The pipeline adds about 32 cycles
+after the last start. With reads granted three cycles in four, as in the
+testbench's default, a hop takes up to 8 cycles longer.
 
 The weight memory is written only in cycles without a combiner read, and a
 combiner read is granted in every cycle with a fixed latency of two cycles
@@ -241,14 +246,15 @@ groups of an RE are summed, and
    + j (\mathrm{Re}\, w_a \mathrm{Im}\, y_a - \mathrm{Im}\, w_a \mathrm{Re}\, y_a),
    \ \mathrm{w\_shift[half]}\big)\big)
 
-enters an output queue eleven cycles after the ring accepted the RE. The ring
+enters an output queue ten cycles after the ring accepted the RE (at one
+lane). The ring
 tag carries the RE's last flag, the half, the size and the transform tag, so
 several symbols can be in flight and the next job is taken as soon as the
 last RE of the current one is fetched. The ring stream cannot be held, so a
 fetch is offered only while the REs in flight and the queued outputs leave
 room in the queue of 4 * ``LANES`` entries. With the transform always ready,
-one RE leaves every 4 / ``LANES`` cycles (a 96-subcarrier symbol in 393
-cycles at one lane and 200 at two). ``job_done`` pulses when the transform
+one RE leaves every 4 / ``LANES`` cycles (a 96-subcarrier symbol in about
+390 cycles at one lane and 200 at two). ``job_done`` pulses when the transform
 takes the last sample of the symbol.
 
 Verification
@@ -257,25 +263,28 @@ Verification
 ``model/weights.py`` gives ``hop_weights(cov_terms, count, h, diag_load)``
 and ``combine(y_symbol, w, shift)``. ``model/gen_unit_weights.py`` draws random
 hops of every size (channel 2^6 to 2^13, noise 2^2 to 2^12, an interferer up
-to 40 dB above the noise, counts of 12 to 672, default and random loads, plus
-an all-zero covariance, zero and saturated estimates, no load and a count of
-0) and writes the covariance, estimates, one data symbol and the model's
+to 40 dB above the noise, counts of 12 to 1,152, default and random loads, plus
+an all-zero covariance, zero and saturated estimates, no load, a count of 0,
+random 44-bit terms that are no covariance at all, and full-scale terms) and
+writes the covariance, estimates, one data symbol and the model's
 weights and combined samples to ``tests/cases/unit/weights``.
 ``tb/unit/irc_weights_tb.sv`` grants the channel-estimate reads at random,
 models ring reader 1 with its fetch slot and latency, reads every weight word
 back, checks the shift and ``done_job``, and runs the combiner on the hop
 while the next hop is computed into the other half, with random backpressure
-from the transform. The 240 hops of the case set pass at one and two lanes,
-the first 40 also in four-state simulation, and 1,000 further hops (250 of
-each size, another seed) pass at one lane.
+from the transform. Options of the testbench add a core reset in the middle of
+a hop and rarely granted reads. The 240 hops of the case set pass at one and
+two lanes, the first 60 with a core reset also in four-state simulation, and
+1,000 further hops (250 of each size, another seed) and 200 hops of each
+special case pass at one lane.
 
 Open points
 ~~~~~~~~~~~
 
-The hop time at 96 subcarriers is 1,176 cycles against the plan's 700, and a
+The hop time at 96 subcarriers is 1,079 cycles against the plan's 700, and a
 synthesis of each unit on its own (LVT and RVT, SS, 1,017 ps) gives about
-29,000 cells for the weight unit (4,400 flops, each with an inverter at its
-output) and 5,900 for the combiner against 8,000 for both. The eight
+29,300 cells for the weight unit (4,300 flops, each with an inverter at its
+output) and 5,600 for the combiner against 8,000 for both. The eight
 multipliers of the weight unit take about 9,000 cells. A single lane (sixteen
 cycles per subcarrier) would save about 3,000 cells, but it would add 768
 cycles to every hop, and the pass-2 weights of a hop without hopping lie on

@@ -23,13 +23,12 @@ The descriptor port has an input register, and ``desc_ready`` comes from a
 flop. The input register also takes a copy of ``CELL``, ``LLR_CFG`` and
 ``DIAG_LOAD``. The checks run on it, and the table entry is written at the
 next clock edge, so the ingest sees the new occasion one cycle after the
-transfer. E, the LLR words and the admission cost follow two cycles later.
-The input register holds the descriptor until then, so ``desc_ready`` stays
-low for three cycles after each transfer. It is also low while the four
-slots, counted with a descriptor still in the input register, are taken, and
-during reset. Because the configuration is copied in the same clock edge as
-the descriptor, a register write in the cycle of the transfer is not seen by
-that descriptor.
+transfer. E, the LLR words and the admission cost follow in a small pipeline
+two cycles later, so a descriptor can be taken in every cycle. ``desc_ready``
+is low while the four slots, counted with a descriptor still in the input
+register, are taken, and during reset. Because the configuration is copied
+in the same clock edge as the descriptor, a register write in the cycle of
+the transfer is not seen by that descriptor.
 
 The checks follow the interface document. A descriptor that is both
 malformed and has an unsupported PRB count is reported as malformed. From the
@@ -164,17 +163,20 @@ or when its ingest ends early through a tag error.
 The cost is a conservative time from that start to the result, with
 N_dmrs and N_data symbols, H hops and S = 4 / ``LANES`` cycles per RE:
 
-  cost = S M (2 N_dmrs + 3 N_data + 3) + (H + 1) 768 + 2 x 320 + 256
+  cost = S M (2 N_dmrs + 3 N_data + 3) + (H + 1) 1,152 + 2 x 320 + 256
 
 The first term reads the DMRS REs twice, the data REs three times, and covers
 three transforms of one symbol: the last inverse transform of pass 1, the
 first forward transform of the residual pass and the last inverse transform
 of pass 2. Then come the weights of each hop for pass 1 and of the last hop
-for pass 2 at 768 cycles, two decodes at 320 and 256 cycles of pipeline
-fill. A full-size occasion costs 18,944 cycles without hopping and 19,712
-with it, below the bound, so an occasion alone is always admitted. The
-comparison is pipelined over three cycles and is held off for three cycles
-after each change of the figures.
+for pass 2, two decodes at 320 and 256 cycles of pipeline fill. The weights
+figure of 1,152 cycles is the weight unit's present hop time at 96
+subcarriers (about 1,080) with some margin, rather than its budget of 700,
+so that the cost stays an upper bound. A full-size occasion costs 19,712
+cycles without hopping and 20,864 with it. A cost at or above the bound lets
+the occasion in only when nothing is ahead of it, and an occasion alone is
+always admitted. The comparison is pipelined over three cycles and is held
+off for three cycles after each change of the figures.
 
 For back-to-back full-size occasions the hold releases at the latest with the
 previous occasion's result. The next occasion's pass 1 has then run for a few

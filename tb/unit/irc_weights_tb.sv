@@ -25,7 +25,7 @@ module irc_weights_tb;
   logic                       cov_valid;
   logic                       cov_ready;
   logic [COV_TERMS*ACC_W-1:0] cov_data;
-  logic [9:0]                 cov_count;
+  logic [10:0]                cov_count;
   job_t                       cov_job;
   logic                       ce_rd_valid;
   logic [7:0]                 ce_rd_addr;
@@ -132,7 +132,6 @@ module irc_weights_tb;
   logic         ce_d2;
   logic [7:0]   ce_addr_d1;
   logic [7:0]   ce_addr_d2;
-  int unsigned  seed = 1;
 
   // grant rate of the channel-estimate reads in percent (+ce_ready=N)
   int ce_ready_pct = 75;
@@ -324,19 +323,19 @@ module irc_weights_tb;
       info = meta[n + 1];
       m = 12 << info[1:0];
       half = int'(info[2]);
-      expect_shift = int'(info[33:29]);
+      expect_shift = int'(info[34:30]);
 
       for (int k = 0; k < m; k++) begin
         ce_mem[{1'(half), 7'(k)}] = h_mem[line + k];
       end
 
       @(negedge clk);
-      occ_table[n % QDEPTH].diag_load = info[28:13];
+      occ_table[n % QDEPTH].diag_load = info[29:14];
       cov_valid = 1'b1;
       for (int t = 0; t < 16; t++) begin
         cov_data[44 * t +: 44] = cov_mem[16 * n + t];
       end
-      cov_count = info[12:3];
+      cov_count = info[13:3];
       cov_job = '0;
       cov_job.slot = QW'(n % QDEPTH);
       cov_job.size = info[1:0];

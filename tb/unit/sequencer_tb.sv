@@ -120,7 +120,7 @@ module sequencer_tb;
     int m;
     nd = dmrs_list(d.n_symb, d.add_dmrs, d.hopping, pos);
     m = 12 * d.n_prb;
-    return SLOT_PERIOD * m * (2 * nd + 3 * (d.n_symb - nd) + 3) + (d.hopping ? 3 : 2) * 768 + 2 * 320 + 256;
+    return SLOT_PERIOD * m * (2 * nd + 3 * (d.n_symb - nd) + 3) + (d.hopping ? 3 : 2) * 1152 + 2 * 320 + 256;
   endfunction
 
   function automatic int size_code(int n_prb);
@@ -273,6 +273,33 @@ module sequencer_tb;
   function automatic int m_of(int o);
     return 12 * occ_defs[o].n_prb;
   endfunction
+
+  // the table entry against the descriptor and the configuration
+  task automatic check_entry(logic [QW-1:0] slot, int o);
+    occ_t t;
+    occ_def_t d;
+    int pos[4];
+    int nd;
+    int e;
+    t = occ_table[slot];
+    d = occ_defs[o];
+    nd = dmrs_list(d.n_symb, d.add_dmrs, d.hopping, pos);
+    e = 12 * d.n_prb * (d.n_symb - nd) * (d.pi2bpsk ? 1 : 2);
+    if (rejected_def(d)) begin
+      if (!t.rejected || t.rm_bits != 0) fail($sformatf("entry of rejected occasion %0d", o));
+      if (int'(t.status) != (d.reserved || d.rm_bits inside {1, 2} || d.rm_bits > 11 || d.n_prb > 8 ? 3 : 2))
+        fail($sformatf("status %0d of rejected occasion %0d", t.status, o));
+    end else begin
+      if (int'(t.n_llr) != e) fail($sformatf("n_llr %0d of occasion %0d, expected %0d", t.n_llr, o, e));
+      if (int'(t.n_symb) != d.n_symb || t.hopping != d.hopping || t.pi2bpsk != d.pi2bpsk
+          || t.add_dmrs != (d.add_dmrs && d.n_symb >= 10) || int'(t.rm_bits) != d.rm_bits
+          || int'(t.rnti) != 1000 + o || t.dmrs_cs != 16'h5a3b || t.n_id != 10'd77 || t.group != 5'd3
+          || t.llr_shift != 3'd4 || t.diag_load != 16'd16)
+        fail($sformatf("fields of occasion %0d", o));
+      if (d.tag_error_symbol < 0 && int'(t.status) != (d.rm_bits == 0 ? 1 : 0))
+        fail($sformatf("status %0d of occasion %0d", t.status, o));
+    end
+  endtask
 
   task automatic check_job(string unit, exp_job_t e, job_t j, bit cov);
     int o;
@@ -457,6 +484,7 @@ module sequencer_tb;
         else begin
           e = exp_est.pop_front();
           check_job("estimator", e, est_job, est_job_cov);
+          check_entry(est_job.slot, o);
         end
         if (est_job.first_of_hop && !est_job_cov) begin
           if (ce_holder[est_job.half] >= 0 && ce_holder[est_job.half] != o)
@@ -637,6 +665,7 @@ module sequencer_tb;
       if (rej_valid && rej_ready) begin
         o = slot_to_occ(rej_slot);
         if (o != next_result) fail("rejected result out of order");
+        check_entry(rej_slot, o);
         result_ready[o] = 1;
       end
       if (next_result < n_occ && result_ready[next_result] && !result_sent[next_result] && cycle % 3 == 0) begin
