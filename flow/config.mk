@@ -1,12 +1,10 @@
-# pucch_rx layout settings, ASAP7, by stage of the flow
+# pucch_rx flow settings for ASAP7
 
 export DESIGN_NAME = pucch_rx
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # synthesis
-export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
 export DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* DFFLQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
 # floorplan
@@ -39,7 +37,6 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# repair
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 0
+# repair, keeping 40 ps of setup for the clock tree and routing
+export SETUP_SLACK_MARGIN = 40
 export TNS_END_PERCENT = 100

@@ -29,13 +29,19 @@ checksum = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && (cmp -
 
 .PHONY: FORCE synth floorplan place picture summary check-floorplan check-floorplan-fails equivalence
 
-# synthesis
+# Synthesis reads a copy of the RTL taken with its checksum, so that the
+# equivalence check later compares the netlist with exactly that text while
+# the RTL moves on.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
 $(SYNTH_DIR)/inputs.sum: $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) flow/config.mk FORCE
-	@$(checksum)
+	@rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	@sha256sum $(SYNTH_RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) flow/config.mk > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sum
 	/usr/bin/time -f "synthesis %e s %M kB" -o $(SYNTH_DIR)/synth.time \
-	  $(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	  $(SYNTH_RUN) $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@$(SYNTH_CHECK)
 	cp $(SDC_FUNC) $(SDC_FILE)
 	@$(SYNTH_FIGURES)
