@@ -15,38 +15,38 @@ Every data port is a valid/ready interface: a word moves in each cycle in
 which valid and ready are both high at the rising edge of its clock. Valid
 never waits for ready. Every port is registered inside the block.
 
-=====================  ===  =====  ==========  ===========================================
-port                   dir  width  clock       use
-=====================  ===  =====  ==========  ===========================================
-``clk``                in   1                  core clock, 983.04 MHz
-``rst_n``              in   1      async       core reset, active low
-``re_valid``           in   1      ``clk``     RE ingest
+=====================  ===  =====  ============  ===========================================
+port                   dir  width  clock         use
+=====================  ===  =====  ============  ===========================================
+``clk``                in   1                    core clock, 983.04 MHz
+``rst_n``              in   1      async         core reset, active low
+``re_valid``           in   1      ``clk``       RE ingest
 ``re_ready``           out  1      ``clk``
-``re_data``            in   128    ``clk``     one RE of all four antennas
-``re_tag``             in   16     ``clk``     occasion id and symbol index of the RE
-``desc_valid``         in   1      ``clk``     occasion descriptor
+``re_data``            in   128    ``clk``       one RE of all four antennas
+``re_tag``             in   16     ``clk``       occasion id and symbol index of the RE
+``desc_valid``         in   1      ``clk``       occasion descriptor
 ``desc_ready``         out  1      ``clk``
 ``desc_data``          in   64     ``clk``
-``reg_clk``            in   1                  register port clock, 245.76 MHz
-``reg_rst_n``          in   1      async       register port reset, active low
-``reg_req``            in   1      ``reg_clk`` four-phase request
-``reg_we``             in   1      ``reg_clk`` 1 for a write
-``reg_addr``           in   12     ``reg_clk`` byte address, bits 1:0 ignored
-``reg_wdata``          in   32     ``reg_clk``
-``reg_ack``            out  1      ``reg_clk`` four-phase acknowledge
-``reg_rdata``          out  32     ``reg_clk`` valid while ``reg_ack`` is high after a read
-``scan_en``            in   1                  scan shift enable
-``scan_mode``          in   1                  scan test mode, bypasses the reset synchronizers
-``scan_in``            in   8                  scan chain inputs
-``scan_out``           out  8                  scan chain outputs
-``llr_valid``          out  1      ``clk``     LLR frames to the polar decoder
+``reg_clk``            in   1                    register port clock, 245.76 MHz
+``reg_rst_n``          in   1      async         register port reset, active low
+``reg_req``            in   1      ``reg_clk``   four-phase request
+``reg_we``             in   1      ``reg_clk``   1 for a write
+``reg_addr``           in   12     ``reg_clk``   byte address, bits 1:0 ignored
+``reg_wdata``          in   32     ``reg_clk``  
+``reg_ack``            out  1      ``reg_clk``   four-phase acknowledge
+``reg_rdata``          out  32     ``reg_clk``   valid while ``reg_ack`` is high after a read
+``scan_en``            in   1                    scan shift enable
+``scan_mode``          in   1                    scan test mode, bypasses the reset synchronizers
+``scan_in``            in   8                    scan chain inputs
+``scan_out``           out  8                    scan chain outputs
+``llr_valid``          out  1      ``clk``       LLR frames to the polar decoder
 ``llr_ready``          in   1      ``clk``
-``llr_last``           out  1      ``clk``     last word of a frame
+``llr_last``           out  1      ``clk``       last word of a frame
 ``llr_data``           out  64     ``clk``
-``uci_valid``          out  1      ``clk``     UCI results
+``uci_valid``          out  1      ``clk``       UCI results
 ``uci_ready``          in   1      ``clk``
 ``uci_data``           out  64     ``clk``
-=====================  ===  =====  ==========  ===========================================
+=====================  ===  =====  ============  ===========================================
 
 In functional use ``scan_en`` and ``scan_mode`` are held at 0.
 
@@ -78,9 +78,11 @@ A descriptor with ``n_prb`` of 3, 5, 6 or 7 is rejected with status
 ``unsupported``, because the transform has only 12, 24, 48 and 96 points. A
 descriptor is ``malformed`` when ``n_prb`` is 0 or above 8, ``n_symb`` is
 outside 4 to 14, ``rm_bits`` is 1, 2 or above 11, a reserved bit is set, or the
-cyclic shift of a DMRS symbol in use is above 11. A rejected descriptor still
-takes its place in the result order and gets a UCI result with its status. Its
-REs are discarded as described below.
+cyclic shift of a DMRS symbol in use is above 11. A descriptor that is both
+malformed and of an unsupported PRB count is reported as malformed. A rejected
+descriptor still
+takes its place in the result order and gets a UCI result with its status.
+Its REs are discarded as described below.
 
 The descriptor queue holds four occasions. ``desc_ready`` is low while it is
 full or while the core is in reset.
@@ -203,10 +205,11 @@ address     name                  access  fields
                                           element n in bits 2n+1:2n
 ``0x014``   ``PHI24_LO``          RW      31:0 base sequence of 24 subcarriers, elements 0 to 15
 ``0x018``   ``PHI24_HI``          RW      15:0 elements 16 to 23
-``0x020``   ``STATUS``            RO      0 idle (no occasion in the block); 3:1 descriptors queued
+``0x020``   ``STATUS``            RO      0 idle; 3:1 descriptors whose result has not been
+                                          offered yet
 ``0x024``   ``ERRORS``            W1C     0 malformed descriptor, 1 unsupported PRB count,
                                           2 tag error, 3 RE discarded (sticky)
-``0x028``   ``RESULTS``           RO      15:0 UCI results sent, modulo 65,536
+``0x028``   ``RESULTS``           RO      15:0 UCI results offered, modulo 65,536
 ``0x030``   ``MON_RETURN``        RO/W1C  15:0 worst return latency in cycles; 31 sticky, set
                                           when a latency above 12 was seen
 ``0x034``   ``MON_OCC_LAST``      RO      15:0 latency of the last occasion in cycles
@@ -214,7 +217,11 @@ address     name                  access  fields
                                           latency above 20,000 was seen
 ==========  ====================  ======  ======================================================
 
-Other addresses read 0 and ignore writes. All reset values not given are 0.
+``STATUS`` reads idle when every accepted descriptor's result has been offered.
+A rejected descriptor at the end of the queue still holds its queue entry until
+an RE with another id arrives, but does not keep ``STATUS`` busy. ``RESULTS``
+counts a UCI word in the cycle it is first offered. Other addresses read 0 and
+ignore writes. All reset values not given are 0.
 Unused bits read 0.
 
 ``PHI12`` and ``PHI24`` hold the base sequences of TS 38.211, clause 5.2.2.2,

@@ -22,31 +22,31 @@ floorplan and budgets.
 Units
 -----
 
-=================  ==============  ==================================================================
-instance           module          job
-=================  ==============  ==================================================================
-``u_ingest``       ``re_ingest``   RE port, skid buffer of four REs, tag matching, ring allocation and
-                                   writes, zero fill after a tag error
-``u_ring``         ``re_ring``     eight banks, fetch slots, bank mux, read register, one serializer
-                                   per reader
-``u_est``          ``chan_est``    DMRS sequence, LS estimate, smoothing, hop average, covariance
-                                   accumulator of both passes, channel-estimate memory
-``u_resid``        ``residual``    y - h s per antenna sample in the residual pass
-``u_wgt``          ``irc_weights`` 4x4 Cholesky per hop, forward and back substitution and MMSE
-                                   scaling per subcarrier, weight memory
-``u_comb``         ``combiner``    w^H y per RE
-``u_idft``         ``dft_engine``  inverse transform of 12, 24, 48 or 96 points after combining
-``u_dft``          ``dft_engine``  forward transform of the rebuilt symbols
-``u_demap``        ``soft_demap``  QPSK and pi/2-BPSK LLRs, descrambling
-``u_dec``          ``uci_decoder`` repetition combining and FHT decoding of the (32,K) code, LLR
-                                   store, LLR and UCI output stages
-``u_rebuild``      ``rebuild``     re-encoding or soft symbols, scrambling, modulation, return bus
-                                   station
-``u_seq``          ``sequencer``   descriptor queue, occasion table, pass schedule, admission, ring
-                                   release, latency monitors
-``u_regs``         ``reg_bridge``  four-phase port on ``reg_clk``, crossing, ``reg_file`` in the core
-                                   domain
-=================  ==============  ==================================================================
+=================  ================  ==================================================================
+instance           module            job
+=================  ================  ==================================================================
+``u_ingest``       ``re_ingest``     RE port, skid buffer of four REs, tag matching, ring allocation and
+                                     writes, zero fill after a tag error
+``u_ring``         ``re_ring``       eight banks, fetch slots, bank mux, read register, one serializer
+                                     per reader
+``u_est``          ``chan_est``      DMRS sequence, LS estimate, smoothing, hop average, covariance
+                                     accumulator of both passes, channel-estimate memory
+``u_resid``        ``residual``      y - h s per antenna sample in the residual pass
+``u_wgt``          ``irc_weights``   4x4 Cholesky per hop, forward and back substitution and MMSE
+                                     scaling per subcarrier, weight memory
+``u_comb``         ``combiner``      w^H y per RE
+``u_idft``         ``dft_engine``    inverse transform of 12, 24, 48 or 96 points after combining
+``u_dft``          ``dft_engine``    forward transform of the rebuilt symbols
+``u_demap``        ``soft_demap``    QPSK and pi/2-BPSK LLRs, descrambling
+``u_dec``          ``uci_decoder``   repetition combining and FHT decoding of the (32,K) code, LLR
+                                     store, LLR and UCI output stages
+``u_rebuild``      ``rebuild``       re-encoding or soft symbols, scrambling, modulation, return bus
+                                     station
+``u_seq``          ``sequencer``     descriptor queue, occasion table, pass schedule, admission, ring
+                                     release, latency monitors
+``u_regs``         ``reg_bridge``    four-phase port on ``reg_clk``, crossing, ``reg_file`` in the core
+                                     domain
+=================  ================  ==================================================================
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``sram_256x128``,
 ``sram_256x64``, ``rf_128x64``, ``clock_gate``, ``sync_cell`` and
@@ -221,12 +221,12 @@ word with the model's.
 Clocks, resets and modes
 ------------------------
 
-============  ==========  ============================  ============================
-clock         port        ``func``                      ``shift``
-============  ==========  ============================  ============================
-``clk``       ``clk``     1.01725 ns                    10 ns
-``reg_clk``   ``reg_clk`` 4.069 ns, asynchronous        10 ns, the tester's clock
-============  ==========  ============================  ============================
+============  ============  ============================  ============================
+clock         port          ``func``                      ``shift``
+============  ============  ============================  ============================
+``clk``       ``clk``       1.01725 ns                    10 ns
+``reg_clk``   ``reg_clk``   4.069 ns, asynchronous        10 ns, the tester's clock
+============  ============  ============================  ============================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each is
 synchronized in its own domain by ``reset_sync``, and ``reg_rst_n`` also into
