@@ -494,13 +494,19 @@ module chan_est
   logic [RE_W-1:0] word_out;
   logic            write_pending;
 
+  // Antenna slots are selected by comparison, not by a variable part-select
+  // on the left, so that every reader of the RTL builds the same register.
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      for (int l = 0; l < LANES; l++) begin
-        word_out[32*(32'(sum_group)*LANES+l) +: 16] <=
-          hop_add(sum_i[l], est_word[32*(32'(sum_group)*LANES+l) +: 16], job_q.first_of_hop, average_log);
-        word_out[32*(32'(sum_group)*LANES+l)+16 +: 16] <=
-          hop_add(sum_q[l], est_word[32*(32'(sum_group)*LANES+l)+16 +: 16], job_q.first_of_hop, average_log);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (sum_group == GW'(g)) begin
+          for (int l = 0; l < LANES; l++) begin
+            word_out[32*(g*LANES+l) +: 16] <=
+              hop_add(sum_i[l], est_word[32*(g*LANES+l) +: 16], job_q.first_of_hop, average_log);
+            word_out[32*(g*LANES+l)+16 +: 16] <=
+              hop_add(sum_q[l], est_word[32*(g*LANES+l)+16 +: 16], job_q.first_of_hop, average_log);
+          end
+        end
       end
     end
   end

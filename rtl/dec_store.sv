@@ -96,11 +96,17 @@ module dec_store (
   assign byte_index = llr_index[2:0];
   assign complete = llr_valid && (llr_last || byte_index + 3'(llr_count) == 3'd0);
 
+  // Byte lanes are selected by comparison, not by a variable part-select,
+  // so that every reader of the RTL builds the same merge.
   always_comb begin
-    merged = pack;
-    merged[8*byte_index +: 8] = llr_data[7:0];
-    if (llr_count == 2'd2) begin
-      merged[8*(byte_index + 3'd1) +: 8] = llr_data[15:8];
+    for (int b = 0; b < 8; b++) begin
+      if (byte_index == 3'(b)) begin
+        merged[8*b +: 8] = llr_data[7:0];
+      end else if (llr_count == 2'd2 && {1'b0, byte_index} + 4'd1 == 4'(b)) begin
+        merged[8*b +: 8] = llr_data[15:8];
+      end else begin
+        merged[8*b +: 8] = pack[8*b +: 8];
+      end
     end
   end
 
