@@ -25,11 +25,11 @@ SYNTH_RUN = $(SYNTHESIS) $(SYNTH_SCRIPT)
 SYNTH_CHECK = ! grep "FLOW-042" $(SYNTH_DIR)/synth.log
 SYNTH_FIGURES = grep -h "FLOW-040" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/reports/slack.rpt $(SYNTH_DIR)/reports/area.rpt
 
-# Equivalence of the placed netlist with the RTL, from reset, scan held off
-# and the scan outputs taken out of both. Where the reference has unknown or
-# undriven bits (units still stubs), any value of them may pass. The checker
-# refuses links in its path and inputs in its own folder, so it runs in the
-# real folder with its inputs below.
+# Equivalence of the placed netlist with the RTL that synthesis read, from
+# reset, with scan held off and the scan outputs taken out of both. Where the
+# reference has unknown or undriven bits, any value of them may pass. The
+# checker refuses links in its path and inputs in its own folder, so it runs
+# in the real folder with its inputs below.
 EQUIVALENCE_WALL ?= 1800
 EQUIVALENCE_THREADS ?= 6
 
@@ -37,7 +37,7 @@ equivalence: place
 	rm -rf $(LAYOUT_DIR)/equivalence
 	mkdir -p $(LAYOUT_DIR)/equivalence/in
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
-	  --findings $(LAYOUT_DIR)/equivalence/in/findings.txt -o $(LAYOUT_DIR)/equivalence/in/ref.v $(RTL_FILES) \
+	  --findings $(LAYOUT_DIR)/equivalence/in/findings.txt -o $(LAYOUT_DIR)/equivalence/in/ref.v $(SYNTH_RTL) \
 	  > $(LAYOUT_DIR)/equivalence/ref.log 2>&1
 	python3 tools/scan_outputs.py $(LAYOUT_DIR)/3_5_detail.v $(LAYOUT_DIR)/equivalence/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(LAYOUT_DIR)/equivalence/in/stages
