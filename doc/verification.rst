@@ -122,10 +122,10 @@ Verilator.
        40,000 cycles, then random stalls, then three more occasions
      - S1, S5
    * - ``errors``
-     - unsupported PRB counts 3, 5, 6, 7, nine malformed descriptors, tag errors at
-       the start of a symbol, in mid symbol and with another id, REs of another
-       occasion before the head's first RE, REs before any descriptor, then occasions
-       that must decode right
+     - unsupported PRB counts 3, 5, 6, 7, ten malformed descriptors (one of them
+       also of an unsupported PRB count), tag errors at the start of a symbol, in mid
+       symbol and with another id, REs of another occasion before the head's first
+       RE, REs before any descriptor, then occasions that must decode right
      - R4, S2, S5
    * - ``core_reset``
      - core reset in mid-traffic, after which the upstream still sends the rest of
@@ -218,7 +218,7 @@ Checks
      - ``MON_OCC_WORST`` and ``MON_OCC_LAST`` within 8 cycles of the port measurement,
        sticky bits consistent with the values
    * - ``RESULTS``
-     - equals the number of UCI words accepted
+     - equals the number of UCI words, read once every word has been accepted
    * - watchdogs
      - 2,000,000 cycles per run, and 100,000 cycles without any transfer on a data
        port

@@ -365,10 +365,12 @@ def run_sizes():
     layouts = [(n, False) for n in range(4, 15)] + [(n, True) for n in range(10, 15)]
     layouts = [layouts[i] for i in run.rng.permutation(len(layouts))] + [(4, False)]
     groups = [int(g) for g in run.rng.permutation(30)]
+    short_hopping = layouts.index((4, False)) % 2 == 1
     for n, (n_symb, add_dmrs) in enumerate(layouts):
         if n:
             gate = run.change_group(n, groups[n % 30])
-        desc = run.descriptor((1, 2, 4, 8)[n % 4], n_symb, hopping=n % 2 == 1,
+        hopping = n % 2 == 1 if n < len(layouts) - 1 else not short_hopping
+        desc = run.descriptor((1, 2, 4, 8)[n % 4], n_symb, hopping=hopping,
                               add_dmrs=add_dmrs, pi2bpsk=n % 4 in (1, 2),
                               rm_bits=0 if n % 3 == 1 else int(run.rng.integers(3, 12)))
         run.occasion(desc, typical_channel(run.rng), desc_gate=gate)
@@ -470,6 +472,9 @@ def run_errors():
     shift = run.descriptor(2, 8)
     shift.dmrs_cs = [3, 12, 0, 0]
     bad.append(shift)
+    both = run.descriptor(5, 8)
+    both.reserved = 1 << 19
+    bad.append(both)
     for n, desc in enumerate(bad):
         run.occasion(desc, send_res=n % 2 == 0)
     unused = run.descriptor(2, 8)
@@ -644,6 +649,7 @@ def run_registers():
         run.write(REG_MON_OCC_WORST, 0x7FFFFFFF)
         run.write(address, 0x7FFFFFFF)
         run.op(OP_SAME, address)
+    run.read(REG_STATUS, 1)
     run.op(OP_CHECK_RESULTS)
     run.op(OP_CHECK_OCC_LAST)
     run.read(REG_ERRORS, 0x2, 0x2)

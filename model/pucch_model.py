@@ -107,9 +107,11 @@ def reference_receive(desc, cell, re_symbols):
         estimates.append((h, e))
 
     def data_hop(l):
+        """Hop of a symbol."""
         return hop_of_symbol(l, desc.n_symb, desc.hopping)
 
     def run_pass(residuals):
+        """Descrambled LLRs of one pass from the residuals of each hop."""
         z = []
         for l in desc.data:
             h, _ = estimates[data_hop(l)]

@@ -324,4 +324,8 @@ module combiner
 
   assign active = job_valid || busy || (in_flight != '0) || (queued != '0) || w_rd_valid;
 
+  a_queue_room: assert property (@(posedge clk) disable iff (rst)
+    !(push && !pop && queued == CW'(DEPTH)))
+    else $error("combiner: output queue overflow");
+
 endmodule

@@ -1505,4 +1505,14 @@ module irc_weights
 
   assign active = (state != HOP_IDLE) || cov_valid || done || w_rd_valid || read_d1 || w_rvalid;
 
+  // the covariance bus must hold its word until cov_ready, and a read's data
+  // must find room in the estimate queue
+  a_cov_held: assert property (@(posedge clk) disable iff (rst)
+    (state == HOP_SCALE && load_step <= 5'd24) |-> cov_valid)
+    else $error("irc_weights: covariance withdrawn before cov_ready");
+
+  a_queue_room: assert property (@(posedge clk) disable iff (rst)
+    !(ce_rvalid && fill == 2'd2 && !stage[7]))
+    else $error("irc_weights: estimate arrived without room");
+
 endmodule

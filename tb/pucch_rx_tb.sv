@@ -330,6 +330,8 @@ module pucch_rx_tb;
     int index;
     if (uci_ptr < uci_total && uci_phase(uci_ptr) < phase) begin
       if (uci_old_allowed && word == uci_mem[uci_ptr][63:0]) begin
+        $display("BENCH: result %0d, offered before the core reset, accepted at cycle %0d",
+                 int'(uci_mem[uci_ptr][95:64]), cycle);
         uci_old_allowed = 1'b0;
         uci_ptr++;
         return;

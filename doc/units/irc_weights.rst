@@ -276,7 +276,9 @@ from the transform. Options of the testbench add a core reset in the middle of
 a hop and rarely granted reads. The 240 hops of the case set pass at one and
 two lanes, the first 60 with a core reset also in four-state simulation, and
 1,000 further hops (250 of each size, another seed) and 200 hops of each
-special case pass at one lane.
+special case pass at one lane. Assertions in the RTL check that the covariance word stays
+on the bus until ``cov_ready`` and that neither the estimate queue nor the
+combiner's output queue overflows.
 
 Open points
 ~~~~~~~~~~~
