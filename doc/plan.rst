@@ -218,6 +218,78 @@ word with the model's.
 .. include:: units/ring.rst
 .. include:: units/sequencer.rst
 
+Floorplan
+---------
+
+The outline follows from the synthesized netlist. With 14,859 um2 of standard
+cells and 16,573 um2 of macros (commit 688c0bb), 52% utilization asks for a
+core of 60,450 um2, and a west-east span twice the north-south span gives
+about 348 x 174 um. On the placement grid the core is 349.4 x 174.7 um. The die
+adds a margin of 1.08 um on each side.
+
+* North row, flush with the core's north edge: the ten 256x128 macros
+  (16.72 x 84.0 um each) in five mirrored pairs, ring banks 0 to 7 from the
+  west edge, then the channel-estimate and weight macros. Each pair faces a
+  10 um channel that a placement blockage keeps free of cells. The west macro
+  of a pair is turned R180 and the east one MX, so that clock, address and
+  control pins sit at the channel's south mouth, next to the rows (design
+  review R11). The row spans 226 um.
+* South-east, flush with the south edge: the four register files of the two
+  transforms (8.36 x 33.6 um) and the two LLR macros (16.72 x 42.0 um).
+* Logic: the ingest, ring mux, estimator and residual path settle under the
+  ring; the weight unit and combiner under the channel-estimate and weight
+  macros; the transforms, demapper and decoder to the east. The placer is
+  timing-driven and no fences are used.
+* The forward flow runs west to east in the band under the north row, and the
+  return leg from ``u_dft`` back to ``u_resid`` east to west along the south
+  band, which holds no macro west of the register files.
+* Pins: the west edge below the ring carries ``re_``, ``desc_``, ``reg_``,
+  ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and the scan inputs, with ``re_``
+  nearest the ring; the east edge carries ``llr_``, ``uci_`` and ``scan_out``.
+  Pins are on M4 and M6. North and south edges carry none.
+
+Bus plan
+--------
+
+=========  ===================================  =====  ===========  ==================  ==========
+bus        route                                width  length (um)  stations            layers
+=========  ===================================  =====  ===========  ==================  ==========
+RE read    banks, pair mux at each channel      128    about 90,    request register    M5, M6
+           mouth, 4:1 mux, one serializer per          then 100     at the centre, one
+           reader                                                   serializer per
+                                                                    reader
+weight     weight macro, combiner               128    about 40     read register       M5, M6
+LLR        demapper, decoder, LLR macros, east  64     about 80     one                 M6
+           port
+return     ``u_dft`` output register, station   32     about 200    one (in             M4 east-
+           in ``u_rebuild``, ``u_resid`` input         and valid    ``u_rebuild``)      west, M6
+=========  ===================================  =====  ===========  ==================  ==========
+
+The RE read path is the tightest: an SRAM output takes about 240 ps with the
+10% derate, and the pair mux and 4:1 mux must bring it into the reader's
+serializer within the cycle. The lengths above are planned; the routed lengths
+are recorded with the routing runs.
+
+Timing budgets
+--------------
+
+The clock period is 1,017.25 ps. Setup uncertainty takes 30 ps, and the 5%
+derate on cells and nets about 45 ps of a full path, so about 870 ps are left
+for clock-to-output, logic, wire and setup: some 20 gates at the slow corner.
+A 16-bit multiplier takes two stages, adders over about 32 bits use a fast
+adder, and an SRAM output reaches a register through the bank mux alone.
+
+Each interface budget holds for both directions of its handshake and counts
+from the mean clock arrival at the registers. An input with a 410 ps budget
+leaves about 570 ps for its pad buffer, wire and first register; an output with
+460 or 510 ps leaves 500 ps or more from the clock to the pin. Every port is
+registered, so these paths hold one buffer and one wire each.
+
+The register port runs at 245.76 MHz with 1.6 ns on each side. Its crossing
+into ``clk`` uses two-flop synchronizers on the request and acknowledge levels,
+and the held address and data are bounded to 1.0 ns, the specification's limit
+for crossings and asynchronous inputs.
+
 Clocks, resets and modes
 ------------------------
 
