@@ -12,4 +12,5 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -width 1600 $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width $::env(PICTURE)
