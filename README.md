@@ -10,24 +10,30 @@ block, and polar payloads leave as LLRs for the chip's shared polar decoder.
 
 ![placed layout](runs/placed.png)
 
-The block is **not signed off**. See the tables below for what is closed and
-what is open.
+The block is **not signed off**: it has been synthesized and placed, and its
+clock tree, routing and full sign-off run are still to come. The tables below
+say what is closed and what is open.
 
 ## Targets and results
 
-Figures are from the run named in the last column, at commit `see below`.
+Figures are from commit `092ce30` (RTL) unless a row names another run; bench
+figures come from sign-off's bench check, layout figures from
+`runs/02_first_placement.rst`.
 
-| target | specification | measured | run |
+| target | specification | measured | from |
 |---|---|---|---|
-| clock | 983.04 MHz (1.01725 ns) | | |
-| cells | about 50,000 (`LANES` = 1) | | |
-| placed worst setup slack at SS, 5% OCV, 30 ps | at least -0.051 ns before routing | | |
-| utilization at the floorplan | 52% | | |
-| outline | west-east span twice north-south | | |
-| interval of back-to-back full-size occasions | at most 16,128 cycles | | |
-| last RE to result, every occasion | at most 20,000 cycles | | |
-| rebuilt symbol to covariance accumulator | at most 12 cycles | | |
-| SLVT share | at most 25% of cells | | |
+| clock | 983.04 MHz (1.01725 ns) | synthesized and placed at 1.01725 ns | `make place` |
+| cells | about 50,000 at the chosen `LANES` | 108,204 at `LANES` = 1 (140,437 at 2) | `runs/01_first_synthesis.rst`, `make synth` |
+| placed worst setup slack, SS, 5% OCV, 30 ps | no worse than -0.051 ns before routing | +0.061 ns, TNS 0 | `runs/02_first_placement.rst` |
+| utilization at the floorplan | 52% | 51.97% | floorplan check |
+| outline | west-east span twice north-south | 349.38 x 174.69 um | floorplan check |
+| interval of back-to-back full-size occasions | at most 16,128 cycles | 15,960 (14,804 with hopping) | bench `test=workload` |
+| last RE to result, every occasion | at most 20,000 cycles | 18,346 | bench `test=workload`, checked in every run |
+| rebuilt symbol to covariance accumulator | at most 12 cycles | 11 | `MON_RETURN`, RTL assertion |
+| SLVT share | at most 25% of cells | 5.6% after placement | `runs/02_first_placement.rst` |
+| line and branch coverage | at least 90% | 98.6% and 96.6% | sign-off coverage check |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutation check |
+| clock tree, routing, IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## Layout of the repository
 
@@ -69,4 +75,14 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Closed and open
 
-See `signoff/pending` and `tb/pending` for every open item with its figure.
+Closed: the specification and interface documents, the bit-exact model, the
+whole RTL, all twelve bench runs on the RTL (in Verilator and in the four-state
+simulator), coverage, the mutation check, synthesis and placement at 983.04
+MHz with the placed netlist proved equal to the RTL, the floorplan check, the
+early sign-off of the constraints and the four-state reset check.
+
+Open (each with its figure in `signoff/pending`): the size against the planned
+50,000 cells, the weight unit's time per hop against its plan, and everything
+from the clock tree on: routing, GDS, power and IR drop, DRC and LVS and the
+whole sign-off run. The scan chains are stitched, and their shift simulation is
+being written.
