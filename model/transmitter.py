@@ -116,7 +116,7 @@ def dmrs_sequence(size, cell, cyclic_shift):
 
 
 def encode(desc, payload, rng):
-    """Rate-matched coded bits: RM(32,K) repeated, or random for polar."""
+    """Rate-matched coded bits: RM(32,K) repeated (TS 38.212, clause 5.4.3), or random for polar."""
     if desc.rm_bits == 0:
         return [int(b) for b in rng.integers(0, 2, desc.coded_bits)]
     code = rm_encode(payload)
