@@ -148,7 +148,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block $lockup scan_lockup_$chain]
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block scan_lockup_$chain]
+      set net [odb::dbNet_create $block scan_lockup_${chain}_q]
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
