@@ -88,7 +88,7 @@ Runs
 ----
 
 The last column names the findings of the design review that a run covers.
-Together the twelve runs take about 870,000 cycles, a few seconds in
+Together the twelve runs take about 1,080,000 cycles, a few seconds in
 Verilator.
 
 .. list-table::
@@ -110,12 +110,15 @@ Verilator.
      - R1, R2, R3, R5, S4
    * - ``queued``
      - a 4-PRB, 14-symbol occasion, then full ones, then two 1-PRB ones and a full
-       one, every latency checked against 20,000
+       one; after 25,000 idle cycles a full one with an 8-PRB, 7-symbol one right
+       behind it; every latency checked against 20,000
      - R10
    * - ``ingest``
      - six occasions of mixed size, mostly polar, REs at full rate while DMRS
        estimation, pass 1, the residual pass and pass 2 run; every data RE reaches the
-       LLR frames
+       LLR frames; then 32 Reed-Muller occasions of 1 to 4 PRBs sent one at a time,
+       whose DMRS symbols arrive at one RE in seven cycles and the other symbols at
+       full rate
      - R7
    * - ``backpressure``
      - three full-size polar occasions with ``llr_ready`` and ``uci_ready`` low for
@@ -132,8 +135,9 @@ Verilator.
        the interrupted occasion's REs, which must be discarded; a core reset in mid
        LLR frame with random ``llr_ready``; four more during register reads at
        different offsets; one while a UCI word waits for ``uci_ready``, which must
-       stay offered; a register read and a descriptor in the first cycle after each
-       reset, and occasions after each
+       stay offered; a core reset while pass 1 of a full-size Reed-Muller occasion is
+       combined, followed by a weak 1-PRB occasion; a register read and a descriptor in
+       the first cycle after each reset, and occasions after each
      - R8, R9, S2
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle
@@ -167,6 +171,23 @@ error of pass 2 that leaves the decision unchanged. The ``workload`` run
 therefore sets the LLR shift to 7, which keeps its metrics below 26,000, and
 the polar occasions of the other runs carry the pass-2 arithmetic into the
 LLR frames.
+
+The slow DMRS symbols at the end of ``ingest`` make the estimator wait for
+each DMRS symbol and then read it faster than it arrives. A symbol that the
+ingest reports complete too early is therefore read before it is written, and
+the result changes. The ring delays the write of a symbol's last RE only when
+a reader takes the same bank in that cycle, which is rare, so the run sends
+32 such occasions to meet it several times.
+
+The last two occasions of ``queued`` follow 25,000 idle cycles. The 7-symbol
+one fits into the ring behind the full-size one, so only admission keeps its
+latency within the bound, and admission must count the full-size occasion's
+work from that occasion's own admission.
+
+The core reset in the middle of a Reed-Muller pass in ``core_reset`` leaves
+partial soft-bit sums in the decoder. The 1-PRB, 4-symbol occasion after it
+has small sums of its own, so any sum left over from before the reset changes
+its pass-1 decision.
 
 The return-latency assertion in the RTL (R3) is active in every run, and the
 four-state check after reset (R6) is the separate bench ``tb/reset_x_tb.sv``.
@@ -215,8 +236,9 @@ Checks
      - ``MON_RETURN`` at most 12 with its sticky bit clear, read at the end of every
        run
    * - monitors
-     - ``MON_OCC_WORST`` and ``MON_OCC_LAST`` within 8 cycles of the port measurement,
-       sticky bits consistent with the values
+     - ``MON_OCC_WORST`` equals the worst latency measured at the ports, and
+       ``MON_OCC_LAST`` the latency of the last result when the run measured it,
+       both to the cycle; sticky bits consistent with the values
    * - ``RESULTS``
      - equals the number of UCI words, read once every word has been accepted
    * - watchdogs
@@ -273,6 +295,56 @@ Not checked
   condition under which the interface document promises it.
 * Which of a clearing write and an error event wins, and a register write
   in the very cycle of a descriptor's acceptance.
+* The value of ``MON_RETURN`` beyond its bound of 12, because the interface
+  document gives no exact figure.
+* ``MON_OCC_LAST`` after a rejected descriptor or a tag error, whose latency
+  the bench does not measure.
+
+Known weaknesses
+----------------
+
+The mutation check of the sign-off leaves these faults standing. In every
+run they leave the result words and LLRs unchanged and at most shift their
+timing, which the interface document bounds only loosely or not at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - place
+     - fault
+     - why no run fails
+   * - ``uci_decoder.sv``, ``order_count``
+     - the push term inverted, so the count runs freely
+     - Slots are handed out in order, so the entry at the head of the order queue
+       names the next slot even when the count is wrong. A result or a frame
+       start leaves one cycle late when the count passes through zero.
+   * - ``combiner.sv``, ``active``
+     - the queued-word term removed, so the clock may stop with words in the
+       output queue
+     - Words stay in the queue after a job's last fetch only if the transform
+       refuses input during the last four REs of a job and no other job waits.
+       The transform refuses input only at the start of a job (slot still full,
+       or its bank under computation), because the pass order keeps the
+       computation less than two jobs behind the loads. No legal input we found
+       reaches it.
+   * - ``sequencer.sv``, ``est_index``
+     - after the last covariance job of hop 0, hop 1 starts at DMRS symbol 0
+     - One needless LS job runs for hop 1 of a hopping occasion. The covariance
+       hop before it starts only once the pass-2 weights of the occasion ahead are
+       written, so the memory half it writes is free, and the first job of the hop
+       clears the sums again. Only the latency grows, by a few hundred cycles at
+       most in the runs.
+   * - ``chan_est.sv``, ``job_start``
+     - reset value 1
+     - The reference generator starts a needless sequence after reset and keeps
+       the estimator's clock running until the first job, which loads it again.
+       This costs power only.
+   * - ``dft_control.sv``, ``wr_token_valid``
+     - the write tap of the radix-3 stage always valid
+     - In the cycle after a transform's last write, the token line still holds
+       the last token, so the same word is written again to the same address.
+       Every transform of the runs shows exactly this repeated write.
 
 Regenerating the cases
 ----------------------

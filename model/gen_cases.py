@@ -212,6 +212,7 @@ class Run:
             stop = tag_error[0] * size + tag_error[1]
         result = len(self.ucis)
         count = 0
+        gaps = list(gap) if isinstance(gap, (list, tuple)) else [gap] * desc.n_symb
         self.last_sent = []
         for l in range(desc.n_symb):
             for k in range(size):
@@ -222,7 +223,7 @@ class Run:
                 flags = RE_LAST if last and latency and stop is None else 0
                 self.send_re(_tag(desc.occ_id, l), _re_word(symbols[l][k]),
                              re_gate if count == 0 else NO_GATE,
-                             gap if count else early, flags, result)
+                             gaps[l] if count else early, flags, result)
                 self.last_sent.append((_tag(desc.occ_id, l), _re_word(symbols[l][k])))
                 count += 1
         if stop is not None:
@@ -405,6 +406,16 @@ def run_queued():
     for n, (n_prb, n_symb) in enumerate(sequence):
         desc = run.descriptor(n_prb, n_symb, rm_bits=int(run.rng.integers(3, 12)))
         run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
+
+    # After a long idle time, a full-size occasion and a 7-symbol one right
+    # behind it. Admission must count the first one's work from its own
+    # admission, not from the last result, to hold the second one back.
+    run.wait_results()
+    run.op(OP_WAIT, 25000)
+    gate = (CNT_TOKEN, run.signal())
+    for n, (n_prb, n_symb) in enumerate([(8, 14), (8, 7)]):
+        desc = run.descriptor(n_prb, n_symb, rm_bits=int(run.rng.integers(3, 12)))
+        run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
     figures(run, False)
     run.end()
     return run
@@ -419,6 +430,19 @@ def run_ingest():
         desc = run.descriptor(n_prb, n_symb, hopping=bool(n % 2), add_dmrs=n_symb >= 10,
                               rm_bits=rm_bits)
         run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
+
+    # One occasion at a time, with the DMRS symbols at one RE in seven cycles and
+    # the rest at full rate. The estimator then waits on each DMRS symbol as it
+    # arrives and reads faster than it is written, so a symbol reported complete
+    # too early shows in the result.
+    for n in range(32):
+        n_symb = int(run.rng.integers(10, 15))
+        desc = run.descriptor(int(run.rng.choice([1, 2, 4])), n_symb,
+                              hopping=bool(run.rng.integers(0, 2)), add_dmrs=True,
+                              rm_bits=int(run.rng.integers(3, 12)))
+        gaps = [6 if l in desc.dmrs else 0 for l in range(n_symb)]
+        run.occasion(desc, typical_channel(run.rng), desc_gate=(CNT_UCI, len(run.ucis)),
+                     gap=gaps)
     figures(run, False)
     run.end()
     return run
@@ -548,6 +572,15 @@ def run_core_reset():
     run.core_reset(20)
     run.op(OP_WAIT, 200)
     run.op(OP_READY, PORT_UCI, READY_HIGH)
+    gate = (CNT_TOKEN, run.signal())
+    run.occasion(run.descriptor(8, 14, rm_bits=9), typical_channel(run.rng), desc_gate=gate,
+                 latency=False)
+    # The reset falls while pass 1 of this occasion is combined into soft bits,
+    # about 4,200 to 8,500 cycles after its descriptor, so the decoder holds
+    # partial sums that the next occasion must never see.
+    run.op(OP_WAIT, 6300)
+    run.core_reset(20)
+    run.occasion(run.descriptor(1, 4, rm_bits=7), typical_channel(run.rng))
     run.occasion(run.descriptor(2, 10, rm_bits=7), typical_channel(run.rng))
     figures(run, False, compare=False)
     run.end()

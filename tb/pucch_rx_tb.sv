@@ -14,9 +14,6 @@ module pucch_rx_tb;
   localparam int LATENCY_BOUND = 20000;
   localparam int RETURN_BOUND = 12;
 
-  // a monitor read may differ from the port measurement by the port stages
-  localparam int MONITOR_SLACK = 8;
-
   // script operations
   localparam int OP_END = 'h00;
   localparam int OP_WRITE = 'h01;
@@ -253,6 +250,7 @@ module pucch_rx_tb;
   longint latency_of [MAX_UCIS];
   longint worst_latency = -1;
   longint last_latency = -1;
+  bit last_measured = 1'b0;
   longint interval_worst [3];
   longint previous_offer = -1;
 
@@ -351,6 +349,7 @@ module pucch_rx_tb;
                      index, word, uci_mem[uci_ptr][63:0], word[7:0], word[10:8], word[26:16],
                      word[58:48], word[47:32]));
     end
+    last_measured = last_re_cycle[index] >= 0;
     if (last_re_cycle[index] >= 0) begin
       latency_of[index] = uci_offer_cycle - last_re_cycle[index];
       last_latency = latency_of[index];
@@ -782,12 +781,15 @@ module pucch_rx_tb;
     if (flags[1]) begin
       if (value[15:0] == 16'd0) fail("MON_RETURN holds no measurement after residual passes");
       reg_read(REG_MON_OCC_WORST, value);
-      if (worst_latency >= 0 && (longint'(value[15:0]) > worst_latency + MONITOR_SLACK
-          || longint'(value[15:0]) + MONITOR_SLACK < worst_latency)) begin
+      if (worst_latency >= 0 && longint'(value[15:0]) != worst_latency) begin
         fail($sformatf("MON_OCC_WORST %0d against %0d measured at the ports", value[15:0], worst_latency));
       end
       if (value[31] !== (worst_latency > LATENCY_BOUND)) begin
         fail($sformatf("MON_OCC_WORST sticky bit %b with worst %0d", value[31], worst_latency));
+      end
+      reg_read(REG_MON_OCC_LAST, value);
+      if (last_measured && longint'(value[15:0]) != last_latency) begin
+        fail($sformatf("MON_OCC_LAST %0d against %0d measured at the ports", value[15:0], last_latency));
       end
     end
   endtask
@@ -909,8 +911,7 @@ module pucch_rx_tb;
         end
         OP_CHECK_OCC_LAST: begin
           reg_read(REG_MON_OCC_LAST, value);
-          if (last_latency >= 0 && (longint'(value[15:0]) > last_latency + MONITOR_SLACK
-              || longint'(value[15:0]) + MONITOR_SLACK < last_latency)) begin
+          if (last_latency >= 0 && longint'(value[15:0]) != last_latency) begin
             fail($sformatf("MON_OCC_LAST %0d against %0d measured at the ports", value[15:0], last_latency));
           end
         end
