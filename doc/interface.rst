@@ -232,6 +232,14 @@ occasion when its descriptor is accepted, so a write takes effect from the next
 descriptor on. ``PHI12`` and ``PHI24`` are read while DMRS symbols are
 processed and must be written only while ``STATUS`` reads idle.
 
+The occasion monitors count from the cycle an occasion's last RE is accepted
+to the first cycle of its UCI word's ``uci_valid``, as the latency target does.
+An occasion that a tag error ended has no last RE, so its count starts when
+the error is found, two to six cycles after the mismatching RE was accepted. A
+rejected descriptor leaves both registers unchanged. ``MON_RETURN`` counts from
+the cycle a rebuilt symbol leaves the reconstruction transform to the cycle the
+last covariance term of its RE is added.
+
 Writing 1 to bit 31 of ``MON_RETURN`` clears that register. Writing 1 to bit
 31 of ``MON_OCC_WORST`` clears it. Writing 1 to a bit of ``ERRORS`` clears it.
 
