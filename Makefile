@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/scan.mk
 
 PYTHON ?= python3
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -56,7 +57,7 @@ check-reset-x-fails:
 # what CI runs on every landing
 ci: check-cases check-reset-x check-reset-x-fails
 	signoff run signoff/pucch_rx.toml --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) place check-floorplan check-floorplan-fails equivalence
+	$(MAKE) place check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
 
 signoff-early:

@@ -1,9 +1,4 @@
-// Scan shift test of the stitched netlist
-//
-// We flush a 16-bit pattern through every chain in shift mode, one tester
-// clock on both clock ports, and check each scan_out bit once the chain is
-// full. Chain lengths and parities come from the file named by +chains=,
-// one line per chain: index, length in flops, 1 if the chain inverts.
+// Shift flush through every scan chain of the stitched netlist
 `timescale 1ns/1ps
 module scan_flush_tb;
 
@@ -45,7 +40,7 @@ module scan_flush_tb;
 
   pucch_rx dut (.*);
 
-  logic tester_clock = 1'b0;
+  logic tester_clock;
   always #(HALF_PERIOD) tester_clock = ~tester_clock;
   assign clk = tester_clock;
   assign reg_clk = tester_clock;
@@ -60,7 +55,7 @@ module scan_flush_tb;
     return PATTERN[15 - index % 16];
   endfunction
 
-  // chain table
+  // chain table, a line each: index, flops, 1 where the chain inverts
   task automatic read_chains();
     string path;
     int file;
@@ -95,6 +90,7 @@ module scan_flush_tb;
     int failed;
     logic expected;
 
+    tester_clock = 1'b0;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     scan_en = 1'b1;
@@ -148,8 +144,10 @@ module scan_flush_tb;
     // summary
     failed = 0;
     for (int chain = 0; chain < chains; chain++) begin
+      string parity;
+      parity = inverted[chain] ? ", inverted" : "";
       $display("scan_flush: chain %0d, %0d flops%s: %0d bits compared, %0d wrong",
-               chain, length[chain], inverted[chain] ? ", inverted" : "", compared[chain], mismatches[chain]);
+               chain, length[chain], parity, compared[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || compared[chain] < 17) begin
         failed++;
       end
