@@ -45,34 +45,7 @@ proc place_at {inst x y orientation} {
       break
     }
   }
-  align_pins $inst
   $inst setPlacementStatus FIRM
-}
-
-# The pins are 24 nm wide on M4, and the router reaches them from the M5
-# tracks above. Each macro moves by less than one M5 pitch so that its pins'
-# centre lies on a track; otherwise some pins have no track over them.
-proc align_pins {inst} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
-  lassign [$grid getGridPatternX 0] origin count step
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set offset [expr {($centre - $origin) % $step}]
-    set shift [expr {-$offset}]
-    if {[[$inst getBBox] xMin] + $shift < [$core xMin]} {
-      set shift [expr {$step - $offset}]
-    }
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $shift}] $y
-    return
-  }
 }
 
 # the channel between two placed macros stays free of cells
