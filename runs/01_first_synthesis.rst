@@ -39,3 +39,24 @@ matrices and pipelines in wide flops and use 25-bit multipliers. They are the
 first places to look when the size is reduced. The synthesis estimate of the
 worst path (-192 ps) runs from the UCI output queue's valid flop to the
 ``uci_valid`` port, a path that layout buffers.
+
+Inferred clock gating, tried and not taken
+------------------------------------------
+
+Most registers load under an enable, which synthesis builds as a multiplexer
+in front of each flop. With ``set_clock_gating`` and the kit's ICG, the same
+RTL (commit 092ce30) gave:
+
+=================  =======  ===========  ====================
+gates from         cells    area (um2)   clock gates inferred
+=================  =======  ===========  ====================
+none (the flow)    108,204  31,385       0
+8 bits up          98,284   30,537       1,312
+32 bits up         97,946   30,339       285
+=================  =======  ===========  ====================
+
+That is 10% fewer cells. It was not taken: the inferred gates tie their test
+enable low, so every one would need rewiring to ``scan_en`` in the scan stage,
+the clock tree would have 285 gated branches to balance besides the units'
+nine, and the equivalence job would need synthesis hints. The size stays an
+open item.
