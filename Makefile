@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/backend.mk
 
 PYTHON ?= python3
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')

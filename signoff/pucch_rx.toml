@@ -2,10 +2,14 @@
 include = "signoff/pucch_rx.limits.toml"
 design = "design.json"
 
+[vars]
+synth = "build/synth"
+layout = "build/layout"
+
 [files]
-synth = "build/synth/pucch_rx.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$synth/pucch_rx.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,6 +33,10 @@ model = ["tb/models/fakeregfile_128x64.v"]
 
 [power]
 workload = "test=workload"
+# The chip's bumps: one feed point a bump on the block's M9 straps, 50 um
+# apart. Written by flow/bumps.py from the final DEF (make bumps).
+sources.VDD = [["M9", 9.36, 38.425], ["M9", 9.36, 88.425], ["M9", 9.36, 138.425], ["M9", 59.36, 38.425], ["M9", 59.36, 88.425], ["M9", 59.36, 138.425], ["M9", 109.36, 38.425], ["M9", 109.36, 88.425], ["M9", 109.36, 138.425], ["M9", 159.36, 38.425], ["M9", 159.36, 88.425], ["M9", 159.36, 138.425], ["M9", 209.36, 38.425], ["M9", 209.36, 88.425], ["M9", 209.36, 138.425], ["M9", 259.36, 38.425], ["M9", 259.36, 88.425], ["M9", 259.36, 138.425], ["M9", 309.36, 38.425], ["M9", 309.36, 88.425], ["M9", 309.36, 138.425]]
+sources.VSS = [["M9", 31.16, 13.425], ["M9", 31.16, 63.425], ["M9", 31.16, 113.425], ["M9", 31.16, 163.425], ["M9", 81.16, 13.425], ["M9", 81.16, 63.425], ["M9", 81.16, 113.425], ["M9", 81.16, 163.425], ["M9", 131.16, 13.425], ["M9", 131.16, 63.425], ["M9", 131.16, 113.425], ["M9", 131.16, 163.425], ["M9", 181.16, 13.425], ["M9", 181.16, 63.425], ["M9", 181.16, 113.425], ["M9", 181.16, 163.425], ["M9", 231.16, 13.425], ["M9", 231.16, 63.425], ["M9", 231.16, 113.425], ["M9", 231.16, 163.425], ["M9", 281.16, 13.425], ["M9", 281.16, 63.425], ["M9", 281.16, 113.425], ["M9", 281.16, 163.425], ["M9", 331.16, 13.425], ["M9", 331.16, 63.425], ["M9", 331.16, 113.425], ["M9", 331.16, 163.425]]
 
 # Scan ports carry no data in func; they take the budgets of their edge's
 # interfaces so that the stitched chain ends stay short paths.

@@ -1,0 +1,92 @@
+# Clock trees, routing, fill, GDS and the layout side of sign-off, from the
+# detailed placement of flow/flow.mk
+
+export SDC_SHIFT = constraints/shift.sdc
+
+# clock trees
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 40
+export CTS_SETUP_MARGIN = 20
+export CTS_HOLD_MARGIN = 0
+
+# global routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+export GLOBAL_ROUTE_ADJUSTMENTS = M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+export PIN_EDGE_KEEPOUT = 0.2
+export PIN_EDGE_KEEPOUT_MASTERS = fakeregfile_128x64
+export CASE_FREE_PORTS = scan_en scan_mode
+export ROUTE_SLEW_MARGIN = 10
+export ROUTE_SETUP_MARGIN = 10
+export ROUTE_HOLD_MARGIN = 0
+export ROUTE_START_SLACK = -50
+
+# antennas
+export ANTENNA_MARGIN = 10
+
+# ECO: a Tcl file of edits on the routed design, none by default
+export ECO_EDITS ?=
+
+# fill and final files
+export FILL_CELLS = $(foreach vt,$(LIB_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export NETLIST_LEAVE_OUT = $(TAP_CELL_NAME) $(FILL_CELLS)
+export FINAL_DIR = $(LAYOUT_DIR)
+export REPORT_DIR = $(LAYOUT_DIR)/reports
+GDS_FILES = $(foreach vt,$(LIB_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+BACKEND_INPUTS = flow/open_corners.tcl $(SDC_SHIFT) flow/backend.mk
+
+$(eval $(call layout_stage,4_1_cts,cts.tcl,$(LAYOUT_DIR)/3_5_detail.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,5_1_global_route,route_global.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,5_2_antenna,antenna.tcl,$(LAYOUT_DIR)/5_1_global_route.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,5_3_detail_route,route_detail.tcl,$(LAYOUT_DIR)/5_2_antenna.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,5_4_eco,eco.tcl,$(LAYOUT_DIR)/5_3_detail_route.odb $(BACKEND_INPUTS) $(ECO_EDITS)))
+$(eval $(call layout_stage,6_1_fill,fill.tcl,$(LAYOUT_DIR)/5_4_eco.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,6_2_final,final.tcl,$(LAYOUT_DIR)/6_1_fill.odb $(BACKEND_INPUTS)))
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/6_2_final.odb ;
+
+# GDS: the final DEF with the cells' own layouts, by KLayout
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --lef $(LEF_FILES) --gds $(GDS_FILES) \
+	  --tech $(GDS_LAYER_MAP) --allow-empty 'fake.*' -o $@ > $(LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
+
+# picture of the routed design, the grid left out
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1)
+
+.PHONY: cts global-route route final gds routed-picture layout-figures clock-report bumps signoff-layout
+
+cts: $(LAYOUT_DIR)/4_1_cts.odb
+global-route: $(LAYOUT_DIR)/5_1_global_route.odb
+route: $(LAYOUT_DIR)/5_3_detail_route.odb
+final: $(LAYOUT_DIR)/6_2_final.odb
+gds: $(LAYOUT_DIR)/final.gds
+routed-picture: $(LAYOUT_DIR)/routed.png
+
+# Skew and insertion delay at the registers and memory clock pins, by mode
+# and corner, on a stage's database (the final one by default)
+CLOCK_REPORT_STAGE ?= 6_2_final
+clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
+	STAGE_INPUT=$< REPORT_DIR=$(REPORT_DIR) $(LAYOUT_RUN) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1)
+	cat $(REPORT_DIR)/clock_report.rpt
+
+# SLVT share, utilization and outline of the final DEF
+layout-figures: $(LAYOUT_DIR)/final.def
+	python3 flow/vt_share.py $<
+	python3 flow/outline.py --def $< --lef $(LEF_FILES)
+
+# supply feed points on the M9 straps, one a bump
+bumps: $(LAYOUT_DIR)/final.def
+	python3 flow/bumps.py --def $< --pitch 50 > $(LAYOUT_DIR)/bumps.toml
+	cat $(LAYOUT_DIR)/bumps.toml
+
+# the layout checks of sign-off, in a folder of their own
+SIGNOFF_LAYOUT_CHECKS = placement,macros,grid,routing,slack,clocks,electrical
+signoff-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	signoff run signoff/pucch_rx.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out build/signoff/backend

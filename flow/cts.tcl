@@ -1,0 +1,136 @@
+# Clock trees, then setup and hold repair against the built trees
+
+set ::clock_tree_built 0
+source $::env(FLOW_DIR)/open_corners.tcl
+
+set block [ord::get_db_block]
+
+# The tree builder gives the memories a tree of their own, which clocks them
+# well ahead of their registers and costs hold buffers at every pin. Their
+# clock pins come off before the tree is built and join the register tree
+# after it.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $memory_pins] memory clock pins set aside"
+
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_inverters
+
+# leaf nets of the tree below a net, through the tree's buffers
+proc tree_leaves {name} {
+  set block [ord::get_db_block]
+  set pending [list [$block findNet $name]]
+  set leaves {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend below [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $below]} {
+      lappend pending {*}$below
+    } else {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each memory clock pin gets a buffer of its own, of the same cell as the
+# nearest leaf buffer of the tree that it came from and fed by the same net.
+# Hanging the pin on the leaf net itself would make that leaf's registers
+# late and their edges slow.
+foreach pair $memory_pins {
+  lassign $pair iterm name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net [tree_leaves $name] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [string match clock_buffer_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$driver getInst]
+      set best_distance $distance
+    }
+  }
+  set label [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  if {$best eq ""} {
+    # a tree without buffers: the pin goes back on its net
+    $iterm connect [$block findNet $name]
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clock_buffer_$label]
+  set clock_net [odb::dbNet_create $block clock_$label]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s on its own %s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$best getMaster] getName] [$best getName]]
+}
+
+# A clock gate whose few registers got no tree of their own is timed with
+# an unbuffered clock, which sign-off refuses, so it gets one buffer.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set buffered 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set label [string map {. _} [$inst getName]]
+    insert_buffer -net [$gated getName] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
+      -buffer_name clock_buffer_$label -net_name clock_$label
+    puts "clock tree: [$inst getName] had no tree, one buffer added"
+  }
+}
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT)
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+source $::env(FLOW_DIR)/save.tcl

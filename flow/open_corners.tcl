@@ -1,0 +1,34 @@
+# Previous stage's database, timed in both modes at the slow and fast corners
+
+# The memories have one view, which serves both corners.
+set slow_libraries {}
+set fast_libraries {}
+foreach file $::env(LIB_FILES) {
+  read_liberty $file
+  lappend slow_libraries $file
+  set fast [string map {_SS_ _FF_} $file]
+  if {$fast ne $file} {
+    read_liberty $fast
+  }
+  lappend fast_libraries $fast
+}
+read_db $::env(STAGE_INPUT)
+
+# Port budgets follow the tree once it is built, so the caller sets
+# ::clock_tree_built before the constraints are read.
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene func_slow -mode func -liberty $slow_libraries
+define_scene func_fast -mode func -liberty $fast_libraries
+define_scene shift_slow -mode shift -liberty $slow_libraries
+define_scene shift_fast -mode shift -liberty $fast_libraries
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The tree is routed on M5, at 19 ohm/um against the platform's 51.
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
