@@ -94,7 +94,8 @@ RE ingest
 upper 16 bits, both two's complement. The REs of an occasion arrive symbol by
 symbol, and within a symbol from subcarrier 0 to 12 ``n_prb`` - 1. Every symbol
 of the occasion is sent, DMRS symbols included. ``re_tag[15:8]`` is the
-occasion id, ``re_tag[7:4]`` the symbol index from 0, and ``re_tag[3:0]`` is 0.
+occasion id, ``re_tag[7:4]`` the symbol index from 0, and ``re_tag[3:0]`` is 0
+(the block does not read it).
 
 REs are matched against the oldest descriptor whose REs have not all arrived
 (the ingest head):

@@ -19,6 +19,12 @@ module reset_sync (
     end
   end
 
-  assign rst = scan_mode ? ~rst_n : ~stage[2];
+  // The bypass stays a gate of its own, on a kept net: merged into the logic
+  // that the reset drives, the raw pin would reach that logic directly even
+  // with scan_mode low, and the reset would pass its synchronizer.
+  (* keep *) logic bypass;
+
+  assign bypass = scan_mode ? ~rst_n : ~stage[2];
+  assign rst    = bypass;
 
 endmodule

@@ -65,6 +65,7 @@ reason = "loaded while the request or acknowledge is low and read only after the
 # asynchronous resets into their synchronizers
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each released through a three-flop reset synchronizer in every domain it resets"
 
@@ -86,3 +87,13 @@ reason = "scan flops, chains and lockup latches are inserted after placement; sc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the reg_clk tree to the clk tree"
+
+[[allow]]
+what = "constant_output"
+names = ["uci_data[11]", "uci_data[27]", "uci_data[28]", "uci_data[29]", "uci_data[30]", "uci_data[31]", "uci_data[59]", "uci_data[60]", "uci_data[61]", "uci_data[62]", "uci_data[63]"]
+reason = "reserved bits of the UCI result word, which the interface document defines as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["re_tag[0]", "re_tag[1]", "re_tag[2]", "re_tag[3]", "reg_addr[0]", "reg_addr[1]"]
+reason = "re_tag[3:0] is 0 by the interface document and not checked; reg_addr is a byte address of 32-bit registers, whose bits 1:0 are ignored"

@@ -8,11 +8,14 @@ module ICGx1_ASAP7_75t_R (
 
   reg open;
 
+  // the gate's enable latch is transparent while the clock is low
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
       open = ENA | SE;
     end
   end
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & open;
 
