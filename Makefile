@@ -63,3 +63,13 @@ ci: check-cases check-reset-x check-reset-x-fails
 
 signoff-early:
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
+
+# Every stage from the committed files (a stage is redone when its inputs'
+# content changes), the own measurements, and then the whole sign-off run.
+# RECORD=1 renews runs/signoff.csv from that run.
+SIGNOFF_OUT ?= build/signoff/pucch_rx
+signoff:
+	$(MAKE) check-cases lint check-reset-x check-reset-x-fails
+	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
+	$(MAKE) check-bumps check-bumps-fails layout-figures clock-report
+	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) --out $(SIGNOFF_OUT)

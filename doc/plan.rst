@@ -248,6 +248,30 @@ adds a margin of 1.08 um on each side.
   nearest the ring; the east edge carries ``llr_``, ``uci_`` and ``scan_out``.
   Pins are on M4 and M6. North and south edges carry none.
 
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails to M9; M8 and M9 carry no signals.
+
+=====  ==========================  ==========  =========
+layer  direction and use           width (um)  pitch (um)
+=====  ==========================  ==========  =========
+M1/M2  rails along the rows        0.018       0.54
+M5     vertical straps             0.12        5.4 (3.0 over the macros)
+M6     horizontal straps           0.288       5.4
+M7     vertical straps             0.544       10.8
+M8     horizontal straps           1.6         10
+M9     vertical straps, the pins   1.6         10
+=====  ==========================  ==========  =========
+
+The chip's bumps lie on a 50 um lattice for each supply, the other supply's
+half a pitch away both ways; over the die that is 21 VDD and 32 VSS bumps,
+each feeding the nearest M9 strap of its net. M9 has 0.4 ohm a square here, so
+a bump's current must reach an M8 crossing within a few um: with M8 and M9 at
+a 25 um pitch it ran up to 20 um along one strap and the static drop was 9%,
+and at 10 um it is within 2% (runs on the first routed layout). The macros'
+M4 supply rails are crossed by M5 straps at 3 um.
+
 Bus plan
 --------
 

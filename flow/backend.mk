@@ -59,7 +59,7 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1)
 
-.PHONY: cts global-route route final gds routed-picture layout-figures clock-report bumps signoff-layout
+.PHONY: cts global-route route final gds routed-picture layout-figures clock-report bumps check-bumps check-bumps-fails signoff-layout
 
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global_route.odb
@@ -85,6 +85,18 @@ layout-figures: $(LAYOUT_DIR)/final.def
 bumps: $(LAYOUT_DIR)/final.def
 	python3 flow/bumps.py --def $< --pitch 50 > $(LAYOUT_DIR)/bumps.toml
 	cat $(LAYOUT_DIR)/bumps.toml
+
+# The sign-off configuration's power sources must be those of the final DEF:
+# the check compares them line by line, and is seen to fail on a copy of the
+# configuration with one feed point moved.
+BUMP_CONFIG ?= signoff/pucch_rx.toml
+check-bumps: bumps
+	python3 flow/check_bumps.py --config $(BUMP_CONFIG) --bumps $(LAYOUT_DIR)/bumps.toml
+
+check-bumps-fails: bumps
+	sed -e '/^sources.VDD/s/\["M9", \([0-9.]*\), /["M9", 1\1, /' signoff/pucch_rx.toml > $(LAYOUT_DIR)/bumps_fault.toml
+	! python3 flow/check_bumps.py --config $(LAYOUT_DIR)/bumps_fault.toml --bumps $(LAYOUT_DIR)/bumps.toml
+	@echo "bump check fails on a moved feed point as it should"
 
 # the layout checks of sign-off, in a folder of their own
 SIGNOFF_LAYOUT_CHECKS = placement,macros,grid,routing,slack,clocks,electrical
