@@ -132,10 +132,23 @@ set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops $order($chain)
 
-  # never end on a synchronizer's first stage
-  lassign [lindex $flops end] last root
-  if {[first_stage $last $root]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  # A synchronizer's first stage may feed only flops of its own clock: it
+  # never ends a chain, nor stands before a lockup latch. Such a stage
+  # changes places with the flop before it.
+  for {set i [expr {[llength $flops] - 1}]} {$i > 0} {incr i -1} {
+    lassign [lindex $flops $i] inst root
+    set last [expr {$i == [llength $flops] - 1}]
+    if {!$last && [lindex $flops [expr {$i + 1}] 1] eq $root} {
+      continue
+    }
+    if {![first_stage $inst $root]} {
+      continue
+    }
+    lassign [lindex $flops [expr {$i - 1}]] before before_root
+    if {$before_root ne $root || [first_stage $before $before_root]} {
+      error "scan: no flop of its clock to put after the first stage [$inst getName]"
+    }
+    set flops [lreplace $flops [expr {$i - 1}] $i [lindex $flops $i] [lindex $flops [expr {$i - 1}]]]
   }
 
   set net [port_net "scan_in\[$chain\]"]

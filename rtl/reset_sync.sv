@@ -19,12 +19,16 @@ module reset_sync (
     end
   end
 
-  // The bypass stays a gate of its own, on a kept net: merged into the logic
-  // that the reset drives, the raw pin would reach that logic directly even
-  // with scan_mode low, and the reset would pass its synchronizer.
-  (* keep *) logic bypass;
+  // Each leg of the bypass is a gate of its own on a kept net, and scan_mode
+  // closes the pin's leg. Merged into one mux gate, synthesis adds the
+  // consensus term (rst_n or stage[2]), through which the raw pin still
+  // reaches the reset's logic with scan_mode low; merged into the logic that
+  // the reset drives, it reaches that logic directly.
+  (* keep *) logic pin_leg;
+  (* keep *) logic sync_leg;
 
-  assign bypass = scan_mode ? ~rst_n : ~stage[2];
-  assign rst    = bypass;
+  assign pin_leg  = scan_mode & ~rst_n;
+  assign sync_leg = ~scan_mode & ~stage[2];
+  assign rst      = pin_leg | sync_leg;
 
 endmodule
