@@ -9,7 +9,7 @@ tree, global routing with repair, antenna repair, detailed routing, the ECO
 stage, fill, the final netlist and DEF, and the GDS merge. Then one whole run
 of ``signoff run signoff/pucch_rx.toml`` in both modes at SS, TT and FF.
 
-The routed layout is ``runs/routed.png``.
+The routed layout of this run is ``runs/03_routed.png``.
 
 Figures of the run
 ------------------
