@@ -11,7 +11,9 @@ SIMULATOR ?= poppy
 EQUIVALENCE ?= eqcheck
 
 export SYNTH_THREADS ?= 6
-LAYOUT_THREADS ?= 6
+# Layout runs repeat exactly only at one thread count: the signed-off
+# layout was made at four.
+LAYOUT_THREADS ?= 4
 
 # one layout stage: make's target is the stage, the script is the recipe's first input
 LAYOUT_RUN = $(LAYOUT) -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
