@@ -2,6 +2,8 @@
 
 export DESIGN_NAME = pucch_rx
 export PLATFORM = asap7
+# the machine's flow scripts, where the environment doesn't name them
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # synthesis
