@@ -50,6 +50,11 @@ port                   dir  width  clock         use
 
 In functional use ``scan_en`` and ``scan_mode`` are held at 0.
 
+With ``scan_mode`` at 1 and ``scan_en`` at 0 (the capture cycles of a scan
+test) the block runs on its functional clocks exactly as in functional use,
+but each reset acts straight from its pin: ``rst_n`` and ``reg_rst_n`` take
+effect in the cycle they are low and release with no synchronizer delay.
+
 Occasion descriptor
 -------------------
 

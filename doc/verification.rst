@@ -142,7 +142,9 @@ Verilator.
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle
        after it, reset values, occasions before and after with different cell
-       registers
+       registers; at the end, ``scan_mode`` at 1 with ``scan_en`` at 0: the
+       block must answer and take descriptors with both resets high, and each
+       reset alone must act from its pin
      - R9
    * - ``registers``
      - reset values, read and write with field masks, read-only and unused addresses,
@@ -290,7 +292,9 @@ Not checked
   with descriptors queued, never more than four).
 * The exact cycle of the admission hold on ``re_ready``. Its effect is
   checked through the latency bound.
-* The scan ports, which the scan shift simulation covers.
+* ``scan_en``, ``scan_in`` and ``scan_out``, which the scan shift simulation
+  of the netlist covers. ``scan_mode`` is set only at the end of
+  ``reg_reset``.
 * The latency bound in ``backpressure``, where the stalls break the
   condition under which the interface document promises it.
 * Which of a clearing write and an error event wins, and a register write
@@ -345,6 +349,11 @@ timing, which the interface document bounds only loosely or not at all.
      - In the cycle after a transform's last write, the token line still holds
        the last token, so the same word is written again to the same address.
        Every transform of the runs shows exactly this repeated write.
+
+The scan-mode leg of ``reset_sync`` with its pin inverted also survived while
+no run set ``scan_mode``. The scan-mode phase at the end of ``reg_reset`` now
+fails on it: the register port gives no acknowledge and ``desc_ready`` stays
+low with both resets high.
 
 Regenerating the cases
 ----------------------

@@ -65,11 +65,22 @@ module pucch_rx_tb;
   localparam int PORT_DESC = 3;
 
   // registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_LLR_CFG = 12'h008;
+  localparam logic [11:0] REG_DIAG_LOAD = 12'h00C;
   localparam logic [11:0] REG_STATUS = 12'h020;
   localparam logic [11:0] REG_RESULTS = 12'h028;
   localparam logic [11:0] REG_MON_RETURN = 12'h030;
   localparam logic [11:0] REG_MON_OCC_LAST = 12'h034;
   localparam logic [11:0] REG_MON_OCC_WORST = 12'h038;
+
+  // scan mode with functional clocks
+  localparam string SCAN_CAPTURE_RUN = "reg_reset";
+  localparam int ACCESS_LIMIT = 200;
+  localparam logic [31:0] ID_VALUE = 32'h5043_0301;
+  localparam logic [31:0] DIAG_LOAD_RESET = 32'd16;
+  localparam logic [31:0] LLR_CFG_RESET = 32'd4;
+  localparam logic [31:0] DIAG_LOAD_PATTERN = 32'h0000_2A5C;
 
   // clocks
   real period_ns = 1.01725;
@@ -104,6 +115,7 @@ module pucch_rx_tb;
   logic [31:0]  reg_wdata = '0;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
+  logic         scan_mode = 1'b0;
   logic [7:0]   scan_out;
   logic         llr_valid;
   logic         llr_ready = 1'b1;
@@ -132,7 +144,7 @@ module pucch_rx_tb;
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .scan_en    (1'b0),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_in    (8'd0),
     .scan_out   (scan_out),
     .llr_valid  (llr_valid),
@@ -713,6 +725,68 @@ module pucch_rx_tb;
     end
   endtask
 
+  // An access that gets no acknowledge ends the run here, because the script
+  // would otherwise hang on it until the stall watchdog.
+  task automatic timed_access(input bit we, input logic [11:0] address, input logic [31:0] data);
+    longint deadline;
+    start_access(we, address, data);
+    deadline = cycle + ACCESS_LIMIT;
+    while (access_done != access_requested && cycle < deadline) @(posedge clk);
+    if (access_done != access_requested) begin
+      fail($sformatf("no reg_ack within %0d cycles for a %0s of %h with scan_mode %b", ACCESS_LIMIT,
+                     we ? "write" : "read", address, scan_mode));
+      finish_run();
+    end
+  endtask
+
+  task automatic timed_check(input logic [11:0] address, input logic [31:0] expected);
+    timed_access(1'b0, address, '0);
+    if (!finished) check_read(address, expected, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic check_core_ready(input string when);
+    if (desc_ready !== 1'b1) fail($sformatf("desc_ready is %b %0s", desc_ready, when));
+  endtask
+
+  // With scan_en low, scan mode runs on the functional clocks and takes each
+  // reset straight from its pin, so the block must work as in func mode.
+  task automatic scan_capture_check();
+    $display("BENCH: scan_mode 1 with scan_en 0 from cycle %0d", cycle);
+
+    // enter scan mode
+    @(posedge clk);
+    scan_mode <= 1'b1;
+    repeat (8) @(posedge reg_clk);
+    @(posedge clk);
+    check_core_ready("in scan mode with both resets high");
+
+    // register port
+    timed_check(REG_ID, ID_VALUE);
+    timed_access(1'b1, REG_DIAG_LOAD, DIAG_LOAD_PATTERN);
+    timed_check(REG_DIAG_LOAD, DIAG_LOAD_PATTERN);
+
+    // core reset alone
+    core_reset(8);
+    repeat (8) @(posedge clk);
+    check_core_ready("after a core reset in scan mode");
+    timed_check(REG_DIAG_LOAD, DIAG_LOAD_PATTERN);
+
+    // register-port reset alone
+    reg_reset(4);
+    timed_check(REG_DIAG_LOAD, DIAG_LOAD_RESET);
+    timed_check(REG_LLR_CFG, LLR_CFG_RESET);
+    check_core_ready("after a register-port reset in scan mode");
+
+    // back to func mode
+    @(posedge clk);
+    scan_mode <= 1'b0;
+    repeat (8) @(posedge reg_clk);
+    @(posedge clk);
+    check_core_ready("after scan mode");
+    timed_check(REG_ID, ID_VALUE);
+    $display("BENCH: scan_mode 0 again at cycle %0d", cycle);
+  endtask
+
   // reports
   task automatic report_state();
     $display("BENCH: ops at %0d of %0d, descriptors %0d/%0d taken, REs %0d/%0d taken, results %0d/%0d, LLR words %0d/%0d, phase %0d",
@@ -950,6 +1024,7 @@ module pucch_rx_tb;
           if (desc_ptr < desc_total) fail($sformatf("%0d descriptors never taken", desc_total - desc_ptr));
           if (re_ptr < re_total) fail($sformatf("%0d REs never taken", re_total - re_ptr));
           $display("BENCH: %0d results and %0d LLR words checked in %0d cycles", uci_count, llr_words, cycle);
+          if (test == SCAN_CAPTURE_RUN) scan_capture_check();
           finish_run();
         end
       endcase
