@@ -57,7 +57,7 @@ check-reset-x-fails:
 
 # what CI runs on every landing
 ci: check-cases check-reset-x check-reset-x-fails
-	signoff run signoff/pucch_rx.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/pucch_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
 
