@@ -64,7 +64,15 @@ Downstream
 Hand-off
 --------
 
-The block is handed over as a routed GDS, a gate-level netlist, a LEF
-abstract, Liberty views at the slow, typical and fast corners, the SPEF of
-each corner, the SDC of each mode, the pin order and the bus plan. The
-Makefile builds all of them from the repository (``make handoff``).
+The block is handed over as a routed GDS, a gate-level netlist and DEF, a LEF
+abstract, Liberty timing models at the slow, typical and fast corners, the
+SPEF of the final extraction and the SDC of each mode as applied to the
+layout. The pin order is in the LEF and the bus plan in the specification.
+``make handoff`` builds them from the
+repository into ``build/layout`` and ``build/layout/views``.
+
+Each timing model is written in a session of its own corner, from the SDC
+without its driving cell, which the model would otherwise add to every arc.
+The model leaves out path exceptions with ``-through`` or ``-to``, so it can
+be tighter than the block's own timing. The ASAP7 extraction has one set of
+rules, so the same SPEF serves every corner.

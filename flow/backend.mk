@@ -59,7 +59,7 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1)
 
-.PHONY: views cts global-route route final gds routed-picture layout-figures clock-report bumps check-bumps check-bumps-fails signoff-layout
+.PHONY: handoff cts global-route route final gds routed-picture layout-figures clock-report bumps check-bumps check-bumps-fails signoff-layout
 
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global_route.odb
@@ -104,19 +104,28 @@ signoff-layout: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	signoff run signoff/pucch_rx.toml --only $(SIGNOFF_LAYOUT_CHECKS) --out build/signoff/backend
 
 # Hand-off views: abstract LEF, a timing model for each corner, each in a
-# session of its own so that no corner's delays leak into another's, and the
-# SDC, beside the final netlist, DEF, SPEF and GDS.
+# session of its own so that no corner's delays leak into another's, and each
+# mode's SDC as applied, beside the final netlist, DEF, SPEF and GDS. The SDCs
+# leave out the driving cell, which a timing model would add to every arc.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS = SS TT FF
 
-$(VIEW_DIR)/func.sdc: $(SDC_FILE)
+$(VIEW_DIR)/func_in.sdc: $(SDC_FILE)
 	mkdir -p $(VIEW_DIR)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEW_DIR)/pucch_rx_%.lib: $(LAYOUT_DIR)/6_2_final.odb $(VIEW_DIR)/func.sdc flow/views.tcl
-	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/func.sdc VIEW_SPEF=$(FINAL_DIR)/final.spef \
+$(VIEW_DIR)/shift_in.sdc: $(SDC_SHIFT)
+	mkdir -p $(VIEW_DIR)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEW_DIR)/pucch_rx_%.lib: $(LAYOUT_DIR)/6_2_final.odb $(VIEW_DIR)/func_in.sdc flow/views.tcl
+	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/func_in.sdc VIEW_SPEF=$(FINAL_DIR)/final.spef \
 	  $(LAYOUT_RUN) -log $(VIEW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pucch_rx_$(corner).lib) $(LAYOUT_DIR)/final.gds
-	ls $(VIEW_DIR)/pucch_rx.lef $(VIEW_DIR)/pucch_rx.sdc $(VIEW_DIR)/pucch_rx_*.lib \
+$(VIEW_DIR)/pucch_rx_shift.sdc: $(LAYOUT_DIR)/6_2_final.odb $(VIEW_DIR)/shift_in.sdc flow/view_sdc.tcl
+	STAGE_INPUT=$< VIEW_SDC=$(VIEW_DIR)/shift_in.sdc VIEW_OUTPUT=$@ \
+	  $(LAYOUT_RUN) -log $(VIEW_DIR)/view_sdc.log flow/view_sdc.tcl > /dev/null 2>&1 || (tail -20 $(VIEW_DIR)/view_sdc.log; exit 1)
+
+handoff: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pucch_rx_$(corner).lib) $(VIEW_DIR)/pucch_rx_shift.sdc $(LAYOUT_DIR)/final.gds
+	ls $(VIEW_DIR)/pucch_rx.lef $(VIEW_DIR)/pucch_rx_func.sdc $(VIEW_DIR)/pucch_rx_shift.sdc $(VIEW_DIR)/pucch_rx_*.lib \
 	  $(FINAL_DIR)/final.v $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef $(LAYOUT_DIR)/final.gds

@@ -20,5 +20,5 @@ write_timing_model -library_name pucch_rx_$corner -cell_name pucch_rx $views/puc
 # corner-free views, written with the slow one
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/pucch_rx.lef
-  write_sdc -no_timestamp $views/pucch_rx.sdc
+  write_sdc -no_timestamp $views/pucch_rx_func.sdc
 }
