@@ -65,11 +65,13 @@ signoff-early:
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
 
 # Every stage from the committed files (a stage is redone when its inputs'
-# content changes), the own measurements, and then the whole sign-off run.
+# content changes), the own measurements, the scan flush of the placed and of
+# the final netlist, the hand-off views, and then the whole sign-off run.
 # RECORD=1 renews runs/signoff.csv from that run.
 SIGNOFF_OUT ?= build/signoff/pucch_rx
 signoff:
 	$(MAKE) check-cases lint check-reset-x check-reset-x-fails
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
-	$(MAKE) check-bumps check-bumps-fails layout-figures clock-report
+	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
+	$(MAKE) check-bumps check-bumps-fails layout-figures clock-report handoff
 	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) --out $(SIGNOFF_OUT)

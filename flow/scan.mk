@@ -13,12 +13,13 @@ SCAN_CHECK = python3 flow/scan_chains.py --lef $(LEF_FILES) --chains $(SCAN_CHAI
 .PHONY: scan-chains scan-flush scan-flush-fails
 
 # The stage's DEF comes from make place, and every stage from 3_2_stitch on
-# has the chains. The netlist leaves out the tap cells, which have no model.
+# has the chains. The netlist leaves out the tap and fill cells, which have no
+# model.
 $(SCAN_NETLIST): $(LAYOUT_DIR)/$(SCAN_STAGE).def
 	mkdir -p $(SCAN_DIR)
 	( echo 'foreach lef {$(LEF_FILES)} { read_lef $$lef }'; \
 	  echo 'read_def $<'; \
-	  echo 'write_verilog -remove_cells {$(TAP_CELL_NAME)} $@' ) > $(SCAN_DIR)/netlist.tcl
+	  echo 'write_verilog -remove_cells {$(TAP_CELL_NAME) $(FILL_CELLS)} $@' ) > $(SCAN_DIR)/netlist.tcl
 	$(SCAN_LAYOUT_RUN) $(SCAN_DIR)/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
 
 # order, length and parity of every chain, checked
