@@ -59,7 +59,10 @@ First review
        synchronous reset; four-state simulation shows X after reset.
      - serious
      - Every gate's enable is forced on while the core reset is asserted.
-     - four-state check after reset
+     - four-state check after reset; on the clock side, sign-off's clocks
+       and crossings checks of the whole runs (``runs/03_first_full_pass.rst``
+       to ``runs/05_signoff.rst``), which found the reset bypass merged into
+       the enables' logic until the fix of ``runs/04_supply_drop.rst``
    * - R7
      - A bank conflict seen one cycle late at the registered ingest port loses
        an RE about once every 32 cycles.
@@ -94,7 +97,8 @@ First review
      - serious
      - North row flipped (MX, R180 for mirrored partners), pins at the channel
        mouth.
-     - floorplan check; clock checks of the first full sign-off run
+     - floorplan check; sign-off's clocks check of the whole runs (clock
+       slew at most 29 ps in ``runs/03_first_full_pass.rst``)
 
 Second review
 -------------

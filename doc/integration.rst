@@ -68,8 +68,8 @@ The block is handed over as a routed GDS, a gate-level netlist and DEF, a LEF
 abstract, Liberty timing models at the slow, typical and fast corners, the
 SPEF of the final extraction and the SDC of each mode as applied to the
 layout. The pin order is in the LEF and the bus plan in the specification.
-``make handoff`` builds them from the
-repository into ``build/layout`` and ``build/layout/views``.
+``make handoff`` builds them from the repository into ``build/layout`` and
+``build/layout/views``.
 
 Each timing model is written in a session of its own corner, from the SDC
 without its driving cell, which the model would otherwise add to every arc.

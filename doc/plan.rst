@@ -342,3 +342,10 @@ with a lockup latch where a chain passes from the ``reg_clk`` tree to the
 ``clk`` tree.
 
 The block is one flat level, so its sign-off timing is the flat timing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d650d6d, the RTL of the signed-off layout
+(``runs/05_signoff.rst``). From then on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.

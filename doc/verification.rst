@@ -355,6 +355,25 @@ no run set ``scan_mode``. The scan-mode phase at the end of ``reg_reset`` now
 fails on it: the register port gives no acknowledge and ``desc_ready`` stays
 low with both resets high.
 
+Scan flush
+----------
+
+``tb/scan_flush_tb.sv`` shifts a 16-bit pattern through all eight chains of a
+gate-level netlist, from unknown flop states, with the kit's cell models and
+no timing. Both clock ports take the tester's clock, ``scan_mode`` and
+``scan_en`` are held at 1, and every bit that leaves ``scan_out`` after the
+chain has filled is compared with the pattern, inverted for the chains that
+invert. A chain table written by ``flow/scan_chains.py`` gives each chain's
+length and parity, and that script also checks that every scan flop lies on
+exactly one chain from ``scan_in`` to ``scan_out``.
+
+CI flushes the placed netlist after stitching (``make scan-flush``), and
+``make signoff`` also flushes the final routed netlist, in which the clock
+trees, hold buffers and the ECO stage have been added. ``make
+scan-flush-fails`` cuts chain 3 halfway in one copy of the netlist and adds an
+inverter there in another, and requires the flush to fail on both and the
+chain check to reject the cut.
+
 Regenerating the cases
 ----------------------
 

@@ -1,3 +1,6 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 01_first_synthesis,a9ce4f5,synthesis,-0.192,,,,,31966,112718,LANES=1; LANES=2 gives 140437 cells
 02_first_placement,092ce30,placement,0.061,0.000,,,,33626,114375,ideal clocks; util 55%; SLVT 5.6%
+03_first_full_pass,3ab23b0,whole sign-off,0.041,0.000,0.005,0,0,,119783,FAIL structure crossings ir record; IR VDD 9.08%
+04_supply_drop,0e6d03a,whole sign-off,0.048,0.000,0.001,0,0,,,FAIL crossings; IR VDD 1.87% after M8 and M9 straps at 10 um
+05_signoff,2243853,whole sign-off,0.029,0.000,0.008,0,0,17489,119499,SIGNOFF PASS from a clean checkout (RTL d650d6d); IR VDD 1.84%; mutants 28 of 30
