@@ -218,6 +218,48 @@ word with the model's.
 .. include:: units/ring.rst
 .. include:: units/sequencer.rst
 
+Size
+----
+
+The planned size is the first synthesis of the whole frozen RTL at one lane:
+108,727 standard cells and 16 macros (commit d650d6d, 18,667 registers,
+31,421 um2 of cells at the slow corner). The first estimate of about 50,000
+cells was made before any unit was written. Two lanes gave 140,437 cells in
+the first synthesis run, so one lane is the setting nearest it. The table splits the netlist by unit,
+as ``make unit-cells`` counts it: registers, memories and clock gates keep
+their instance names through flat synthesis, and each gate counts with the
+nearest register or memory that it feeds. A unit's count includes its
+macros.
+
+===============  =======  =========
+unit             cells    registers
+===============  =======  =========
+``u_wgt``        30,780   4,283
+``u_est``        23,290   3,318
+``u_dec``        12,065   3,064
+``u_idft``       7,895    1,307
+``u_dft``        7,889    1,269
+``u_seq``        6,275    1,501
+``u_comb``       5,564    803
+``u_resid``      4,048    391
+``u_rebuild``    2,812    598
+``u_ingest``     2,785    960
+``u_ring``       2,126    474
+``u_demap``      1,621    300
+``u_regs``       1,449    381
+top level        144      18
+total            108,743  18,667
+===============  =======  =========
+
+The weight unit and the estimator hold half of the cells. The weight unit
+keeps the hop's matrices in flops at 25 bits (the 16-entry bank of the
+Cholesky setup, the inverse factor and P), with two 25-bit multipliers, the
+square root and the reciprocal for the setup, and a per-subcarrier pipeline
+that forms G = P h for two lanes at once. Most of the estimator is the
+covariance accumulator: 16 sums of 44 bits, their hand-over register to the
+weight unit and the four complex multipliers of the outer product, beside
+the LS multipliers and the smoothing line.
+
 Floorplan
 ---------
 

@@ -27,7 +27,7 @@ checksum = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && (cmp -
 
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE synth floorplan place picture summary check-floorplan check-floorplan-fails equivalence
+.PHONY: FORCE synth unit-cells floorplan place picture summary check-floorplan check-floorplan-fails equivalence
 
 # Synthesis reads a copy of the RTL taken with its checksum, so that the
 # equivalence check later compares the netlist with exactly that text while
@@ -49,6 +49,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sum
 $(SDC_FILE): $(NETLIST) ;
 
 synth: $(NETLIST)
+
+# cells and registers of the synthesized netlist by unit
+unit-cells: $(NETLIST)
+	python3 flow/unit_cells.py $<
 
 # One layout stage: name, script, inputs. The stage reads the previous one's
 # database and writes its own database and DEF.

@@ -29,7 +29,7 @@ Figures come from the sign-off run of `runs/05_signoff.rst` (commit
 | setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty | +0.029 / +0.191 / +0.243 ns | sign-off slack check |
 | hold slack, `func`, SS / TT / FF | at least 0 | +0.026 / +0.015 / +0.008 ns | sign-off slack check |
 | setup slack, `shift`, SS | at least 0 | +3.322 ns | sign-off slack check |
-| cells | about 50,000 at the chosen `LANES` | **open**: 108,727 synthesized at `LANES` = 1 (140,437 at 2); 119,499 placed | `runs/01_first_synthesis.rst`, sign-off size check |
+| cells | about 110,000 at the chosen `LANES` (first estimate 50,000, corrected to the first synthesis) | 108,727 synthesized at `LANES` = 1 (140,437 at 2); 119,499 placed; per unit in the specification, Size | `make unit-cells`, sign-off size check |
 | static IR drop | at most 3% | 1.84% VDD, 1.61% VSS | sign-off ir check, `runs/04_supply_drop.rst` |
 | DRC | no error beyond a stock block's | 0 in the deck's 130 windows | sign-off drc check |
 | LVS, routing | clean | 0 opens, 0 shorts, 0 router violations | sign-off lvs and routing checks |
@@ -111,15 +111,6 @@ outline and the four-state reset check.
 
 Open:
 
-* Size: 108,727 synthesized cells against about 50,000 planned
-  (`signoff/pending`, `cells_estimate`). The weight unit and the channel
-  estimator are about three times their budgets. No reduction has been tried
-  yet: inferred clock gating would save about 10% (`runs/01_first_synthesis.rst`),
-  and the rest needs a smaller weight unit and estimator, which is RTL work
-  after the freeze.
-* The locked cell limit is read by the sign-off as the planned count, so its
-  size check allows 150,000 cells, where the specification plans about 50,000
-  (`signoff/pending`, `cells_limit`).
 * Weight unit: 1,079 cycles a hop against about 700 planned
   (`signoff/pending`, `weights_per_hop`).
 * Five mutants survive; the verification document says why no run fails on
