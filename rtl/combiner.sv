@@ -30,6 +30,9 @@ module combiner
   input  logic                  w_rvalid,
   input  logic [RE_W-1:0]       w_rdata,
   input  logic [1:0][4:0]       w_shift,
+  input  logic                  w_progress_valid,
+  input  job_t                  w_progress_job,
+  input  logic [7:0]            w_progress_count,
 
   output logic                  out_valid,
   input  logic                  out_ready,
@@ -67,7 +70,7 @@ module combiner
   assign accept = rd_req_valid && rd_req_ready;
   assign room = (in_flight + queued) < CW'(DEPTH);
   assign job_ready = !busy;
-  assign rd_req_valid = busy && room;
+  assign rd_req_valid = busy && room && {1'b0, index} < weight_limit;
   assign rd_req_addr = current.ring_addr + RING_AW'(index);
 
   always_comb begin
@@ -100,6 +103,26 @@ module combiner
       if (index == last_index) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Pass 2 of a hop may start while the weight unit still writes its
+  // weights, in subcarrier order, so an RE is fetched only once its weight
+  // is in the memory. The limit is registered from the job being taken or
+  // in hand. It lags the count by a cycle, which only delays a fetch.
+  logic [7:0] weight_limit;
+  job_t       limit_job;
+  logic       limit_match;
+
+  assign limit_job = busy ? current : job;
+  assign limit_match = w_progress_valid && limit_job.pass == PASS_2 && w_progress_job.pass != PASS_1
+                       && w_progress_job.slot == limit_job.slot && w_progress_job.hop == limit_job.hop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weight_limit <= 8'hff;
+    end else begin
+      weight_limit <= limit_match ? w_progress_count : 8'hff;
     end
   end
 

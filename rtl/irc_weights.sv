@@ -32,7 +32,12 @@ module irc_weights
   output logic [1:0][4:0]            w_shift,
 
   output logic                       done,
-  output job_t                       done_job
+  output job_t                       done_job,
+
+  // subcarriers written so far of the hop in hand
+  output logic                       progress_valid,
+  output job_t                       progress_job,
+  output logic [7:0]                 progress_count
 );
 
   localparam int BW = 25;
@@ -1460,6 +1465,10 @@ module irc_weights
       end
     end
   end
+
+  assign progress_valid = state == HOP_WEIGHTS;
+  assign progress_job = job;
+  assign progress_count = written;
 
   // weight memory
   logic            mem_ce;

@@ -380,6 +380,9 @@ module pucch_rx
   // weights and combining
   logic              wgt_done;
   job_t              wgt_done_job;
+  logic              wgt_progress_valid;
+  job_t              wgt_progress_job;
+  logic [7:0]        wgt_progress_count;
   logic              w_rd_valid;
   logic [7:0]        w_rd_addr;
   logic              w_rvalid;
@@ -407,7 +410,10 @@ module pucch_rx
     .w_rdata      (w_rdata),
     .w_shift      (w_shift),
     .done         (wgt_done),
-    .done_job     (wgt_done_job)
+    .done_job     (wgt_done_job),
+    .progress_valid (wgt_progress_valid),
+    .progress_job   (wgt_progress_job),
+    .progress_count (wgt_progress_count)
   );
 
   logic            comb_out_valid;
@@ -438,6 +444,9 @@ module pucch_rx
     .w_rd_addr    (w_rd_addr),
     .w_rvalid     (w_rvalid),
     .w_rdata      (w_rdata),
+    .w_progress_valid (wgt_progress_valid),
+    .w_progress_job   (wgt_progress_job),
+    .w_progress_count (wgt_progress_count),
     .w_shift      (w_shift),
     .out_valid    (comb_out_valid),
     .out_ready    (comb_out_ready),
@@ -508,6 +517,7 @@ module pucch_rx
   logic [15:0] dm_data;
   tag_t        dm_tag;
   logic        dm_last;
+  logic [9:0]  llr_free;
 
   soft_demap u_demap (
     .clk        (clk_demap),
@@ -521,6 +531,7 @@ module pucch_rx
     .in_valid   (idft_out_valid),
     .in_data    (idft_out_data),
     .in_last    (idft_out_last),
+    .llr_free   (llr_free),
     .llr_valid  (dm_valid),
     .llr_count  (dm_count),
     .llr_data   (dm_data),
@@ -540,7 +551,6 @@ module pucch_rx
   logic          pass_done;
   logic [QW-1:0] pass_done_slot;
   logic [1:0]    pass_done_pass;
-  logic [9:0]    llr_free;
   logic          rej_valid;
   logic [QW-1:0] rej_slot;
   logic          rej_ready;
@@ -646,6 +656,8 @@ module pucch_rx
     .est_job_done    (est_job_done),
     .wgt_done        (wgt_done),
     .wgt_done_job    (wgt_done_job),
+    .wgt_progress_valid (wgt_progress_valid),
+    .wgt_progress_job   (wgt_progress_job),
     .comb_job_valid  (comb_job_valid),
     .comb_job_ready  (comb_job_ready),
     .comb_job        (comb_job),
@@ -653,7 +665,6 @@ module pucch_rx
     .pass_done       (pass_done),
     .pass_done_slot  (pass_done_slot),
     .pass_done_pass  (pass_done_pass),
-    .llr_free        (llr_free),
     .rej_valid       (rej_valid),
     .rej_slot        (rej_slot),
     .rej_ready       (rej_ready),

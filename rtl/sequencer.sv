@@ -44,6 +44,8 @@ module sequencer
   // weights written
   input  logic               wgt_done,
   input  job_t               wgt_done_job,
+  input  logic               wgt_progress_valid,
+  input  job_t               wgt_progress_job,
 
   // combiner
   output logic               comb_job_valid,
@@ -55,7 +57,6 @@ module sequencer
   input  logic               pass_done,
   input  logic [QW-1:0]      pass_done_slot,
   input  logic [1:0]         pass_done_pass,
-  input  logic [9:0]         llr_free,
   output logic               rej_valid,
   output logic [QW-1:0]      rej_slot,
   input  logic               rej_ready,
@@ -235,16 +236,12 @@ module sequencer
     end
   end
 
-  // E coded bits, LLR words and the admission cost
+  // E coded bits and the admission cost
   logic [11:0] new_n_llr;
-  logic [11:0] new_llr_sum;
-  logic [8:0]  new_llr_need;
   logic [14:0] new_cost;
   logic [12:0] cost_ring;
 
   assign new_n_llr = (12'({4'd0, pr_data_x12} << pr_size)) << (pr_pi2bpsk ? 0 : 1);
-  assign new_llr_sum = new_n_llr + 12'd7;
-  assign new_llr_need = new_llr_sum[11:3];
   assign cost_ring = 13'({3'd0, pr_cost_x12} << pr_size);
 
   always_comb begin
@@ -267,7 +264,6 @@ module sequencer
   logic [QDEPTH-1:0][15:0]     dmrs_mask;
   logic [QDEPTH-1:0][3:0]      first_symbol_hop1;
   logic [QDEPTH-1:0][3:0]      n_data;
-  logic [QDEPTH-1:0][8:0]      llr_need;
   logic [QDEPTH-1:0][14:0]     cost;
   logic [QDEPTH-1:0]           half0;
 
@@ -382,7 +378,6 @@ module sequencer
       half0[alloc_ptr] <= next_half;
     end
     if (pr_valid) begin
-      llr_need[pr_slot] <= new_llr_need;
       cost[pr_slot] <= new_cost;
     end
   end
@@ -638,17 +633,20 @@ module sequencer
                            || (w2_done[pass_slot][0] && (w2_done[pass_slot][1] || !table_q[pass_slot].hopping));
   assign res_window = pass_exists && p1_issued[pass_slot] && !resid_fin[pass_slot];
 
+  // The combiner waits for each weight of a hop that is still being written.
+  logic w2_writing;
+
+  assign w2_writing = wgt_progress_valid && wgt_progress_job.pass != PASS_1
+                      && wgt_progress_job.slot == pass_slot && wgt_progress_job.hop == comb_hop;
+
   always_comb begin
     comb_go = comb_count < 3'(JOBS_IN_FLIGHT);
     if (!comb_pass2) begin
       if (!(ing_fin[pass_slot] || written[pass_slot] > comb_symbol) || !w1_done[pass_slot][comb_hop]) begin
         comb_go = 1'b0;
       end
-      if (comb_data == 4'd0 && table_q[pass_slot].rm_bits == 4'd0 && llr_free < {1'b0, llr_need[pass_slot]}) begin
-        comb_go = 1'b0;
-      end
     end else begin
-      if (!resid_fin[pass_slot] || !w2_done[pass_slot][comb_hop]) begin
+      if (!resid_fin[pass_slot] || !(w2_done[pass_slot][comb_hop] || w2_writing)) begin
         comb_go = 1'b0;
       end
     end

@@ -19,6 +19,9 @@ module soft_demap
   input  logic [2*SW-1:0]   in_data,
   input  logic              in_last,
 
+  // free words of the decoder's LLR store
+  input  logic [9:0]        llr_free,
+
   output logic              llr_valid,
   output logic [1:0]        llr_count,
   output logic [15:0]       llr_data,
@@ -34,8 +37,9 @@ module soft_demap
   logic [6:0] pull_count;
   logic [6:0] pull_end;
   logic       start;
+  logic       llr_hold;
 
-  assign start = in_avail && !pulling && settle == 2'd0;
+  assign start = in_avail && !pulling && settle == 2'd0 && !llr_hold;
   assign in_req = pulling;
 
   always_ff @(posedge clk) begin
@@ -56,6 +60,23 @@ module soft_demap
       settle <= settle - 2'd1;
     end
   end
+
+  // The store takes all ceil(E/8) words of a polar occasion at its first
+  // pass-1 LLR, so that symbol waits here until they are free. The inverse
+  // transform and the combiner then stall behind it, never the store. The
+  // room of each table slot is registered: the store's count only falls at
+  // such an allocation, a few cycles after a start, and the next start
+  // comes a whole symbol later.
+  logic [QDEPTH-1:0] llr_room;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < QDEPTH; s++) begin
+      llr_room[s] <= llr_free >= {1'b0, occ_table[s].n_llr[11:3]} + 10'(occ_table[s].n_llr[2:0] != 3'd0);
+    end
+  end
+
+  assign llr_hold = in_tag.pass == PASS_1 && in_tag.data_index == 4'd0
+                    && occ_table[in_tag.slot].rm_bits == 4'd0 && !llr_room[in_tag.slot];
 
   // The symbol's parameters are taken when its pull starts and stay until the
   // next start, which is later than its last sample.

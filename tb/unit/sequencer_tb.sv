@@ -40,7 +40,8 @@ module sequencer_tb;
   logic               pass_done = 1'b0;
   logic [QW-1:0]      pass_done_slot = '0;
   logic [1:0]         pass_done_pass = '0;
-  logic [9:0]         llr_free = 10'd512;
+  logic               wgt_progress_valid = 1'b0;
+  job_t               wgt_progress_job = '0;
   logic               rej_valid;
   logic [QW-1:0]      rej_slot;
   logic               rej_ready = 1'b1;
@@ -550,9 +551,6 @@ module sequencer_tb;
           check_job("combiner", e, comb_job, 1'b0);
         end
         if (comb_job.pass == PASS_1 && !w1[o][comb_job.hop]) fail("pass 1 before its weights");
-        if (comb_job.pass == PASS_1 && comb_job.data_index == 0 && occ_defs[o].rm_bits == 0
-            && int'(llr_free) < (n_data[o] * m_of(o) * (occ_defs[o].pi2bpsk ? 1 : 2) + 7) / 8)
-          fail("polar pass 1 without room for its LLRs");
         if (comb_job.pass == PASS_2 && !w2[o][comb_job.hop]) fail("pass 2 before its weights");
         if (comb_job.pass == PASS_2 && res_done[o] != n_data[o]) fail("pass 2 before the residual pass ended");
         if (comb_job.pass == PASS_2 && comb_job.last_of_pass) pass2_issued[o] = 1;
@@ -798,30 +796,12 @@ module sequencer_tb;
         endcase
         add(d);
       end
-      fork
-        forever begin
-          repeat ($urandom_range(500, 3000)) @(posedge clk);
-          llr_free <= $urandom_range(0, 1) ? 10'd200 : 10'd512;
-        end
-      join_none
     end else if (test == "llr_space") begin
       add(def(8, 14, 1, 1, 0, 0));
       add(def(4, 12, 0, 0, 0, 0));
       d = def(2, 9, 1, 0, 0, 0);
       d.pi2bpsk = 1;
       add(d);
-      llr_free = 10'd100;
-      check_latency = 0;
-      fork
-        begin
-          repeat (30000) @(posedge clk);
-          llr_free <= 10'd239;
-          repeat (20000) @(posedge clk);
-          llr_free <= 10'd240;
-          repeat (30000) @(posedge clk);
-          llr_free <= 10'd512;
-        end
-      join_none
     end else if (test == "queued") begin
       add(def(4, 14, 0, 0, 11, 0));
       add(def(8, 14, 0, 0, 11, 0));

@@ -41,6 +41,7 @@ module soft_demap_tb;
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_last   (in_last),
+    .llr_free  (10'd512),
     .llr_valid (llr_valid),
     .llr_count (llr_count),
     .llr_data  (llr_data),
