@@ -77,6 +77,10 @@ module dec_store (
 
   assign free_words = 10'd512 - (alloc_pointer - release_pointer);
 
+  a_alloc_room: assert property (@(posedge clk) disable iff (rst)
+    allocate |-> free_words >= 10'(llr_words))
+    else $error("dec_store: %0d LLR words allocated with %0d free", llr_words, free_words);
+
   // Packing eight LLRs to a word. Every byte of a full word is written
   // before it completes, so the buffer is never cleared. Only the last word
   // of a pass has its bytes after the last LLR set to zero. A completed word

@@ -67,7 +67,13 @@ module soft_demap
   // room of each table slot is registered: the store's count only falls at
   // such an allocation, a few cycles after a start, and the next start
   // comes a whole symbol later.
+  //
+  // Our clock is gated while we idle, and a descriptor can take a table slot
+  // meanwhile, so the room bits may be left from the slot's last occasion.
+  // A first symbol therefore starts no earlier than the second edge of
+  // in_avail, by which the room bits have been sampled again.
   logic [QDEPTH-1:0] llr_room;
+  logic              avail_seen;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < QDEPTH; s++) begin
@@ -75,8 +81,16 @@ module soft_demap
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      avail_seen <= 1'b0;
+    end else begin
+      avail_seen <= in_avail;
+    end
+  end
+
   assign llr_hold = in_tag.pass == PASS_1 && in_tag.data_index == 4'd0
-                    && occ_table[in_tag.slot].rm_bits == 4'd0 && !llr_room[in_tag.slot];
+                    && occ_table[in_tag.slot].rm_bits == 4'd0 && !(llr_room[in_tag.slot] && avail_seen);
 
   // The symbol's parameters are taken when its pull starts and stay until the
   // next start, which is later than its last sample.

@@ -44,7 +44,6 @@ item              value
                   after a tag error
 ``n_llr``         E = M N_data, doubled for QPSK
 DMRS positions    the list of TS 38.211, Table 6.4.1.3.3.2-1, by hop
-LLR words         ceil(E/8), for the polar check before pass 1
 cost              the admission cost below
 ``base``          ring address of the first RE, taken at ``ing_start``
 ================  =======================================================
@@ -78,14 +77,16 @@ among the jobs of its kind in the occasion. The rules are:
   residual pass is over, and the residual pass starts only with no estimator
   job in flight or half done, because both share one fetch slot.
 * A pass-1 job waits for its symbol and for the pass-1 weights of its hop.
-  The first pass-1 job of a polar occasion also waits for ceil(E/8) free
-  words in the LLR store (``llr_free``).
+  The wait for room in the LLR store is the demapper's, not the
+  sequencer's.
 * The residual pass starts when every pass-1 job is issued, ``pass_done``
   has reported pass 1 of the occasion and no covariance hop is open. Its
   reconstruction jobs run ahead of its residual jobs, so the forward
   transform has the next symbol ready when the residual path needs it.
 * The residual pass is over when every reconstruction and residual job is
-  done. A pass-2 job waits for that and for the pass-2 weights of its hop.
+  done. A pass-2 job waits for that and until the weight unit writes or has
+  written the pass-2 weights of its hop (``wgt_progress_valid`` with the
+  hop's slot and hop in ``wgt_progress_job``, or ``wgt_done`` before).
 * Ring positions are released in ring order, symbol by symbol. A DMRS symbol
   is released once its covariance job is done, and a data symbol once its
   pass-2 job is done. ``ring_tail`` is the count of released positions with a
@@ -250,14 +251,17 @@ Verification
 
 ``tb/unit/sequencer_tb.sv`` drives the sequencer with models of every other
 unit at fixed latencies and checks each job against the expected order and
-fields, the half, accumulator, ring-release, LLR-space and two-lane rules, the
+fields, the half, accumulator, ring-release and two-lane rules, the
 order of covariance hops behind the pass occasion, the monitors, that every
 occasion's result comes within its cost of its start, and in four-state
 simulation that no control output is unknown after reset. Its runs are
 ``types`` (every kind of descriptor, rejected ones and a tag error),
-``workload``, ``queued`` (the R10 sequences), ``idle``, ``llr_space`` and
-``random`` (30 random occasions with random unit latencies, stalls and LLR
-space, seeded by ``+seed``). ``tb/unit/reg_bridge_tb.sv`` runs the register
+``workload``, ``queued`` (the R10 sequences), ``idle``, ``llr_space`` (now
+a plain mix of polar occasions, since the LLR-space wait is the demapper's)
+and ``random`` (30 random occasions with random unit latencies and stalls,
+seeded by ``+seed``). The unit bench finishes each weight job at once, so the
+early start of pass 2 and the demapper's hold are covered only by the
+top-level testbench. ``tb/unit/reg_bridge_tb.sv`` runs the register
 port with both clocks and checks reset values, the map, the three races above,
 a core reset during a read and a request during a core reset, a register-port
 reset during an access, and an access right after each reset. Both benches

@@ -12,6 +12,21 @@ inside the 4N cycles that one lane gives it. The occasion's modulation, LLR
 shift, ``rnti`` and ``n_id`` are read from ``occ_table`` when the pull of a
 symbol starts.
 
+The decoder's LLR store allocates all ceil(E/8) words of a polar occasion at
+the first LLR of its pass 1. We therefore start the pull of a polar pass's
+first data symbol (``data_index`` 0, pass 1, ``rm_bits`` 0) only while
+``llr_free`` covers them. The inverse transform keeps the symbol, and the
+combiner stalls behind it once the transform's slots are full, so nothing is
+lost while a polar decoder holds ``llr_ready`` low. The room of each table
+slot is compared in a register, one cycle behind ``llr_free``. That is safe
+because the count falls only at an allocation, a few cycles after a start,
+and the next start of a first symbol comes at least one symbol later. Our
+clock is gated while we idle, and a descriptor may take a table slot in that
+time, which would leave its room bit from the slot's previous occasion (after
+a reset, E = 0 and room always). A first symbol therefore starts only in the
+second cycle of ``in_avail``, after the room bits have been sampled again.
+The decoder asserts that no allocation exceeds the free words.
+
 Bit and symbol numbering
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
