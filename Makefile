@@ -5,6 +5,8 @@
 include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
+include flow/handoff.mk
+include flow/picture.mk
 
 PYTHON ?= python3
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -67,11 +69,12 @@ signoff-early:
 # Every stage from the committed files (a stage is redone when its inputs'
 # content changes), the own measurements, the scan flush of the placed and of
 # the final netlist, the hand-off views, and then the whole sign-off run.
-# RECORD=1 renews runs/signoff.csv from that run.
+# RECORD=1 renews runs/signoff.csv from that run, and RELEASE=1 applies the
+# release bars, under which an open item fails.
 SIGNOFF_OUT ?= build/signoff/pucch_rx
 signoff:
 	$(MAKE) check-cases lint check-reset-x check-reset-x-fails
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
-	$(MAKE) check-bumps check-bumps-fails layout-figures clock-report handoff
-	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) --out $(SIGNOFF_OUT)
+	$(MAKE) check-bumps check-bumps-fails layout-figures clock-report handoff bus-plan-fails pin-order-fails unit-picture
+	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)
