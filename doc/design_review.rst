@@ -118,8 +118,9 @@ Second review
        the first's unsent output.
      - serious
      - A polar occasion starts pass 1 only when the store has ceil(E/8) free
-       words; the interface document states the stall for which the latency
-       bound holds.
+       words (since C1 the demapper holds that pass's first symbol instead);
+       the interface document states the stall for which the latency bound
+       holds.
      - ``test=backpressure``
    * - S2
      - After a core reset in mid-occasion the upstream still sends the old
@@ -150,3 +151,42 @@ Second review
      - Each frame begins with a header word holding the occasion id, a tag
        error flag and the LLR count.
      - ``test=errors``, ``test=backpressure``
+
+Worst occasion mixes
+--------------------
+
+A search for the legal occasion mixes that are worst for the interval and
+latency bounds, on the RTL of d650d6d, found two that break the interval
+bound. Both were fixed in the RTL, and the closure run record gives the
+figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Full-size polar QPSK occasions back to back with ``llr_ready`` high.
+       Each occasion needs 288 of the 512 LLR words, so pass 1 of the next
+       waited 901 cycles for the previous frame, and results came 16,340
+       cycles apart against 16,128.
+     - serious
+     - The wait moves to the demapper's first pull of the pass, just before
+       the store allocates. The combiner runs on, and the inverse transform
+       holds the symbol (15,436 cycles).
+     - ``test=workload``; ``test=backpressure`` for the hold
+   * - C2
+     - A polar result followed by a Reed-Muller one, full size, no hopping:
+       16,358 cycles apart. Without hopping the hop's pass-2 weights (1,079
+       cycles) lay between the residual pass and pass 2, which left
+       Reed-Muller occasions 40 cycles inside the bound, and a Reed-Muller
+       result leaves 538 cycles later in its schedule than a polar one.
+     - serious
+     - Pass 2 starts while the weight unit writes the hop's weights, and the
+       combiner fetches an RE only once its weight is written (15,974 cycles;
+       Reed-Muller back to back 15,704).
+     - ``test=workload``

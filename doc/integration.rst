@@ -53,8 +53,8 @@ Downstream
 * Every polar occasion sends one LLR frame, which starts with a header word
   that carries the occasion id and the LLR count. The polar decoder should
   check the id against the result stream.
-* The LLR store holds 512 words, about 1.8 full-size polar occasions. A polar
-  occasion starts its first pass only when its LLRs fit, so a polar decoder
+* The LLR store holds 512 words, about 1.8 full-size polar occasions. The LLRs
+  of a polar occasion's first pass enter it only when they all fit, so a polar decoder
   that stalls ``llr_ready`` for long delays later polar occasions, and their
   latency may then exceed 20,000 cycles. The bound holds while ``llr_ready`` is
   high at least one cycle in eight on average.

@@ -163,15 +163,21 @@ The sequencer keeps these rules:
 
 * A symbol is read only after the ingest has written it.
 * Pass 1 of a hop starts when the hop's pass-1 weights are written. Pass 2 of
-  a hop starts when the residual pass is over and the hop's pass-2 weights
-  are written.
+  a hop starts when the residual pass is over and the weight unit is writing
+  or has written the hop's pass-2 weights. The combiner fetches an RE of
+  pass 2 only once the weight of its subcarrier is in the memory, so the
+  first symbol of pass 2 follows the weight writes, one subcarrier every
+  eight cycles, and the weight computation no longer lies between the
+  residual pass and pass 2.
 * The accumulator serves one hop at a time: the residual pass of occasion n
   and the DMRS covariance of occasion n+1 never overlap.
 * Occasion n+1's estimator writes a channel-estimate half only after occasion
   n's last weight computation that reads it, and its weight unit writes a
   weight half only after occasion n's pass 2 has read it.
-* A polar occasion starts pass 1 only when the LLR store has ceil(E/8) free
-  words.
+* The demapper starts on the first symbol of a polar occasion's pass 1 only
+  when the LLR store has ceil(E/8) free words, because the store allocates
+  them all at that symbol's first LLR. Until then the inverse transform and
+  the combiner wait behind it, and the store is never overrun.
 * Ring positions are released in order as pass 2 (data REs) or the DMRS
   covariance read (DMRS REs) passes them.
 * Results leave in descriptor order.
@@ -278,13 +284,18 @@ adds a margin of 1.08 um on each side.
   review R11). The row spans 226 um.
 * South-east, flush with the south edge: the four register files of the two
   transforms (8.36 x 33.6 um) and the two LLR macros (16.72 x 42.0 um).
-* Logic: the ingest, ring mux, estimator and residual path settle under the
-  ring; the weight unit and combiner under the channel-estimate and weight
-  macros; the transforms, demapper and decoder to the east. The placer is
-  timing-driven and no fences are used.
-* The forward flow runs west to east in the band under the north row, and the
-  return leg from ``u_dft`` back to ``u_resid`` east to west along the south
-  band, which holds no macro west of the register files.
+* Logic: the plan puts the ingest, ring mux, estimator and residual path
+  under the ring, the weight unit and combiner under the channel-estimate
+  and weight macros, and the transforms, demapper and decoder to the east.
+  The placer is timing-driven and no fences are used. In the final layout
+  the ingest and estimator settle in the west under the ring, the weight
+  unit fills the south band, the combiner sits at the mouth of the weight
+  macro's channel, and the residual path, transforms and decoder gather in
+  the east (the README's picture colours the cells by unit).
+* The forward flow runs west to east in the band under the north row. The
+  return leg from ``u_dft`` to ``u_resid`` was planned east to west along the
+  south band. Because the placer moved the residual path east beside the
+  transforms, it is short, and the south band holds the weight unit.
 * Pins: the west edge below the ring carries ``re_``, ``desc_``, ``reg_``,
   ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n`` and the scan inputs, with ``re_``
   nearest the ring; the east edge carries ``llr_``, ``uci_`` and ``scan_out``.
@@ -317,24 +328,68 @@ M4 supply rails are crossed by M5 straps at 3 um.
 Bus plan
 --------
 
-=========  ===================================  =====  ===========  ==================  ==========
-bus        route                                width  length (um)  stations            layers
-=========  ===================================  =====  ===========  ==================  ==========
-RE read    banks, pair mux at each channel      128    about 90,    request register    M5, M6
-           mouth, 4:1 mux, one serializer per          then 100     at the centre, one
-           reader                                                   serializer per
-                                                                    reader
-weight     weight macro, combiner               128    about 40     read register       M5, M6
-LLR        demapper, decoder, LLR macros, east  64     about 80     one                 M6
-           port
-return     ``u_dft`` output register, station   32     about 200    one (in             M4 east-
-           in ``u_rebuild``, ``u_resid`` input         and valid    ``u_rebuild``)      west, M6
-=========  ===================================  =====  ===========  ==================  ==========
+The four long buses are planned below, with the routed figures of the final
+layout beside the plan. ``make bus-plan`` measures them on the final routed
+database with its SPEF (``flow/bus_plan.tcl``). It finds each bus by tracing
+the netlist from one set of stations (registers, macro pins or ports) to the
+next, so a bus is split into segments at its stations. The routed figures
+below are those of the layout of commit 1c0d5f7 (RTL of 040b335), which the
+release run rebuilds exactly.
 
-The RE read path is the tightest: an SRAM output takes about 240 ps with the
-10% derate, and the pair mux and 4:1 mux must bring it into the reader's
-serializer within the cycle. The lengths above are planned; the routed lengths
-are recorded with the routing runs.
+=======  ==========  ===========  ==========  ===================  ============================================
+bus      width       planned      planned     routed reach, worst  routed layers (share of length)
+                     length (um)  layers      by segment (um)
+=======  ==========  ===========  ==========  ===================  ============================================
+RE read  128, then   about 90,    M5, M6      153, 621, 202        M5 42%, M6 28%, M4 14%, M2 6%, M7 6%, M3 5%
+         32 per      then 100
+         reader
+weight   128         about 40     M5, M6      31, 44               M6 49%, M3 20%, M4 16%, M2 8%, M5 7%
+LLR      64          about 80     M6          30, 88, 39, 113, 48  M5 49%, M4 19%, M3 16%, M7 8%
+return   32 and      about 200    M4, M6      56, 135              M4 36%, M6 24%, M5 12%, M2 11%, M3 11%, M7 6%
+         valid
+=======  ==========  ===========  ==========  ===================  ============================================
+
+=======  ==============================  ==============================================  =====  ================  =========  ===========
+bus      planned stations                stations in the layout                          nets   routed length,    repeaters  worst setup
+                                                                                                 total / longest             slack at SS
+                                                                                                 net (um)                    (ps)
+=======  ==============================  ==============================================  =====  ================  =========  ===========
+RE read  request register at the         ``u_ring.rq_row``, ``u_ring.rq_read``           2,903  154,017 / 193.8   598        +71
+         centre, one serializer per      (request), bank pins, ``u_ring.shift``
+         reader                          (serializers), the readers' input registers
+weight   output register                 ``u_wgt.w_rdata``, then the combiner's          627    5,467 / 37.7      124        +191
+                                         ``weight`` and lane registers
+LLR      one                             ``u_demap.llr_data``, ``u_dec.llr_in_data``,    993    15,563 / 93.9     185        +263
+                                         ``u_dec.u_store.pack``, the LLR macros, the
+                                         output queue, port ``llr_data``
+return   one, in ``u_rebuild``           ``u_dft.out_data``, ``u_rebuild.ret_data``,     240    2,404 / 128.6     93         +273
+                                         ``u_resid.s_neg_i`` and ``s_neg_q``, each
+                                         with its valid
+=======  ==============================  ==============================================  =====  ================  =========  ===========
+
+The reach of a segment runs from one station to the next along the logic,
+pin to pin over each net of the longest chain (Manhattan), so it is shorter
+than the routed wire. Net lengths are read from the routed wires. Repeaters
+are the buffers and inverters between two stations, hold buffers and the
+inverters behind the scan flops' inverted outputs included. The slack is the
+worst setup slack between the segment's stations in ``func`` at SS with 5%
+OCV, and where a memory is an end it rests on the typical-only macro model,
+so it is an estimate.
+
+Every bus meets setup at SS, but the RE read bus is far longer than planned.
+The ring has no data register at its centre: the station there is the
+request register (row and bank select), and the read data passes the pair
+muxes and the 4:1 mux straight into the three serializers. The placer
+spread the muxes and the serializers along the band under the north row,
+from x 20 to 254 um, so the farthest read bit runs from bank 0 east to the
+combiner's serializer and back (621 um of reach), with 334 repeaters on the
+data segment. Its slack (+148 ps on the data segment, +71 ps on to the
+readers) is still the smallest of the four buses. The LLR bus lies mostly on
+M5 rather than the planned M6, because the router is given no layer for it.
+The return bus is far shorter than planned. The placer put the residual
+path's input registers beside the forward transform (x 244 to 259 um), so
+the return leg has 135 um of reach, and the residual path gets its ring
+samples over the RE read bus instead.
 
 Timing budgets
 --------------

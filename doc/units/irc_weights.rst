@@ -229,6 +229,11 @@ combiner read is granted in every cycle with a fixed latency of two cycles
 (SRAM and output register). ``active`` is high from ``cov_valid`` to the cycle
 of ``done`` and while a combiner read is in flight.
 
+While the weights of a hop are written, ``progress_valid`` is high with the
+hop's job in ``progress_job`` and the number of subcarriers written so far in
+``progress_count``. Words are written in subcarrier order, so this is all
+that the sequencer and the combiner need to start pass 2 of the hop early.
+
 Combiner
 ~~~~~~~~
 
@@ -252,7 +257,11 @@ tag carries the RE's last flag, the half, the size and the transform tag, so
 several symbols can be in flight and the next job is taken as soon as the
 last RE of the current one is fetched. The ring stream cannot be held, so a
 fetch is offered only while the REs in flight and the queued outputs leave
-room in the queue of 4 * ``LANES`` entries. With the transform always ready,
+room in the queue of 4 * ``LANES`` entries. In pass 2 a fetch of RE k also
+waits while the weight unit is writing the weights of the job's hop and has
+written k or fewer of them. The limit is taken into a register from the job
+in hand (or the one being taken) and lags the count by one cycle, which can
+only delay a fetch. With the transform always ready,
 one RE leaves every 4 / ``LANES`` cycles (a 96-subcarrier symbol in about
 390 cycles at one lane and 200 at two). ``job_done`` pulses when the transform
 takes the last sample of the symbol.

@@ -89,7 +89,8 @@ The store is circular. The first LLR of a polar pass 1 takes the next
 ceil(E/8) words from the allocation pointer, and the occasion keeps that base
 address in its slot. Pass 2 overwrites the same words. The frame reader frees
 each word as it reads it for the port, so ``llr_free`` = 512 minus the words
-between the release and allocation pointers. Frames leave in the order in
+between the release and allocation pointers. The demapper holds the first
+symbol of a polar pass 1 until ``llr_free`` covers the occasion's words. Frames leave in the order in
 which their passes 1 took space, which the in-order schedule guarantees.
 
 Each macro serves one access per cycle, with this priority:
