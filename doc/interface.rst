@@ -184,10 +184,34 @@ To hold the second bound, the block holds ``re_ready`` low before the last
 symbol of an occasion until its own worst-case processing time plus the work
 queued ahead of it fits. The upstream buffer absorbs the wait.
 
-A polar occasion starts its first pass only when the LLR store has room for
-its E LLRs. A polar decoder that stalls ``llr_ready`` for long therefore
+The LLRs of a polar occasion's first pass enter the LLR store only when it
+has room for all E of them, and the passes behind wait meanwhile. A polar decoder that stalls ``llr_ready`` for long therefore
 delays later polar occasions, and the latency bound holds only while
 ``llr_ready`` is high for at least one cycle in eight on average.
+
+Alone in the block, an occasion follows a fixed schedule. Take an idle block
+(every earlier UCI word and LLR word accepted), the descriptor and then the
+REs offered at one per cycle, and ``llr_ready`` and ``uci_ready`` high. The
+reference occasions below then offer their UCI word exactly the given number
+of cycles after the last RE is accepted, counted as for the latency target.
+The modulation, the payload, the RNTI, the cyclic shifts and the cell
+registers do not change these figures.
+
+=====  =======  =======  ==============  ==========  =======
+PRBs   symbols  hopping  additional      payload     cycles
+                         DMRS
+=====  =======  =======  ==============  ==========  =======
+8      14       no       no              RM, K = 11  18,410
+8      14       no       no              polar       17,872
+8      14       yes      yes             RM, K = 11  14,889
+8      14       yes      yes             polar       14,351
+4      14       no       no              polar       9,294
+2      14       no       no              polar       5,028
+=====  =======  =======  ==============  ==========  =======
+
+Other shapes can vary by up to three cycles with the cycle in which their
+REs arrive, because the ring serves its readers in a fixed round of four
+cycles. For them only the bound holds.
 
 Register port
 -------------

@@ -63,8 +63,8 @@ file          bits   fields
                      207:176 gate value, 175:160 idle cycles before it, 159:144 index
                      of its result, 143:128 ``re_tag``, 127:0 ``re_data``
 ``uci.hex``   128    127:120 phase, 112 latency checked, 114:113 interval group,
-                     111:96 index of its frame's header in ``llr.hex``, 95:64 index,
-                     63:0 word
+                     111:96 index of its frame's header in ``llr.hex``, 95:80 exact
+                     latency of a reference occasion, 79:64 index, 63:0 word
 ``llr.hex``   128    127:120 phase, 113 header, 112 ``llr_last``, 95:64 frame, 63:0 word
 ============  =====  ================================================================
 
@@ -88,7 +88,7 @@ Runs
 ----
 
 The last column names the findings of the design review that a run covers.
-Together the twelve runs take about 1,080,000 cycles, a few seconds in
+Together the twelve runs take about 1,250,000 cycles, about six seconds in
 Verilator.
 
 .. list-table::
@@ -104,14 +104,17 @@ Verilator.
        payload kinds, both modulations, a new sequence group for each occasion
      -
    * - ``workload``
-     - 14 back-to-back full-size Reed-Muller occasions (8 PRBs, 14 symbols) at
-       full RE rate, seven without and seven with hopping; prints the interval,
-       latency and return-latency figures; the sustained workload for power
+     - 19 back-to-back full-size occasions (8 PRBs, 14 symbols) at full RE rate:
+       seven Reed-Muller ones without hopping, the first with K = 11 on the idle
+       block, seven with hopping, then two polar QPSK ones and a polar and
+       Reed-Muller (K = 11) alternation; prints the interval, latency and
+       return-latency figures; the sustained workload for power
      - R1, R2, R3, R5, S4
    * - ``queued``
      - a 4-PRB, 14-symbol occasion, then full ones, then two 1-PRB ones and a full
        one; after 25,000 idle cycles a full one with an 8-PRB, 7-symbol one right
-       behind it; every latency checked against 20,000
+       behind it; every latency checked against 20,000; then six occasions
+       alone in the block, five of them reference occasions
      - R10
    * - ``ingest``
      - six occasions of mixed size, mostly polar, REs at full rate while DMRS
@@ -137,7 +140,8 @@ Verilator.
        different offsets; one while a UCI word waits for ``uci_ready``, which must
        stay offered; a core reset while pass 1 of a full-size Reed-Muller occasion is
        combined, followed by a weak 1-PRB occasion; a register read and a descriptor in
-       the first cycle after each reset, and occasions after each
+       the first cycle after each reset, and occasions after each; four more
+       resets, each followed by a 1-PRB occasion one cycle later than the last
      - R8, R9, S2
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle
@@ -154,7 +158,8 @@ Verilator.
      -
    * - ``polar``
      - four back-to-back full-size polar occasions, QPSK and pi/2-BPSK, with and
-       without hopping
+       without hopping, the first a reference occasion; then a full-size
+       Reed-Muller one (K = 11) that arrives as the last polar one finishes
      -
    * - ``random``
      - 14 random occasions with random ``llr_ready`` and ``uci_ready``, gaps
@@ -191,8 +196,70 @@ partial soft-bit sums in the decoder. The 1-PRB, 4-symbol occasion after it
 has small sums of its own, so any sum left over from before the reset changes
 its pass-1 decision.
 
+The interface document gives the exact latency of six occasion shapes alone
+in the block, and the bench checks each such result to the cycle: the first
+occasion of ``workload`` and of ``polar``, and five at the end of
+``queued``. These checks see a result or an LLR frame start that leaves a
+cycle late, and work added to the schedule that changes no output word. A
+needless estimator job, for example, makes the hopping reference occasions
+488 cycles slower.
+
+The four resets at the end of ``core_reset`` put the first estimator job
+after a reset into each of the four cycles of the ring's read round. A job
+that started with state left over from the reset would fetch its first RE
+twice in one of them, and the estimate, and with it the result word, would
+change.
+
 The return-latency assertion in the RTL (R3) is active in every run, and the
 four-state check after reset (R6) is the separate bench ``tb/reset_x_tb.sv``.
+
+Worst mixes
+-----------
+
+The mixes that come closest to the two bounds were found with scratch cases
+outside the repository: random sequences of 1, 2, 4 and 8 PRBs, 4 to 14
+symbols, with and without additional DMRS and hopping, Reed-Muller and polar
+payloads, back to back, with gaps and queued behind the admission hold, all
+with ``llr_ready`` high, several hundred in all. The worst ones are in the
+runs, and the figures below come from these runs on the RTL of commit
+040b335. Each interval is counted from the previous result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - mix
+     - run, results
+     - intervals
+     - latencies
+   * - Reed-Muller without hopping, the first with K = 11 on the idle block
+     - ``workload``, 0 to 6
+     - 15,704, 15,256, 15,432, 15,504, 15,432, 15,952
+     - 18,410 (alone), then 15,143 to 15,839
+   * - Reed-Muller with hopping
+     - ``workload``, 7 to 13
+     - 14,748, 14,636, 14,756, 14,868, 14,700, 14,756, 14,996
+     - 14,523 to 14,883
+   * - polar QPSK back to back
+     - ``workload``, 14 and 15
+     - 15,294, 15,436
+     - 15,181, 15,324
+   * - polar and Reed-Muller (K = 11) alternating
+     - ``workload``, 16 to 18
+     - 15,974, 15,166, 15,974
+     - 15,865, 15,056, 15,865
+   * - polar back to back, then Reed-Muller (K = 11) arriving as they finish
+     - ``polar``, 0 to 4
+     - 15,436, 14,736, 14,736, not back to back
+     - 17,872 (alone), 15,327, 14,627, 14,627, 18,413
+
+The longest interval is a Reed-Muller result after a polar one, 154 cycles
+below the bound of 16,128, and the longest latency the Reed-Muller occasion
+at the end of ``polar``, 1,587 cycles below 20,000. No sequence with
+occasions queued behind each other came closer to the latency bound, because
+admission holds the last symbol of a full-size occasion until the one ahead
+has nearly finished. The cycle budgets of the specification derive these
+figures.
 
 Checks
 ------
@@ -230,10 +297,18 @@ Checks
    * - latency
      - from the cycle the last RE is accepted to the first cycle of ``uci_valid`` of
        its word, at most 20,000 where the run checks it
+   * - reference latency
+     - the latency of a reference occasion alone in the block equals the
+       interface document's figure to the cycle
    * - interval
-     - largest gap between the first offers of consecutive results in steady state,
-       at most 16,128 (``workload``); steady state starts with the fourth result of
-       each half, once the ring, the queue and the two memory halves have filled
+     - the gap between the first offers of two consecutive results, at most 16,128
+       for every pair of back-to-back full-size occasions (every result of
+       ``workload`` after the first, the polar ones of ``polar`` and the second
+       full-size one of ``queued``), each pair checked as its second result
+       arrives
+   * - memory interface
+     - no transform register file is written in two consecutive cycles with the
+       same address, data and mask (in the macro model, see below)
    * - return latency
      - ``MON_RETURN`` at most 12 with its sticky bit clear, read at the end of every
        run
@@ -250,6 +325,21 @@ Checks
 The bench ends with ``BENCH PASS`` only when no check failed, and otherwise
 with ``BENCH FAIL`` after a line for each failure (at most 20, unless
 ``+max_errors`` asks for more).
+
+The memory interface check sits in the model of ``fakeregfile_128x64`` in
+``tb/models/``, because the bench may not look inside the design and the
+sign-off compiles these models beside its gate-level and mutated netlists.
+A transform writes each word once per stage and every stage starts after the
+last write of the one before, so a second write of the same word to the same
+address in the next cycle is always a fault. The model prints ``BENCH
+FAIL`` and stops the simulation on it. Scan shift drives the macro pins from the
+chains and could repeat a write by chance, so the model checks only in runs
+that carry a ``+test=`` argument, as every run of the top-level testbench
+does and the scan flush and the four-state check do not. It also starts
+only once it has seen its write enable low, so that no cycle before a reset
+has acted is judged. The twelve runs, the transform's unit bench in
+all six of its runs, and the scan flush of the placed and of the final
+netlist (also with ``+test=`` added) pass with the check.
 
 Pass 2 recovering pass 1
 ------------------------
@@ -301,15 +391,59 @@ Not checked
   in the very cycle of a descriptor's acceptance.
 * The value of ``MON_RETURN`` beyond its bound of 12, because the interface
   document gives no exact figure.
+* The exact latency of occasions outside the reference table, or not alone
+  in the block, which the interface document only bounds.
 * ``MON_OCC_LAST`` after a rejected descriptor or a tag error, whose latency
   the bench does not measure.
+
+Mutation check
+--------------
+
+The sign-off's mutation check, run as ``signoff run signoff/pucch_rx.toml
+--only mutants --out build/signoff/mut`` on the RTL of commit 040b335,
+catches 29 of 30 mutants drawn over all modules and 20 of 20 in control
+logic (the limits are 26 and 14). Before the reference occasions, the four
+resets at the end of ``core_reset`` and the memory interface check were
+added, the same draw gave 28 of 30 and 17 of 20 on the RTL of commit
+4020d29. These runs now catch the four mutants that had survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - place
+     - fault
+     - caught by
+   * - ``uci_decoder.sv``, ``order_count``
+     - the push term inverted, so the count runs freely
+     - ``queued``: a reference result one cycle late (9,295 cycles against
+       9,294). The result or frame start is late only when the count passes
+       through zero in the cycle it is due, so only one of the reference
+       results of the present runs shows it.
+   * - ``sequencer.sv``, ``est_index``
+     - after the last covariance job of hop 0, hop 1 starts at DMRS symbol 0
+     - ``queued``: the hopping reference occasions with additional DMRS come
+       488 cycles late, because the needless LS jobs delay the weights of hop 1.
+   * - ``chan_est.sv``, ``job_start``
+     - reset value 1
+     - ``core_reset``: the estimator leaves reset with a job started, so when
+       the first real job is taken in the cycle before its fetch slot, it
+       fetches its first RE twice and the result word is wrong.
+   * - ``dft_control.sv``, ``wr_token_valid``
+     - the write tap of the radix-3 stage always valid
+     - every run: the memory interface check sees the last word of each
+       transform written again to its address in the next cycle.
+
+Each new check was also seen failing on the RTL before commit 4020d29, built
+in a scratch folder with the present bench: ``workload`` fails with the
+reference result at 18,794 cycles against 18,410, and with four pairs above
+the interval bound (16,336, 16,340, 16,358 and 16,358 cycles).
 
 Known weaknesses
 ----------------
 
-The mutation check of the sign-off leaves these faults standing. In every
-run they leave the result words and LLRs unchanged and at most shift their
-timing, which the interface document bounds only loosely or not at all.
+One mutant of the draw survives. It leaves the result words and LLRs of
+every run unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -318,37 +452,22 @@ timing, which the interface document bounds only loosely or not at all.
    * - place
      - fault
      - why no run fails
-   * - ``uci_decoder.sv``, ``order_count``
-     - the push term inverted, so the count runs freely
-     - Slots are handed out in order, so the entry at the head of the order queue
-       names the next slot even when the count is wrong. A result or a frame
-       start leaves one cycle late when the count passes through zero.
    * - ``combiner.sv``, ``active``
      - the queued-word term removed, so the clock may stop with words in the
        output queue
-     - Words stay in the queue after a job's last fetch only if the transform
-       refuses input during the last four REs of a job and no other job waits.
-       The transform refuses input only at the start of a job (slot still full,
-       or its bank under computation), because the pass order keeps the
-       computation less than two jobs behind the loads. No legal input we found
-       reaches it.
-   * - ``sequencer.sv``, ``est_index``
-     - after the last covariance job of hop 0, hop 1 starts at DMRS symbol 0
-     - One needless LS job runs for hop 1 of a hopping occasion. The covariance
-       hop before it starts only once the pass-2 weights of the occasion ahead are
-       written, so the memory half it writes is free, and the first job of the hop
-       clears the sums again. Only the latency grows, by a few hundred cycles at
-       most in the runs.
-   * - ``chan_est.sv``, ``job_start``
-     - reset value 1
-     - The reference generator starts a needless sequence after reset and keeps
-       the estimator's clock running until the first job, which loads it again.
-       This costs power only.
-   * - ``dft_control.sv``, ``wr_token_valid``
-     - the write tap of the radix-3 stage always valid
-     - In the cycle after a transform's last write, the token line still holds
-       the last token, so the same word is written again to the same address.
-       Every transform of the runs shows exactly this repeated write.
+     - The clock stops only if the combiner has fetched the last RE of a job,
+       no next job waits, its pipeline has drained and the transform still
+       refuses the queued words. The combiner fetches only while its queue of
+       four words has room, so it reaches the last RE only after the transform
+       has taken all but a few words of the symbol, and the transform refuses
+       input at the start of a symbol (slot still full, or its register file
+       under computation). The wait for pass-2 weights holds the fetches and
+       keeps the combiner busy, and the wait for LLR space of a polar pass 1
+       holds the transform at the start of a symbol. A probe in a scratch copy
+       of the RTL counted the cycles in which the combiner is idle with words
+       queued and the transform not ready: none in the twelve runs and in 80
+       random mixes of mostly small polar occasions under ``llr_ready``
+       stalls.
 
 The scan-mode leg of ``reset_sync`` with its pin inverted also survived while
 no run set ``scan_mode``. The scan-mode phase at the end of ``reg_reset`` now

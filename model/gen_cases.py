@@ -88,6 +88,23 @@ REG_MON_OCC_WORST = 0x038
 NO_GATE = (CNT_DESC_OFFERED, 0)
 FULL = 0xFFFFFFFF
 
+# interval groups of the bench: pairs of back-to-back full-size results
+INTERVAL_RM = 1
+INTERVAL_RM_HOPPING = 2
+INTERVAL_MIXED = 3
+
+# Cycles from the last RE to the result on an idle block, as the interface
+# document gives them, by (n_prb, n_symb, hopping, add_dmrs, rm_bits). The
+# modulation does not change them.
+REFERENCE_LATENCY = {
+    (8, 14, False, False, 11): 18410,
+    (8, 14, False, False, 0): 17872,
+    (8, 14, True, True, 11): 14889,
+    (8, 14, True, True, 0): 14351,
+    (4, 14, False, False, 0): 9294,
+    (2, 14, False, False, 0): 5028,
+}
+
 
 class Run:
     """Script, stimulus and expected outputs of one bench run."""
@@ -172,9 +189,10 @@ class Run:
         """Queues one RE."""
         self.res.append((self.phase, gate, flags, gap, result, tag, data))
 
-    def expect_uci(self, word, flags=0, group=0, header=0xFFFF):
+    def expect_uci(self, word, flags=0, group=0, header=0xFFFF, exact=0):
         """Adds an expected UCI word; returns its index."""
-        self.ucis.append((self.phase, flags | (group << 1), header, len(self.ucis), word))
+        self.ucis.append((self.phase, flags | (group << 1), header,
+                          (exact << 16) | len(self.ucis), word))
         return len(self.ucis) - 1
 
     def expect_frame(self, words):
@@ -186,7 +204,7 @@ class Run:
 
     def occasion(self, desc, channel=None, cell=None, desc_gate=NO_GATE,
                  re_gate=None, gap=0, latency=True, group=0, tag_error=None,
-                 tail=False, send_res=True, early=0, prepared=None):
+                 tail=False, send_res=True, early=0, prepared=None, exact=False):
         """Sends one occasion and adds its expected outputs."""
         cell = self.cell if cell is None else cell
         word = desc.word()
@@ -236,7 +254,8 @@ class Run:
                     self.send_re(_tag(desc.occ_id, l), _re_word(symbols[l][k]))
         uci, frame = pucch_model.receive(desc, cell, sent, tag_error=stop is not None)
         self.expect_uci(uci, UCI_LATENCY if latency and stop is None else 0, group,
-                        len(self.llrs) if frame else 0xFFFF)
+                        len(self.llrs) if frame else 0xFFFF,
+                        reference_latency(desc) if exact else 0)
         if frame:
             self.expect_frame(frame)
         self.log.append((desc, payload, uci))
@@ -319,6 +338,14 @@ class Run:
                len(self.llrs)])
 
 
+def reference_latency(desc):
+    """The exact latency of a reference occasion on an idle block."""
+    key = (desc.n_prb, desc.n_symb, desc.hopping, desc.add_dmrs, desc.rm_bits)
+    if key not in REFERENCE_LATENCY:
+        raise ValueError(f"no reference latency for {key}")
+    return REFERENCE_LATENCY[key]
+
+
 def _dump(path, digits, values):
     """One hex word a line."""
     with open(path, "w") as handle:
@@ -381,18 +408,25 @@ def run_sizes():
 
 
 def run_workload():
-    """Back-to-back full-size occasions at full RE rate, without and with hopping."""
+    """Back-to-back full-size occasions at full RE rate: Reed-Muller without and
+    with hopping, then polar ones and polar alternating with Reed-Muller."""
     run = Run("workload", 202)
     cell = random_cell(run.rng)
     cell.llr_shift = 7
     gate = run.configure(cell)
-    per_half = 7
-    for half in range(2):
-        for n in range(per_half):
-            desc = run.descriptor(8, 14, hopping=bool(half), rm_bits=int(run.rng.integers(3, 12)))
-            group = half + 1 if n >= 3 else 0
-            run.occasion(desc, typical_channel(run.rng),
-                         desc_gate=gate if half == 0 and n == 0 else NO_GATE, group=group)
+
+    # The first occasion finds the block idle and is the slowest reference
+    # occasion. The polar ones and the polar to Reed-Muller steps at the end
+    # give the longest intervals.
+    plan = ([(False, 11, 0)] + [(False, None, INTERVAL_RM)] * 6
+            + [(True, None, INTERVAL_RM_HOPPING)] * 7
+            + [(False, rm_bits, INTERVAL_MIXED) for rm_bits in (0, 0, 11, 0, 11)])
+    for n, (hopping, rm_bits, group) in enumerate(plan):
+        if rm_bits is None:
+            rm_bits = int(run.rng.integers(3, 12))
+        desc = run.descriptor(8, 14, hopping=hopping, rm_bits=rm_bits)
+        run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE,
+                     group=group, exact=n == 0)
     figures(run, True)
     run.end()
     return run
@@ -405,7 +439,8 @@ def run_queued():
     sequence = [(4, 14), (8, 14), (8, 14), (1, 14), (1, 14), (8, 14)]
     for n, (n_prb, n_symb) in enumerate(sequence):
         desc = run.descriptor(n_prb, n_symb, rm_bits=int(run.rng.integers(3, 12)))
-        run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
+        run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE,
+                     group=INTERVAL_RM if n == 2 else 0)
 
     # After a long idle time, a full-size occasion and a 7-symbol one right
     # behind it. Admission must count the first one's work from its own
@@ -416,6 +451,20 @@ def run_queued():
     for n, (n_prb, n_symb) in enumerate([(8, 14), (8, 7)]):
         desc = run.descriptor(n_prb, n_symb, rm_bits=int(run.rng.integers(3, 12)))
         run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
+
+    # Occasions alone in the block. All but the first are reference occasions,
+    # whose latency the interface document gives to the cycle. The first
+    # varies by a few cycles with the ring's read round.
+    alone = [(8, True, False, 11, False, False), (8, True, True, 0, False, True),
+             (8, True, True, 11, False, True), (4, False, False, 0, False, True),
+             (2, False, False, 0, False, True), (4, False, False, 0, True, True)]
+    for n, (n_prb, hopping, add_dmrs, rm_bits, pi2bpsk, exact) in enumerate(alone):
+        run.wait_results()
+        run.op(OP_WAIT, 200 + n)
+        gate = (CNT_TOKEN, run.signal())
+        desc = run.descriptor(n_prb, 14, hopping=hopping, add_dmrs=add_dmrs, pi2bpsk=pi2bpsk,
+                              rm_bits=rm_bits)
+        run.occasion(desc, typical_channel(run.rng), desc_gate=gate, exact=exact)
     figures(run, False)
     run.end()
     return run
@@ -582,6 +631,16 @@ def run_core_reset():
     run.core_reset(20)
     run.occasion(run.descriptor(1, 4, rm_bits=7), typical_channel(run.rng))
     run.occasion(run.descriptor(2, 10, rm_bits=7), typical_channel(run.rng))
+
+    # The first estimator job after a reset, in each of the four cycles of
+    # the ring's read round. A job that started with state left from the
+    # reset would fetch its first RE twice in one of them.
+    for offset in range(4):
+        run.wait_results()
+        run.core_reset(20)
+        run.op(OP_WAIT, 40 + offset)
+        gate = (CNT_TOKEN, run.signal())
+        run.occasion(run.descriptor(1, 4, rm_bits=11), typical_channel(run.rng), desc_gate=gate)
     figures(run, False, compare=False)
     run.end()
     return run
@@ -718,12 +777,22 @@ def run_registers():
 
 
 def run_polar():
-    """Back-to-back polar occasions of full size, both modulations."""
+    """Back-to-back polar occasions of full size, both modulations, and a
+    Reed-Muller one behind them."""
     run = Run("polar", 1010)
     gate = run.configure(random_cell(run.rng))
     for n in range(4):
         desc = run.descriptor(8, 14, hopping=n >= 2, pi2bpsk=n % 2 == 1, rm_bits=0)
-        run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE)
+        run.occasion(desc, typical_channel(run.rng), desc_gate=gate if n == 0 else NO_GATE,
+                     group=INTERVAL_MIXED if n else 0, exact=n == 0)
+
+    # A full-size Reed-Muller occasion with K = 11 whose last RE arrives about
+    # 200 cycles after the last polar result, while that occasion finishes:
+    # the longest latency found, three cycles above the same occasion alone.
+    run.op(OP_WAIT_COUNT, CNT_UCI, 3)
+    run.op(OP_WAIT, 13508)
+    gate = (CNT_TOKEN, run.signal())
+    run.occasion(run.descriptor(8, 14, rm_bits=11), typical_channel(run.rng), desc_gate=gate)
     figures(run, False)
     run.end()
     return run

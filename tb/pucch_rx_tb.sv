@@ -14,6 +14,11 @@ module pucch_rx_tb;
   localparam int LATENCY_BOUND = 20000;
   localparam int RETURN_BOUND = 12;
 
+  // interval groups
+  localparam int INTERVAL_RM = 1;
+  localparam int INTERVAL_RM_HOPPING = 2;
+  localparam int INTERVAL_MIXED = 3;
+
   // script operations
   localparam int OP_END = 'h00;
   localparam int OP_WRITE = 'h01;
@@ -263,7 +268,7 @@ module pucch_rx_tb;
   longint worst_latency = -1;
   longint last_latency = -1;
   bit last_measured = 1'b0;
-  longint interval_worst [3];
+  longint interval_worst [4];
   longint previous_offer = -1;
 
   // output ready patterns
@@ -320,7 +325,7 @@ module pucch_rx_tb;
       last_re_cycle[i] = -1;
       latency_of[i] = -1;
     end
-    for (int g = 0; g < 3; g++) begin
+    for (int g = 0; g < 4; g++) begin
       interval_worst[g] = -1;
     end
     for (int i = 0; i < MAX_LLRS; i++) begin
@@ -338,10 +343,13 @@ module pucch_rx_tb;
 
   task automatic check_uci(input logic [63:0] word);
     int index;
+    int exact;
+    int group;
+    longint interval;
     if (uci_ptr < uci_total && uci_phase(uci_ptr) < phase) begin
       if (uci_old_allowed && word == uci_mem[uci_ptr][63:0]) begin
         $display("BENCH: result %0d, offered before the core reset, accepted at cycle %0d",
-                 int'(uci_mem[uci_ptr][95:64]), cycle);
+                 int'(uci_mem[uci_ptr][79:64]), cycle);
         uci_old_allowed = 1'b0;
         uci_ptr++;
         return;
@@ -355,12 +363,16 @@ module pucch_rx_tb;
       fail($sformatf("UCI word %h with none expected", word));
       return;
     end
-    index = int'(uci_mem[uci_ptr][95:64]);
+    index = int'(uci_mem[uci_ptr][79:64]);
+    exact = int'(uci_mem[uci_ptr][95:80]);
+    group = int'(uci_mem[uci_ptr][114:113]);
     if (word !== uci_mem[uci_ptr][63:0]) begin
       fail($sformatf("UCI word %0d is %h, expected %h (occ_id %0d status %0d payload %h/%h metric %0d)",
                      index, word, uci_mem[uci_ptr][63:0], word[7:0], word[10:8], word[26:16],
                      word[58:48], word[47:32]));
     end
+
+    // latency, and the exact figure of a reference occasion
     last_measured = last_re_cycle[index] >= 0;
     if (last_re_cycle[index] >= 0) begin
       latency_of[index] = uci_offer_cycle - last_re_cycle[index];
@@ -373,14 +385,26 @@ module pucch_rx_tb;
                        LATENCY_BOUND));
       end
     end
-    if (uci_mem[uci_ptr][114:113] != 2'd0 && previous_offer >= 0) begin
-      if (uci_offer_cycle - previous_offer > interval_worst[uci_mem[uci_ptr][114:113]]) begin
-        interval_worst[uci_mem[uci_ptr][114:113]] = uci_offer_cycle - previous_offer;
+    if (exact != 0 && latency_of[index] != longint'(exact)) begin
+      fail($sformatf("reference result %0d latency %0d cycles, the schedule gives %0d", index,
+                     latency_of[index], exact));
+    end
+
+    // interval to the previous result, where both are back-to-back full-size occasions
+    interval = previous_offer >= 0 ? uci_offer_cycle - previous_offer : 0;
+    if (group != 0) begin
+      if (previous_offer < 0) begin
+        fail($sformatf("result %0d has no previous result to measure its interval from", index));
+      end else if (interval > INTERVAL_BOUND) begin
+        fail($sformatf("results %0d and %0d: interval %0d cycles, bound %0d", index - 1, index,
+                       interval, INTERVAL_BOUND));
+      end
+      if (interval > interval_worst[group]) begin
+        interval_worst[group] = interval;
       end
     end
     $display("BENCH: result %0d, occ_id %0d, status %0d, offered at cycle %0d, %0d after the last, latency %0d",
-             index, word[7:0], word[10:8], uci_offer_cycle,
-             previous_offer >= 0 ? uci_offer_cycle - previous_offer : 0, latency_of[index]);
+             index, word[7:0], word[10:8], uci_offer_cycle, interval, latency_of[index]);
     previous_offer = uci_offer_cycle;
     check_frame_order(int'(uci_mem[uci_ptr][111:96]), index);
     uci_ptr++;
@@ -839,15 +863,17 @@ module pucch_rx_tb;
     reg_read(REG_MON_RETURN, value);
     if (value[31]) fail($sformatf("MON_RETURN sticky bit set, worst %0d", value[15:0]));
     if (int'(value[15:0]) > RETURN_BOUND) fail($sformatf("return latency %0d, bound %0d", value[15:0], RETURN_BOUND));
-    interval = interval_worst[1] > interval_worst[2] ? interval_worst[1] : interval_worst[2];
+    interval = -1;
+    for (int g = 1; g < 4; g++) begin
+      if (interval_worst[g] > interval) interval = interval_worst[g];
+    end
     if (flags[0]) begin
       $display("FIGURE occasion_interval_cycles %0d", interval);
       $display("FIGURE occasion_latency_cycles %0d", worst_latency);
       $display("FIGURE return_latency_cycles %0d", value[15:0]);
-      $display("BENCH: interval without hopping %0d, with hopping %0d cycles", interval_worst[1],
-               interval_worst[2]);
+      $display("BENCH: interval of Reed-Muller occasions without hopping %0d, with hopping %0d, of polar and mixed ones %0d cycles",
+               interval_worst[INTERVAL_RM], interval_worst[INTERVAL_RM_HOPPING], interval_worst[INTERVAL_MIXED]);
       if (interval < 0) fail("no interval measured");
-      if (interval > INTERVAL_BOUND) fail($sformatf("occasion interval %0d, bound %0d", interval, INTERVAL_BOUND));
     end else begin
       $display("BENCH: worst occasion latency %0d cycles, worst return latency %0d cycles",
                worst_latency, value[15:0]);

@@ -28,4 +28,38 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Usage check: a transform writes each word once per stage, so a write
+  // that repeats the previous cycle's address, data and mask is a fault. It
+  // is checked only in runs of the top-level testbench (+test=) and only
+  // once the write port has been seen idle, which leaves out scan shift and
+  // the cycles before a reset has acted.
+  reg        usage_check;
+  reg        write_idle_seen;
+  reg        wrote_before;
+  reg [6:0]  waddr_before;
+  reg [63:0] wdata_before;
+  reg [63:0] wmask_before;
+
+  initial begin
+    usage_check = $test$plusargs("test=");
+    write_idle_seen = 1'b0;
+    wrote_before = 1'b0;
+  end
+
+  always @(posedge wclk) begin
+    if (usage_check && write_idle_seen && wrote_before && wen_in === 1'b1
+        && waddr_in === waddr_before && wdata_in === wdata_before && wmask_in === wmask_before) begin
+      $display("BENCH ERROR: %m writes %h to address %0d again in the next cycle", wdata_in, waddr_in);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (wen_in === 1'b0) begin
+      write_idle_seen <= 1'b1;
+    end
+    wrote_before <= wen_in === 1'b1;
+    waddr_before <= waddr_in;
+    wdata_before <= wdata_in;
+    wmask_before <= wmask_in;
+  end
+
 endmodule
