@@ -7,6 +7,7 @@ include flow/scan.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/views_check.mk
 
 PYTHON ?= python3
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -77,4 +78,5 @@ signoff:
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
 	$(MAKE) check-bumps check-bumps-fails layout-figures clock-report handoff bus-plan-fails pin-order-fails unit-picture
+	$(MAKE) check-views check-views-fails
 	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)
