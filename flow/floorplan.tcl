@@ -28,8 +28,15 @@ foreach library [[ord::get_db] getLibs] {
     set row_height [expr {double([$site getHeight]) / $micron}]
   }
 }
+# The outline was sized at RTL freeze from that netlist, at 52% and 2:1,
+# and is held since at its 647 rows (core 349.38 x 174.69 um).
+set frozen_rows 647
 set core_area [expr {$area * 100.0 / $::env(CORE_UTILIZATION)}]
 set rows [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
+if {$rows != $frozen_rows} {
+  puts "floorplan: the netlist alone would give $rows rows, the frozen outline has $frozen_rows"
+}
+set rows $frozen_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$core_height / $::env(CORE_ASPECT_RATIO)}]
 # The die keeps the 2:1 ratio as well, with twice the margin east and west.
