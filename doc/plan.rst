@@ -443,6 +443,10 @@ The block is one flat level, so its sign-off timing is the flat timing.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d650d6d, the RTL of the signed-off layout
-(``runs/05_signoff.rst``). From then on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit d650d6d, the RTL of the first signed-off layout
+(``runs/05_signoff.rst``). Two changes followed, each for a failing bench
+case: commit 4020d29 for the interval breaks C1 and C2 of the design review,
+and commit 040b335 for a stale LLR-room bit that a review of 4020d29 showed
+in simulation. The RTL is frozen again at 040b335. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit message.
