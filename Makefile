@@ -72,11 +72,17 @@ signoff-early:
 # the final netlist, the hand-off views, and then the whole sign-off run.
 # RECORD=1 renews runs/signoff.csv from that run, and RELEASE=1 applies the
 # release bars, under which an open item fails.
+# An own check that fails with its miss listed in signoff/pending does not
+# stop the run: it is noted, the sign-off runs, and make fails at the end.
 SIGNOFF_OUT ?= build/signoff/pucch_rx
+OWN_FAILED = build/own_checks_failed
 signoff:
+	rm -f $(OWN_FAILED)
 	$(MAKE) check-cases lint check-reset-x check-reset-x-fails
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
 	$(MAKE) check-bumps check-bumps-fails layout-figures clock-report handoff bus-plan-fails pin-order-fails unit-picture
-	$(MAKE) check-views check-views-fails
+	$(MAKE) check-views-fails
+	$(MAKE) check-views || echo check-views >> $(OWN_FAILED)
 	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)
+	@if [ -s $(OWN_FAILED) ]; then echo "own checks that failed: $$(cat $(OWN_FAILED))"; exit 1; fi
