@@ -333,8 +333,8 @@ layout beside the plan. ``make bus-plan`` measures them on the final routed
 database with its SPEF (``flow/bus_plan.tcl``). It finds each bus by tracing
 the netlist from one set of stations (registers, macro pins or ports) to the
 next, so a bus is split into segments at its stations. The routed figures
-below are those of the layout of commit 1c0d5f7 (RTL of 040b335), which the
-release run rebuilds exactly.
+below are those of the layout of release 1.0 (commit 1ff4cd3, RTL of
+040b335).
 
 =======  ==========  ===========  ==========  ===================  ============================================
 bus      width       planned      planned     routed reach, worst  routed layers (share of length)

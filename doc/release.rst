@@ -1,0 +1,75 @@
+Release 1.0
+===========
+
+Release 1.0 of ``pucch_rx`` is commit 1ff4cd3 (RTL of 040b335). It is
+handed to chip integration with the files below, built by ``make handoff``
+from that commit. The run that stands for it is the build of ``make signoff``
+in a fresh clone of 1ff4cd3 with an empty build folder, and the whole
+sign-off run with ``--record`` on that build (``runs/07_release.rst``).
+
+That run gave SIGNOFF PASS with 28 checks passed, and every own check of the
+build passed but one, the views check, whose miss stands in
+``signoff/pending``. The block is therefore not signed off as a whole.
+
+Hand-off
+--------
+
+=============================  ==================================================
+file                           contents
+=============================  ==================================================
+``build/layout/final.gds``     routed layout with the cells' own layouts
+``build/layout/final.v``       gate-level netlist (fill and taps left out)
+``build/layout/final.def``     DEF of the final database
+``build/layout/final.spef``    parasitics of the final extraction
+``views/pucch_rx.lef``         abstract view
+``views/pucch_rx_SS.lib``,     timing models at SS, TT and FF
+``_TT.lib``, ``_FF.lib``
+``views/pucch_rx_func.sdc``,   constraints of each mode as applied to the layout
+``_shift.sdc``
+``views/pin_order.csv``        every pin with direction, edge, layer and offset
+=============================  ==================================================
+
+The views lie under ``build/layout/views``. The bus plan, with planned and
+routed figures, is in the specification, and the integration notes give the
+outline, pins, supply straps, clock insertion delays and the rules for the
+SoC around the block.
+
+Known weaknesses
+----------------
+
+* The views check misses its limit on one row: through the SS timing model
+  the ``re_`` inputs read 8.5 ps tighter than the flat timing (134.1 against
+  142.6 ps, limit 5 ps), because the layout tool that writes the models
+  times one SLVT cell on that path 7.5 ps slower than the sign-off's timer.
+  The error is on the safe side. It stands in ``signoff/pending``
+  (``views_port_slack``), so the block is not signed off as a whole.
+* Hold at FF is +5.2 ps at its worst, into the channel-estimate memory's
+  write data, on a path that rests on the memory's typical-only view.
+* The RE read bus has no data register at the ring's centre, and the placer
+  spread its muxes and serializers over 234 um. Its farthest read bit has
+  621 um of reach and its last segment +71 ps of setup slack at SS, the
+  smallest of the four buses.
+* One mutant survives the mutation check: the combiner's clock enable
+  without its queued-word term. No legal input we found reaches it.
+* The longest latency found (18,413 cycles, 1,587 below the bound) depends
+  on an exact gap in the bench script, so a timing change elsewhere can move
+  it off its worst cycle without a check failing.
+* At two lanes a review run gave a latency of 21,060 cycles. The bound is
+  stated at one lane, and the block is built at one.
+
+Not checked
+-----------
+
+* No run with the release bars (``--release``) was made for this release.
+  The sign-off command takes ``--record`` and ``--release`` only in separate
+  runs, each about 70 minutes, and with ``views_port_slack`` open the
+  release bars cannot pass.
+* No timing at the SoC's top with the views, and no ATPG or capture-mode
+  timing.
+* The memories' timing and power come from typical-only views with a 10%
+  derate, so every figure through a memory is an estimate.
+* DRC ran on 130 of the die's 648 windows, as the sign-off draws them, and
+  the kit has no LVS deck: the sign-off traces the GDS's metal to the cells'
+  pins.
+* Activity for power comes from a run without cell delays, so glitch power
+  is left out.

@@ -8,43 +8,48 @@ from the received data to give a second covariance, with which pass 2 combines
 and decodes again. Reed-Muller payloads of 3 to 11 bits are decoded in the
 block, and polar payloads leave as LLRs for the chip's shared polar decoder.
 
-![routed layout](runs/routed.png)
+![final layout, cells coloured by unit](runs/units.png)
 
-**Sign-off command: SIGNOFF PASS** from `make signoff RECORD=1` in a clean
-checkout of commit `2243853`, with an empty build folder
-(`runs/05_signoff.rst`). The block is **not signed off as a whole**: two
-targets of the specification are still missed and stay open in
-`signoff/pending`. It is more than twice its cell estimate, and the weight
-unit is slower per hop than planned, though the occasion interval still meets
-its bound. The RTL is frozen at commit `d650d6d`.
+The picture shows the routed layout of release 1.0 with the chip's grid left
+out: the north row of ring, channel-estimate and weight memories, the
+register files and LLR memories in the south-east, the cells coloured by
+unit, and the RE read bus (black) and return bus (magenta) on top
+(`make unit-picture`; full size in `runs/units_large.png`).
+
+**Release 1.0 is commit `1ff4cd3`** (RTL of `040b335`), described in
+`doc/release.rst`. The build of `make signoff` from a fresh clone of that
+commit passed every own check but the views check, and the whole sign-off
+run on it gave **SIGNOFF PASS** (`runs/07_release.rst`). The block is **not
+signed off as a whole**: the views check's miss stands open in
+`signoff/pending`, and no run with the release bars was made.
 
 ## Targets and results
 
-Figures come from the sign-off run of `runs/05_signoff.rst` (commit
-`2243853`, RTL of `d650d6d`) unless a row names another run.
+Figures come from the build of `make signoff RECORD=1 RELEASE=1` in a fresh
+clone of commit `1ff4cd3` and the whole sign-off run with `--record` on that
+build (`runs/07_release.rst`), unless a row names another source.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock | 983.04 MHz (1.01725 ns) | met in every stage at 1.01725 ns | sign-off slack check |
-| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty | +0.029 / +0.191 / +0.243 ns | sign-off slack check |
-| hold slack, `func`, SS / TT / FF | at least 0 | +0.026 / +0.015 / +0.008 ns | sign-off slack check |
-| setup slack, `shift`, SS | at least 0 | +3.322 ns | sign-off slack check |
-| cells | about 110,000 at the chosen `LANES` (first estimate 50,000, corrected to the first synthesis) | 108,727 synthesized at `LANES` = 1 (140,437 at 2); 119,499 placed; per unit in the specification, Size | `make unit-cells`, sign-off size check |
-| static IR drop | at most 3% | 1.84% VDD, 1.61% VSS | sign-off ir check, `runs/04_supply_drop.rst` |
-| DRC | no error beyond a stock block's | 0 in the deck's 130 windows | sign-off drc check |
-| LVS, routing | clean | 0 opens, 0 shorts, 0 router violations | sign-off lvs and routing checks |
-| utilization | 52% from the synthesized netlist | 52.03% (55.99% final) | floorplan check, sign-off placement check |
-| outline | west-east span twice north-south | die 353.70 x 176.85 um (62,551.8 um2), aspect 0.500 | `make layout-figures` |
-| SLVT share | at most 25% of cells | 6.7% (RVT 72.5%, LVT 20.8%) | `make layout-figures` |
-| clock tree | slew at most 60 ps, port skew in budget | 30.2 ps; `clk` skew 31 ps at the registers, memory clock pins within 22 ps | sign-off clocks check, `make clock-report` |
-| scan | eight chains within 1% | 2,332 or 2,333 flops each, every chain flushed in the placed and the final netlist | `make scan-flush`, `make signoff` |
-| interval of back-to-back full-size occasions | at most 16,128 cycles | 15,960 (14,804 with hopping) | bench `test=workload` |
-| weight unit per hop | about 700 cycles | **open**: 1,079 cycles | `runs/02_first_placement.rst` |
-| last RE to result, every occasion | at most 20,000 cycles | 18,346 | bench `test=workload`, checked in every run |
+| clock | 983.04 MHz (1.01725 ns) | met at 1.01725 ns in every mode and corner | sign-off slack check |
+| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty | +0.044 / +0.175 / +0.246 ns | sign-off slack check |
+| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty | +0.023 / +0.013 / +0.005 ns | sign-off slack check |
+| setup slack, `shift`, SS | at least 0 | +3.466 ns | sign-off slack check |
+| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 108,330 counted by the size check (108,710 in all) synthesized at `LANES` = 1; 120,400 placed; per unit in the specification, Size | sign-off size check, `make unit-cells` |
+| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 62,551 to 62,552 um2 | die 353.70 x 176.85 um (62,551.8 um2); 52.03% from the synthesized netlist, 56.2% final | sign-off goals and placement checks, floorplan check |
+| static IR drop | at most 3% per rail | 1.87% VDD, 1.63% VSS (13.1 mV) | sign-off ir check |
+| SLVT share | at most 25% of cells | 5.5% (RVT 73.2%, LVT 21.4%) | `make layout-figures` |
+| routing layers | signals on M1 to M7 | M2 to M7, M8 and M9 grid only | sign-off routing check |
+| DRC, LVS, routing | no error beyond a stock block's | DRC 0 in the deck's 130 windows; 0 opens, 0 shorts, 0 router violations | sign-off drc, lvs and routing checks |
+| clock tree | slew at most 60 ps, port skew in budget | 29.9 ps; `clk` port skew 8.9 ps at SS, 23 ps over all registers | sign-off clocks check |
+| scan | eight chains | 2,329 or 2,330 flops each, every chain flushed in the placed and the final netlist | `make scan-flush` |
+| interval between results, back-to-back full-size occasions | at most 16,128 cycles | 15,974 worst pair (Reed-Muller 15,952, with hopping 14,996, polar 15,436) | bench `test=workload` |
+| last RE to result, every occasion | at most 20,000 cycles | 18,410 in `test=workload`, 18,413 worst in any run | bench, checked on every occasion |
 | rebuilt symbol to covariance accumulator | at most 12 cycles | 11 | `MON_RETURN`, RTL assertion |
-| power on the sustained workload | no limit | 89.19 mW at TT (macros 63.0 mW) | sign-off power check |
-| line and branch coverage | at least 90% | 98.64% and 96.69% | sign-off coverage check |
-| mutants caught, all / control | at least 85% / 70% | 28 of 30 / 17 of 20 | sign-off mutation check |
+| power on the sustained workload | no limit | 90.41 mW at TT | sign-off power check |
+| line and branch coverage | at least 90% | 98.64% and 96.70% | sign-off coverage check |
+| mutants caught, all / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutation check |
+| timing views against flat timing | within a few ps | **open**: `re_` input setup through the SS model 8.5 ps tighter than flat; all other rows within 1.4 ps | `make check-views` |
 
 ## Layout of the repository
 
@@ -78,45 +83,59 @@ flushes every scan chain, and runs the early sign-off on the placed DEF.
 
 rebuilds every stage from the committed files to the GDS, runs the own
 checks (cases, lint, four-state reset check, floorplan, equivalence, scan
-flush, bump feed points, cell and Vt figures, clock report), with the
-four-state, floorplan, scan and bump checks also run on a bad input where they
-must fail, and then the whole `signoff run
-signoff/pucch_rx.toml`. `RECORD=1` renews `runs/signoff.csv`. A stage is
-redone when the content of its inputs changes. The build takes about 15
-minutes and the sign-off run about an hour on 15 cores; layout runs are
-pinned at four threads, at which they repeat exactly.
+flush of the placed and the final netlist, bump feed points, cell and Vt
+figures, clock report, hand-off views, bus plan, pin order, picture by unit,
+views check), each also run on a bad input where it must fail, and then the
+whole `signoff run signoff/pucch_rx.toml`. `RECORD=1` renews
+`runs/signoff.csv`, and `RELEASE=1` applies the release bars, under which
+nothing may be open (the sign-off command takes the two switches only in
+separate runs). An own check whose miss stands in `signoff/pending` does not
+stop the sign-off run, but `make` fails at the end. A stage is redone when
+the content of its inputs changes. The build with the own checks takes about
+30 minutes and the sign-off run about 70 on 15 cores; layout runs are pinned
+at four threads, at which they repeat exactly.
 
 Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
 `make synth`, `make place`, `make gds`, `make picture`, `make routed-picture`,
 `make check-floorplan`, `make equivalence`, `make scan-flush`,
-`make layout-figures`, `make clock-report`, `make handoff` (the hand-off
-views, see the integration notes).
+`make layout-figures`, `make clock-report`, `make unit-cells`,
+`make unit-picture`, `make bus-plan`, `make pin-order`, `make check-views`,
+`make handoff` (the hand-off views, see the integration notes).
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. It also needs the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, Verilator, OpenROAD for
-pictures, KLayout for the GDS merge, Python 3 with numpy for the case
-generator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
+pictures and the flat timing of the views check, OpenSTA to time through the
+timing models, KLayout for the GDS merge and the picture by unit, Python 3
+with numpy for the case generator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 (`/opt/orfs/flow` when unset).
 
 ## Closed and open
 
-Closed: the specification and interface documents, the bit-exact model, the
-whole RTL (frozen at `d650d6d`), all twelve bench runs in Verilator and in the
-four-state simulator, coverage, the mutation check, synthesis, scan, clock
-trees, routing, fill and GDS at 983.04 MHz, and the whole sign-off run in both
-modes at SS, TT and FF with SIGNOFF PASS. The own checks pass: floorplan,
-equivalence of the placed netlist, scan flush, bump feed points, SLVT share,
-outline and the four-state reset check.
+Closed: the specification, interface, integration notes and design review;
+the bit-exact model; the whole RTL (frozen again at `040b335` after two
+changes for failing bench cases, see the specification's RTL freeze); all
+twelve bench runs, with the worst legal occasion mixes, in Verilator and in
+the four-state simulator; coverage; the mutation check (29 of 30 and 20 of
+20); synthesis, scan, clock trees, routing, fill and GDS at 983.04 MHz; the
+whole sign-off run in both modes at SS, TT and FF with SIGNOFF PASS (28 checks); and the
+own checks: floorplan, equivalence of the placed netlist, scan flush of the
+placed and the final netlist, bump feed points, SLVT share, outline, the
+four-state reset check, bus plan, pin order and the picture by unit. The
+size, the cell limit and the weight unit's hop time left the pending list
+(`runs/06_closure.rst`).
 
-Open:
+Open, so the block is **not signed off** as a whole:
 
-* Weight unit: 1,079 cycles a hop against about 700 planned
-  (`signoff/pending`, `weights_per_hop`).
-* Five mutants survive; the verification document says why no run fails on
-  them.
-* The hand-off views (`make handoff`: LEF, Liberty at three corners, SPEF,
-  SDC of each mode, netlist, DEF, GDS) are built but judged by no check: the
-  block is flat, so sign-off reads its layout, not its views.
+* The views check (`make check-views`) misses its 5 ps limit on one row:
+  `re_` input setup through the SS timing model reads 8.5 ps tighter than
+  flat, because the layout tool that writes the models times one SLVT cell
+  7.5 ps slower than the sign-off's timer (`signoff/pending`,
+  `views_port_slack`).
+* No run with the release bars was made for release 1.0; with the row above
+  open it cannot pass.
+* One mutant survives (the combiner's clock enable without its queued-word
+  term); the verification document gives the argument.
 * DRC is judged by the kit's deck on 130 of the die's 648 windows, as the
-  sign-off draws them.
+  sign-off draws them, and memory timing and power rest on typical-only
+  views, so those figures are estimates.
