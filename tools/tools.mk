@@ -64,6 +64,9 @@ equivalence: place
 	cd $$(realpath $(LAYOUT_DIR)/equivalence) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
 
+# Settings of the layout tool for writing the hand-off timing models
+export VIEW_TIMING_TCL = $(CURDIR)/tools/view_timing.tcl
+
 # simulation, four-state, compiled and run in one call
 SIM_RUN = $(SIMULATOR) sim --threads 2
 
