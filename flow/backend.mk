@@ -118,7 +118,7 @@ $(VIEW_DIR)/shift_in.sdc: $(SDC_SHIFT)
 	mkdir -p $(VIEW_DIR)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEW_DIR)/pucch_rx_%.lib: $(LAYOUT_DIR)/6_2_final.odb $(VIEW_DIR)/func_in.sdc flow/views.tcl
+$(VIEW_DIR)/pucch_rx_%.lib: $(LAYOUT_DIR)/6_2_final.odb $(VIEW_DIR)/func_in.sdc flow/views.tcl $(VIEW_TIMING_TCL)
 	STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/func_in.sdc VIEW_SPEF=$(FINAL_DIR)/final.spef \
 	  $(LAYOUT_RUN) -log $(VIEW_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
 

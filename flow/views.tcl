@@ -15,6 +15,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
+# each arc timed alone, as sign-off times it
+source $::env(VIEW_TIMING_TCL)
+
 write_timing_model -library_name pucch_rx_$corner -cell_name pucch_rx $views/pucch_rx_$corner.lib
 
 # corner-free views, written with the slow one
