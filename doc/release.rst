@@ -1,15 +1,14 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``pucch_rx`` is commit 1ff4cd3 (RTL of 040b335). It is
+Release 1.0 of ``pucch_rx`` is commit 515e645 (RTL of 040b335). It is
 handed to chip integration with the files below, built by ``make handoff``
-from that commit. The run that stands for it is the build of ``make signoff``
-in a fresh clone of 1ff4cd3 with an empty build folder, and the whole
-sign-off run with ``--record`` on that build (``runs/07_release.rst``).
-
-That run gave SIGNOFF PASS with 28 checks passed, and every own check of the
-build passed but one, the views check, whose miss stands in
-``signoff/pending``. The block is therefore not signed off as a whole.
+from that commit. The run that stands for it is ``make signoff RELEASE=1``
+in a fresh clone of 515e645 with an empty build folder: every stage rebuilt,
+every own check passed, and the whole sign-off with the release bars gave
+SIGNOFF PASS with 29 checks, the comparison with the record included
+(``runs/07_release.rst``). Nothing stands in the pending list, so the block
+is signed off.
 
 Hand-off
 --------
@@ -37,14 +36,11 @@ SoC around the block.
 Known weaknesses
 ----------------
 
-* The views check misses its limit on one row: through the SS timing model
-  the ``re_`` inputs read 8.5 ps tighter than the flat timing (134.1 against
-  142.6 ps, limit 5 ps), because the layout tool that writes the models
-  times one SLVT cell on that path 7.5 ps slower than the sign-off's timer.
-  The error is on the safe side. It stands in ``signoff/pending``
-  (``views_port_slack``), so the block is not signed off as a whole.
 * Hold at FF is +5.2 ps at its worst, into the channel-estimate memory's
   write data, on a path that rests on the memory's typical-only view.
+* The timing models are written with the layout tool's joint switching of a
+  gate's inputs off, as the sign-off timer times, so they hold none of the
+  extra delay (up to 7 ps a gate) that inputs switching together can add.
 * The RE read bus has no data register at the ring's centre, and the placer
   spread its muxes and serializers over 234 um. Its farthest read bit has
   621 um of reach and its last segment +71 ps of setup slack at SS, the
@@ -60,10 +56,10 @@ Known weaknesses
 Not checked
 -----------
 
-* No run with the release bars (``--release``) was made for this release.
-  The sign-off command takes ``--record`` and ``--release`` only in separate
-  runs, each about 70 minutes, and with ``views_port_slack`` open the
-  release bars cannot pass.
+* The record of figures (``runs/signoff.csv``) comes from the whole run
+  with ``--record`` on the build of 1ff4cd3, whose final DEF and SPEF equal
+  this release's. The sign-off command takes ``--record`` and ``--release``
+  only in separate runs.
 * No timing at the SoC's top with the views, and no ATPG or capture-mode
   timing.
 * The memories' timing and power come from typical-only views with a 10%

@@ -5,4 +5,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 04_supply_drop,0e6d03a,whole sign-off,0.048,0.000,0.001,0,0,,,FAIL crossings; IR VDD 1.87% after M8 and M9 straps at 10 um
 05_signoff,2243853,whole sign-off,0.029,0.000,0.008,0,0,17489,119499,SIGNOFF PASS from a clean checkout (RTL d650d6d); IR VDD 1.84%; mutants 28 of 30
 06_closure,1c0d5f7,sign-off of logic layout decks timing,0.044,0.000,0.005,0,0,17596,120400,RTL 040b335 after the interval fixes; 21 checks PASS; views check misses re_ SS setup by 8.5 ps
-07_release,1ff4cd3,whole sign-off,0.044,0.000,0.005,0,0,17596,120400,release 1.0; SIGNOFF PASS from a clean checkout with --record; no release-bar run; mutants 29 of 30 and 20 of 20
+07_release,1ff4cd3,whole sign-off,0.044,0.000,0.005,0,0,17596,120400,record run; SIGNOFF PASS from a clean checkout with --record (runs/signoff.csv); mutants 29 of 30 and 20 of 20
+07_release,515e645,whole sign-off with release bars,0.044,0.000,0.005,0,0,17596,120400,release 1.0; SIGNOFF PASS with --release from a clean checkout (29 checks); same DEF and SPEF as 1ff4cd3; views check passes with the models' joint switching off

@@ -16,18 +16,17 @@ register files and LLR memories in the south-east, the cells coloured by
 unit, and the RE read bus (black) and return bus (magenta) on top
 (`make unit-picture`; full size in `runs/units_large.png`).
 
-**Release 1.0 is commit `1ff4cd3`** (RTL of `040b335`), described in
-`doc/release.rst`. The build of `make signoff` from a fresh clone of that
-commit passed every own check but the views check, and the whole sign-off
-run on it gave **SIGNOFF PASS** (`runs/07_release.rst`). The block is **not
-signed off as a whole**: the views check's miss stands open in
-`signoff/pending`, and no run with the release bars was made.
+**Release 1.0 is commit `515e645`** (RTL of `040b335`), described in
+`doc/release.rst`. `make signoff RELEASE=1` in a fresh clone of that commit
+rebuilt every stage, passed every own check, and the whole sign-off with the
+release bars gave **SIGNOFF PASS** (29 checks, `runs/07_release.rst`).
+Nothing stands in the pending list: the block is **signed off**.
 
 ## Targets and results
 
-Figures come from the build of `make signoff RECORD=1 RELEASE=1` in a fresh
-clone of commit `1ff4cd3` and the whole sign-off run with `--record` on that
-build (`runs/07_release.rst`), unless a row names another source.
+Figures come from the build of `make signoff RELEASE=1` in a fresh clone
+of commit `515e645` and its whole sign-off run with the release bars
+(`runs/07_release.rst`), unless a row names another source.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -49,7 +48,7 @@ build (`runs/07_release.rst`), unless a row names another source.
 | power on the sustained workload | no limit | 90.41 mW at TT | sign-off power check |
 | line and branch coverage | at least 90% | 98.64% and 96.70% | sign-off coverage check |
 | mutants caught, all / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutation check |
-| timing views against flat timing | within a few ps | **open**: `re_` input setup through the SS model 8.5 ps tighter than flat; all other rows within 1.4 ps | `make check-views` |
+| timing views against flat timing | within a few ps | SS setup within 1.4 ps, FF hold within 0.5 ps of the flat timing in every port group | `make check-views` |
 
 ## Layout of the repository
 
@@ -62,7 +61,7 @@ build (`runs/07_release.rst`), unless a row names another source.
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, ECO, fill and GDS scripts, and the own layout checks |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configuration, the specification's limits and, while an item is open, the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, verification |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 
@@ -89,8 +88,8 @@ views check), each also run on a bad input where it must fail, and then the
 whole `signoff run signoff/pucch_rx.toml`. `RECORD=1` renews
 `runs/signoff.csv`, and `RELEASE=1` applies the release bars, under which
 nothing may be open (the sign-off command takes the two switches only in
-separate runs). An own check whose miss stands in `signoff/pending` does not
-stop the sign-off run, but `make` fails at the end. A stage is redone when
+separate runs). An own check that fails does not stop the sign-off run, but
+`make` fails at the end. A stage is redone when
 the content of its inputs changes. The build with the own checks takes about
 30 minutes and the sign-off run about 70 on 15 cores; layout runs are pinned
 at four threads, at which they repeat exactly.
@@ -118,24 +117,20 @@ changes for failing bench cases, see the specification's RTL freeze); all
 twelve bench runs, with the worst legal occasion mixes, in Verilator and in
 the four-state simulator; coverage; the mutation check (29 of 30 and 20 of
 20); synthesis, scan, clock trees, routing, fill and GDS at 983.04 MHz; the
-whole sign-off run in both modes at SS, TT and FF with SIGNOFF PASS (28 checks); and the
-own checks: floorplan, equivalence of the placed netlist, scan flush of the
-placed and the final netlist, bump feed points, SLVT share, outline, the
-four-state reset check, bus plan, pin order and the picture by unit. The
-size, the cell limit and the weight unit's hop time left the pending list
-(`runs/06_closure.rst`).
+whole sign-off run in both modes at SS, TT and FF with the release bars,
+SIGNOFF PASS (29 checks); and the own checks: floorplan, equivalence of the
+placed netlist, scan flush of the placed and the final netlist, bump feed
+points, SLVT share, outline, the four-state reset check, bus plan, pin
+order, the picture by unit and the views check. The size, the cell limit and
+the weight unit's hop time left the pending list (`runs/06_closure.rst`),
+and the views check's one miss after it (`runs/07_release.rst`).
 
-Open, so the block is **not signed off** as a whole:
+Open: nothing in the pending list. Weaknesses that stay listed:
 
-* The views check (`make check-views`) misses its 5 ps limit on one row:
-  `re_` input setup through the SS timing model reads 8.5 ps tighter than
-  flat, because the layout tool that writes the models times one SLVT cell
-  7.5 ps slower than the sign-off's timer (`signoff/pending`,
-  `views_port_slack`).
-* No run with the release bars was made for release 1.0; with the row above
-  open it cannot pass.
 * One mutant survives (the combiner's clock enable without its queued-word
   term); the verification document gives the argument.
 * DRC is judged by the kit's deck on 130 of the die's 648 windows, as the
   sign-off draws them, and memory timing and power rest on typical-only
   views, so those figures are estimates.
+* The hold margin (+5.2 ps at FF into a memory's write data), the RE read
+  bus's reach and the other items in `doc/release.rst`.
