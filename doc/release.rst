@@ -46,7 +46,13 @@ Known weaknesses
   621 um of reach and its last segment +71 ps of setup slack at SS, the
   smallest of the four buses.
 * One mutant survives the mutation check: the combiner's clock enable
-  without its queued-word term. No legal input we found reaches it.
+  without its queued-word term. The verification document argues that no
+  input reaches a state in which it differs, with simulations and two
+  property checks on scratch copies of the RTL, one of them for 1-PRB
+  symbols only. No test can catch it if the argument holds.
+* ``combiner.sv`` uses ``weight_limit`` ahead of its declaration. The
+  simulators and the sign-off's reader accept it with a warning, but a
+  strict SystemVerilog reader may not. The RTL is frozen, so it stays.
 * The longest latency found (18,413 cycles, 1,587 below the bound) depends
   on an exact gap in the bench script, so a timing change elsewhere can move
   it off its worst cycle without a check failing.

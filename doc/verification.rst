@@ -443,7 +443,8 @@ Known weaknesses
 ----------------
 
 One mutant of the draw survives. It leaves the result words and LLRs of
-every run unchanged.
+every run unchanged, and we found no stimulus that makes it differ from the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -455,19 +456,39 @@ every run unchanged.
    * - ``combiner.sv``, ``active``
      - the queued-word term removed, so the clock may stop with words in the
        output queue
-     - The clock stops only if the combiner has fetched the last RE of a job,
-       no next job waits, its pipeline has drained and the transform still
-       refuses the queued words. The combiner fetches only while its queue of
-       four words has room, so it reaches the last RE only after the transform
-       has taken all but a few words of the symbol, and the transform refuses
-       input at the start of a symbol (slot still full, or its register file
-       under computation). The wait for pass-2 weights holds the fetches and
-       keeps the combiner busy, and the wait for LLR space of a polar pass 1
-       holds the transform at the start of a symbol. A probe in a scratch copy
-       of the RTL counted the cycles in which the combiner is idle with words
-       queued and the transform not ready: none in the twelve runs and in 80
-       random mixes of mostly small polar occasions under ``llr_ready``
-       stalls.
+     - With the combiner's other terms low, words are queued only in the
+       cycle after the last word of a symbol is pushed, and the gate is still
+       open in that cycle because it stays open one cycle after the unit goes
+       idle. The word leaves in that cycle unless the transform refuses it.
+       The transform refuses input only at the first or second word of a
+       symbol. Its register file is taken by a computation of slot s while
+       slot s+2 loads, and that computation can start only when slot s+2 is
+       freed, in the cycle in which its first word is taken, because the
+       computation of slot s-1 always ends before slot s+1 has been loaded.
+       A symbol has at least 12 words and the combiner pushes at most one
+       word in four cycles (its fetch slot), so at the end of a symbol the
+       queue holds only the last word, and the transform takes it.
+
+The figures behind this argument come from scratch copies of the RTL outside
+the repository, which are not part of any check. A probe counted, in the
+twelve runs and in 300 random mixes of 1 to 8-PRB, 4 to 14-symbol occasions,
+Reed-Muller and polar, with random and periodic stalls of both output ports
+(10.4 million cycles, 5,873 ends of combiner work), no cycle with the
+combiner idle and a word queued past the gate's one-cycle hold. The
+transform refused input in 49,642 cycles at the first word of a symbol and
+in 4,284 at the second, and never later. A property check of the transform
+alone, with a stand-in control that may compute for any length of time and
+with free inputs, pulls and resets, proves the rule of the first or second
+word, and the same check with the first word alone fails with a trace of the
+second-word refusal. With the real control the check did not finish in
+25 minutes. A second check, of the combiner with a model of its ring reader
+and that rule in place of the transform, proves for 1-PRB symbols that no
+word stays queued once the gate's hold has passed, and fails when the hold
+is left out of the property. For larger symbols it did not finish in
+28 minutes, so the general case rests on the argument above and the
+simulations. With the one-cycle hold of the combiner's gate also removed,
+``sizes`` fails at cycle 1,995 with a wrong result word, so the bench does
+see a word left in the queue.
 
 The scan-mode leg of ``reset_sync`` with its pin inverted also survived while
 no run set ``scan_mode``. The scan-mode phase at the end of ``reg_reset`` now

@@ -176,6 +176,7 @@ module pucch_rx_tb;
   int uci_total;
   int llr_total;
   bit loaded = 1'b0;
+  int max_errors = 20;
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -236,7 +237,6 @@ module pucch_rx_tb;
 
   // failures
   int errors = 0;
-  int max_errors = 20;
 
   task automatic fail(input string message);
     errors++;
