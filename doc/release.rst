@@ -71,7 +71,8 @@ Not checked
 * The memories' timing and power come from typical-only views with a 10%
   derate, so every figure through a memory is an estimate.
 * DRC ran on 130 of the die's 648 windows, as the sign-off draws them, and
-  the kit has no LVS deck: the sign-off traces the GDS's metal to the cells'
-  pins.
+  six more draws on the release build found no violation either, so about
+  350 windows were checked in all (``runs/07_release.rst``). The kit has no
+  LVS deck: the sign-off traces the GDS's metal to the cells' pins.
 * Activity for power comes from a run without cell delays, so glitch power
   is left out.

@@ -116,12 +116,23 @@ mutants caught, all / control          29 of 30 / 20 of 20
 bench interval / latency / return      15,974 / 18,410 / 11 cycles
 =====================================  =====================================
 
+DRC on further windows
+----------------------
+
+The sign-off's DRC runs the kit's deck on 130 of the die's 648 windows and
+draws others with ``--seed``. Six more draws on the release build
+(``signoff run signoff/pucch_rx.toml --only drc --seed N``, N = 1 to 6, each
+in a folder of its own, 41 to 49 minutes each) all passed with 0 violations.
+Placed by the extent of their shapes, the seven draws together cover about
+350 distinct windows, a little over half of the die.
+
 What failed or went unchecked
 -----------------------------
 
 * Nothing failed.
 * The sign-off notes say what it estimated: memory timing and power from
   typical views only, no glitch power, 1,571 of 58,314 compare points of the
-  RTL check on random cycles, and DRC on 130 of the die's 648 windows.
+  RTL check on random cycles, and DRC on 130 of the die's 648 windows in
+  the release run (about 350 over the seven draws).
 * The views were held to the layout, but not read into an SoC netlist, and
   no timing at the SoC's top was run.

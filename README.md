@@ -130,7 +130,8 @@ Open: nothing in the pending list. Weaknesses that stay listed:
 * One mutant survives (the combiner's clock enable without its queued-word
   term); the verification document gives the argument.
 * DRC is judged by the kit's deck on 130 of the die's 648 windows, as the
-  sign-off draws them, and memory timing and power rest on typical-only
-  views, so those figures are estimates.
+  sign-off draws them (about 350 over seven draws, all clean), and memory
+  timing and power rest on typical-only views, so those figures are
+  estimates.
 * The hold margin (+5.2 ps at FF into a memory's write data), the RE read
   bus's reach and the other items in `doc/release.rst`.
