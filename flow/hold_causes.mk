@@ -1,0 +1,44 @@
+# Hold buffers of a routed layout by the cause of their hold path, included after flow/backend.mk
+
+HOLD_REPORT_DIR ?= $(LAYOUT_DIR)/reports
+HOLD_STAGE ?= 6_2_final
+ifeq ($(HOLD_STAGE),6_2_final)
+HOLD_SPEF = $(LAYOUT_DIR)/final.spef
+HOLD_NETLIST = $(LAYOUT_DIR)/final.v
+else
+HOLD_SPEF =
+HOLD_NETLIST = $(HOLD_REPORT_DIR)/$(HOLD_STAGE).v
+endif
+HOLD_CASES = tests/cases/hold
+HOLD_CAUSES = python3 flow/hold_causes.py --lef $(LEF_FILES)
+
+.PHONY: hold-causes hold-causes-fails
+
+# The layout is taken as it is. Naming its database as a prerequisite would
+# let make rebuild the stages behind it.
+hold-causes:
+	mkdir -p $(HOLD_REPORT_DIR)
+	STAGE_INPUT=$(LAYOUT_DIR)/$(HOLD_STAGE).odb HOLD_SPEF=$(HOLD_SPEF) HOLD_NETLIST=$(HOLD_NETLIST) HOLD_CSV=$(HOLD_REPORT_DIR)/hold_causes.csv \
+	  /usr/bin/time -f "hold causes %e s %M kB" -o $(HOLD_REPORT_DIR)/hold_causes.time \
+	  $(LAYOUT_RUN) -log $(HOLD_REPORT_DIR)/hold_causes.log flow/hold_causes.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(HOLD_REPORT_DIR)/hold_causes.log; exit 1)
+	@! grep -E "WARNING STA-[0-9]+\] .* not found" $(HOLD_REPORT_DIR)/hold_causes.log
+	$(HOLD_CAUSES) --netlist $(HOLD_NETLIST) --csv $(HOLD_REPORT_DIR)/hold_causes.csv > $(HOLD_REPORT_DIR)/hold_causes.rpt
+	cat $(HOLD_REPORT_DIR)/hold_causes.time $(HOLD_REPORT_DIR)/hold_causes.rpt
+
+# One bad input: the script must exit with 1 and the message given.
+hold_cause_fails = output=$$($(HOLD_CAUSES) --netlist $(HOLD_CASES)/$(1) --csv $(2) 2>&1); status=$$?; \
+  echo "$$output" | tail -1; test $$status -eq 1 && echo "$$output" | grep -q "$(3)"
+
+# The small netlist passes with all its rows, and must be rejected without
+# one buffer's row, with a row of nine fields, with a statement that cannot
+# be read, with two hold buffers in a loop that no chain reaches, and
+# without a CSV.
+hold-causes-fails:
+	output=$$($(HOLD_CAUSES) --netlist $(HOLD_CASES)/tiny.v --csv $(HOLD_CASES)/good.csv) && echo "$$output" | tail -1
+	$(call hold_cause_fails,tiny.v,$(HOLD_CASES)/missing_row.csv,hold buffer hold3 has no row)
+	$(call hold_cause_fails,tiny.v,$(HOLD_CASES)/unparsed.csv,line 3 is not understood)
+	$(call hold_cause_fails,unparsed.v,$(HOLD_CASES)/good.csv,cannot read statement)
+	$(call hold_cause_fails,loop.v,$(HOLD_CASES)/good.csv,3 hold buffers sorted$(comma) but the netlist has 5)
+	$(call hold_cause_fails,tiny.v,$(HOLD_CASES)/absent.csv,absent.csv is missing or empty)
+	@echo "hold cause sorting rejects every bad input as it should"
