@@ -9,7 +9,8 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW = 20
 export CTS_MAX_SLEW = 40
 export CTS_SETUP_MARGIN = 20
-export CTS_HOLD_MARGIN = 0
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_HOLD_MARGIN = 10
 
 # global routing
 export MIN_CLOCK_ROUTING_LAYER = M4
@@ -19,7 +20,7 @@ export PIN_EDGE_KEEPOUT_MASTERS = fakeregfile_128x64
 export CASE_FREE_PORTS = scan_en scan_mode
 export ROUTE_SLEW_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 10
-export ROUTE_HOLD_MARGIN = 0
+export ROUTE_HOLD_MARGIN = 10
 export ROUTE_START_SLACK = -50
 
 # antennas
@@ -39,7 +40,7 @@ PYTHON_EXE ?= python3
 
 BACKEND_INPUTS = flow/open_corners.tcl $(SDC_SHIFT) flow/backend.mk
 
-$(eval $(call layout_stage,4_1_cts,cts.tcl,$(LAYOUT_DIR)/3_5_detail.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,4_1_cts,cts.tcl,$(LAYOUT_DIR)/3_5_detail.odb $(BACKEND_INPUTS) flow/scan_chain.tcl flow/scan_restitch.tcl))
 $(eval $(call layout_stage,5_1_global_route,route_global.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,5_2_antenna,antenna.tcl,$(LAYOUT_DIR)/5_1_global_route.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,5_3_detail_route,route_detail.tcl,$(LAYOUT_DIR)/5_2_antenna.odb $(BACKEND_INPUTS)))

@@ -89,6 +89,62 @@ foreach pair $memory_pins {
     [[$best getMaster] getName] [$best getName]]
 }
 
+# In shift both clock ports carry the tester clock, and every path between
+# the two trees is timed. The reg_clk tree is small and would reach its
+# registers some 270 ps before the clk tree, so a chain of the tree's own
+# buffers at its root delays it to the clk tree's mean arrival at the fast
+# corner, where hold binds. Cells of the tree's kind keep the two in step at
+# the other corners.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT)
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival clk func_fast]
+set register_arrival [mean_clock_arrival reg_clk func_fast]
+puts [format "clock tree: mean arrival at the fast corner, clk %.1f ps, reg_clk %.1f ps" $core_arrival $register_arrival]
+
+set root_net [[$block findBTerm reg_clk] getNet]
+lassign [[[lindex [$root_net getITerms] 0] getInst] getLocation] root_x root_y
+set micron [$block getDbUnitsPerMicron]
+set location [list [expr {double($root_x) / $micron}] [expr {double($root_y) / $micron}]]
+set delay_cells {}
+set stage_delay 10.0
+for {set round 0} {$round < 4} {incr round} {
+  set missing [expr {$core_arrival - $register_arrival}]
+  set count [expr {int(round($missing / $stage_delay))}]
+  if {$count == 0} {
+    break
+  }
+  if {$count > 0} {
+    for {set i 0} {$i < $count} {incr i} {
+      set cell [insert_buffer -net [$root_net getName] -buffer_cell $::env(CTS_DELAY_BUFFER) -location $location \
+        -buffer_name reg_clk_delay -net_name reg_clk_delayed]
+      lappend delay_cells $cell
+    }
+  } else {
+    # An empty list would strip every buffer of the design.
+    set count [expr {min(-$count, [llength $delay_cells])}]
+    if {$count == 0} {
+      break
+    }
+    remove_buffers {*}[lmap cell [lrange $delay_cells end-[expr {$count - 1}] end] {get_full_name $cell}]
+    set delay_cells [lrange $delay_cells 0 end-$count]
+  }
+  estimate_parasitics -placement
+  set before $register_arrival
+  set register_arrival [mean_clock_arrival reg_clk func_fast]
+  if {[llength $delay_cells] > 0 && $register_arrival != $before} {
+    set stage_delay [expr {max(2.0, abs(($register_arrival - $before) / double($count)))}]
+  }
+  puts [format "clock tree: reg_clk delayed by %d cells, %.1f ps at the fast corner" [llength $delay_cells] $register_arrival]
+}
+foreach inst [$block getInsts] {
+  if {[string match reg_clk_delay* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    $inst setDoNotTouch 1
+  }
+}
+
 # A clock gate whose few registers got no tree of their own is timed with
 # an unbuffered clock, which sign-off refuses, so it gets one buffer.
 foreach inst [$block getInsts] {
@@ -109,6 +165,8 @@ foreach inst [$block getInsts] {
     puts "clock tree: [$inst getName] had no tree, one buffer added"
   }
 }
+
+source $::env(FLOW_DIR)/scan_restitch.tcl
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again.

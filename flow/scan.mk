@@ -53,7 +53,8 @@ scan-flush: $(SCAN_TABLE) $(SCAN_MODELS)
 
 # Chain 3 is cut halfway in one copy of the netlist and has an inverter
 # added there in another. The flush with the intact table must fail on
-# both, and the chain check must reject the cut.
+# both, and the chain check must reject the cut, and a chain whose first
+# lockup latch is bypassed.
 SCAN_FAULT_DIR = $(SCAN_DIR)/fault
 
 scan-flush-fails: $(SCAN_TABLE) $(SCAN_MODELS)
@@ -67,4 +68,8 @@ scan-flush-fails: $(SCAN_TABLE) $(SCAN_MODELS)
 	$(SCAN_CHECK) $(SCAN_FAULT_DIR)/cut.v > $(SCAN_FAULT_DIR)/cut_chains.log; test $$? -eq 1
 	grep "FAULT" $(SCAN_FAULT_DIR)/cut_chains.log
 	grep -q "scan input not connected" $(SCAN_FAULT_DIR)/cut_chains.log
+	$(SCAN_CHECK) $(SCAN_NETLIST) --fault unlatch --fault-out $(SCAN_FAULT_DIR)/unlatch.v
+	$(SCAN_CHECK) $(SCAN_FAULT_DIR)/unlatch.v > $(SCAN_FAULT_DIR)/unlatch_chains.log; test $$? -eq 1
+	grep "FAULT" $(SCAN_FAULT_DIR)/unlatch_chains.log
+	grep -q "without a lockup latch" $(SCAN_FAULT_DIR)/unlatch_chains.log
 	@echo "the flush and the chain check reject the broken chains as they should"

@@ -182,6 +182,22 @@ def clock_root(design, net):
     return None
 
 
+def clock_branch(design, net):
+    """Clock gate or clock port that a clock net comes from, through buffers."""
+    for _ in range(64):
+        driver = design.drivers.get(net)
+        if driver is None:
+            return None
+        cell, pin = driver
+        if cell == "port" or CLOCK_GATE.match(design.master(cell)):
+            return pin if cell == "port" else cell
+        if BUFFER.match(design.master(cell)) or INVERTER.match(design.master(cell)):
+            net = design.net(cell, "A")
+        else:
+            return None
+    return None
+
+
 def trace(design, chains):
     """Chains from the scan inputs to the scan outputs, and the faults found."""
     faults = []
@@ -273,17 +289,18 @@ def trace(design, chains):
 
 
 def check_clocks(design, found):
-    """Faults where a chain changes clock tree without a lockup latch, or SE is not scan_en."""
+    """Faults where a chain changes clock tree or clock-gate branch without a lockup latch, or SE is not scan_en."""
     faults = []
     for chain, order, _, lockups in found:
         latched = {index for index, _ in lockups}
         roots = [clock_root(design, design.net(flop, "CLK")) for flop in order]
+        branches = [clock_branch(design, design.net(flop, "CLK")) for flop in order]
         for index in range(1, len(order)):
-            if roots[index] != roots[index - 1] and index not in latched:
-                faults.append(f"chain {chain}: {order[index - 1]} ({roots[index - 1]}) feeds "
-                              f"{order[index]} ({roots[index]}) without a lockup latch")
+            if (roots[index] != roots[index - 1] or branches[index] != branches[index - 1]) and index not in latched:
+                faults.append(f"chain {chain}: {order[index - 1]} ({roots[index - 1]}, {branches[index - 1]}) feeds "
+                              f"{order[index]} ({roots[index]}, {branches[index]}) without a lockup latch")
         for index, latch in lockups:
-            if clock_root(design, design.net(latch, "CLK")) != roots[index - 1]:
+            if clock_branch(design, design.net(latch, "CLK")) != branches[index - 1]:
                 faults.append(f"chain {chain}: lockup latch {latch} is not on the launching flop's clock")
         for flop in order:
             driver, inversions = source(design, design.net(flop, "SE") or "")
@@ -291,6 +308,25 @@ def check_clocks(design, found):
                 faults.append(f"chain {chain}: scan enable of {flop} does not come from scan_en")
                 break
     return faults
+
+
+def bypass_lockup(design, path, output, found):
+    """Copy of a Verilog netlist whose first lockup latch is bypassed, so that the chain changes branch directly."""
+    for chain, order, _, lockups in found:
+        if lockups:
+            index, latch = lockups[0]
+            break
+    else:
+        sys.exit("scan: no lockup latch to bypass")
+    victim = order[index]
+    text = open(path).read()
+    at = re.search(r"^\s*\S+\s+\\?" + re.escape(latch) + r"\s*\(", text, re.M).start()
+    data = re.search(r"\.D\(([^()]*?)\)", text[at:text.index(";", at)]).group(1)
+    start = re.search(r"^\s*\S+\s+\\?" + re.escape(victim) + r"\s*\(", text, re.M).start()
+    end = text.index(";", start)
+    statement = re.sub(r"\.SI\(([^()]*?)\)", lambda _: f".SI({data})", text[start:end])
+    open(output, "w").write(text[:start] + statement + text[end:])
+    print(f"scan: lockup latch {latch} bypassed in chain {chain} before flop {index + 1}, {victim}")
 
 
 def break_chain(path, output, found, chain, fault):
@@ -321,9 +357,9 @@ def main():
     parser.add_argument("layout", help="stitched netlist (.v) or DEF (.def)")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--balance", type=float, default=1.0, help="percent")
+    parser.add_argument("--balance", type=int, default=1, help="flops")
     parser.add_argument("--out", help="folder for the chain files")
-    parser.add_argument("--fault", choices=["cut", "invert"])
+    parser.add_argument("--fault", choices=["cut", "invert", "unlatch"])
     parser.add_argument("--fault-chain", type=int, default=3)
     parser.add_argument("--fault-out")
     arguments = parser.parse_args()
@@ -340,13 +376,15 @@ def main():
     faults += check_clocks(design, found)
     lengths = [len(order) for _, order, _, _ in found]
     if len(found) == arguments.chains:
-        spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths)
-        if spread > arguments.balance:
-            faults.append(f"chains unbalanced by {spread:.2f}%: {min(lengths)} to {max(lengths)} flops")
+        if max(lengths) - min(lengths) > arguments.balance:
+            faults.append(f"chains unbalanced: {min(lengths)} to {max(lengths)} flops")
 
     if arguments.fault:
         if not arguments.layout.endswith(".v"):
             sys.exit("scan: faults are written into a Verilog netlist only")
+        if arguments.fault == "unlatch":
+            bypass_lockup(design, arguments.layout, arguments.fault_out, found)
+            return
         if len(found) <= arguments.fault_chain:
             sys.exit("scan: no chain to break")
         break_chain(arguments.layout, arguments.fault_out, found, arguments.fault_chain, arguments.fault)
