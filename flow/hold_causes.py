@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--csv", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limit", type=int, help="most hold buffers the layout may have")
     arguments = parser.parse_args()
     for path in [arguments.netlist, arguments.csv] + arguments.lef:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -239,6 +240,8 @@ def main():
     if total != len(holds):
         fail(f"{total} hold buffers sorted, but the netlist has {len(holds)}")
     print(f"\nhold_causes: {total} hold buffers in {len(chains)} chains, every one sorted")
+    if arguments.limit is not None and total > arguments.limit:
+        fail(f"{total} hold buffers, over the limit of {arguments.limit}")
 
 
 if __name__ == "__main__":
