@@ -121,10 +121,34 @@ proc remove_unused {cell} {
 # the constant that the RTL ties it to.
 proc drive_output {chain net} {
   set block [ord::get_db_block]
-  set buffer [$block findInst scan_out_buffer_$chain]
-  if {$buffer ne "NULL"} {
-    [$buffer findITerm A] connect $net
-    return $buffer
+
+  # Once stitched, timing repair may have given the old output buffer
+  # functional loads of the old last flop. The port's own buffers are cut
+  # off where their path meets such a shared net and join the new end, so
+  # that the old flop keeps every load it had.
+  if {[$block findInst scan_out_buffer_$chain] ne "NULL"} {
+    set current [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    while {1} {
+      set cell [[$current getFirstOutput] getInst]
+      if {![string match BUF* [[$cell getMaster] getName]]} {
+        error "scan: scan_out\[$chain\] is driven by [$cell getName], not by a buffer"
+      }
+      set input [$cell findITerm A]
+      set upstream [$input getNet]
+      set loads 0
+      foreach iterm [$upstream getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      set driver [$upstream getFirstOutput]
+      if {$loads > 1 || [llength [$upstream getBTerms]] || $driver eq "NULL"
+          || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set current $upstream
+    }
+    $input disconnect
+    $input connect $net
+    return ""
   }
   set port_net [port_net "scan_out\[$chain\]"]
   set driver [$port_net getFirstOutput]
@@ -201,8 +225,10 @@ proc stitch_chains {sequence heads} {
       set previous_branch $branch
     }
     set buffer [drive_output $chain $net]
-    $buffer setLocation {*}[$previous getLocation]
-    $buffer setPlacementStatus PLACED
+    if {$buffer ne ""} {
+      $buffer setLocation {*}[$previous getLocation]
+      $buffer setPlacementStatus PLACED
+    }
     puts [format "scan: chain %d, %d flops, from %s to %s" $chain [llength $flops] \
       [[lindex $flops 0 0] getName] [$previous getName]]
   }

@@ -67,17 +67,13 @@ proc net_name {net} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
-# Old chains off: scan inputs, lockup latches and scan output buffers come
-# loose, and the buffers and inverters that served only them go.
+# Old chains off: scan inputs and lockup latches come loose, and the buffers
+# and inverters that served only them go.
 set loose {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     set iterm [$inst findITerm SI]
-    lappend loose [net_name [$iterm getNet]]
-    $iterm disconnect
-  } elseif {[string match scan_out_buffer_* [$inst getName]]} {
-    set iterm [$inst findITerm A]
     lappend loose [net_name [$iterm getNet]]
     $iterm disconnect
   } elseif {[string match scan_lockup_* [$inst getName]]} {
