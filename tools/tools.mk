@@ -27,22 +27,29 @@ SYNTH_RUN = $(SYNTHESIS) $(SYNTH_SCRIPT)
 SYNTH_CHECK = ! grep "FLOW-042" $(SYNTH_DIR)/synth.log
 SYNTH_FIGURES = grep -h "FLOW-040" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/reports/slack.rpt $(SYNTH_DIR)/reports/area.rpt
 
-# Equivalence of the placed netlist with the RTL that synthesis read, from
+# Equivalence of the placed or final netlist with the RTL that synthesis read, from
 # reset, with scan held off and the scan outputs taken out of both. Where the
 # reference has unknown or undriven bits, any value of them may pass. The
 # checker refuses links in its path and inputs in its own folder, so it runs
 # in the real folder with its inputs below.
 EQUIVALENCE_WALL ?= 1800
 EQUIVALENCE_THREADS ?= 6
+EQUIVALENCE_NETLIST ?= $(LAYOUT_DIR)/3_5_detail.v
+EQUIVALENCE_DIR ?= $(LAYOUT_DIR)/equivalence
+
+# The final netlist gets the same check, since the chains are stitched
+# again after the tree is built.
+equivalence-final: final
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(LAYOUT_DIR)/final.v EQUIVALENCE_DIR=$(LAYOUT_DIR)/equivalence_final
 
 equivalence: place
-	rm -rf $(LAYOUT_DIR)/equivalence
-	mkdir -p $(LAYOUT_DIR)/equivalence/in
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
-	  --findings $(LAYOUT_DIR)/equivalence/in/findings.txt -o $(LAYOUT_DIR)/equivalence/in/ref.v $(SYNTH_RTL) \
-	  > $(LAYOUT_DIR)/equivalence/ref.log 2>&1
-	python3 tools/scan_outputs.py $(LAYOUT_DIR)/3_5_detail.v $(LAYOUT_DIR)/equivalence/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(LAYOUT_DIR)/equivalence/in/stages
+	  --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(SYNTH_RTL) \
+	  > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 tools/scan_outputs.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -50,7 +57,7 @@ equivalence: place
 	  echo "verilog_design2_top: $(DESIGN_NAME)"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(LIB_FILES)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(LAYOUT_DIR)/equivalence/in/findings.txt && echo dont_care || echo free)"; \
+	  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/in/findings.txt && echo dont_care || echo free)"; \
 	  echo "reset: {rst_n: 0, reg_rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  echo "coarse_cells: true"; \
@@ -60,8 +67,8 @@ equivalence: place
 	  echo "constants: {scan_en: 0}"; \
 	  echo "report_json: report.json"; \
 	  echo "threads: $(EQUIVALENCE_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIVALENCE_WALL)" ) > $(LAYOUT_DIR)/equivalence/job.yaml
-	cd $$(realpath $(LAYOUT_DIR)/equivalence) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  echo "budget_wall_s: $(EQUIVALENCE_WALL)" ) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep Verdict run.log; exit $$status
 
 # Settings of the layout tool for writing the hand-off timing models
