@@ -391,6 +391,13 @@ path's input registers beside the forward transform (x 244 to 259 um), so
 the return leg has 135 um of reach, and the residual path gets its ring
 samples over the RE read bus instead.
 
+The layout of release 1.1 (commit 8a2ad4d) changed the buses little. The RE
+read bus's farthest bit has 719 um of reach (145, 719 and 202 um by
+segment), its worst setup slack at SS is +145 ps, and its 2,857 nets carry
+555 repeaters, fewer hold buffers among them. The other three buses keep
+their reach within 5 um of the table, with setup slack at SS of +225 ps
+(weight), +255 ps (LLR) and +225 ps (return).
+
 Timing budgets
 --------------
 
@@ -405,6 +412,13 @@ from the mean clock arrival at the registers. An input with a 410 ps budget
 leaves about 570 ps for its pad buffer, wire and first register; an output with
 460 or 510 ps leaves 500 ps or more from the clock to the pin. Every port is
 registered, so these paths hold one buffer and one wire each.
+
+Hold is closed with a reserve of 10 ps at FF in both modes, on top of the
+8 ps hold uncertainty. The SoC times the block flat, with its own extraction
+and the slews of the neighbouring logic, and such timing reads hold inside a
+block a few ps worse than the block alone, so the block keeps that reserve for
+integration. Setup at SS keeps at least 30 ps. Both stand as sign-off goals
+from release 1.1 on.
 
 The register port runs at 245.76 MHz with 1.6 ns on each side. Its crossing
 into ``clk`` uses two-flop synchronizers on the request and acknowledge levels,
@@ -434,9 +448,20 @@ that the synchronous reset reaches every flop. The ingest, ring, sequencer,
 register file and the east stages run on the free clock.
 
 The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1). Full
-scan uses eight balanced chains, stitched by location after global placement,
-with a lockup latch where a chain passes from the ``reg_clk`` tree to the
-``clk`` tree.
+scan uses eight chains that differ by one flop at most. They are stitched
+after global placement by clock-gate branch, and again once the clock tree is
+built, leaf net by leaf net in the tree's own order, so that two neighbours in
+a chain share as much of the tree as they can. A lockup latch on the
+launching flop's clock stands wherever a chain passes to another tree or
+clock-gate branch, and the ``reg_clk`` flops sit inside a chain, never at its
+ends, because in ``func`` the chain ends are timed against the ``clk``
+budgets of the scan ports.
+
+In ``shift`` both clock ports carry the tester's clock and every path
+between the two trees is timed. The ``reg_clk`` tree clocks only 129
+registers and would reach them about 270 ps before the ``clk`` tree, so a
+chain of the tree's own buffers at its root delays it to the ``clk`` tree's
+mean arrival at FF, as the tree stage estimates it.
 
 The block is one flat level, so its sign-off timing is the flat timing.
 

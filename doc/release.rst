@@ -1,5 +1,47 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``pucch_rx`` is commit 8a2ad4d (RTL of 040b335, unchanged).
+It has the same ports, outline, pins and function as release 1.0, with the
+layout reworked for hold. The scan chains now follow the clock tree, the
+``reg_clk`` tree is delayed to the ``clk`` tree's arrival so that the two
+agree in scan shift, and hold is closed with a 10 ps reserve at FF in both
+modes for the SoC's flat timing. The hold buffers fell from 5,270 to 2,387
+(``runs/08_release_1_1.rst``).
+
+The hand-off files are those of release 1.0 below, built by ``make
+handoff`` from commit 8a2ad4d. Release 1.0 stays buildable from its own
+commit, 515e645.
+
+What changed for integration:
+
+* The ``reg_clk`` insertion delay is now 413, 305 and 241 ps at SS, TT and
+  FF (75, 55 and 44 ps in release 1.0), and the ``clk`` insertion delay is
+  330, 250 and 206 ps (347, 265 and 218 ps). The integration notes give
+  what the SoC's clocking must do with them.
+* Hold at FF is at least +12.2 ps in both modes, on top of the 8 ps
+  uncertainty (+5.2 ps in release 1.0), and setup at SS is +42.4 ps
+  (+43.7 ps).
+* The scan chains keep their ports and lengths (2,329 or 2,330 flops) but
+  not their order, so test patterns made for release 1.0 don't apply.
+
+Known weaknesses of release 1.1, beside those of release 1.0 that still
+hold (the surviving mutant, ``weight_limit``, the latency cases, the timing
+models' joint switching, typical-only memory views):
+
+* ``reg_clk`` arrives 35 ps after ``clk`` at FF and 83 ps after it at SS,
+  because its delay chain is fitted to the tree stage's estimate of the
+  ``clk`` tree. The shift port skew is 83 ps at SS.
+* The RE read bus's farthest bit has 719 um of reach and +145 ps of setup
+  slack at SS, the smallest of the four buses.
+* 1,011 hold buffers sit on input ports and 890 on memory pins. Both
+  follow from the port budgets and the memory views.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``pucch_rx`` is commit 515e645 (RTL of 040b335). It is
 handed to chip integration with the files below, built by ``make handoff``
@@ -11,7 +53,7 @@ SIGNOFF PASS with 29 checks, the comparison with the record included
 is signed off.
 
 Hand-off
---------
+~~~~~~~~
 
 =============================  ==================================================
 file                           contents
@@ -34,7 +76,7 @@ outline, pins, supply straps, clock insertion delays and the rules for the
 SoC around the block.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * Hold at FF is +5.2 ps at its worst, into the channel-estimate memory's
   write data, on a path that rests on the memory's typical-only view.
@@ -60,7 +102,7 @@ Known weaknesses
   stated at one lane, and the block is built at one.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * The record of figures (``runs/signoff.csv``) comes from the whole run
   with ``--record`` on the build of 1ff4cd3, whose final DEF and SPEF equal

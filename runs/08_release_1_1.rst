@@ -1,0 +1,117 @@
+Release 1.1: hold buffers removed at their causes, with a hold reserve
+======================================================================
+
+Release 1.0 (515e645) carried 5,270 hold buffers, 4.4% of its cells, and
+kept only +5.2 ps of hold at FF. Release 1.1 takes out the causes of most of
+them and closes hold with a 10 ps reserve in both modes. The RTL is
+unchanged (040b335), and the bench files are as locked.
+
+``make hold-causes`` (commit c9413fc) times each chain of hold buffers at
+the fast corner in both modes and sorts it by the cause of its worst path.
+On the 1.0 layout it showed three causes that are the layout's own:
+
+* Scan stitches (2,707 buffers). The chains ran in bands across the die and
+  joined flops of different clock-gate branches or leaves of the tree. Their
+  clocks arrive together (about 1 ps of mean skew), but the 5% derate on the
+  part of the tree that two neighbours don't share counts against the short
+  path from QN to SI.
+* The two trees in shift (647 buffers, and 407 more on the ``reg_`` outputs).
+  Both clock ports carry the tester's clock, and the ``reg_clk`` tree
+  reached its 129 registers at 75 ps against 347 ps for the ``clk`` tree at
+  SS.
+* The hold margin of the repair, which was 0.
+
+Changes
+-------
+
+Commit 2edc5df stitches the chains after global placement by clock-gate
+branch, and again once the tree is built, leaf net by leaf net in the
+tree's order, with a lockup latch at each change of tree or branch (14
+latches, chains of 2,329 or 2,330 flops). A chain of 14 BUFx4 cells at the
+``reg_clk`` root delays that tree to the ``clk`` tree's mean arrival at FF,
+as the tree stage estimates it. Hold repair at the tree and global-route
+stages keeps a 10 ps margin. Commit 998c8b4 sets the release goals
+(``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns`` at least 0.010,
+``setup_slack_func_SS_ns`` at least 0.030) and has ``make hold-causes`` fail
+above 2,600 buffers.
+
+The first try of the new order grouped each branch in placement order but
+left the tree out. It removed the buffers on stitches across branches and
+left 216 within a branch (2,505 in all at global route). Stitching along the
+tree's leaves took those to 0 (2,381, and 2,387 after the fix below). The first try of the chain also put
+the ``reg_clk`` flops at the head of a chain, where ``scan_in[0]`` into a
+``reg_clk`` flop left 2.6 ps of setup at global route in ``func``. They now
+sit inside a chain.
+
+Runs
+----
+
+The first ``make signoff RECORD=1``, in a fresh clone of 998c8b4, passed
+every own check and then failed three sign-off checks. The rtl and equiv
+checks found four registers of the final netlist whose next state differs
+from the RTL (``u_est.job_q[25]``, ``u_ring.rq_row[5]`` to ``[7]``), and the
+gate-level bench failed on every test with wrong UCI and LLR words::
+
+    FAIL  gatesim      12 of 24 items passed, 1027 s
+    FAIL  equiv        5 of 6 items passed, 1553 s
+            fail registers: 4 of 18653 registers' next states differ from the synthesised netlist: u_est.job_q[25], u_ring.rq_row[5], u_ring.rq_row[6], u_ring.rq_row[7]
+    FAIL  rtl          5 of 6 items passed, 2282 s
+
+Timing repair after placement had given the scan output buffer of chain 0,
+driven by the chain's last flop ``u_est.job_q[25]``, functional loads of
+that flop, and the stitch along the tree moved the buffer's input to the
+new chain end. The own equivalence check had passed, because it proves the
+placed netlist, which is stitched before the tree. Commit 91d7e58 leaves
+such a buffer in place and cuts the port's own buffers off where their
+path meets a shared net, and commit 8a2ad4d has ``make signoff`` prove the
+final netlist as well (``make equivalence-final``). On the faulty final
+netlist that check found no proof within its 30-minute budget (INCONCLUSIVE,
+exit 2), which fails it, and on the mended one it gives EQUIVALENT.
+The run was stopped there, and its figures are not used.
+
+``make signoff RECORD=1`` in a fresh clone of 8a2ad4d with an empty build
+folder then rebuilt every stage, passed every own check, the equivalence of the final
+netlist among them, and started the whole sign-off run with ``--record``.
+Its result is added here when it has ended.
+
+Hold buffers by cause (``make hold-causes`` on each final layout):
+
+=============================  =======  =======
+cause                          1.0      1.1
+=============================  =======  =======
+scan stitch across branches    2,545    0
+scan stitch, same branch       162      0
+memory pins                    732      890
+tree-to-tree skew in shift     647      122
+reset paths                    5        12
+input ports                    477      1,011
+other                          702      352
+total                          5,270    2,387
+=============================  =======  =======
+
+The ``reg_`` outputs, under "other" in 1.0 (407 buffers), need none now.
+The buffers at input ports and memory pins grew. Of the 1,011 at input
+ports, 607 are on ``re_data`` and 116 on ``desc_data`` in ``func``, whose
+budgets count from the mean clock arrival with the derate on both sides, so
+each takes about 45 ps of delay with the new margin. Another 249 are on the
+``reg_`` inputs in shift: in 1.0 the ``reg_clk`` registers took their clock
+about 170 ps before the tester clock's mean arrival and met hold unaided,
+and they now take it 35 ps after. The memories' write data need the views'
+own hold time. These are set by the constraints, the memory views and the
+shift balance, so they stay.
+
+What stays open or was not checked
+----------------------------------
+
+* The ``reg_clk`` chain is fitted to the tree stage's estimate of the
+  ``clk`` tree, which reads about 40 ps slower at FF than the extracted
+  tree. ``reg_clk`` therefore arrives 35 ps after ``clk`` at FF and 83 ps
+  after it at SS, and the 130 buffers on paths from ``clk`` to ``reg_clk``
+  in shift come from that, and part of the 249 on the ``reg_`` inputs. A
+  second fit at global route was written and run once: the router's
+  estimate still read the ``clk`` tree 18 ps slow at FF (224 ps against the
+  extracted 206 ps), and the layout tool refused to remove the chain's cell
+  next to the port, so nothing changed, and the script was left out of this
+  release.
+* Memory timing and power rest on typical-only views with a 10% derate.
+* DRC is judged on the windows that the sign-off command draws.

@@ -10,7 +10,7 @@ block, and polar payloads leave as LLRs for the chip's shared polar decoder.
 
 ![final layout, cells coloured by unit](runs/units.png)
 
-The picture shows the routed layout of release 1.0 with the chip's grid left
+The picture shows the routed layout of release 1.1 with the chip's grid left
 out: the north row of ring, channel-estimate and weight memories, the
 register files and LLR memories in the south-east, the cells coloured by
 unit, and the RE read bus (black) and return bus (magenta) on top
@@ -20,7 +20,17 @@ unit, and the RE read bus (black) and return bus (magenta) on top
 `doc/release.rst`. `make signoff RELEASE=1` in a fresh clone of that commit
 rebuilt every stage, passed every own check, and the whole sign-off with the
 release bars gave **SIGNOFF PASS** (29 checks, `runs/07_release.rst`).
-Nothing stands in the pending list: the block is **signed off**.
+
+**Release 1.1 is commit `8a2ad4d`**, the same RTL with the layout reworked
+for hold (`runs/08_release_1_1.rst`): scan chains stitched along the clock
+tree, the `reg_clk` tree delayed to the `clk` tree's arrival for scan shift,
+and hold closed with a 10 ps reserve at FF in both modes. The hold buffers
+fell from 5,270 to 2,387. Its record run, `make signoff RECORD=1` in a fresh
+clone of that commit, passed every own check, and its whole sign-off run was
+still going when this was written (lock, size, structure, bench, design,
+crossings, coverage, mutants, equiv, grid, lvs, placement and the gate-level
+bench had passed). The targets table below is release 1.0's until that run
+has ended.
 
 ## Targets and results
 
