@@ -10,7 +10,11 @@ layout reworked for hold. The scan chains now follow the clock tree, the
 ``reg_clk`` tree is delayed to the ``clk`` tree's arrival so that the two
 agree in scan shift, and hold is closed with a 10 ps reserve at FF in both
 modes for the SoC's flat timing. The hold buffers fell from 5,270 to 2,387
-(``runs/08_release_1_1.rst``).
+(``runs/08_release_1_1.rst``). ``make signoff RECORD=1`` in a fresh clone of
+8a2ad4d rebuilt every stage, passed every own check and gave SIGNOFF PASS
+(28 checks, the new goals among them). The separate run with the release
+bars had not ended at the close of the session that made this release, so
+it stands open.
 
 The hand-off files are those of release 1.0 below, built by ``make
 handoff`` from commit 8a2ad4d. Release 1.0 stays buildable from its own
@@ -18,9 +22,9 @@ commit, 515e645.
 
 What changed for integration:
 
-* The ``reg_clk`` insertion delay is now 413, 305 and 241 ps at SS, TT and
+* The ``reg_clk`` insertion delay is now 414, 306 and 242 ps at SS, TT and
   FF (75, 55 and 44 ps in release 1.0), and the ``clk`` insertion delay is
-  330, 250 and 206 ps (347, 265 and 218 ps). The integration notes give
+  329, 250 and 205 ps (347, 265 and 218 ps). The integration notes give
   what the SoC's clocking must do with them.
 * Hold at FF is at least +12.2 ps in both modes, on top of the 8 ps
   uncertainty (+5.2 ps in release 1.0), and setup at SS is +42.4 ps
@@ -32,9 +36,11 @@ Known weaknesses of release 1.1, beside those of release 1.0 that still
 hold (the surviving mutant, ``weight_limit``, the latency cases, the timing
 models' joint switching, typical-only memory views):
 
-* ``reg_clk`` arrives 35 ps after ``clk`` at FF and 83 ps after it at SS,
+* ``reg_clk`` arrives 37 ps after ``clk`` at FF and 85 ps after it at SS,
   because its delay chain is fitted to the tree stage's estimate of the
-  ``clk`` tree. The shift port skew is 83 ps at SS.
+  ``clk`` tree. The shift port skew is 85 ps at SS.
+* The SLVT share is 9.1% (5.5% in release 1.0), well under the
+  specification's 25% but not held at 1.0's figure.
 * The RE read bus's farthest bit has 719 um of reach and +145 ps of setup
   slack at SS, the smallest of the four buses.
 * 1,011 hold buffers sit on input ports and 890 on memory pins. Both

@@ -38,7 +38,8 @@ above 2,600 buffers.
 The first try of the new order grouped each branch in placement order but
 left the tree out. It removed the buffers on stitches across branches and
 left 216 within a branch (2,505 in all at global route). Stitching along the
-tree's leaves took those to 0 (2,381, and 2,387 after the fix below). The first try of the chain also put
+tree's leaves took those to 0 (2,381, and 2,387 after the fix below).
+The first try of the chain also put
 the ``reg_clk`` flops at the head of a chain, where ``scan_in[0]`` into a
 ``reg_clk`` flop left 2.6 ps of setup at global route in ``func``. They now
 sit inside a chain.
@@ -71,8 +72,86 @@ The run was stopped there, and its figures are not used.
 
 ``make signoff RECORD=1`` in a fresh clone of 8a2ad4d with an empty build
 folder then rebuilt every stage, passed every own check, the equivalence of the final
-netlist among them, and started the whole sign-off run with ``--record``.
-Its result is added here when it has ended.
+netlist among them, and the whole sign-off run with ``--record`` gave
+SIGNOFF PASS with 28 checks, the three new goals among them (about 25
+minutes for the build and own checks, 71 for the sign-off run). It wrote
+``runs/signoff.csv``. Its final DEF equals that of the layout run of
+8a2ad4d in a scratch folder, whose slack check gave the same figures.
+
+The separate run with the release bars (``signoff run signoff/pucch_rx.toml
+--release`` in the same clone, after the record run) was started at the
+end of this session and had not ended when this was written, so release
+1.1 has the record run's SIGNOFF PASS but not yet the release run's.
+
+==========================================  ====================  ====================
+figure (sign-off run unless named)          1.0 (515e645)         1.1 (8a2ad4d)
+==========================================  ====================  ====================
+hold buffers (``make hold-causes``)         5,270                 2,387
+worst hold at FF, ``func`` / ``shift``      +5.2 / +5.2 ps        +13.1 / +12.2 ps
+worst hold at TT, ``func`` / ``shift``      +12.9 / +11.6 ps      +22.8 / +20.7 ps
+setup at SS, ``func``                       +43.7 ps              +42.4 ps
+setup at SS, ``shift``                      +3,466 ps             +3,437 ps
+cells synthesized                           108,707               108,707
+cells placed                                120,400               117,863
+cell area                                   17,596 um2            17,364 um2
+SLVT share (``make layout-figures``)        5.5%                  9.1%
+power at TT, sustained workload             90.41 mW              90.03 mW
+  memories                                  63.43 mW              63.43 mW
+  clock tree                                6.49 mW               6.24 mW
+  registers                                 13.39 mW              13.27 mW
+  combinational                             7.10 mW               7.10 mW
+  leakage (in the above)                    2.16 mW               2.19 mW
+``clk`` insertion, SS / TT / FF             347 / 265 / 218 ps    329 / 250 / 205 ps
+``reg_clk`` insertion, SS / TT / FF         75 / 55 / 44 ps       414 / 306 / 242 ps
+shift port skew (SS)                        272 ps                85 ps
+clock skew over all registers               289 ps                165 ps
+routed wire length                          917,088 um            849,626 um
+vias                                        1,199,839             1,159,071
+static drop, VDD / VSS                      1.87% / 1.63%         1.87% / 1.63%
+DRC in the drawn windows                    0                     0
+scan lockup latches                         1                     14
+views check, SS setup / FF hold             1.4 / 0.5 ps          0.9 / 0.3 ps
+bench interval / latency / return           15,974 / 18,410 / 11  15,974 / 18,410 / 11
+coverage, lines / branches                  98.64% / 96.70%       98.64% / 96.70%
+mutants, all / control                      29 of 30 / 20 of 20   29 of 30 / 20 of 20
+==========================================  ====================  ====================
+
+The die, outline, port budgets (every port group within its budget in the
+clocks and slack checks) and the static drop hold. The memories' power is
+unchanged, and the clock tree's fell by 0.25 mW with the shorter chains and
+fewer hold buffers. Setup at SS is 1.3 ps below release 1.0 and 12.4 ps
+above the new floor.
+
+The SLVT share rose from 5.5% to 9.1%, so the target that every figure of
+1.0 holds is missed there. Its share of 117,863 cells means about 10,700
+SLVT cells against 6,600. The count grew in the global-route stage, whose
+setup repair swaps the threshold voltage of about 25,000 cells in both
+releases, and where release 1.0 also added 2,600 RVT hold buffers. It stays
+far below the specification's 25%, and the cause inside that repair was not
+traced in this session.
+
+Excerpt of the sign-off run's log::
+
+    PASS  equiv        6 of 6 items passed, 751 s
+    PASS  gatesim      24 of 24 items passed, 1253 s
+    PASS  slack        45 of 45 items passed, 1913 s
+    PASS  power        4 of 4 items passed, 1969 s
+    PASS  ir           2 of 2 items passed, 2416 s
+    PASS  rtl          7 of 7 items passed, 2440 s
+    PASS  clocks       13 of 13 items passed, 3535 s
+    PASS  routing      5 of 5 items passed, 4248 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... cell_area_um2=17364 wire_length_um=8.4963e+05 power_mw=90.029 period_ns=1.0172 setup_slack_ns=0.042356 hold_slack_ns=0.012171
+    SIGNOFF PASS pucch_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Goals of the same run::
+
+    goals hold_slack_func_FF_ns | 0.013139 (at least 0.01)
+    goals hold_slack_shift_FF_ns | 0.012171 (at least 0.01)
+    goals setup_slack_func_SS_ns | 0.042356 (at least 0.03)
+
+The layout picture is ``runs/units_large.png`` (``runs/units.png`` in the
+README).
 
 Hold buffers by cause (``make hold-causes`` on each final layout):
 
@@ -105,13 +184,15 @@ What stays open or was not checked
 
 * The ``reg_clk`` chain is fitted to the tree stage's estimate of the
   ``clk`` tree, which reads about 40 ps slower at FF than the extracted
-  tree. ``reg_clk`` therefore arrives 35 ps after ``clk`` at FF and 83 ps
-  after it at SS, and the 130 buffers on paths from ``clk`` to ``reg_clk``
+  tree. ``reg_clk`` therefore arrives 37 ps after ``clk`` at FF and 85 ps
+  after it at SS, and the 121 buffers on paths from ``clk`` to ``reg_clk``
   in shift come from that, and part of the 249 on the ``reg_`` inputs. A
   second fit at global route was written and run once: the router's
-  estimate still read the ``clk`` tree 18 ps slow at FF (224 ps against the
-  extracted 206 ps), and the layout tool refused to remove the chain's cell
+  estimate still read the ``clk`` tree 19 ps slow at FF (224 ps against the
+  extracted 205 ps), and the layout tool refused to remove the chain's cell
   next to the port, so nothing changed, and the script was left out of this
   release.
+* The SLVT share (9.1% against 5.5%), as above.
+* The run with the release bars had not ended.
 * Memory timing and power rest on typical-only views with a 10% derate.
 * DRC is judged on the windows that the sign-off command draws.

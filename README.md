@@ -25,40 +25,43 @@ release bars gave **SIGNOFF PASS** (29 checks, `runs/07_release.rst`).
 for hold (`runs/08_release_1_1.rst`): scan chains stitched along the clock
 tree, the `reg_clk` tree delayed to the `clk` tree's arrival for scan shift,
 and hold closed with a 10 ps reserve at FF in both modes. The hold buffers
-fell from 5,270 to 2,387. Its record run, `make signoff RECORD=1` in a fresh
-clone of that commit, passed every own check, and its whole sign-off run was
-still going when this was written (lock, size, structure, bench, design,
-crossings, coverage, mutants, equiv, grid, lvs, placement and the gate-level
-bench had passed). The targets table below is release 1.0's until that run
-has ended.
+fell from 5,270 to 2,387. `make signoff RECORD=1` in a fresh clone of that commit
+rebuilt every stage, passed every own check, and the whole sign-off gave
+**SIGNOFF PASS** (28 checks, with the release's hold and setup goals). The
+separate run with the release bars had not ended when this was written, so
+release 1.1 is open on that run, and on the SLVT share, which rose from
+5.5% to 9.1%.
 
 ## Targets and results
 
-Figures come from the build of `make signoff RELEASE=1` in a fresh clone
-of commit `515e645` and its whole sign-off run with the release bars
-(`runs/07_release.rst`), unless a row names another source.
+Figures come from the build of `make signoff RECORD=1` in a fresh clone
+of commit `8a2ad4d` (release 1.1) and its whole sign-off run
+(`runs/08_release_1_1.rst`), unless a row names another source. Release 1.0's
+figures are in `runs/07_release.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock | 983.04 MHz (1.01725 ns) | met at 1.01725 ns in every mode and corner | sign-off slack check |
-| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty | +0.044 / +0.175 / +0.246 ns | sign-off slack check |
-| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty | +0.023 / +0.013 / +0.005 ns | sign-off slack check |
-| setup slack, `shift`, SS | at least 0 | +3.466 ns | sign-off slack check |
-| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 108,330 counted by the size check (108,710 in all) synthesized at `LANES` = 1; 120,400 placed; per unit in the specification, Size | sign-off size check, `make unit-cells` |
-| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 62,551 to 62,552 um2 | die 353.70 x 176.85 um (62,551.8 um2); 52.03% from the synthesized netlist, 56.2% final | sign-off goals and placement checks, floorplan check |
+| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.042 / +0.184 / +0.245 ns | sign-off slack check and goals |
+| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.038 / +0.023 / +0.013 ns | sign-off slack check and goals |
+| hold slack, `shift`, FF | release goal at least +0.010 ns | +0.012 ns | sign-off slack check and goals |
+| setup slack, `shift`, SS | at least 0 | +3.437 ns | sign-off slack check |
+| hold buffers | release goal at most 2,600 (5,270 in release 1.0) | 2,387, none on a scan stitch | `make hold-causes` |
+| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 108,330 counted by the size check (108,710 in all) synthesized at `LANES` = 1; 117,863 placed; per unit in the specification, Size | sign-off size check, `make unit-cells` |
+| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 62,551 to 62,552 um2 | die 353.70 x 176.85 um (62,551.8 um2); 52.03% from the synthesized netlist, 55.8% final | sign-off goals and placement checks, floorplan check |
 | static IR drop | at most 3% per rail | 1.87% VDD, 1.63% VSS (13.1 mV) | sign-off ir check |
-| SLVT share | at most 25% of cells | 5.5% (RVT 73.2%, LVT 21.4%) | `make layout-figures` |
+| SLVT share | at most 25% of cells; release goal: no worse than 1.0's 5.5% | 9.1% (RVT 71.2%, LVT 19.7%), **missed against 1.0** | `make layout-figures` |
 | routing layers | signals on M1 to M7 | M2 to M7, M8 and M9 grid only | sign-off routing check |
-| DRC, LVS, routing | no error beyond a stock block's | DRC 0 in the deck's 130 windows; 0 opens, 0 shorts, 0 router violations | sign-off drc, lvs and routing checks |
-| clock tree | slew at most 60 ps, port skew in budget | 29.9 ps; `clk` port skew 8.9 ps at SS, 23 ps over all registers | sign-off clocks check |
-| scan | eight chains | 2,329 or 2,330 flops each, every chain flushed in the placed and the final netlist | `make scan-flush` |
+| DRC, LVS, routing | no error beyond a stock block's | DRC 0 in the deck's windows; 0 opens, 0 shorts, 0 router violations | sign-off drc, lvs and routing checks |
+| clock tree | slew at most 60 ps, port skew in budget | 29.0 ps; `clk` port skew within budget at every corner; shift port skew 85 ps at SS (272 ps in 1.0) | sign-off clocks check |
+| scan | eight chains | 2,329 or 2,330 flops each, 14 lockup latches, every chain flushed in the placed and the final netlist | `make scan-flush` |
 | interval between results, back-to-back full-size occasions | at most 16,128 cycles | 15,974 worst pair (Reed-Muller 15,952, with hopping 14,996, polar 15,436) | bench `test=workload` |
 | last RE to result, every occasion | at most 20,000 cycles | 18,410 in `test=workload`, 18,413 worst in any run | bench, checked on every occasion |
 | rebuilt symbol to covariance accumulator | at most 12 cycles | 11 | `MON_RETURN`, RTL assertion |
-| power on the sustained workload | no limit | 90.41 mW at TT | sign-off power check |
+| power on the sustained workload | no limit | 90.03 mW at TT (90.41 in 1.0): memories 63.43, clock tree 6.24, registers 13.27, combinational 7.10 | sign-off power check |
 | line and branch coverage | at least 90% | 98.64% and 96.70% | sign-off coverage check |
 | mutants caught, all / control | at least 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off mutation check |
-| timing views against flat timing | within a few ps | SS setup within 1.4 ps, FF hold within 0.5 ps of the flat timing in every port group | `make check-views` |
+| timing views against flat timing | within a few ps | SS setup within 0.9 ps, FF hold within 0.3 ps of the flat timing in every port group | `make check-views` |
 
 ## Layout of the repository
 
@@ -91,10 +94,11 @@ flushes every scan chain, and runs the early sign-off on the placed DEF.
     make signoff RECORD=1
 
 rebuilds every stage from the committed files to the GDS, runs the own
-checks (cases, lint, four-state reset check, floorplan, equivalence, scan
-flush of the placed and the final netlist, bump feed points, cell and Vt
-figures, clock report, hand-off views, bus plan, pin order, picture by unit,
-views check), each also run on a bad input where it must fail, and then the
+checks (cases, lint, four-state reset check, floorplan, equivalence of the
+placed and the final netlist, scan flush of the placed and the final
+netlist, bump feed points, cell and Vt figures, clock report, hold buffers
+by cause, hand-off views, bus plan, pin order, picture by unit, views
+check), each also run on a bad input where it must fail, and then the
 whole `signoff run signoff/pucch_rx.toml`. `RECORD=1` renews
 `runs/signoff.csv`, and `RELEASE=1` applies the release bars, under which
 nothing may be open (the sign-off command takes the two switches only in
@@ -109,6 +113,7 @@ Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
 `make check-floorplan`, `make equivalence`, `make scan-flush`,
 `make layout-figures`, `make clock-report`, `make unit-cells`,
 `make unit-picture`, `make bus-plan`, `make pin-order`, `make check-views`,
+`make hold-causes`, `make equivalence-final`,
 `make handoff` (the hand-off views, see the integration notes).
 
 The project needs the installed `signoff` command, which is its sign-off: only
@@ -126,22 +131,30 @@ the bit-exact model; the whole RTL (frozen again at `040b335` after two
 changes for failing bench cases, see the specification's RTL freeze); all
 twelve bench runs, with the worst legal occasion mixes, in Verilator and in
 the four-state simulator; coverage; the mutation check (29 of 30 and 20 of
-20); synthesis, scan, clock trees, routing, fill and GDS at 983.04 MHz; the
-whole sign-off run in both modes at SS, TT and FF with the release bars,
-SIGNOFF PASS (29 checks); and the own checks: floorplan, equivalence of the
-placed netlist, scan flush of the placed and the final netlist, bump feed
-points, SLVT share, outline, the four-state reset check, bus plan, pin
-order, the picture by unit and the views check. The size, the cell limit and
-the weight unit's hop time left the pending list (`runs/06_closure.rst`),
-and the views check's one miss after it (`runs/07_release.rst`).
+20); synthesis, scan, clock trees, routing, fill and GDS at 983.04 MHz;
+release 1.0 with the release bars, SIGNOFF PASS (29 checks); release 1.1's
+record run, SIGNOFF PASS (28 checks) with its goals (hold at FF at least
++10 ps in both modes, setup at SS at least +30 ps) and at most 2,600 hold
+buffers; and the own checks: floorplan, equivalence of the placed and the
+final netlist, scan flush of the placed and the final netlist, bump feed
+points, SLVT share, outline, the four-state reset check, hold buffers by
+cause, bus plan, pin order, the picture by unit and the views check.
 
-Open: nothing in the pending list. Weaknesses that stay listed:
+Open:
+
+* Release 1.1's run with the release bars had not ended when this was
+  written.
+* Release 1.1's SLVT share is 9.1% against 1.0's 5.5% (the specification
+  allows 25%); its cause inside the global-route repair is not traced. It
+  stands in `signoff/pending` as `slvt_share`.
+* `reg_clk` reaches its registers 37 ps after `clk` at FF and 85 ps after it
+  at SS, since its delay chain is fitted to an estimate of the `clk` tree.
+
+Weaknesses that stay listed:
 
 * One mutant survives (the combiner's clock enable without its queued-word
   term); the verification document gives the argument.
-* DRC is judged by the kit's deck on 130 of the die's 648 windows, as the
-  sign-off draws them (about 350 over seven draws, all clean), and memory
-  timing and power rest on typical-only views, so those figures are
-  estimates.
-* The hold margin (+5.2 ps at FF into a memory's write data), the RE read
-  bus's reach and the other items in `doc/release.rst`.
+* DRC is judged by the kit's deck on the windows that the sign-off draws,
+  and memory timing and power rest on typical-only views, so those figures
+  are estimates.
+* The RE read bus's reach and the other items in `doc/release.rst`.
