@@ -13,8 +13,8 @@ modes for the SoC's flat timing. The hold buffers fell from 5,270 to 2,387
 (``runs/08_release_1_1.rst``). ``make signoff RECORD=1`` in a fresh clone of
 8a2ad4d rebuilt every stage, passed every own check and gave SIGNOFF PASS
 (28 checks, the new goals among them). The separate run with the release
-bars had not ended at the close of the session that made this release, so
-it stands open.
+bars in the same clone gave SIGNOFF PASS as well (29 checks, the record
+check among them).
 
 The hand-off files are those of release 1.0 below, built by ``make
 handoff`` from commit 8a2ad4d. Release 1.0 stays buildable from its own

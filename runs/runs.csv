@@ -9,3 +9,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 07_release,515e645,whole sign-off with release bars,0.044,0.000,0.005,0,0,17596,120400,release 1.0; SIGNOFF PASS with --release from a clean checkout (29 checks); same DEF and SPEF as 1ff4cd3; views check passes with the models' joint switching off
 08_release_1_1,998c8b4,whole sign-off,0.065,0.000,0.013,0,0,17475,117808,first record run of release 1.1 from a clean checkout; stopped after rtl equiv and gatesim failed (four registers; scan output buffer with functional loads moved by the stitch along the tree); 2381 hold buffers
 08_release_1_1,8a2ad4d,whole sign-off,0.042,0.000,0.012,0,0,17364,117863,record run of release 1.1; SIGNOFF PASS from a clean checkout with --record (28 checks; runs/signoff.csv); 2387 hold buffers (5270 in 1.0); hold goals +13.1/+12.2 ps at FF; SLVT 9.1%
+08_release_1_1,8a2ad4d,whole sign-off with release bars,0.042,0.000,0.012,0,0,17364,117863,release 1.1; SIGNOFF PASS with --release in the clean clone after the record run (29 checks; record within 2%)

@@ -28,9 +28,9 @@ and hold closed with a 10 ps reserve at FF in both modes. The hold buffers
 fell from 5,270 to 2,387. `make signoff RECORD=1` in a fresh clone of that commit
 rebuilt every stage, passed every own check, and the whole sign-off gave
 **SIGNOFF PASS** (28 checks, with the release's hold and setup goals). The
-separate run with the release bars had not ended when this was written, so
-release 1.1 is open on that run, and on the SLVT share, which rose from
-5.5% to 9.1%.
+separate run with the release bars in the same clone gave **SIGNOFF PASS**
+too (29 checks, the record within 2%). Release 1.1 stays open on one
+target of its own: the SLVT share rose from 5.5% to 9.1%.
 
 ## Targets and results
 
@@ -133,7 +133,7 @@ twelve bench runs, with the worst legal occasion mixes, in Verilator and in
 the four-state simulator; coverage; the mutation check (29 of 30 and 20 of
 20); synthesis, scan, clock trees, routing, fill and GDS at 983.04 MHz;
 release 1.0 with the release bars, SIGNOFF PASS (29 checks); release 1.1's
-record run, SIGNOFF PASS (28 checks) with its goals (hold at FF at least
+record run, SIGNOFF PASS (28 checks), and its run with the release bars, SIGNOFF PASS (29 checks), with its goals (hold at FF at least
 +10 ps in both modes, setup at SS at least +30 ps) and at most 2,600 hold
 buffers; and the own checks: floorplan, equivalence of the placed and the
 final netlist, scan flush of the placed and the final netlist, bump feed
@@ -142,8 +142,6 @@ cause, bus plan, pin order, the picture by unit and the views check.
 
 Open:
 
-* Release 1.1's run with the release bars had not ended when this was
-  written.
 * Release 1.1's SLVT share is 9.1% against 1.0's 5.5% (the specification
   allows 25%); its cause inside the global-route repair is not traced. It
   stands in `signoff/pending` as `slvt_share`.
