@@ -95,9 +95,15 @@ foreach pair $memory_pins {
 # buffers at its root delays it to the clk tree's mean arrival at the fast
 # corner, where hold binds. Cells of the tree's kind keep the two in step at
 # the other corners.
+# The arrivals are estimated from the extraction rules that sign-off
+# extracts with: the platform's wire values put the clk tree's mean arrival
+# about 35 ps late at the fast corner (238 ps against 205 extracted in the
+# release 1.1 layout), and a chain fitted to them left reg_clk that much
+# behind clk.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SDC_SHIFT)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 estimate_parasitics -placement
 set core_arrival [mean_clock_arrival clk func_fast]
 set register_arrival [mean_clock_arrival reg_clk func_fast]
@@ -144,6 +150,11 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# The repairs that follow work to the platform's estimates again.
+platform_wire_rc
+estimate_parasitics -placement
+puts [format "clock tree: mean arrival at the fast corner on the platform's wire values, clk %.1f ps, reg_clk %.1f ps" \
+  [mean_clock_arrival clk func_fast] [mean_clock_arrival reg_clk func_fast]]
 
 # A clock gate whose few registers got no tree of their own is timed with
 # an unbuffered clock, which sign-off refuses, so it gets one buffer.

@@ -23,12 +23,17 @@ define_scene func_fast -mode func -liberty $fast_libraries
 define_scene shift_slow -mode shift -liberty $slow_libraries
 define_scene shift_fast -mode shift -liberty $fast_libraries
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# The tree is routed on M5, at 19 ohm/um against the platform's 51.
-set_wire_rc -clock -layer M5
+# The estimates that repair works to: the platform's wire values, and the
+# clock tree's on M5, where it is routed, at 19 ohm/um against the
+# platform's 51. They are pessimistic against extraction, which leaves the
+# repairs some slack in hand for routing.
+proc platform_wire_rc {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+}
+platform_wire_rc
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
