@@ -22,6 +22,10 @@ export ROUTE_SLEW_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 10
 export ROUTE_HOLD_MARGIN = 10
 export ROUTE_START_SLACK = -50
+# setup slack (ps) that an SLVT cell's paths keep when it goes to LVT after
+# the global-route repair: the sign-off goal of 30 ps at SS, which the
+# global-route estimate reads some 18 ps low on the worst path
+export VT_RECOVER_SLACK = 30
 
 # antennas
 export ANTENNA_MARGIN = 10
@@ -41,7 +45,7 @@ PYTHON_EXE ?= python3
 BACKEND_INPUTS = flow/open_corners.tcl $(SDC_SHIFT) flow/backend.mk
 
 $(eval $(call layout_stage,4_1_cts,cts.tcl,$(LAYOUT_DIR)/3_5_detail.odb $(BACKEND_INPUTS) flow/scan_chain.tcl flow/scan_restitch.tcl))
-$(eval $(call layout_stage,5_1_global_route,route_global.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(BACKEND_INPUTS)))
+$(eval $(call layout_stage,5_1_global_route,route_global.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(BACKEND_INPUTS) flow/vt_recover.tcl))
 $(eval $(call layout_stage,5_2_antenna,antenna.tcl,$(LAYOUT_DIR)/5_1_global_route.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,5_3_detail_route,route_detail.tcl,$(LAYOUT_DIR)/5_2_antenna.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,5_4_eco,eco.tcl,$(LAYOUT_DIR)/5_3_detail_route.odb $(BACKEND_INPUTS) $(ECO_EDITS)))
@@ -60,7 +64,7 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1)
 
-.PHONY: handoff cts global-route route final gds routed-picture layout-figures clock-report bumps check-bumps check-bumps-fails signoff-layout
+.PHONY: handoff cts global-route route final gds routed-picture layout-figures check-slvt-fails clock-report bumps check-bumps check-bumps-fails signoff-layout
 
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global_route.odb
@@ -77,10 +81,17 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
 	  || (tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1)
 	cat $(REPORT_DIR)/clock_report.rpt
 
-# SLVT share, utilization and outline of the final DEF
+# SLVT share, utilization and outline of the final DEF. The share is held to
+# release 1.0's 5.5%, under the specification's 25%, and the check is seen to
+# fail on a case with one SLVT cell in ten.
+SLVT_SHARE_LIMIT ?= 5.5
 layout-figures: $(LAYOUT_DIR)/final.def
-	python3 flow/vt_share.py $<
+	python3 flow/vt_share.py $< --limit $(SLVT_SHARE_LIMIT)
 	python3 flow/outline.py --def $< --lef $(LEF_FILES)
+
+check-slvt-fails:
+	! python3 flow/vt_share.py tests/cases/vt/slvt_10.def --limit $(SLVT_SHARE_LIMIT)
+	@echo "SLVT share check fails on a case over the limit as it should"
 
 # supply feed points on the M9 straps, one a bump
 bumps: $(LAYOUT_DIR)/final.def

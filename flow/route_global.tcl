@@ -58,6 +58,10 @@ repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SL
 read_sdc -mode func $::env(SDC_FILE)
 read_sdc -mode shift $::env(SDC_SHIFT)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# SLVT cells that their paths don't need go back to LVT, ahead of hold
+# repair, which then counts their slower edges.
+source $::env(FLOW_DIR)/vt_recover.tcl
+vt_recover $::env(VT_RECOVER_SLACK)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

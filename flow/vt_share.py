@@ -40,7 +40,7 @@ def main():
     shares = {flavour: 100.0 * counts[flavour] / total for flavour in ("R", "L", "SL")}
     print(f"cells {total}: RVT {shares['R']:.1f}%, LVT {shares['L']:.1f}%, SLVT {shares['SL']:.1f}%")
     if shares["SL"] > arguments.limit:
-        print(f"SLVT share {shares['SL']:.1f}% is over the limit of {arguments.limit:.0f}%")
+        print(f"SLVT share {shares['SL']:.1f}% is over the limit of {arguments.limit:g}%")
         return 1
     return 0
 
