@@ -30,8 +30,10 @@ export VT_RECOVER_SLACK = 30
 # antennas
 export ANTENNA_MARGIN = 10
 
-# ECO: a Tcl file of edits on the routed design, none by default
-export ECO_EDITS ?=
+# ECO: a Tcl file of edits on the routed design; by default the hold ends
+# that extraction reads under the reserve of the global-route repair
+export ECO_EDITS ?= flow/eco_hold.tcl
+export ECO_HOLD_MARGIN = $(ROUTE_HOLD_MARGIN)
 
 # fill and final files
 export FILL_CELLS = $(foreach vt,$(LIB_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
