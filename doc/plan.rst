@@ -418,7 +418,18 @@ Hold is closed with a reserve of 10 ps at FF in both modes, on top of the
 and the slews of the neighbouring logic, and such timing reads hold inside a
 block a few ps worse than the block alone, so the block keeps that reserve for
 integration. Setup at SS keeps at least 30 ps. Both stand as sign-off goals
-from release 1.1 on.
+from release 1.1 on. Hold repair before routing works to estimated wires,
+so the ECO stage extracts the routed design with the sign-off rules and pads
+the few ends that read under the reserve there (from release 1.2).
+
+Repair may use SLVT cells where a path needs them; the specification allows
+25% of the cells. Release 1.0 had 5.5%, and from release 1.2 on every SLVT
+cell whose paths keep 30 ps of setup goes back to LVT after the
+global-route repair, which holds the share well under 1.0's figure (``make
+layout-figures`` fails above 5.5%). The repair's sizing counts area, not
+leakage, and an SLVT cell costs no more area than its LVT twin, so without
+that step the share drifts with the repair's path choices (9.1% in release
+1.1).
 
 The register port runs at 245.76 MHz with 1.6 ns on each side. Its crossing
 into ``clk`` uses two-flop synchronizers on the request and acknowledge levels,
@@ -461,7 +472,10 @@ In ``shift`` both clock ports carry the tester's clock and every path
 between the two trees is timed. The ``reg_clk`` tree clocks only 129
 registers and would reach them about 270 ps before the ``clk`` tree, so a
 chain of the tree's own buffers at its root delays it to the ``clk`` tree's
-mean arrival at FF, as the tree stage estimates it.
+mean arrival at FF. The tree stage estimates both arrivals from the
+extraction rules that sign-off extracts with (from release 1.2; release 1.1
+used the platform's wire values, which read the ``clk`` tree about 35 ps
+slow at FF and left ``reg_clk`` that much behind).
 
 The block is one flat level, so its sign-off timing is the flat timing.
 
