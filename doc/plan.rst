@@ -398,6 +398,12 @@ segment), its worst setup slack at SS is +145 ps, and its 2,857 nets carry
 their reach within 5 um of the table, with setup slack at SS of +225 ps
 (weight), +255 ps (LLR) and +225 ps (return).
 
+In the layout of release 1.2 (commit 0d82af1) the RE read bus has 145, 717
+and 202 um of reach by segment and 553 repeaters. Its worst setup slack at
+SS is +54 ps, on the readers segment: the SLVT recovery after the global-route
+repair gives slack above 30 ps back as LVT cells. The other three buses have
++225 ps (weight), +238 ps (LLR) and +252 ps (return).
+
 Timing budgets
 --------------
 

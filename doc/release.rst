@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``pucch_rx`` is commit 0d82af1 (RTL of 040b335, unchanged).
+It has the same ports, outline, pins and function as releases 1.0 and 1.1,
+and closes the two figures that release 1.1 left open
+(``runs/09_release_1_2.rst``):
+
+* The SLVT share is 1.7% (9.1% in release 1.1, 5.5% in release 1.0): after
+  the global-route repair every SLVT cell whose paths keep 30 ps of setup
+  goes back to LVT.
+* ``reg_clk`` arrives 7 ps before ``clk`` at FF and 10 ps after it at SS
+  (37 and 85 ps after it in release 1.1): the chain at its root is fitted to
+  arrivals estimated from the extraction rules.
+
+``make signoff RECORD=1`` in a fresh clone of 0d82af1 rebuilt every stage,
+passed every own check and gave SIGNOFF PASS (28 checks, the release goals
+among them). The separate run with the release bars in the same clone had not
+ended when this was written.
+
+The hand-off files are those of release 1.0 below, built by ``make
+handoff`` from commit 0d82af1. Releases 1.0 (515e645) and 1.1 (8a2ad4d)
+stay buildable from their own commits.
+
+What changed for integration:
+
+* The ``reg_clk`` insertion delay is now 339, 250 and 198 ps at SS, TT and
+  FF (414, 306 and 242 ps in release 1.1); the ``clk`` insertion delay is
+  329, 249 and 205 ps (329, 250 and 205 ps). The integration notes give what the
+  SoC's clocking must do with them.
+* Hold at FF is +12.6 ps in ``func`` and +13.1 ps in ``shift`` (+13.1 and
+  +12.2 ps in release 1.1), and setup at SS is +44.9 ps (+42.4 ps).
+* The scan chains follow the same rules as in release 1.1 (eight chains of
+  2,329 or 2,330 flops, 14 lockup latches); test patterns are made from this
+  release's netlist.
+
+Known weaknesses of release 1.2, beside those of release 1.0 that still
+hold (the surviving mutant, ``weight_limit``, the latency cases, the timing
+models' joint switching, typical-only memory views):
+
+* 119 hold buffers on 44 paths inside ``u_regs`` between the two trees keep
+  57 to 65 ps of hold at FF: the tree stage's hold repair works to wire
+  values that read the ``clk`` tree 38 ps slower than ``reg_clk`` there.
+* The RE read bus's farthest bit has 717 um of reach, and its readers
+  segment has the smallest setup slack of the four buses, +54 ps at SS
+  (the SLVT recovery gives slack above 30 ps back as LVT cells).
+* 825 hold buffers sit on input ports and 870 on memory pins. Both follow
+  from the port budgets and the memory views.
+
 Release 1.1
 -----------
 
