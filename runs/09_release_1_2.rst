@@ -16,15 +16,15 @@ the platform's wire values, which the repairs work to. On the layout of
 release 1.1 the four estimates of the ``clk`` tree's mean arrival at FF
 were (one run each, same database):
 
-===================================================  ============
-estimate                                             ``clk``, ps
-===================================================  ============
-tree stage, platform's wire values                   238.5
-tree stage, extraction rules (set_extraction_rules)  203.1
-global route, platform's wire values                 223.0
-global route, extraction rules                       202.9
-sign-off extraction                                  205
-===================================================  ============
+========================================================  ============
+estimate                                                  ``clk``, ps
+========================================================  ============
+tree stage, platform's wire values                        238.5
+tree stage, extraction rules (set_extraction_rules_file)  203.1
+global route, platform's wire values                      223.0
+global route, extraction rules                            202.9
+sign-off extraction                                       205
+========================================================  ============
 
 ``reg_clk`` read 240.9 ps with the rules against 242 ps extracted. The
 platform's values read the ``clk`` tree 35 ps slow, and the chain was 3
@@ -34,7 +34,8 @@ cells too long.
 area together (about 25,000 threshold swaps in both releases). An SLVT cell
 costs no more area than its LVT twin, and the repair counts no leakage, so
 the share follows the repair's path choices: 10,761 SLVT cells after it in
-release 1.1, against 6,622 in release 1.0 from nearly the same input. Many
+release 1.1, against 6,622 in release 1.0, whose tree stage had handed it
+a similar design (8,319 and 7,553 SLVT cells). Many
 of them sit on paths with slack to spare. A power-recovery pass of the
 repair (``repair_timing -recover_power 100``) was run once on the release
 1.1 database after the global-route repair and changed no cell, since its
