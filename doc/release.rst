@@ -18,8 +18,8 @@ and closes the two figures that release 1.1 left open
 
 ``make signoff RECORD=1`` in a fresh clone of 0d82af1 rebuilt every stage,
 passed every own check and gave SIGNOFF PASS (28 checks, the release goals
-among them). The separate run with the release bars in the same clone had not
-ended when this was written.
+among them). The separate run with the release bars in the same clone gave SIGNOFF
+PASS as well (29 checks, the record check among them).
 
 The hand-off files are those of release 1.0 below, built by ``make
 handoff`` from commit 0d82af1. Releases 1.0 (515e645) and 1.1 (8a2ad4d)

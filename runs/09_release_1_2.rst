@@ -79,8 +79,13 @@ byte-identical to that of the scratch layout run of the same flow, whose
 slack check had given the same slacks.
 
 The separate run with the release bars (``signoff run signoff/pucch_rx.toml
---release`` in the same clone, after the record run) had not ended when
-this record was committed.
+--release`` in the same clone, after the record run) gave SIGNOFF PASS
+with 29 checks, the record check among them, and printed the same figures
+as the record run (about 66 minutes)::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pucch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ==========================================  ====================  ====================  ====================
 figure (sign-off run unless named)          1.0 (515e645)         1.1 (8a2ad4d)         1.2 (0d82af1)

@@ -11,3 +11,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 08_release_1_1,8a2ad4d,whole sign-off,0.042,0.000,0.012,0,0,17364,117863,record run of release 1.1; SIGNOFF PASS from a clean checkout with --record (28 checks; runs/signoff.csv); 2387 hold buffers (5270 in 1.0); hold goals +13.1/+12.2 ps at FF; SLVT 9.1%
 08_release_1_1,8a2ad4d,whole sign-off with release bars,0.042,0.000,0.012,0,0,17364,117863,release 1.1; SIGNOFF PASS with --release in the clean clone after the record run (29 checks; record within 2%)
 09_release_1_2,0d82af1,whole sign-off,0.045,0.000,0.013,0,0,17369,117844,record run of release 1.2; SIGNOFF PASS from a clean checkout with --record (28 checks; runs/signoff.csv); SLVT 1.7% (9.1% in 1.1); 2187 hold buffers; hold goals +12.6/+13.1 ps at FF; shift port skew 20 ps
+09_release_1_2,0d82af1,whole sign-off with release bars,0.045,0.000,0.013,0,0,17369,117844,release 1.2; SIGNOFF PASS with --release in the clean clone after the record run (29 checks; record equal)

@@ -37,8 +37,8 @@ chain is fitted to arrivals from the extraction rules (the trees meet within
 reads under the reserve. `make signoff RECORD=1` in a fresh clone of that
 commit rebuilt every stage, passed every own check, and the whole sign-off
 gave **SIGNOFF PASS** (28 checks, with the release's hold and setup goals).
-The separate run with the release bars in the same clone had not ended
-when these figures were committed.
+The separate run with the release bars in the same clone gave **SIGNOFF
+PASS** too (29 checks, the record check among them).
 
 ## Targets and results
 
@@ -142,7 +142,8 @@ the four-state simulator; coverage; the mutation check (29 of 30 and 20 of
 20); synthesis, scan, clock trees, routing, fill and GDS at 983.04 MHz;
 release 1.0 with the release bars, SIGNOFF PASS (29 checks); release 1.1's
 record run and its run with the release bars, SIGNOFF PASS (28 and 29
-checks); release 1.2's record run, SIGNOFF PASS (28 checks) with its goals
+checks); release 1.2's record run and its run with the release bars,
+SIGNOFF PASS (28 and 29 checks), with its goals
 (hold at FF at least +10 ps in both modes, setup at SS at least +30 ps),
 2,187 hold buffers (at most 2,600), the SLVT share at 1.7% (no worse than
 1.0's 5.5%) and the two trees within 10 ps of each other in shift; and the
@@ -151,8 +152,7 @@ scan flush of the placed and the final netlist, bump feed points, SLVT
 share, outline, the four-state reset check, hold buffers by cause, bus
 plan, pin order, the picture by unit and the views check.
 
-Open: release 1.2's run with the release bars had not ended when this was
-committed. Nothing stands in `signoff/pending`.
+Open: no target of the releases. Nothing stands in `signoff/pending`.
 
 Weaknesses that stay listed:
 
