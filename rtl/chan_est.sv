@@ -8,6 +8,7 @@ module chan_est
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en = 1'b0,
   output logic                       active,
   input  occ_t [QDEPTH-1:0]          occ_table,
   input  logic [23:0]                phi12,
@@ -586,6 +587,7 @@ module chan_est
 
   sram_256x128 u_ce_mem (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (mem_ce),
     .we    (mem_we),
     .addr  (mem_addr),

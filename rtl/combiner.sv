@@ -8,6 +8,7 @@ module combiner
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en = 1'b0,
   output logic                  active,
 
   input  logic                  job_valid,

@@ -11,6 +11,7 @@ module dft_engine
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en = 1'b0,
   output logic            active,
 
   input  logic            in_valid,
@@ -54,6 +55,7 @@ module dft_engine
 
   rf_128x64 u_rf0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .re    (rf_re[0]),
     .raddr (rf_raddr[0]),
     .rdata (rf_rdata[0]),
@@ -64,6 +66,7 @@ module dft_engine
 
   rf_128x64 u_rf1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .re    (rf_re[1]),
     .raddr (rf_raddr[1]),
     .rdata (rf_rdata[1]),

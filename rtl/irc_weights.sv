@@ -9,6 +9,7 @@ module irc_weights
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en = 1'b0,
   output logic                       active,
   input  occ_t [QDEPTH-1:0]          occ_table,
 
@@ -1490,6 +1491,7 @@ module irc_weights
 
   sram_256x128 u_w_mem (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (mem_ce),
     .we    (mem_we),
     .addr  (mem_addr),

@@ -197,6 +197,7 @@ module pucch_rx
   re_ingest u_ingest (
     .clk           (clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .re_valid      (re_valid),
     .re_ready      (re_ready),
     .re_data       (re_data),
@@ -233,6 +234,7 @@ module pucch_rx
   re_ring u_ring (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .wr_valid     (wr_valid),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
@@ -293,6 +295,7 @@ module pucch_rx
   chan_est u_est (
     .clk             (clk_est),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .active          (est_active),
     .occ_table       (occ_table),
     .phi12           (cfg_phi12),
@@ -345,6 +348,7 @@ module pucch_rx
   residual u_resid (
     .clk             (clk_resid),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .active          (resid_active),
     .job_valid       (res_job_valid),
     .job_ready       (res_job_ready),
@@ -392,6 +396,7 @@ module pucch_rx
   irc_weights u_wgt (
     .clk          (clk_wgt),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .active       (wgt_active),
     .occ_table    (occ_table),
     .cov_valid    (cov_valid),
@@ -426,6 +431,7 @@ module pucch_rx
   combiner u_comb (
     .clk          (clk_comb),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .active       (comb_active),
     .job_valid    (comb_job_valid),
     .job_ready    (comb_job_ready),
@@ -468,6 +474,7 @@ module pucch_rx
   dft_engine #(.INVERSE(1'b1)) u_idft (
     .clk        (clk_idft),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .active     (idft_active),
     .in_valid   (comb_out_valid),
     .in_ready   (comb_out_ready),
@@ -495,6 +502,7 @@ module pucch_rx
   dft_engine #(.INVERSE(1'b0)) u_dft (
     .clk        (clk_dft),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .active     (dft_active),
     .in_valid   (reb_out_valid),
     .in_ready   (reb_out_ready),
@@ -522,6 +530,7 @@ module pucch_rx
   soft_demap u_demap (
     .clk        (clk_demap),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .active     (demap_active),
     .occ_table  (occ_table),
     .in_avail   (idft_avail),
@@ -560,6 +569,7 @@ module pucch_rx
   uci_decoder u_dec (
     .clk            (clk_dec),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .east_rst       (east_rst),
     .active         (dec_active),
     .occ_table      (occ_table),
@@ -599,6 +609,7 @@ module pucch_rx
   rebuild u_rebuild (
     .clk        (clk_rebuild),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .active     (rebuild_active),
     .occ_table  (occ_table),
     .job_valid  (reb_job_valid),
@@ -630,6 +641,7 @@ module pucch_rx
   sequencer u_seq (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc_data       (desc_data),

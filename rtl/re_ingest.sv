@@ -9,6 +9,7 @@ module re_ingest
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en = 1'b0,
 
   // RE port
   input  logic               re_valid,

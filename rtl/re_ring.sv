@@ -9,6 +9,7 @@ module re_ring
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               scan_en = 1'b0,
 
   input  logic                               wr_valid,
   input  logic [RING_AW-1:0]                 wr_addr,
@@ -121,6 +122,7 @@ module re_ring
 
   sram_256x128 u_bank0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[0]),
     .we    (bank_write[0]),
     .addr  (bank_addr[0]),
@@ -130,6 +132,7 @@ module re_ring
 
   sram_256x128 u_bank1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[1]),
     .we    (bank_write[1]),
     .addr  (bank_addr[1]),
@@ -139,6 +142,7 @@ module re_ring
 
   sram_256x128 u_bank2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[2]),
     .we    (bank_write[2]),
     .addr  (bank_addr[2]),
@@ -148,6 +152,7 @@ module re_ring
 
   sram_256x128 u_bank3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[3]),
     .we    (bank_write[3]),
     .addr  (bank_addr[3]),
@@ -157,6 +162,7 @@ module re_ring
 
   sram_256x128 u_bank4 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[4]),
     .we    (bank_write[4]),
     .addr  (bank_addr[4]),
@@ -166,6 +172,7 @@ module re_ring
 
   sram_256x128 u_bank5 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[5]),
     .we    (bank_write[5]),
     .addr  (bank_addr[5]),
@@ -175,6 +182,7 @@ module re_ring
 
   sram_256x128 u_bank6 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[6]),
     .we    (bank_write[6]),
     .addr  (bank_addr[6]),
@@ -184,6 +192,7 @@ module re_ring
 
   sram_256x128 u_bank7 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[7]),
     .we    (bank_write[7]),
     .addr  (bank_addr[7]),

@@ -8,6 +8,7 @@ module residual
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en = 1'b0,
   output logic                  active,
 
   input  logic                  job_valid,

@@ -1,7 +1,9 @@
 // 128 x 64 register file, one read and one write port, both on clk;
-// read data appears the cycle after the read
+// read data appears the cycle after the read. Each port's clock runs only
+// on its own access, so the read data holds between reads.
 module rf_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        re,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -10,12 +12,29 @@ module rf_128x64 (
   input  logic [63:0] wdata
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_cg_read (
+    .clk     (clk),
+    .enable  (re),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  clock_gate u_cg_write (
+    .clk     (clk),
+    .enable  (we),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (re),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (we),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

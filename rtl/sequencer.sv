@@ -8,6 +8,7 @@ module sequencer
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en = 1'b0,
 
   // descriptor port
   input  logic               desc_valid,

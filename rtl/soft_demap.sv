@@ -8,6 +8,7 @@ module soft_demap
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en = 1'b0,
   output logic              active,
   input  occ_t [QDEPTH-1:0] occ_table,
 

@@ -1,6 +1,9 @@
-// 256 x 128 single-port SRAM; read data appears the cycle after the access
+// 256 x 128 single-port SRAM; read data appears the cycle after the access.
+// The macro is clocked only on an access, so between accesses its read data
+// holds the last word read.
 module sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,8 +11,17 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  logic macro_clk;
+
+  clock_gate u_cg (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -9,6 +9,7 @@ module uci_decoder
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en = 1'b0,
   input  logic              east_rst,
   output logic              active,
   input  occ_t [QDEPTH-1:0] occ_table,
@@ -259,6 +260,7 @@ module uci_decoder
 
   sram_256x64 u_llr_mem0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_address[0]),
@@ -268,6 +270,7 @@ module uci_decoder
 
   sram_256x64 u_llr_mem1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_address[1]),
