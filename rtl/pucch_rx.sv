@@ -155,6 +155,7 @@ module pucch_rx
     .clk            (clk),
     .core_rst       (core_rst),
     .regc_rst       (regc_rst),
+    .scan_en        (scan_en),
     .cfg_group      (cfg_group),
     .cfg_n_id       (cfg_n_id),
     .cfg_llr_shift  (cfg_llr_shift),

@@ -19,6 +19,7 @@ module reg_bridge (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        regc_rst,
+  input  logic        scan_en = 1'b0,
   output logic [4:0]  cfg_group,
   output logic [9:0]  cfg_n_id,
   output logic [2:0]  cfg_llr_shift,
