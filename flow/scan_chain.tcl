@@ -1,17 +1,15 @@
 # Scan chain procedures shared by the stitch after global placement and the
 # stitch that follows the clock tree
 
-# Clock port and clock-gate branch of a clock net, through buffers and
-# gates. A flop behind no gate has its port as branch.
-proc clock_source {net} {
-  set gate ""
+# Clock port and clock gates above a clock net, the port first, through
+# buffers and gates. A flop's branch is the last of them: its nearest gate,
+# or its port where it sits behind no gate.
+proc clock_path {net} {
+  set gates {}
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        if {$gate eq ""} {
-          set gate [$bterm getName]
-        }
-        return [list [$bterm getName] $gate]
+        return [linsert $gates 0 [$bterm getName]]
       }
     }
     set driver [$net getFirstOutput]
@@ -19,8 +17,8 @@ proc clock_source {net} {
       break
     }
     set cell [$driver getInst]
-    if {$gate eq "" && [string match ICG* [[$cell getMaster] getName]]} {
-      set gate [$cell getName]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set gates [linsert $gates 0 [$cell getName]]
     }
     set next "NULL"
     foreach pin {CLK A} {
@@ -32,11 +30,11 @@ proc clock_source {net} {
     }
     set net $next
   }
-  return [list "" $gate]
+  return [linsert $gates 0 ""]
 }
 
 proc clock_root {net} {
-  return [lindex [clock_source $net] 0]
+  return [lindex [clock_path $net] 0]
 }
 
 # A synchronizer's first stage takes its D from a flop of the other clock.
@@ -61,8 +59,10 @@ proc serpentine {items width} {
 }
 
 # In func a chain's ends are timed against the scan ports' clk budgets, so
-# the reg_clk flops go in at the branch boundary of the clk sequence that
-# lies nearest the middle of a chain, never at an end.
+# the reg_clk flops go in near the middle of a chain, never at an end. They
+# go where the clk sequence passes from one gate's subtree to the next at
+# the top of the tree (the fourth field of a flop), so that no subtree is
+# entered twice.
 proc insert_register_flops {sequence register_flops chains} {
   if {![llength $register_flops]} {
     return $sequence
@@ -72,7 +72,7 @@ proc insert_register_flops {sequence register_flops chains} {
   set best 0
   set best_distance $total
   for {set at 1} {$at < [llength $sequence]} {incr at} {
-    if {[lindex $sequence $at 2] eq [lindex $sequence [expr {$at - 1}] 2]} {
+    if {[lindex $sequence $at 3] eq [lindex $sequence [expr {$at - 1}] 3]} {
       continue
     }
     set middle [expr {($at / $length) * $length + $length / 2}]
@@ -163,7 +163,7 @@ proc drive_output {chain net} {
   return $buffer
 }
 
-# Stitches a sequence of {flop root branch} into chains of equal length,
+# Stitches a sequence of {flop root branch top} into chains of equal length,
 # each from its head net, with a lockup latch at every change of branch.
 proc stitch_chains {sequence heads} {
   set block [ord::get_db_block]

@@ -198,6 +198,42 @@ def clock_branch(design, net):
     return None
 
 
+def clock_gates(design, net):
+    """Clock gates above a clock net, the port's side first, through buffers."""
+    gates = []
+    for _ in range(64):
+        driver = design.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            break
+        cell = driver[0]
+        master = design.master(cell)
+        if CLOCK_GATE.match(master):
+            gates.insert(0, cell)
+            net = design.net(cell, "CLK")
+        elif BUFFER.match(master) or INVERTER.match(master):
+            net = design.net(cell, "A")
+        else:
+            break
+    return gates
+
+
+def check_entries(design, found):
+    """Faults where a chain enters a clock gate's subtree, or a tree's ungated flops, more than once."""
+    faults = []
+    for chain, order, _, _ in found:
+        places = {}
+        for index, flop in enumerate(order):
+            net = design.net(flop, "CLK")
+            gates = clock_gates(design, net)
+            for key in gates or [f"{clock_root(design, net)} (no gate)"]:
+                places.setdefault(key, []).append(index)
+        for key, indices in sorted(places.items()):
+            runs = 1 + sum(1 for before, after in zip(indices, indices[1:]) if after != before + 1)
+            if runs > 1:
+                faults.append(f"chain {chain}: enters the branch of {key} {runs} times")
+    return faults
+
+
 def trace(design, chains):
     """Chains from the scan inputs to the scan outputs, and the faults found."""
     faults = []
@@ -374,6 +410,7 @@ def main():
 
     flops, found, faults = trace(design, arguments.chains)
     faults += check_clocks(design, found)
+    faults += check_entries(design, found)
     lengths = [len(order) for _, order, _, _ in found]
     if len(found) == arguments.chains:
         if max(lengths) - min(lengths) > arguments.balance:

@@ -11,10 +11,16 @@ set chains $::env(SCAN_CHAINS)
 # one leaf net share all of it, so each leaf is stitched as a whole, its
 # flops in placement order, and the leaves follow the tree depth first so
 # that neighbours in a chain part as late in the tree as they can.
-proc tree_sequence {net root branch} {
+#
+# A gate's branch is walked whole through its buffers before any gate below
+# it: the gates met on the way are kept and follow in the order met, each
+# with its own subtree. A branch whose flops hang under several buffers
+# with a gate between them would otherwise be entered twice.
+proc branch_walk {net root branch top} {
   set width [expr {round(5.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set here {}
-  set below {}
+  set buffers {}
+  set gates {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -24,17 +30,29 @@ proc tree_sequence {net root branch} {
     set pin [[$iterm getMTerm] getName]
     lassign [$inst getLocation] x y
     if {[string match SDFH* $master] && $pin eq "CLK"} {
-      lappend here [list [list $inst $root $branch] $x $y]
+      lappend here [list [list $inst $root $branch $top] $x $y]
     } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-      lappend below [list [list [[$inst findITerm GCLK] getNet] [$inst getName]] $x $y]
+      lappend gates [list $inst $x $y]
     } elseif {[string match BUF* $master] && $pin eq "A"} {
-      lappend below [list [list [[$inst findITerm Y] getNet] $branch] $x $y]
+      lappend buffers [list [[$inst findITerm Y] getNet] $x $y]
     }
   }
-  set sequence [serpentine $here $width]
-  foreach child [serpentine $below [expr {4 * $width}]] {
-    lassign $child child_net child_branch
-    lappend sequence {*}[tree_sequence $child_net $root $child_branch]
+  set flops [serpentine $here $width]
+  set gates [serpentine $gates [expr {4 * $width}]]
+  foreach child [serpentine $buffers [expr {4 * $width}]] {
+    lassign [branch_walk $child $root $branch $top] child_flops child_gates
+    lappend flops {*}$child_flops
+    lappend gates {*}$child_gates
+  }
+  return [list $flops $gates]
+}
+
+proc tree_sequence {net root branch top} {
+  lassign [branch_walk $net $root $branch $top] sequence gates
+  foreach gate $gates {
+    set name [$gate getName]
+    set below [expr {$branch eq $root ? $name : $top}]
+    lappend sequence {*}[tree_sequence [[$gate findITerm GCLK] getNet] $root $name $below]
   }
   return $sequence
 }
@@ -109,8 +127,8 @@ while {[llength $loose]} {
 }
 puts "scan: $removed buffers and inverters of the old chains removed"
 
-set register_flops [tree_sequence [port_net reg_clk] reg_clk reg_clk]
-set sequence [tree_sequence [port_net clk] clk clk]
+set register_flops [tree_sequence [port_net reg_clk] reg_clk reg_clk reg_clk]
+set sequence [tree_sequence [port_net clk] clk clk clk]
 set sequence [insert_register_flops $sequence $register_flops $chains]
 set count 0
 foreach inst [$block getInsts] {
