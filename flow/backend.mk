@@ -75,12 +75,17 @@ final: $(LAYOUT_DIR)/6_2_final.odb
 gds: $(LAYOUT_DIR)/final.gds
 routed-picture: $(LAYOUT_DIR)/routed.png
 
-# Skew and insertion delay at the registers and memory clock pins, by mode
-# and corner, on a stage's database (the final one by default)
+# Skew and insertion delay at the registers and memory clock pins, by mode,
+# tree and clock-gate level, on a stage's database (the final one by
+# default), one corner a session
 CLOCK_REPORT_STAGE ?= 6_2_final
+CLOCK_CORNERS = SS TT FF
 clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
-	STAGE_INPUT=$< REPORT_DIR=$(REPORT_DIR) $(LAYOUT_RUN) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
-	  || (tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1)
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner STAGE_INPUT=$< REPORT_DIR=$(REPORT_DIR) $(LAYOUT_RUN) flow/clock_report.tcl \
+	    > $(LAYOUT_DIR)/clock_report_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_report_$(corner).rpt) > $(REPORT_DIR)/clock_report.rpt
 	cat $(REPORT_DIR)/clock_report.rpt
 
 # SLVT share, utilization and outline of the final DEF. The share is held to

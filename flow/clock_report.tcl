@@ -1,21 +1,39 @@
-# Insertion delay and skew of each clock at the registers and memory clock pins, by mode and corner
+# Insertion delay and skew at the registers and memory clock pins, by tree and clock-gate level, at one corner
+
+set corner $::env(CLOCK_CORNER)
+
+# the corner's cells; the memories have one view for all corners
+set libraries {}
+foreach file $::env(LIB_FILES) {
+  set file [string map [list _SS_ _${corner}_] $file]
+  read_liberty $file
+  lappend libraries $file
+}
+read_db $::env(STAGE_INPUT)
 
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/open_corners.tcl
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SDC_SHIFT)
+define_scene func -mode func -liberty $libraries
+define_scene shift -mode shift -liberty $libraries
 
-# A routed database is extracted, any other estimated from its placement.
+# A routed database is extracted, any other estimated from its placement
+# with the extraction rules that sign-off extracts with.
+set block [ord::get_db_block]
 set routed 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     set routed 1
     break
   }
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(REPORT_DIR)/clock_report.spef
-  read_spef $::env(REPORT_DIR)/clock_report.spef
+  write_spef $::env(REPORT_DIR)/clock_report_$corner.spef
+  read_spef $::env(REPORT_DIR)/clock_report_$corner.spef
 } else {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   estimate_parasitics -placement
 }
 
@@ -30,55 +48,131 @@ proc arrivals {scene pin} {
   return $found
 }
 
-set registers {}
-set memories {}
+# Clock port and clock gates above a clock net, the port's side first,
+# through the tree's buffers and inverters.
+proc gate_path {net} {
+  set key [$net getName]
+  if {[info exists ::gate_paths($key)]} {
+    return $::gate_paths($key)
+  }
+  set path ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set path [list [$bterm getName]]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$path eq "" && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set path [gate_path [[$inst findITerm CLK] getNet]]
+      if {$path ne ""} {
+        lappend path $inst
+      }
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set path [gate_path [[$inst findITerm A] getNet]]
+    }
+  }
+  set ::gate_paths($key) $path
+  return $path
+}
+
+# A unit gate's wrapper sits in the top module. Every other gate, inside a
+# unit or a memory wrapper, gates a bank of registers or a memory.
+proc level {gates kind} {
+  set unit 0
+  set inner 0
+  foreach gate $gates {
+    if {[llength [split [$gate getName] .]] <= 2} {
+      incr unit
+    } else {
+      incr inner
+    }
+  }
+  set inner_name [expr {$kind eq "memory" ? "memory" : "bank"}]
+  if {$unit && $inner} {
+    return "unit+$inner_name"
+  } elseif {$unit} {
+    return unit
+  } elseif {$inner} {
+    return $inner_name
+  }
+  return free
+}
+
+# The database escapes the brackets of flat names, the timer does not.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# sinks as {pin tree level kind}; the timer counts the memories as
+# registers too
+set sinks {}
 foreach pin [all_registers -clock_pins] {
-  set cell [get_property [get_property $pin instance] ref_name]
-  if {[string match ICG* $cell]} {
+  set inst [$block findInst [db_name [get_full_name [get_property $pin instance]]]]
+  if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
     continue
   }
-  lappend registers $pin
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set path [gate_path [$iterm getNet]]
+  lappend sinks [list $pin [lindex $path 0] [level [lrange $path 1 end] register] register]
 }
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-        lappend memories [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[regexp {^[rw]?clk$} $name] && [$iterm getNet] ne "NULL"} {
+      set path [gate_path [$iterm getNet]]
+      set pin [get_pins [string map {\\ ""} [$inst getName]]/$name]
+      lappend sinks [list $pin [lindex $path 0] [level [lrange $path 1 end] memory] memory]
     }
   }
 }
 
-set report [open $::env(REPORT_DIR)/clock_report.rpt w]
-puts $report [format "%-11s %-11s %7s %9s %9s %9s %9s   %s" scene clock registers "min ps" "mean ps" "max ps" "skew ps" "memory pins (ps from the register mean)"]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
+set levels {free unit bank unit+bank memory unit+memory}
+set report [open $::env(REPORT_DIR)/clock_report_$corner.rpt w]
+puts $report [format "%-6s %-6s %-10s %-8s %-12s %6s %8s %8s %8s %7s %8s" \
+  corner mode clock tree level sinks "min ps" "mean ps" "max ps" "skew" "offset"]
+foreach scene {func shift} {
   array unset times
-  foreach pin $registers {
+  array unset memory_times
+  foreach sink $sinks {
+    lassign $sink pin tree level kind
     foreach {clock time} [arrivals $scene $pin] {
-      lappend times($clock) $time
-    }
-  }
-  foreach clock [lsort [array names times]] {
-    set values [lsort -real $times($clock)]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set low [lindex $values 0]
-    set high [lindex $values end]
-    set offsets {}
-    set worst 0.0
-    foreach pin $memories {
-      foreach {memory_clock time} [arrivals $scene $pin] {
-        if {$memory_clock eq $clock} {
-          set offset [expr {$time - $mean}]
-          set worst [expr {max($worst, abs($offset))}]
-          lappend offsets [format "%s %+.0f" [get_full_name $pin] $offset]
-        }
+      lappend times($clock,$tree,$level) $time
+      if {$kind eq "register"} {
+        lappend times($clock,$tree,all) $time
+      } else {
+        lappend memory_times($clock,$tree) [list [get_full_name $pin] $time]
       }
     }
-    set memory_summary [expr {[llength $offsets] ? [format "%d, worst %.0f" [llength $offsets] $worst] : "none"}]
-    puts $report [format "%-11s %-11s %7d %9.1f %9.1f %9.1f %9.1f   %s" $scene $clock [llength $values] \
-      $low $mean $high [expr {$high - $low}] $memory_summary]
-    foreach line $offsets {
-      puts $report "    $line"
+  }
+
+  # each level against the mean of all registers of its tree
+  foreach key [lsort [array names times *,all]] {
+    lassign [split $key ,] clock tree
+    set values $times($key)
+    set tree_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach level [linsert $levels 0 all] {
+      if {![info exists times($clock,$tree,$level)]} {
+        continue
+      }
+      set values [lsort -real $times($clock,$tree,$level)]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set low [lindex $values 0]
+      set high [lindex $values end]
+      puts $report [format "%-6s %-6s %-10s %-8s %-12s %6d %8.1f %8.1f %8.1f %7.1f %+8.1f" \
+        $corner $scene $clock $tree $level [llength $values] $low $mean $high [expr {$high - $low}] \
+        [expr {$mean - $tree_mean}]]
+    }
+    if {[info exists memory_times($clock,$tree)]} {
+      foreach pair [lsort -index 0 $memory_times($clock,$tree)] {
+        lassign $pair name time
+        puts $report [format "    %-40s %8.1f %+8.1f" $name $time [expr {$time - $tree_mean}]]
+      }
     }
   }
 }
