@@ -190,3 +190,63 @@ figures before and after.
        combiner fetches an RE only once its weight is written (15,974 cycles;
        Reed-Muller back to back 15,704).
      - ``test=workload``
+
+Release 1.3: clock gating
+-------------------------
+
+The memory and bank gates of release 1.3 were reviewed against the
+requirements and the whole plan before the RTL change, over ordinary
+operation, limits and mode changes, and the budgets. The review recomputed
+the macro clock power (2.644 mW a pin at TT, at most 52.89 mW for twenty),
+the ring's access share (5,184 accesses an occasion, about 4.1% a bank) and
+the release's power target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A bank gate enabled by "load or unit reset". A UCI result is offered at
+       cycle 0 with ``uci_ready`` low and ``rst_n`` falls at cycle 20: the
+       gated output word, which has lost its hold multiplexer, takes the reset
+       decoder's bus, and the east side accepts a wrong word at cycle 60. An
+       LLR beat held by ``llr_ready`` and the crossing's read data during a
+       core reset fail the same way, and a register-port reset alone would
+       open the configuration registers' gates.
+     - serious
+     - Each bank gate's enable is its load condition or exactly the reset
+       term of its own next-state logic. Banks that keep their value through
+       a reset get no reset term.
+     - ``test=core_reset`` (a UCI word held through a core reset, a core
+       reset in mid LLR frame with random ``llr_ready``, core resets during
+       register reads), ``test=reg_reset`` (register-port reset alone in
+       mid-traffic and during a read)
+   * - G2
+     - An enable registered a cycle early for cycle k needs the reset of
+       cycle k in cycle k-1. With the registered reset of cycle r-1 the gate
+       is open in the first cycle after reset, and a bank without its
+       multiplexer takes unknown data; ORing the reset in late loses a load
+       allowed only once reset has ended. An early-enable register behind a
+       closed unit gate goes stale.
+     - moderate
+     - An early enable takes the next cycle's reset from the reset
+       synchronizer one stage ahead of its output (one stage added), and its
+       register runs on the clock ahead of the unit gate.
+     - G2_COVER
+   * - G3
+     - The chains are first stitched after placement, before a tree exists,
+       so a lockup latch chosen from arrivals would be a guess (an estimator
+       bank flop two gate levels deep followed by a ring-mux flop on the free
+       clock).
+     - moderate
+     - Chains are ordered by clock gate, then location, and enter each branch
+       once, with a latch at every change of gate branch or tree. The stitch
+       along the built tree keeps the rule.
+     - chain check and both flushes of the placed and the final netlist
+       (``make scan-flush``), shift hold at FF in sign-off, latch and hold
+       buffer counts in the run record

@@ -78,6 +78,19 @@ weights can be written while the current one's pass 2 still reads its other
 half. The LLR store keeps a polar occasion's pass-1 LLRs until its residual
 pass, and then the same words take its pass-2 LLRs until the frame has left.
 
+Each macro clock pin has its own clock gate inside the wrapper (from release
+1.3), enabled by that pin's access: ``ce`` for ``sram_256x128`` and
+``sram_256x64``, ``re`` for the register file's ``rclk`` and ``we`` for its
+``wclk``. A macro is therefore clocked only when it is accessed, and between
+accesses its read data holds the last word read. The models that the
+simulators use turn the read data unknown after a clocked cycle without an
+access, which used to catch a consumer that takes the data late. With the
+clock stopped that no longer happens, so every consumer carries an assertion
+that it takes read data only in the cycle after a read of that memory. It is
+written on the consumer's clock, which is also the clock in front of the
+memory's gate: before this release that was the macro's own clock, so the
+assertion restores the check that the models made.
+
 The ASAP7 views of these macros are typical only, so their timing carries a
 10% derate, and every figure that rests on them is an estimate. The shipped
 model of ``fakeregfile_128x64`` has the wrong ports, so ``rf_128x64`` carries
@@ -464,15 +477,40 @@ Each unit that can idle has its own clock gate, an ICG whose test enable is
 that the synchronous reset reaches every flop. The ingest, ring, sequencer,
 register file and the east stages run on the free clock.
 
+From release 1.3 two more kinds of gate sit behind these. Every macro clock
+pin has a gate in its wrapper (see Memories), and inside the units a register
+bank of 16 flops or more whose load enable is low in most cycles of the
+sustained workload has a gate of its own, so a flop may sit behind up to two
+gates: unit, then bank or memory. A bank gate's enable is the bank's load
+condition, or exactly the reset term of that bank's own next-state logic, so
+that the synchronous reset reaches the bank and nothing else opens it. A bank
+that keeps its value through a core reset (the offered UCI word, an LLR beat
+held by ``llr_ready``, the read data of the register crossing) has no core
+reset term, and a bank cleared by the register-port reset takes that reset
+only. Pipeline registers that load in every active cycle stay on the unit
+clock. The banks were chosen from the activity table of the workload (``make
+activity``), not by width. Every gate's test enable is ``scan_en``, none is
+tied off.
+
+A gate's enable is timed to the gate's clock pin, which sees the edge before
+the flops behind it. An enable that cannot meet that setup at SS is computed
+one cycle earlier and registered, without moving the load. Such an enable
+takes the next cycle's reset from the reset synchronizer one stage ahead of
+its output, and its register runs on the clock ahead of the unit gate, so
+that it is never stale after a cycle in which the unit was gated.
+
 The modes are ``func`` and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1). Full
 scan uses eight chains that differ by one flop at most. They are stitched
 after global placement by clock-gate branch, and again once the clock tree is
 built, leaf net by leaf net in the tree's own order, so that two neighbours in
-a chain share as much of the tree as they can. A lockup latch on the
-launching flop's clock stands wherever a chain passes to another tree or
-clock-gate branch, and the ``reg_clk`` flops sit inside a chain, never at its
-ends, because in ``func`` the chain ends are timed against the ``clk``
-budgets of the scan ports.
+a chain share as much of the tree as they can. Both stitches order the flops
+by clock gate first and location second, so that a chain enters each gate's
+branch once. A lockup latch on the launching flop's clock stands at every
+change of gate branch or tree. The rule is structural because no arrivals
+exist when the chains are first stitched, and the stitch along the tree keeps
+it. The ``reg_clk`` flops sit inside a chain, never at its ends, because in
+``func`` the chain ends are timed against the ``clk`` budgets of the scan
+ports.
 
 In ``shift`` both clock ports carry the tester's clock and every path
 between the two trees is timed. The ``reg_clk`` tree clocks only 129
@@ -495,3 +533,13 @@ and commit 040b335 for a stale LLR-room bit that a review of 4020d29 showed
 in simulation. The RTL is frozen again at 040b335. From then on an RTL change
 needs a reason from a report, a review finding or a failing test, named in
 its commit message.
+
+Release 1.3 changes the RTL for power. The power report of release 1.2 put
+63.43 of 89.87 mW at TT into the memories, nearly all of it on macro clock
+edges that carry no access, and 19.49 mW into registers and the clock tree,
+most of it on flops that hold their value. The change adds the memory and
+bank gates described under Clocks, resets and modes, and keeps the function
+and the cycle behaviour: the testbench passes unchanged with every bench
+figure as before. The same change moves the declaration of ``weight_limit``
+in ``combiner`` ahead of its first use, which simulators accepted with a
+warning since release 1.0.
