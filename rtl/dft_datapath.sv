@@ -7,6 +7,7 @@ module dft_datapath #(
   parameter bit INVERSE = 1'b0
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [1:0]  mode,
   input  logic        shift,
   input  logic        odd_power,
@@ -43,13 +44,28 @@ module dft_datapath #(
   logic [63:0] word_1;
   logic [63:0] word_2;
   sample_t     held_x0;
+  logic        x0_load;
+  logic        x0_clk;
 
   always_ff @(posedge clk) begin
     word_1 <= rdata;
     word_2 <= word_1;
-    if (op_pos == 2'd0) begin
-      held_x0 <= word_2[63:32];
-    end
+  end
+
+  // held_x0, u_held, v_held and t_held are read only by the second and third
+  // operation of a radix-3 triple, so they load only at a valid operation of
+  // that stage. The triples of a stage follow each other without a gap.
+  assign x0_load = op_valid && mode == MODE_RADIX3 && op_pos == 2'd0;
+
+  clock_gate u_cg_x0 (
+    .clk     (clk),
+    .enable  (x0_load),
+    .scan_en (scan_en),
+    .gclk    (x0_clk)
+  );
+
+  always_ff @(posedge x0_clk) begin
+    held_x0 <= word_2[63:32];
   end
 
   // adder stage
@@ -191,20 +207,44 @@ module dft_datapath #(
   logic [1:0] pos_2;
   logic [1:0] pos_3;
   logic [1:0] pos_4;
+  logic       u_load;
+  logic       u_clk;
+  logic       vt_load;
+  logic       vt_clk;
+
+  // radix-3 holds
+  assign u_load = valid_1 && mode == MODE_RADIX3 && pos_1 == 2'd0;
+  assign vt_load = valid_1 && mode == MODE_RADIX3 && pos_1 == 2'd1;
+
+  clock_gate u_cg_u (
+    .clk     (clk),
+    .enable  (u_load),
+    .scan_en (scan_en),
+    .gclk    (u_clk)
+  );
+
+  clock_gate u_cg_vt (
+    .clk     (clk),
+    .enable  (vt_load),
+    .scan_en (scan_en),
+    .gclk    (vt_clk)
+  );
+
+  always_ff @(posedge u_clk) begin
+    u_held_re <= u_re;
+    u_held_im <= u_im;
+  end
+
+  always_ff @(posedge vt_clk) begin
+    v_held_re <= v_re;
+    v_held_im <= v_im;
+    t_held_re <= dif_re;
+    t_held_im <= dif_im;
+  end
 
   always_ff @(posedge clk) begin
     mul_a <= next_a;
     mul_b <= next_b;
-    if (pos_1 == 2'd0) begin
-      u_held_re <= u_re;
-      u_held_im <= u_im;
-    end
-    if (pos_1 == 2'd1) begin
-      v_held_re <= v_re;
-      v_held_im <= v_im;
-      t_held_re <= dif_re;
-      t_held_im <= dif_im;
-    end
     sum_2 <= sum_rounded;
     sum_3 <= sum_2;
     sum_4 <= sum_3;
@@ -258,22 +298,49 @@ module dft_datapath #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_4) begin
-      if (mode == MODE_RADIX3) begin
-        if (pos_4 == 2'd0) begin
-          hold_b <= radix3_second;
-          hold_c <= radix3_third;
-        end else if (pos_4 == 2'd2) begin
-          hold_a <= radix3_third;
-        end
-      end else if (pos_4 == 2'd0) begin
-        hold_a <= sum_4;
-        hold_b <= first_pair;
-      end else begin
-        hold_c <= first_pair;
-      end
-    end
+  // assembly holds
+  logic hold_a_load;
+  logic hold_b_load;
+  logic hold_c_load;
+  logic hold_a_clk;
+  logic hold_b_clk;
+  logic hold_c_clk;
+
+  assign hold_a_load = valid_4 && (mode == MODE_RADIX3 ? pos_4 == 2'd2 : pos_4 == 2'd0);
+  assign hold_b_load = valid_4 && pos_4 == 2'd0;
+  assign hold_c_load = valid_4 && (mode == MODE_RADIX3 ? pos_4 == 2'd0 : pos_4 != 2'd0);
+
+  clock_gate u_cg_hold_a (
+    .clk     (clk),
+    .enable  (hold_a_load),
+    .scan_en (scan_en),
+    .gclk    (hold_a_clk)
+  );
+
+  clock_gate u_cg_hold_b (
+    .clk     (clk),
+    .enable  (hold_b_load),
+    .scan_en (scan_en),
+    .gclk    (hold_b_clk)
+  );
+
+  clock_gate u_cg_hold_c (
+    .clk     (clk),
+    .enable  (hold_c_load),
+    .scan_en (scan_en),
+    .gclk    (hold_c_clk)
+  );
+
+  always_ff @(posedge hold_a_clk) begin
+    hold_a <= (mode == MODE_RADIX3) ? radix3_third : sum_4;
+  end
+
+  always_ff @(posedge hold_b_clk) begin
+    hold_b <= (mode == MODE_RADIX3) ? radix3_second : first_pair;
+  end
+
+  always_ff @(posedge hold_c_clk) begin
+    hold_c <= (mode == MODE_RADIX3) ? radix3_third : first_pair;
   end
 
   // The word goes to the register file in the cycle it is assembled.

@@ -120,8 +120,16 @@ module dft_engine
 
   assign compute_rdata = compute_slot[0] ? rf_rdata[1] : rf_rdata[0];
 
+  // butterfly read data: an operation at position 0 takes the word read in
+  // the cycle before, and the later positions take the operand window
+  a_compute_read_data: assert property (
+    @(posedge clk) disable iff (rst)
+    ctl_op_valid && ctl_op_pos == 2'd0 |-> (compute_slot[0] ? $past(rf_re[1]) : $past(rf_re[0]))
+  ) else $error("butterfly takes a word without a read in the cycle before");
+
   dft_datapath #(.INVERSE(INVERSE)) u_datapath (
     .clk         (clk),
+    .scan_en     (scan_en),
     .mode        (ctl_mode),
     .shift       (ctl_shift),
     .odd_power   (ctl_odd_power),
@@ -142,6 +150,8 @@ module dft_engine
   logic [2*SW-1:0] in_partner;
   logic            in_take;
   logic            in_we;
+  logic [2:0]      in_stage_load;
+  logic [2:0]      in_stage_clk;
 
   assign in_ready = slot_state[load_slot] == SLOT_FREE
                  && !(compute_busy && compute_slot[0] == load_slot[0]);
@@ -175,14 +185,26 @@ module dft_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_take && !in_odd) begin
-      case (in_third)
-        2'd0: in_stage[0] <= in_data;
-        2'd1: in_stage[1] <= in_data;
-        default: in_stage[2] <= in_data;
-      endcase
+  // staging registers
+  assign in_stage_load[0] = in_take && !in_odd && in_third == 2'd0;
+  assign in_stage_load[1] = in_take && !in_odd && in_third == 2'd1;
+  assign in_stage_load[2] = in_take && !in_odd && in_third[1];
+
+  for (genvar b = 0; b < 3; b++) begin : g_in_stage
+    logic [2*SW-1:0] held;
+
+    clock_gate u_cg (
+      .clk     (clk),
+      .enable  (in_stage_load[b]),
+      .scan_en (scan_en),
+      .gclk    (in_stage_clk[b])
+    );
+
+    always_ff @(posedge in_stage_clk[b]) begin
+      held <= in_data;
     end
+
+    assign in_stage[b] = held;
   end
 
   always_comb begin
@@ -241,6 +263,7 @@ module dft_engine
   logic pull_half_1;
   logic pull_file_1;
   logic pull_last_1;
+  logic out_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,14 +281,27 @@ module dft_engine
     pull_half_1 <= pull_reversed[0];
     pull_file_1 <= pull_slot[0];
     pull_last_1 <= pull_end;
-    if (pull_valid_1) begin
-      if (pull_half_1) begin
-        out_data <= pull_file_1 ? rf_rdata[1][63:32] : rf_rdata[0][63:32];
-      end else begin
-        out_data <= pull_file_1 ? rf_rdata[1][31:0] : rf_rdata[0][31:0];
-      end
+  end
+
+  clock_gate u_cg_out (
+    .clk     (clk),
+    .enable  (pull_valid_1),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (pull_half_1) begin
+      out_data <= pull_file_1 ? rf_rdata[1][63:32] : rf_rdata[0][63:32];
+    end else begin
+      out_data <= pull_file_1 ? rf_rdata[1][31:0] : rf_rdata[0][31:0];
     end
   end
+
+  // pull read data
+  a_pull_read_data: assert property (
+    @(posedge clk) disable iff (rst) pull_valid_1 |-> (pull_file_1 ? $past(rf_re[1]) : $past(rf_re[0]))
+  ) else $error("pulled word taken without a read in the cycle before");
 
   // register file ports
   always_comb begin
@@ -314,11 +350,21 @@ module dft_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_take && in_first) begin
-      slot_tag[load_slot] <= in_tag;
-      slot_size[load_slot] <= in_size;
-    end
+  logic slot_tag_load;
+  logic slot_tag_clk;
+
+  assign slot_tag_load = in_take && in_first;
+
+  clock_gate u_cg_slot_tag (
+    .clk     (clk),
+    .enable  (slot_tag_load),
+    .scan_en (scan_en),
+    .gclk    (slot_tag_clk)
+  );
+
+  always_ff @(posedge slot_tag_clk) begin
+    slot_tag[load_slot] <= in_tag;
+    slot_size[load_slot] <= in_size;
   end
 
   // interface rules: pulls only while a symbol is available, and in_last on
