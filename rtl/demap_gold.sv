@@ -1,6 +1,7 @@
 // Gold sequence of the PUCCH scrambling, two bits a cycle
 module demap_gold (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        load,
   input  logic [30:0] c_init,
   input  logic        step_one,
@@ -30,6 +31,8 @@ module demap_gold (
   logic [30:0] x2_one;
   logic [30:0] x1_two;
   logic [30:0] x2_two;
+  logic        advance;
+  logic        advance_clk;
 
   always_comb begin
     for (int b = 0; b < 31; b++) begin
@@ -43,14 +46,23 @@ module demap_gold (
   assign x1_two = {x1[4] ^ x1[1], x1[3] ^ x1[0], x1[30:2]};
   assign x2_two = {x2[4] ^ x2[3] ^ x2[2] ^ x2[1], x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:2]};
 
-  always_ff @(posedge clk) begin
+  assign advance = load || step_one || step_two;
+
+  clock_gate u_cg (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
     if (load) begin
       x1 <= X1_START;
       x2 <= x2_start;
     end else if (step_two) begin
       x1 <= x1_two;
       x2 <= x2_two;
-    end else if (step_one) begin
+    end else begin
       x1 <= x1_one;
       x2 <= x2_one;
     end

@@ -140,6 +140,7 @@ module rebuild
 
   demap_gold u_gold (
     .clk      (clk),
+    .scan_en  (scan_en),
     .load     (restart),
     .c_init   (c_init),
     .step_one (generate_now && bpsk),

@@ -101,17 +101,23 @@ module soft_demap
   logic [30:0] sym_c_init;
   logic        restart;
   occ_t        start_occ;
+  logic        sym_clk;
 
   assign start_occ = occ_table[in_tag.slot];
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      sym_tag <= in_tag;
-      pull_end <= 7'(n_sc(in_size) - 1);
-      sym_bpsk <= start_occ.pi2bpsk;
-      sym_shift <= start_occ.llr_shift;
-      sym_c_init <= {start_occ.rnti, 5'd0, start_occ.n_id};
-    end
+  clock_gate u_cg_sym (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (sym_clk)
+  );
+
+  always_ff @(posedge sym_clk) begin
+    sym_tag <= in_tag;
+    pull_end <= 7'(n_sc(in_size) - 1);
+    sym_bpsk <= start_occ.pi2bpsk;
+    sym_shift <= start_occ.llr_shift;
+    sym_c_init <= {start_occ.rnti, 5'd0, start_occ.n_id};
   end
 
   always_ff @(posedge clk) begin
@@ -150,6 +156,7 @@ module soft_demap
 
   demap_gold u_gold (
     .clk      (clk),
+    .scan_en  (scan_en),
     .load     (restart),
     .c_init   (sym_c_init),
     .step_one (take && sym_bpsk),
