@@ -2,6 +2,7 @@
 module dec_combine (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             llr_valid,
   input  logic [1:0]       llr_count,
   input  logic [15:0]      llr_data,
@@ -25,6 +26,12 @@ module dec_combine (
   logic signed [7:0]  odd_llr;
   logic signed [14:0] even_old;
   logic signed [14:0] odd_old;
+  logic signed [7:0]  even_add;
+  logic signed [7:0]  odd_add;
+  logic signed [14:0] even_next;
+  logic signed [14:0] odd_next;
+  logic [15:0]        entry_load;
+  logic [15:0]        entry_clk;
 
   assign entry = position[4:1];
   assign add_even = llr_valid && (llr_count == 2'd2 || !position[0]);
@@ -34,13 +41,33 @@ module dec_combine (
   assign even_old = (even_written[entry] && !clear) ? even_sum[entry] : 15'sd0;
   assign odd_old = (odd_written[entry] && !clear) ? odd_sum[entry] : 15'sd0;
 
-  always_ff @(posedge clk) begin
-    if (add_even) begin
-      even_sum[entry] <= even_old + 15'(even_llr);
+  // Both halves of an entry share one gate, and the half without an LLR adds
+  // zero. An unwritten sum may then become zero, which no reader sees.
+  assign even_add = add_even ? even_llr : 8'sd0;
+  assign odd_add = add_odd ? odd_llr : 8'sd0;
+  assign even_next = even_old + 15'(even_add);
+  assign odd_next = odd_old + 15'(odd_add);
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic signed [14:0] even;
+    logic signed [14:0] odd;
+
+    assign entry_load[e] = llr_valid && entry == 4'(e);
+
+    clock_gate u_cg (
+      .clk     (clk),
+      .enable  (entry_load[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      even <= even_next;
+      odd <= odd_next;
     end
-    if (add_odd) begin
-      odd_sum[entry] <= odd_old + 15'(odd_llr);
-    end
+
+    assign even_sum[e] = even;
+    assign odd_sum[e] = odd;
   end
 
   always_ff @(posedge clk) begin

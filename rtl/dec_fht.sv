@@ -6,6 +6,7 @@
 module dec_fht (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [3:0]       rm_bits,
   input  logic [32*15-1:0] soft_in,
@@ -38,14 +39,20 @@ module dec_fht (
   // combined soft bits, held for the whole decode
   logic signed [14:0] combined [32];
   logic [3:0]         k;
+  logic               combined_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int j = 0; j < 32; j++) begin
-        combined[j] <= soft_written[j] ? soft_in[15*j +: 15] : 15'sd0;
-      end
-      k <= rm_bits;
+  clock_gate u_cg_combined (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (combined_clk)
+  );
+
+  always_ff @(posedge combined_clk) begin
+    for (int j = 0; j < 32; j++) begin
+      combined[j] <= soft_written[j] ? soft_in[15*j +: 15] : 15'sd0;
     end
+    k <= rm_bits;
   end
 
   // schedule
@@ -77,10 +84,23 @@ module dec_fht (
   assign time_index = cycle[2:0];
   assign out_index = cycle - 9'(PIPE);
 
+  // The transform's data registers are clocked only while we decode. Their
+  // valid flags stay on the unit clock, so that a reset in mid-decode still
+  // clears them. What the delay lines keep from an earlier decode reaches
+  // only outputs that are never live.
+  logic pipe_clk;
+
+  clock_gate u_cg_pipe (
+    .clk     (clk),
+    .enable  (busy),
+    .scan_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // feed: four lanes, lane l carries v = 8l + t with the mask's signs
   logic signed [14:0] lane_in [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (^(mask & MASK_OF[{2'(l), time_index}])) begin
         lane_in[l] <= -combined[ROW_OF[{2'(l), time_index}]];
@@ -96,14 +116,14 @@ module dec_fht (
   logic signed [15:0] across [4];
   logic signed [16:0] spatial [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     across[0] <= 16'(lane_in[0]) + 16'(lane_in[1]);
     across[1] <= 16'(lane_in[0]) - 16'(lane_in[1]);
     across[2] <= 16'(lane_in[2]) + 16'(lane_in[3]);
     across[3] <= 16'(lane_in[2]) - 16'(lane_in[3]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     spatial[0] <= 17'(across[0]) + 17'(across[2]);
     spatial[2] <= 17'(across[0]) - 17'(across[2]);
     spatial[1] <= 17'(across[1]) + 17'(across[3]);
@@ -124,21 +144,21 @@ module dec_fht (
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     dec_fht_stage #(.SPAN(4), .IN_W(17), .OUT_W(18)) u_span4 (
-      .clk      (clk),
+      .clk      (pipe_clk),
       .pair     (pair_a),
       .in_value (spatial[l]),
       .out_value(stage_a[l])
     );
 
     dec_fht_stage #(.SPAN(2), .IN_W(18), .OUT_W(19)) u_span2 (
-      .clk      (clk),
+      .clk      (pipe_clk),
       .pair     (cycle[1]),
       .in_value (stage_a[l]),
       .out_value(stage_b[l])
     );
 
     dec_fht_stage #(.SPAN(1), .IN_W(19), .OUT_W(20)) u_span1 (
-      .clk      (clk),
+      .clk      (pipe_clk),
       .pair     (pair_c),
       .in_value (stage_b[l]),
       .out_value(stage_c[l])
@@ -160,6 +180,11 @@ module dec_fht (
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       cand_valid[l] <= out_live && {2'(l), out_index[2:0]} <= first_order_limit;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int l = 0; l < 4; l++) begin
       cand_metric[l] <= stage_c[l][19] ? 20'(-stage_c[l]) : 20'(stage_c[l]);
       cand_sign[l] <= stage_c[l][19];
     end
@@ -189,15 +214,21 @@ module dec_fht (
   logic [19:0] best_metric;
   logic [10:0] best_value;
 
+  // a pair or the top holds a candidate when either of its inputs does
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
+      pair_valid[p] <= cand_valid[2*p+1] || cand_valid[2*p];
+    end
+    top_valid <= pair_valid[1] || pair_valid[0];
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int p = 0; p < 2; p++) begin
       if (larger(cand_valid[2*p+1], cand_metric[2*p+1], cand_valid[2*p], cand_metric[2*p])) begin
-        pair_valid[p] <= 1'b1;
         pair_metric[p] <= cand_metric[2*p+1];
         pair_upper[p] <= 1'b1;
         pair_sign[p] <= cand_sign[2*p+1];
       end else begin
-        pair_valid[p] <= cand_valid[2*p];
         pair_metric[p] <= cand_metric[2*p];
         pair_upper[p] <= 1'b0;
         pair_sign[p] <= cand_sign[2*p];
@@ -206,14 +237,12 @@ module dec_fht (
     pair_index <= cand_index;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (larger(pair_valid[1], pair_metric[1], pair_valid[0], pair_metric[0])) begin
-      top_valid <= 1'b1;
       top_metric <= pair_metric[1];
       top_lane <= {1'b1, pair_upper[1]};
       top_sign <= pair_sign[1];
     end else begin
-      top_valid <= pair_valid[0];
       top_metric <= pair_metric[0];
       top_lane <= {1'b0, pair_upper[0]};
       top_sign <= pair_sign[0];
@@ -223,15 +252,33 @@ module dec_fht (
 
   assign top_value = {top_index[7:3], top_lane, top_index[2:0], top_sign};
 
+  // best candidate so far
+  logic better;
+  logic best_load;
+  logic best_clk;
+
+  assign better = top_valid && (!best_valid || top_metric > best_metric
+                                || (top_metric == best_metric && top_value < best_value));
+  assign best_load = better && !(rst || start);
+
+  clock_gate u_cg_best (
+    .clk     (clk),
+    .enable  (best_load),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
       best_valid <= 1'b0;
-    end else if (top_valid && (!best_valid || top_metric > best_metric
-                               || (top_metric == best_metric && top_value < best_value))) begin
+    end else if (better) begin
       best_valid <= 1'b1;
-      best_metric <= top_metric;
-      best_value <= top_value;
     end
+  end
+
+  always_ff @(posedge best_clk) begin
+    best_metric <= top_metric;
+    best_value <= top_value;
   end
 
   // result

@@ -1,6 +1,7 @@
 // East LLR port: frame bookkeeping and the zero fill after a core reset
 module dec_llr_port (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        east_rst,
   input  logic        core_rst,
   input  logic        push,
@@ -67,6 +68,7 @@ module dec_llr_port (
   dec_out_queue #(.W(66)) u_queue (
     .clk       (clk),
     .rst       (east_rst),
+    .scan_en   (scan_en),
     .push      (any_push),
     .push_data ({!frame_open, word_last && frame_open, word}),
     .drop      (1'b0),

@@ -4,6 +4,7 @@ module dec_out_queue #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [W-1:0] push_data,
   input  logic         drop,
@@ -89,7 +90,21 @@ module dec_out_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entries change only on a push or while the head is offered, and
+  // they take no reset.
+  logic data_load;
+  logic data_clk;
+
+  assign data_load = push || entry_valid[0];
+
+  clock_gate u_cg_data (
+    .clk     (clk),
+    .enable  (data_load),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (ready) begin
       entry_data <= taken_data;
     end else begin

@@ -6,6 +6,7 @@
 module dec_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // LLRs of polar passes, with their index in the pass
   input  logic        llr_valid,
@@ -57,6 +58,7 @@ module dec_store (
   logic [9:0] release_pointer;
   logic       allocate;
   logic [8:0] write_base;
+  logic       base_clk;
 
   assign allocate = llr_valid && !llr_pass_2 && llr_index == 12'd0;
   assign write_base = allocate ? alloc_pointer[8:0] : base[llr_slot];
@@ -69,10 +71,15 @@ module dec_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      base[llr_slot] <= alloc_pointer[8:0];
-    end
+  clock_gate u_cg_base (
+    .clk     (clk),
+    .enable  (allocate),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base[llr_slot] <= alloc_pointer[8:0];
   end
 
   assign free_words = 10'd512 - (alloc_pointer - release_pointer);
@@ -96,6 +103,8 @@ module dec_store (
   logic        write_pending;
   logic        write_last;
   logic [8:0]  write_address;
+  logic        pack_clk;
+  logic        complete_clk;
 
   assign byte_index = llr_index[2:0];
   assign complete = llr_valid && (llr_last || byte_index + 3'(llr_count) == 3'd0);
@@ -122,10 +131,15 @@ module dec_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (llr_valid) begin
-      pack <= merged;
-    end
+  clock_gate u_cg_pack (
+    .clk     (clk),
+    .enable  (llr_valid),
+    .scan_en (scan_en),
+    .gclk    (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack <= merged;
   end
 
   always_ff @(posedge clk) begin
@@ -138,13 +152,18 @@ module dec_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      write_mask <= last_mask;
-      write_address <= write_base + llr_index[11:3];
-      stored_slot <= llr_slot;
-      stored_pass_2 <= llr_pass_2;
-    end
+  clock_gate u_cg_complete (
+    .clk     (clk),
+    .enable  (complete),
+    .scan_en (scan_en),
+    .gclk    (complete_clk)
+  );
+
+  always_ff @(posedge complete_clk) begin
+    write_mask <= last_mask;
+    write_address <= write_base + llr_index[11:3];
+    stored_slot <= llr_slot;
+    stored_pass_2 <= llr_pass_2;
   end
 
   assign stored = write_last;
@@ -215,13 +234,35 @@ module dec_store (
 
   logic [20:0] header_word;
   logic [63:0] header;
+  logic        header_clk;
+  logic        frame_step;
+  logic        frame_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_header (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_word <= frame_header;
+  end
+
+  assign frame_step = frame_start || frame_take;
+
+  clock_gate u_cg_frame (
+    .clk     (clk),
+    .enable  (frame_step),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (frame_start) begin
       frame_address <= base[frame_slot];
       words_left <= frame_words;
-      header_word <= frame_header;
-    end else if (frame_take) begin
+    end else begin
       frame_address <= frame_address + 9'd1;
       words_left <= words_left - 9'd1;
     end
@@ -276,6 +317,16 @@ module dec_store (
   // cycle after the access.
   assign lrd_rvalid = lrd_pending;
   assign lrd_rdata = bank_rdata[lrd_bank];
+
+  // reconstruction read data
+  a_lrd_read_data: assert property (@(posedge clk) disable iff (rst)
+    lrd_pending |-> (lrd_bank ? $past(bank_ce[1] && !bank_we[1]) : $past(bank_ce[0] && !bank_we[0])))
+    else $error("dec_store: reconstruction word taken without a read in the cycle before");
+
+  // frame read data
+  a_frame_read_data: assert property (@(posedge clk) disable iff (rst)
+    frame_pending |-> (frame_bank ? $past(bank_ce[1] && !bank_we[1]) : $past(bank_ce[0] && !bank_we[0])))
+    else $error("dec_store: frame word taken without a read in the cycle before");
 
   // into the port
   assign push = header_push || frame_pending;

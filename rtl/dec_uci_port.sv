@@ -1,6 +1,7 @@
 // East UCI port, which keeps only an offered word through a core reset
 module dec_uci_port (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          east_rst,
   input  logic          core_rst,
   input  logic          push,
@@ -21,6 +22,7 @@ module dec_uci_port (
   dec_out_queue #(.W(55)) u_queue (
     .clk       (clk),
     .rst       (east_rst),
+    .scan_en   (scan_en),
     .push      (push && !core_rst),
     .push_data ({push_slot, push_word}),
     .drop      (core_rst),

@@ -371,6 +371,7 @@ module rebuild
   dec_out_queue #(.W(45)) u_out (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (p_valid),
     .push_data ({p_size, p_tag, p_last, sample_q, sample_i}),
     .drop      (1'b0),

@@ -107,6 +107,7 @@ module uci_decoder
   dec_combine u_combine (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .llr_valid (llr_in_valid && llr_in_rm),
     .llr_count (llr_in_count),
     .llr_data  (llr_in_data),
@@ -161,6 +162,7 @@ module uci_decoder
   dec_fht u_fht (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .start        (fht_start),
     .rm_bits      (rm_k),
     .soft_in      (sums),
@@ -176,6 +178,10 @@ module uci_decoder
   logic [10:0] payload_2 [QDEPTH];
   logic [15:0] metric_2 [QDEPTH];
   logic [QDEPTH-1:0] decided;
+  logic              pass_1_load;
+  logic              pass_1_clk;
+  logic [QDEPTH-1:0] pass_2_load;
+  logic [QDEPTH-1:0] pass_2_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,16 +191,42 @@ module uci_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fht_done && !fht_pass_2) begin
-      dec_slot <= fht_slot;
-      dec_bits <= fht_bits;
-      payload_1[fht_slot] <= fht_bits;
+  assign pass_1_load = fht_done && !fht_pass_2;
+
+  clock_gate u_cg_pass_1 (
+    .clk     (clk),
+    .enable  (pass_1_load),
+    .scan_en (scan_en),
+    .gclk    (pass_1_clk)
+  );
+
+  always_ff @(posedge pass_1_clk) begin
+    dec_slot <= fht_slot;
+    dec_bits <= fht_bits;
+    payload_1[fht_slot] <= fht_bits;
+  end
+
+  // pass-2 results, one gate per slot
+  for (genvar s = 0; s < QDEPTH; s++) begin : g_pass_2
+    logic [10:0] payload;
+    logic [15:0] metric;
+
+    assign pass_2_load[s] = fht_done && fht_pass_2 && fht_slot == QW'(s);
+
+    clock_gate u_cg (
+      .clk     (clk),
+      .enable  (pass_2_load[s]),
+      .scan_en (scan_en),
+      .gclk    (pass_2_clk[s])
+    );
+
+    always_ff @(posedge pass_2_clk[s]) begin
+      payload <= fht_bits;
+      metric <= fht_metric;
     end
-    if (fht_done && fht_pass_2) begin
-      payload_2[fht_slot] <= fht_bits;
-      metric_2[fht_slot] <= fht_metric;
-    end
+
+    assign payload_2[s] = payload;
+    assign metric_2[s] = metric;
   end
 
   // LLR store
@@ -222,6 +254,7 @@ module uci_decoder
   dec_store u_store (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .llr_valid      (llr_in_valid && !llr_in_rm),
     .llr_count      (llr_in_count),
     .llr_data       (llr_in_data),
@@ -411,6 +444,7 @@ module uci_decoder
   logic [QW-1:0] next_slot;
   logic          staged_push;
   logic          reject_push;
+  logic          staged_clk;
 
   assign uci_room = uci_fill != 2'd3 && !result_event;
   assign head_done = order_count != '0 && head == next_slot
@@ -439,11 +473,16 @@ module uci_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (order_pop) begin
-      staged_word <= head_word;
-      staged_slot <= head;
-    end
+  clock_gate u_cg_staged (
+    .clk     (clk),
+    .enable  (order_pop),
+    .scan_en (scan_en),
+    .gclk    (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_word <= head_word;
+    staged_slot <= head;
   end
 
   // progress events, one a cycle
@@ -508,6 +547,7 @@ module uci_decoder
 
   dec_llr_port u_llr_port (
     .clk            (clk),
+    .scan_en        (scan_en),
     .east_rst       (east_rst),
     .core_rst       (rst),
     .push           (store_push),
@@ -525,6 +565,7 @@ module uci_decoder
 
   dec_uci_port u_uci_port (
     .clk          (clk),
+    .scan_en      (scan_en),
     .east_rst     (east_rst),
     .core_rst     (rst),
     .push         (uci_push),
