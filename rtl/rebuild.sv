@@ -55,11 +55,17 @@ module rebuild
 
   // pass-1 decisions per occasion
   logic [10:0] decision [QDEPTH];
+  logic        decision_clk;
 
-  always_ff @(posedge clk) begin
-    if (dec_valid) begin
-      decision[dec_slot] <= dec_bits;
-    end
+  clock_gate u_cg_decision (
+    .clk     (clk),
+    .enable  (dec_valid),
+    .scan_en (scan_en),
+    .gclk    (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    decision[dec_slot] <= dec_bits;
   end
 
   // job intake
@@ -83,6 +89,7 @@ module rebuild
   logic [3:0]  data_index;
   logic        setup;
   logic        generate_now;
+  logic        job_clk;
 
   assign take_job = job_valid && job_ready;
   assign job_occ = occ_table[job.slot];
@@ -121,18 +128,23 @@ module rebuild
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_job) begin
-      slot <= job.slot;
-      bpsk <= job_occ.pi2bpsk;
-      reed_muller <= job_occ.rm_bits != 4'd0;
-      tag <= '{slot: job.slot, pass: job.pass, data_index: job.data_index, hop: job.hop,
-               last_of_pass: job.last_of_pass};
-      size <= job.size;
-      data_index <= job.data_index;
-      symbol_end <= 7'(n_sc(job.size) - 1);
-      c_init <= {job_occ.rnti, 5'd0, job_occ.n_id};
-    end
+  clock_gate u_cg_job (
+    .clk     (clk),
+    .enable  (take_job),
+    .scan_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    slot <= job.slot;
+    bpsk <= job_occ.pi2bpsk;
+    reed_muller <= job_occ.rm_bits != 4'd0;
+    tag <= '{slot: job.slot, pass: job.pass, data_index: job.data_index, hop: job.hop,
+             last_of_pass: job.last_of_pass};
+    size <= job.size;
+    data_index <= job.data_index;
+    symbol_end <= 7'(n_sc(job.size) - 1);
+    c_init <= {job_occ.rnti, 5'd0, job_occ.n_id};
   end
 
   // scrambling sequence, restarted at the first data symbol
@@ -151,12 +163,18 @@ module rebuild
   // codeword of the decision
   logic [31:0] codeword;
   logic [4:0]  coded_index;
+  logic        codeword_clk;
 
-  always_ff @(posedge clk) begin
-    if (setup) begin
-      for (int j = 0; j < 32; j++) begin
-        codeword[j] <= ^(decision[slot] & RM_ROW[j]);
-      end
+  clock_gate u_cg_codeword (
+    .clk     (clk),
+    .enable  (setup),
+    .scan_en (scan_en),
+    .gclk    (codeword_clk)
+  );
+
+  always_ff @(posedge codeword_clk) begin
+    for (int j = 0; j < 32; j++) begin
+      codeword[j] <= ^(decision[slot] & RM_ROW[j]);
     end
   end
 
@@ -225,10 +243,27 @@ module rebuild
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lrd_rvalid) begin
-      queue[queue_write] <= lrd_rdata;
+  // one gate per queue entry
+  logic [1:0] queue_load;
+  logic [1:0] queue_clk;
+
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic [63:0] word;
+
+    assign queue_load[i] = lrd_rvalid && queue_write == 1'(i);
+
+    clock_gate u_cg (
+      .clk     (clk),
+      .enable  (queue_load[i]),
+      .scan_en (scan_en),
+      .gclk    (queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      word <= lrd_rdata;
     end
+
+    assign queue[i] = word;
   end
 
   // symbol generation, paced by the room in the output queue
@@ -254,6 +289,8 @@ module rebuild
   logic              word_used;
   logic              load_word;
   logic [2:0]        skip;
+  logic              current_load;
+  logic              current_clk;
 
   assign source_ready = reed_muller || current_valid;
   assign credit = 3'(out_fill) + 3'(p_valid) < 3'd3;
@@ -287,10 +324,22 @@ module rebuild
     end else if (load_word) begin
       first_word <= 1'b0;
     end
+  end
+
+  assign current_load = load_word || (generate_now && !reed_muller);
+
+  clock_gate u_cg_current (
+    .clk     (clk),
+    .enable  (current_load),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (load_word) begin
       current <= head_word >> {skip, 3'd0};
       current_left <= 4'd8 - 4'(skip);
-    end else if (generate_now && !reed_muller) begin
+    end else begin
       current <= current >> (bpsk ? 8 : 16);
       current_left <= current_left - (bpsk ? 4'd1 : 4'd2);
     end
@@ -339,15 +388,22 @@ module rebuild
 
   // For an odd pi/2-BPSK symbol I is minus the rounded value, which equals
   // rounding the negated value with 31 in place of 32.
-  always_ff @(posedge clk) begin
-    if (generate_now) begin
-      p_i <= (bpsk && symbol[0]) ? -value_a : value_a;
-      p_i_down <= bpsk && symbol[0];
-      p_q <= bpsk ? value_a : value_b;
-      p_last <= symbol == symbol_end;
-      p_tag <= tag;
-      p_size <= size;
-    end
+  logic sample_clk;
+
+  clock_gate u_cg_sample (
+    .clk     (clk),
+    .enable  (generate_now),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    p_i <= (bpsk && symbol[0]) ? -value_a : value_a;
+    p_i_down <= bpsk && symbol[0];
+    p_q <= bpsk ? value_a : value_b;
+    p_last <= symbol == symbol_end;
+    p_tag <= tag;
+    p_size <= size;
   end
 
   // scaling, then the output register and its skid
