@@ -65,6 +65,7 @@ module combiner
   logic [CW-1:0]      in_flight;
   logic [CW-1:0]      queued;
   logic               room;
+  logic [7:0]         weight_limit;
   ring_tag_t          issue_tag;
 
   assign last_index = 7'(n_sc(current.size) - 1);
@@ -111,7 +112,6 @@ module combiner
   // weights, in subcarrier order, so an RE is fetched only once its weight
   // is in the memory. The limit is registered from the job being taken or
   // in hand. It lags the count by a cycle, which only delays a fetch.
-  logic [7:0] weight_limit;
   job_t       limit_job;
   logic       limit_match;
 
