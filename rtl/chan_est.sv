@@ -655,6 +655,7 @@ module chan_est
   est_cov u_cov (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .in_valid       (acc_valid),
     .in_group       (acc_group),
     .in_data        (acc_data),

@@ -10,6 +10,7 @@ module est_cov
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   input  logic                       in_valid,
   input  logic [1:0]                 in_group,
@@ -61,8 +62,8 @@ module est_cov
   // new residuals and the earlier antennas of the RE
   logic signed [EW-1:0] new_i [LANES];
   logic signed [EW-1:0] new_q [LANES];
-  logic signed [EW-1:0] kept_i [ANTENNAS];
-  logic signed [EW-1:0] kept_q [ANTENNAS];
+  logic signed [EW-1:0] kept_i [ANTENNAS-1];
+  logic signed [EW-1:0] kept_q [ANTENNAS-1];
   logic [1:0]           base;
 
   assign base = 2'(32'(group_0) * LANES);
@@ -74,13 +75,24 @@ module est_cov
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_0) begin
-      for (int l = 0; l < LANES; l++) begin
-        kept_i[base+2'(l)] <= new_i[l];
-        kept_q[base+2'(l)] <= new_q[l];
-      end
+  // The last antenna is never a partner of a later one, so it is not kept.
+  for (genvar a = 0; a < ANTENNAS - 1; a++) begin : g_kept
+    logic                 kept_load;
+    logic                 clk_kept;
+    logic signed [EW-1:0] value_i;
+    logic signed [EW-1:0] value_q;
+
+    assign kept_load = valid_0 & (32'(group_0) == a / LANES);
+
+    clock_gate u_cg_kept (.clk(clk), .enable(kept_load), .scan_en(scan_en), .gclk(clk_kept));
+
+    always_ff @(posedge clk_kept) begin
+      value_i <= new_i[a % LANES];
+      value_q <= new_q[a % LANES];
     end
+
+    assign kept_i[a] = value_i;
+    assign kept_q[a] = value_q;
   end
 
   // sums, and the updates that the multiplier front end hands over each cycle
@@ -408,21 +420,37 @@ module est_cov
     assign busy = in_valid | valid_0 | valid_1 | cov_valid | ret_end;
   end
 
-  // sums and their first-RE flags
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      if (update_diag[a]) begin
-        acc_diag[a] <= sum_diag[a];
-      end
+  // sums, one gate per term
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_acc_diag
+    logic                    clk_term;
+    logic signed [ACC_W-1:0] term;
+
+    clock_gate u_cg_term (.clk(clk), .enable(update_diag[a]), .scan_en(scan_en), .gclk(clk_term));
+
+    always_ff @(posedge clk_term) begin
+      term <= sum_diag[a];
     end
-    for (int c = 0; c < CROSS; c++) begin
-      if (update_cross[c]) begin
-        acc_re[c] <= sum_re[c];
-        acc_im[c] <= sum_im[c];
-      end
-    end
+
+    assign acc_diag[a] = term;
   end
 
+  for (genvar c = 0; c < CROSS; c++) begin : g_acc_cross
+    logic                    clk_term;
+    logic signed [ACC_W-1:0] term_re;
+    logic signed [ACC_W-1:0] term_im;
+
+    clock_gate u_cg_term (.clk(clk), .enable(update_cross[c]), .scan_en(scan_en), .gclk(clk_term));
+
+    always_ff @(posedge clk_term) begin
+      term_re <= sum_re[c];
+      term_im <= sum_im[c];
+    end
+
+    assign acc_re[c] = term_re;
+    assign acc_im[c] = term_im;
+  end
+
+  // first-RE flags
   always_ff @(posedge clk) begin
     for (int a = 0; a < ANTENNAS; a++) begin
       if (rst) begin
@@ -445,13 +473,17 @@ module est_cov
   end
 
   // hop metadata, taken with the hop's last group
-  job_t       hop_job;
+  job_t        hop_job;
   logic [10:0] count;
+  logic        hop_job_load;
+  logic        clk_hop_job;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_last_of_hop) begin
-      hop_job <= in_meta;
-    end
+  assign hop_job_load = in_valid & in_last_of_hop;
+
+  clock_gate u_cg_hop_job (.clk(clk), .enable(hop_job_load), .scan_en(scan_en), .gclk(clk_hop_job));
+
+  always_ff @(posedge clk_hop_job) begin
+    hop_job <= in_meta;
   end
 
   always_ff @(posedge clk) begin
@@ -484,18 +516,20 @@ module est_cov
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (closing) begin
-      for (int a = 0; a < ANTENNAS; a++) begin
-        cov_data[ACC_W*a +: ACC_W] <= (update_diag[a] && final_diag[a]) ? sum_diag[a] : acc_diag[a];
-      end
-      for (int c = 0; c < CROSS; c++) begin
-        cov_data[ACC_W*(ANTENNAS+2*c) +: ACC_W] <= (update_cross[c] && final_cross[c]) ? sum_re[c] : acc_re[c];
-        cov_data[ACC_W*(ANTENNAS+2*c+1) +: ACC_W] <= (update_cross[c] && final_cross[c]) ? sum_im[c] : acc_im[c];
-      end
-      cov_count <= count + 11'd1;
-      cov_job <= hop_job;
+  logic clk_held;
+
+  clock_gate u_cg_held (.clk(clk), .enable(closing), .scan_en(scan_en), .gclk(clk_held));
+
+  always_ff @(posedge clk_held) begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      cov_data[ACC_W*a +: ACC_W] <= (update_diag[a] && final_diag[a]) ? sum_diag[a] : acc_diag[a];
     end
+    for (int c = 0; c < CROSS; c++) begin
+      cov_data[ACC_W*(ANTENNAS+2*c) +: ACC_W] <= (update_cross[c] && final_cross[c]) ? sum_re[c] : acc_re[c];
+      cov_data[ACC_W*(ANTENNAS+2*c+1) +: ACC_W] <= (update_cross[c] && final_cross[c]) ? sum_im[c] : acc_im[c];
+    end
+    cov_count <= count + 11'd1;
+    cov_job <= hop_job;
   end
 
   // the last term of a residual RE has been added
