@@ -112,17 +112,18 @@ module chan_est
     end
   end
 
-  // The job is copied in every idle cycle, so that the handshake itself only
-  // sets busy, and the work starts one cycle later from the copy.
+  // The handshake opens the gate of the job copy, and the work starts one
+  // cycle later from the copy.
   logic job_start;
+  logic clk_job;
 
-  always_ff @(posedge clk) begin
-    if (!busy) begin
-      job_q <= job;
-      cov_mode <= job_cov;
-      last_k <= 7'((12 << job.size) - 1);
-      average_log <= dmrs_per_hop_log;
-    end
+  clock_gate u_cg_job (.clk(clk), .enable(job_take), .scan_en(scan_en), .gclk(clk_job));
+
+  always_ff @(posedge clk_job) begin
+    job_q <= job;
+    cov_mode <= job_cov;
+    last_k <= 7'((12 << job.size) - 1);
+    average_log <= dmrs_per_hop_log;
   end
 
   always_ff @(posedge clk) begin
@@ -155,6 +156,7 @@ module chan_est
   est_refgen #(.DEPTH((LANES == 1) ? 2 : 3)) u_refgen (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .load    (job_start),
     .size    (job_q.size),
     .group   (job_occ.group),
@@ -423,15 +425,20 @@ module chan_est
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rounded_valid && !cov_mode) begin
-      for (int l = 0; l < LANES; l++) begin
-        line_i[0][l] <= right_i[l];
-        line_q[0][l] <= right_q[l];
-        for (int d = 1; d < 2 * GROUPS; d++) begin
-          line_i[d][l] <= line_i[d-1][l];
-          line_q[d][l] <= line_q[d-1][l];
-        end
+  logic line_load;
+  logic clk_line;
+
+  assign line_load = rounded_valid & !cov_mode;
+
+  clock_gate u_cg_line (.clk(clk), .enable(line_load), .scan_en(scan_en), .gclk(clk_line));
+
+  always_ff @(posedge clk_line) begin
+    for (int l = 0; l < LANES; l++) begin
+      line_i[0][l] <= right_i[l];
+      line_q[0][l] <= right_q[l];
+      for (int d = 1; d < 2 * GROUPS; d++) begin
+        line_i[d][l] <= line_i[d-1][l];
+        line_q[d][l] <= line_q[d-1][l];
       end
     end
   end
@@ -495,21 +502,26 @@ module chan_est
   logic [RE_W-1:0] word_out;
   logic            write_pending;
 
-  // Antenna slots are selected by comparison, not by a variable part-select
-  // on the left, so that every reader of the RTL builds the same register.
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (sum_group == GW'(g)) begin
-          for (int l = 0; l < LANES; l++) begin
-            word_out[32*(g*LANES+l) +: 16] <=
-              hop_add(sum_i[l], est_word[32*(g*LANES+l) +: 16], job_q.first_of_hop, average_log);
-            word_out[32*(g*LANES+l)+16 +: 16] <=
-              hop_add(sum_q[l], est_word[32*(g*LANES+l)+16 +: 16], job_q.first_of_hop, average_log);
-          end
-        end
+  // estimate word, one gate per antenna group
+  for (genvar g = 0; g < GROUPS; g++) begin : g_word
+    logic                group_load;
+    logic                clk_group;
+    logic [32*LANES-1:0] group_word;
+
+    assign group_load = sum_valid & (sum_group == GW'(g));
+
+    clock_gate u_cg_group (.clk(clk), .enable(group_load), .scan_en(scan_en), .gclk(clk_group));
+
+    always_ff @(posedge clk_group) begin
+      for (int l = 0; l < LANES; l++) begin
+        group_word[32*l +: 16] <=
+          hop_add(sum_i[l], est_word[32*(g*LANES+l) +: 16], job_q.first_of_hop, average_log);
+        group_word[32*l+16 +: 16] <=
+          hop_add(sum_q[l], est_word[32*(g*LANES+l)+16 +: 16], job_q.first_of_hop, average_log);
       end
     end
+
+    assign word_out[32*LANES*g +: 32*LANES] = group_word;
   end
 
   always_ff @(posedge clk) begin
@@ -540,6 +552,7 @@ module chan_est
     logic            hold_valid;
     logic [7:0]      hold_addr;
     logic [RE_W-1:0] hold_word;
+    logic            clk_hold;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -549,11 +562,11 @@ module chan_est
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_pending) begin
-        hold_addr <= write_addr;
-        hold_word <= word_out;
-      end
+    clock_gate u_cg_hold (.clk(clk), .enable(write_pending), .scan_en(scan_en), .gclk(clk_hold));
+
+    always_ff @(posedge clk_hold) begin
+      hold_addr <= write_addr;
+      hold_word <= word_out;
     end
 
     assign write_go = hold_valid;
@@ -611,18 +624,23 @@ module chan_est
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (back_res || back_wgt) begin
-      ce_rdata <= mem_rdata;
-    end
-  end
+  // read data registers
+  logic ce_rdata_load;
+  logic clk_ce_rdata;
+  logic clk_est_word;
 
+  assign ce_rdata_load = back_res | back_wgt;
   assign est_word_valid = back_own;
 
-  always_ff @(posedge clk) begin
-    if (est_word_valid) begin
-      est_word <= mem_rdata;
-    end
+  clock_gate u_cg_ce_rdata (.clk(clk), .enable(ce_rdata_load), .scan_en(scan_en), .gclk(clk_ce_rdata));
+  clock_gate u_cg_est_word (.clk(clk), .enable(est_word_valid), .scan_en(scan_en), .gclk(clk_est_word));
+
+  always_ff @(posedge clk_ce_rdata) begin
+    ce_rdata <= mem_rdata;
+  end
+
+  always_ff @(posedge clk_est_word) begin
+    est_word <= mem_rdata;
   end
 
   // covariance accumulator, fed by the residual path or by the unit itself

@@ -10,6 +10,7 @@ module est_refgen
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               load,
   input  size_t              size,
   input  logic [4:0]         group,
@@ -120,31 +121,56 @@ module est_refgen
     end
   end
 
-  always_ff @(posedge clk) begin
+  // sequence parameters, taken at load
+  logic clk_setup;
+
+  clock_gate u_cg_setup (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(clk_setup));
+
+  always_ff @(posedge clk_setup) begin
+    zc <= size[1];
+    long_zc <= size[0];
+    group_q <= group;
+    last_n <= 7'((12 << size) - 1);
+    shift <= cs;
+    zc_len <= size[0] ? 7'd89 : 7'd47;
+  end
+
+  // Element counters, cleared at load and stepped by each start. Priming
+  // never meets a start, because running is low until priming ends.
+  logic step_load;
+  logic clk_step;
+
+  assign step_load = load | start;
+
+  clock_gate u_cg_step (.clk(clk), .enable(step_load), .scan_en(scan_en), .gclk(clk_step));
+
+  always_ff @(posedge clk_step) begin
     if (load) begin
-      zc <= size[1];
-      long_zc <= size[0];
-      group_q <= group;
-      last_n <= 7'((12 << size) - 1);
       n_index <= 7'd0;
-      shift <= cs;
       cs_acc <= 4'd0;
-      zc_len <= size[0] ? 7'd89 : 7'd47;
       m_index <= 7'd0;
       t_acc <= 7'd0;
-    end else if (priming) begin
-      root <= zc_root(long_zc, group_q);
-      t_step <= zc_root(long_zc, group_q);
-    end else if (start) begin
+    end else begin
       n_index <= n_index + 7'd1;
       cs_acc <= (cs_sum >= 5'd12) ? 4'(cs_sum - 5'd12) : cs_sum[3:0];
       if (m_index == zc_len - 7'd1) begin
         m_index <= 7'd0;
         t_acc <= 7'd0;
-        t_step <= root;
       end else begin
         m_index <= m_index + 7'd1;
         t_acc <= (t_sum >= {1'b0, zc_len}) ? 7'(t_sum - {1'b0, zc_len}) : t_sum[6:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!load && priming) begin
+      root <= zc_root(long_zc, group_q);
+      t_step <= zc_root(long_zc, group_q);
+    end else if (!load && start) begin
+      if (m_index == zc_len - 7'd1) begin
+        t_step <= root;
+      end else begin
         t_step <= (step_sum >= {1'b0, zc_len}) ? 7'(step_sum - {1'b0, zc_len}) : step_sum[6:0];
       end
     end
