@@ -643,6 +643,15 @@ module chan_est
     est_word <= mem_rdata;
   end
 
+  // read data only in the cycle after a read
+  a_ce_rdata_read: assert property (@(posedge clk) disable iff (rst)
+    ce_rdata_load |-> $past(mem_ce && !mem_we))
+    else $error("chan_est: read data taken without a read in the cycle before");
+
+  a_est_word_read: assert property (@(posedge clk) disable iff (rst)
+    est_word_valid |-> $past(mem_ce && !mem_we))
+    else $error("chan_est: estimate word taken without a read in the cycle before");
+
   // covariance accumulator, fed by the residual path or by the unit itself
   logic                acc_valid;
   logic [1:0]          acc_group;
