@@ -77,10 +77,17 @@ module residual
   end
 
   // the job is copied while none is issuing, so the handshake drives few loads
+  logic clk_job;
+
+  clock_gate u_cg_job (.clk(clk), .enable(!issuing), .scan_en(scan_en), .gclk(clk_job));
+
+  always_ff @(posedge clk_job) begin
+    job_q <= job;
+    last_k <= 7'((12 << job.size) - 1);
+  end
+
   always_ff @(posedge clk) begin
     if (!issuing) begin
-      job_q <= job;
-      last_k <= 7'((12 << job.size) - 1);
       req_k <= 7'd0;
     end else if (accept) begin
       req_k <= req_k + 7'd1;
@@ -112,15 +119,19 @@ module residual
   logic signed [16:0] s_neg_i;
   logic signed [16:0] s_neg_q;
   logic [RE_W-1:32*LANES] h_word;
+  logic clk_s_neg;
+  logic clk_h_word;
 
-  always_ff @(posedge clk) begin
-    if (s_valid) begin
-      s_neg_i <= -17'($signed(s_data[15:0]));
-      s_neg_q <= -17'($signed(s_data[31:16]));
-    end
-    if (ce_r_rvalid) begin
-      h_word <= ce_rdata[RE_W-1:32*LANES];
-    end
+  clock_gate u_cg_s_neg (.clk(clk), .enable(s_valid), .scan_en(scan_en), .gclk(clk_s_neg));
+  clock_gate u_cg_h_word (.clk(clk), .enable(ce_r_rvalid), .scan_en(scan_en), .gclk(clk_h_word));
+
+  always_ff @(posedge clk_s_neg) begin
+    s_neg_i <= -17'($signed(s_data[15:0]));
+    s_neg_q <= -17'($signed(s_data[31:16]));
+  end
+
+  always_ff @(posedge clk_h_word) begin
+    h_word <= ce_rdata[RE_W-1:32*LANES];
   end
 
   // y held one cycle, with the antenna's h picked beside it. The first group's
@@ -239,10 +250,15 @@ module residual
 
   // The job register may already hold the next job when this one's tail
   // leaves, so the metadata is taken with the job's first residual.
-  always_ff @(posedge clk) begin
-    if (mul_valid && job_first) begin
-      res_meta <= job_q;
-    end
+  logic res_meta_load;
+  logic clk_res_meta;
+
+  assign res_meta_load = mul_valid & job_first;
+
+  clock_gate u_cg_res_meta (.clk(clk), .enable(res_meta_load), .scan_en(scan_en), .gclk(clk_res_meta));
+
+  always_ff @(posedge clk_res_meta) begin
+    res_meta <= job_q;
   end
 
   assign active = job_valid | issuing | ce_r_valid | ret_start | ce_r_rvalid | s_valid
