@@ -89,16 +89,30 @@ module combiner
 
   assign rd_req_tag = issue_tag;
 
+  // the job in hand, behind a gate opened by the take or the reset
+  logic current_load;
+  logic clk_current;
+
+  assign current_load = rst | (!busy & job_valid);
+
+  clock_gate u_cg_current (.clk(clk), .enable(current_load), .scan_en(scan_en), .gclk(clk_current));
+
+  always_ff @(posedge clk_current) begin
+    if (rst) begin
+      current <= '0;
+    end else begin
+      current <= job;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       index <= '0;
-      current <= '0;
     end else if (!busy) begin
       index <= '0;
       if (job_valid) begin
         busy <= 1'b1;
-        current <= job;
       end
     end else if (accept) begin
       index <= index + 7'd1;
@@ -162,9 +176,14 @@ module combiner
     sample_ant <= smp_ant;
     sample_tag <= smp_tag;
     sample_last <= smp_last;
-    if (w_rvalid) begin
-      weight <= w_rdata;
-    end
+  end
+
+  logic clk_weight;
+
+  clock_gate u_cg_weight (.clk(clk), .enable(w_rvalid), .scan_en(scan_en), .gclk(clk_weight));
+
+  always_ff @(posedge clk_weight) begin
+    weight <= w_rdata;
   end
 
   // the first antenna group of an RE arrives with its weight word
@@ -265,11 +284,19 @@ module combiner
       acc_re <= sum_re;
       acc_im <= sum_im;
     end
-    if (valid_d1 && last_d1) begin
-      final_re <= sum_re;
-      final_im <= sum_im;
-      final_tag <= tag_d1;
-    end
+  end
+
+  logic final_load;
+  logic clk_final;
+
+  assign final_load = valid_d1 & last_d1;
+
+  clock_gate u_cg_final (.clk(clk), .enable(final_load), .scan_en(scan_en), .gclk(clk_final));
+
+  always_ff @(posedge clk_final) begin
+    final_re <= sum_re;
+    final_im <= sum_im;
+    final_tag <= tag_d1;
   end
 
   always_ff @(posedge clk) begin
@@ -315,10 +342,21 @@ module combiner
   assign push = final_valid;
   assign pop = out_valid && out_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[wr_ptr] <= '{{x_im, x_re}, final_tag.last, final_tag.size, final_tag.tag};
+  // one gate per queue entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic   entry_load;
+    logic   clk_entry;
+    entry_t entry;
+
+    assign entry_load = push & (wr_ptr == PW'(e));
+
+    clock_gate u_cg_entry (.clk(clk), .enable(entry_load), .scan_en(scan_en), .gclk(clk_entry));
+
+    always_ff @(posedge clk_entry) begin
+      entry <= '{{x_im, x_re}, final_tag.last, final_tag.size, final_tag.tag};
     end
+
+    assign queue[e] = entry;
   end
 
   always_ff @(posedge clk) begin
