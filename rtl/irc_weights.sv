@@ -948,6 +948,7 @@ module irc_weights
   wgt_isqrt u_isqrt (
     .clk   (clk),
     .rst   (rst),
+    .scan_en (scan_en),
     .start (sqrt_start),
     .value (sqrt_value),
     .done  (sqrt_done),
@@ -987,6 +988,7 @@ module irc_weights
   wgt_recip u_recip (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .load         (recip_prepare),
     .load_direct  (recip_direct),
     .start        (recip_start || recip_prepared),
@@ -1053,7 +1055,15 @@ module irc_weights
 
   assign cov_ready = (state == HOP_SCALE) && (load_step == 5'd24);
 
-  always_ff @(posedge clk) begin
+  // term register, read only in the scale steps
+  logic scale_enable;
+  logic clk_scale;
+
+  assign scale_enable = (state == HOP_SCALE);
+
+  clock_gate u_cg_scale (.clk(clk), .enable(scale_enable), .scan_en(scan_en), .gclk(clk_scale));
+
+  always_ff @(posedge clk_scale) begin
     cov_value_q <= cov_value;
   end
 
@@ -1104,14 +1114,23 @@ module irc_weights
     end
   end
 
-  // hop parameters, taken while the covariance waits
+  // Hop parameters load only with cov_valid. Nothing reads them in idle, and
+  // progress_job counts only under progress_valid.
+  logic hop_enable;
+  logic clk_hop;
+
+  assign hop_enable = (state == HOP_IDLE) && cov_valid;
+
+  clock_gate u_cg_hop (.clk(clk), .enable(hop_enable), .scan_en(scan_en), .gclk(clk_hop));
+
+  always_ff @(posedge clk_hop) begin
+    job <= cov_job;
+    count <= (cov_count == '0) ? 11'd1 : 11'(cov_count);
+    load <= occ_table[cov_job.slot].diag_load;
+    size_m <= 8'(n_sc(cov_job.size));
+  end
+
   always_ff @(posedge clk) begin
-    if (state == HOP_IDLE) begin
-      job <= cov_job;
-      count <= (cov_count == '0) ? 11'd1 : 11'(cov_count);
-      load <= occ_table[cov_job.slot].diag_load;
-      size_m <= 8'(n_sc(cov_job.size));
-    end
     if (state == HOP_FINISH) begin
       done_job <= job;
     end
@@ -1126,18 +1145,32 @@ module irc_weights
   end
 
   // covariance scale: count times load, the largest diagonal, then every term
+  logic count_load_enable;
+  logic clk_count_load;
+  logic top_or_enable;
+  logic clk_top_or;
+
+  assign count_load_enable = (state == HOP_SCALE) && (load_step == 5'd3);
+  assign top_or_enable = (state == HOP_SCALE) && ((load_step == 5'd3) || (load_step >= 5'd5 && load_step <= 5'd8));
+
+  clock_gate u_cg_count_load (.clk(clk), .enable(count_load_enable), .scan_en(scan_en), .gclk(clk_count_load));
+  clock_gate u_cg_top_or (.clk(clk), .enable(top_or_enable), .scan_en(scan_en), .gclk(clk_top_or));
+
+  always_ff @(posedge clk_count_load) begin
+    count_load <= 27'(prod_a);
+  end
+
+  always_ff @(posedge clk_top_or) begin
+    if (load_step == 5'd3) begin
+      top_or <= '0;
+    end else begin
+      top_or <= top_or | 46'(cov_value_q);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (state == HOP_SCALE) begin
-      if (load_step == 5'd3) begin
-        count_load <= 27'(prod_a);
-        top_or <= '0;
-      end
-      if (load_step >= 5'd5 && load_step <= 5'd8) begin
-        top_or <= top_or | 46'(cov_value_q);
-      end
-      if (load_step == 5'd9) begin
-        cov_shift <= shift_need;
-      end
+    if (state == HOP_SCALE && load_step == 5'd9) begin
+      cov_shift <= shift_need;
     end
   end
 
@@ -1155,14 +1188,38 @@ module irc_weights
     if (sqrt_start) begin
       sqrt_column <= wb_b.index;
     end
-    if (recip_done && recip_owner == RO_COUNT) begin
-      rm_count <= recip_mant;
-      exp_count <= recip_exp;
+  end
+
+  logic count_recip_enable;
+  logic clk_count_recip;
+
+  assign count_recip_enable = recip_done && (recip_owner == RO_COUNT);
+
+  clock_gate u_cg_count_recip (.clk(clk), .enable(count_recip_enable), .scan_en(scan_en), .gclk(clk_count_recip));
+
+  always_ff @(posedge clk_count_recip) begin
+    rm_count <= recip_mant;
+    exp_count <= recip_exp;
+  end
+
+  // pivot reciprocals, one gate per column
+  for (genvar j = 0; j < 4; j++) begin : g_pivot
+    logic        enable;
+    logic        gclk;
+    logic [23:0] mant;
+    logic [5:0]  exponent;
+
+    assign enable = recip_done && (recip_owner == RO_COLUMN) && (sqrt_column == 2'(j));
+
+    clock_gate u_cg (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(gclk));
+
+    always_ff @(posedge gclk) begin
+      mant <= recip_mant;
+      exponent <= recip_exp;
     end
-    if (recip_done && recip_owner == RO_COLUMN) begin
-      m_mant[sqrt_column] <= recip_mant;
-      m_exp[sqrt_column] <= recip_exp;
-    end
+
+    assign m_mant[j] = mant;
+    assign m_exp[j] = exponent;
   end
 
   // bank writes
@@ -1174,50 +1231,109 @@ module irc_weights
   assign a_shifted = {1'b0, recip_mant} >> a_amount;
   assign a_fixed = a_shifted + ((a_amount == 4'd0) ? 25'd0 : 25'(recip_mant[5'(a_amount) - 5'd1]));
 
-  always_ff @(posedge clk) begin
-    if (state == HOP_SCALE && load_step >= 5'd10) begin
-      bank[4'(load_step - 5'd10)] <= cov_clip;
+  // one gate per entry (a pair result wins over a pivot, a pivot over a term)
+  for (genvar e = 0; e < 16; e++) begin : g_bank
+    logic                 write_term;
+    logic                 write_pivot;
+    logic                 write_pair;
+    logic                 enable;
+    logic                 gclk;
+    logic signed [BW-1:0] entry;
+
+    assign write_term = (state == HOP_SCALE) && (load_step >= 5'd10) && (4'(load_step - 5'd10) == 4'(e));
+    assign write_pivot = recip_done && (recip_owner == RO_COLUMN) && (4'(sqrt_column) == 4'(e));
+    assign write_pair = (wb_b.kind == WB_PAIR) && (re_slot(wb_b.dst) == 4'(e - e % 2));
+    assign enable = write_term || write_pivot || write_pair;
+
+    clock_gate u_cg (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(gclk));
+
+    always_ff @(posedge gclk) begin
+      if (write_pair) begin
+        entry <= (e % 2 == 0) ? sat25(out0) : sat25(out1);
+      end else if (write_pivot) begin
+        entry <= $signed(a_fixed);
+      end else begin
+        entry <= cov_clip;
+      end
     end
-    if (recip_done && recip_owner == RO_COLUMN) begin
-      bank[4'(sqrt_column)] <= $signed(a_fixed);
-    end
-    if (wb_b.kind == WB_PAIR) begin
-      bank[re_slot(wb_b.dst)] <= sat25(out0);
-      bank[re_slot(wb_b.dst) + 4'd1] <= sat25(out1);
-    end
+
+    assign bank[e] = entry;
   end
 
   // inverse, its exponent and the hop constants
   logic [6:0] trace_length;
   assign trace_length = length64(64'(shifted0_q));
 
-  always_ff @(posedge clk) begin
-    if (state == HOP_SCALE) begin
-      p_or <= '0;
-    end
+  logic p_or_enable;
+  logic clk_p_or;
+  logic offset_enable;
+  logic clk_offset;
+
+  assign p_or_enable = (state == HOP_SCALE) || (wb_b.kind == WB_OR);
+  assign offset_enable = (wb_b.kind == WB_OFFSET);
+
+  clock_gate u_cg_p_or (.clk(clk), .enable(p_or_enable), .scan_en(scan_en), .gclk(clk_p_or));
+  clock_gate u_cg_offset (.clk(clk), .enable(offset_enable), .scan_en(scan_en), .gclk(clk_offset));
+
+  always_ff @(posedge clk_p_or) begin
     if (wb_b.kind == WB_OR) begin
       p_or <= p_or | shifted0_q[51:0];
+    end else begin
+      p_or <= '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == HOP_SOLVE && op.kind == OP_EXP && issue_ok) begin
       p_exp <= 6'(length64(64'(p_or)) - 7'd17);
-    end
-    if (wb_b.kind == WB_PDIAG) begin
-      p_diag[wb_b.index] <= sat18(out0);
-    end
-    if (wb_b.kind == WB_PLOW) begin
-      p_re[3'(wb_b.dst - C_PAIR0)] <= sat18(out0);
-      p_im[3'(wb_b.dst - C_PAIR0)] <= sat18(out1);
     end
     if (wb_b.kind == WB_TRACE) begin
       safe_shift <= $signed(8'sd60 - 8'(p_exp) + 8'(cov_shift) - 8'(trace_length)) >>> 1;
     end
-    if (wb_b.kind == WB_OFFSET) begin
-      if (wb_b.neg || out0 > $signed({9'd0, DEN_MAX})) begin
-        offset <= DEN_MAX;
-      end else begin
-        offset <= out0[47:0];
-      end
+  end
+
+  always_ff @(posedge clk_offset) begin
+    if (wb_b.neg || out0 > $signed({9'd0, DEN_MAX})) begin
+      offset <= DEN_MAX;
+    end else begin
+      offset <= out0[47:0];
     end
+  end
+
+  // diagonal and lower triangle of P, one gate per entry
+  for (genvar i = 0; i < 4; i++) begin : g_p_diag
+    logic               enable;
+    logic               gclk;
+    logic signed [17:0] entry;
+
+    assign enable = (wb_b.kind == WB_PDIAG) && (wb_b.index == 2'(i));
+
+    clock_gate u_cg (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(gclk));
+
+    always_ff @(posedge gclk) begin
+      entry <= sat18(out0);
+    end
+
+    assign p_diag[i] = entry;
+  end
+
+  for (genvar n = 0; n < 6; n++) begin : g_p_low
+    logic               enable;
+    logic               gclk;
+    logic signed [17:0] real_part;
+    logic signed [17:0] imag_part;
+
+    assign enable = (wb_b.kind == WB_PLOW) && (3'(wb_b.dst - C_PAIR0) == 3'(n));
+
+    clock_gate u_cg (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(gclk));
+
+    always_ff @(posedge gclk) begin
+      real_part <= sat18(out0);
+      imag_part <= sat18(out1);
+    end
+
+    assign p_re[n] = real_part;
+    assign p_im[n] = imag_part;
   end
 
   // channel-estimate reads into a two-word queue

@@ -4,6 +4,7 @@
 module wgt_isqrt (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [47:0] value,
   output logic        done,
@@ -59,12 +60,19 @@ module wgt_isqrt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic run;
+  logic clk_run;
+
+  assign run = start || busy;
+
+  clock_gate u_cg_run (.clk(clk), .enable(run), .scan_en(scan_en), .gclk(clk_run));
+
+  always_ff @(posedge clk_run) begin
     if (start) begin
       pending <= value;
       remainder <= '0;
       root <= '0;
-    end else if (busy) begin
+    end else begin
       pending <= {pending[43:0], 4'd0};
       remainder <= rest_2;
       root <= root_2;

@@ -9,6 +9,7 @@
 module wgt_recip (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        load,
   input  logic        load_direct,
   input  logic        start,
@@ -86,20 +87,27 @@ module wgt_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      value_q <= value;
-      wide_d <= wide;
-    end
+  logic clk_value;
+
+  clock_gate u_cg_value (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(clk_value));
+
+  always_ff @(posedge clk_value) begin
+    value_q <= value;
+    wide_d <= wide;
   end
 
   // length and normalizing shift in the cycle after the load
-  always_ff @(posedge clk) begin
-    if (prepare || load_direct) begin
-      norm_q <= norm;
-      length_q <= length;
-      wide_q <= source_wide;
-    end
+  logic norm_enable;
+  logic clk_norm;
+
+  assign norm_enable = prepare || load_direct;
+
+  clock_gate u_cg_norm (.clk(clk), .enable(norm_enable), .scan_en(scan_en), .gclk(clk_norm));
+
+  always_ff @(posedge clk_norm) begin
+    norm_q <= norm;
+    length_q <= length;
+    wide_q <= source_wide;
   end
 
   // two restoring steps per cycle, the dividend bits are all ones
@@ -132,14 +140,26 @@ module wgt_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_start;
+  logic run;
+  logic clk_run;
+
+  assign run = start || busy;
+
+  clock_gate u_cg_start (.clk(clk), .enable(start), .scan_en(scan_en), .gclk(clk_start));
+  clock_gate u_cg_run (.clk(clk), .enable(run), .scan_en(scan_en), .gclk(clk_run));
+
+  always_ff @(posedge clk_start) begin
+    divisor <= norm_q;
+    exp <= length_q;
+    mode_wide <= wide_q;
+  end
+
+  always_ff @(posedge clk_run) begin
     if (start) begin
-      divisor <= norm_q;
-      exp <= length_q;
-      mode_wide <= wide_q;
       quotient <= {22'd0, bit_1, bit_2};
       remainder <= step_2;
-    end else if (busy) begin
+    end else begin
       remainder <= step_2;
       quotient <= {quotient[21:0], bit_1, bit_2};
     end
