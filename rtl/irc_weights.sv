@@ -760,8 +760,17 @@ module irc_weights
     endcase
   end
 
+  // The engine's operands and products are used only after an issue, which
+  // never happens in idle.
+  logic engine_enable;
+  logic clk_engine;
+
+  assign engine_enable = (state != HOP_IDLE);
+
+  clock_gate u_cg_engine (.clk(clk), .enable(engine_enable), .scan_en(scan_en), .gclk(clk_engine));
+
   // operand registers ahead of the engine multipliers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     ma_a_q <= ma_a;
     ma_b_q <= ma_b;
     mb_a_q <= mb_a;
@@ -772,14 +781,14 @@ module irc_weights
   logic signed [2*BW-1:0] prod_b;
 
   wgt_mult #(.AW(BW), .BW(BW)) u_mult_a (
-    .clk (clk),
+    .clk (clk_engine),
     .a   (ma_a_q),
     .b   (ma_b_q),
     .p   (prod_a)
   );
 
   wgt_mult #(.AW(BW), .BW(BW)) u_mult_b (
-    .clk (clk),
+    .clk (clk_engine),
     .a   (mb_a_q),
     .b   (mb_b_q),
     .p   (prod_b)
@@ -810,7 +819,16 @@ module irc_weights
   wb_ctl_t  wb_a;
   wb_ctl_t  wb_b;
 
-  always_ff @(posedge clk) begin
+  // The control pipeline is always empty in idle and keeps its zeros there
+  // without a clock.
+  logic control_enable;
+  logic clk_control;
+
+  assign control_enable = (state != HOP_IDLE) || rst;
+
+  clock_gate u_cg_control (.clk(clk), .enable(control_enable), .scan_en(scan_en), .gclk(clk_control));
+
+  always_ff @(posedge clk_control) begin
     if (rst) begin
       acc_d1 <= '0;
       acc_d2 <= '0;
@@ -853,29 +871,41 @@ module irc_weights
   assign carry_a = AW'(acc_d3.neg_a);
   assign carry_b = AW'(acc_d3.neg_b);
 
-  always_ff @(posedge clk) begin
-    case (acc_d3.acc)
-      AC_SPLIT: begin
-        acc0 <= (acc_d3.first ? '0 : acc0) + flip_a + carry_a;
-        acc1 <= (acc_d3.first ? '0 : acc1) + flip_b + carry_b;
-      end
-      AC_SUM0: begin
-        acc0 <= (acc_d3.first ? '0 : acc0) + flip_a + flip_b + carry_a + carry_b;
-      end
-      AC_SUM1: begin
-        acc1 <= (acc_d3.first ? '0 : acc1) + flip_a + flip_b + carry_a + carry_b;
-      end
-      default: begin
-      end
-    endcase
+  logic acc0_enable;
+  logic clk_acc0;
+  logic acc1_enable;
+  logic clk_acc1;
+  logic gamma_enable;
+  logic clk_gamma;
+
+  assign acc0_enable = (acc_d3.acc == AC_SPLIT) || (acc_d3.acc == AC_SUM0);
+  assign acc1_enable = (acc_d3.acc == AC_SPLIT) || (acc_d3.acc == AC_SUM1);
+  assign gamma_enable = (acc_d3.acc == AC_GAMMA);
+
+  clock_gate u_cg_acc0 (.clk(clk), .enable(acc0_enable), .scan_en(scan_en), .gclk(clk_acc0));
+  clock_gate u_cg_acc1 (.clk(clk), .enable(acc1_enable), .scan_en(scan_en), .gclk(clk_acc1));
+  clock_gate u_cg_gamma (.clk(clk), .enable(gamma_enable), .scan_en(scan_en), .gclk(clk_gamma));
+
+  always_ff @(posedge clk_acc0) begin
+    if (acc_d3.acc == AC_SPLIT) begin
+      acc0 <= (acc_d3.first ? '0 : acc0) + flip_a + carry_a;
+    end else begin
+      acc0 <= (acc_d3.first ? '0 : acc0) + flip_a + flip_b + carry_a + carry_b;
+    end
+  end
+
+  always_ff @(posedge clk_acc1) begin
+    if (acc_d3.acc == AC_SPLIT) begin
+      acc1 <= (acc_d3.first ? '0 : acc1) + flip_b + carry_b;
+    end else begin
+      acc1 <= (acc_d3.first ? '0 : acc1) + flip_a + flip_b + carry_a + carry_b;
+    end
   end
 
   logic [47:0] offset;
 
-  always_ff @(posedge clk) begin
-    if (acc_d3.acc == AC_GAMMA) begin
-      gamma <= (acc_d3.first ? 49'(offset) : gamma) + 49'(prod_a) + 49'(prod_b);
-    end
+  always_ff @(posedge clk_gamma) begin
+    gamma <= (acc_d3.first ? 49'(offset) : gamma) + 49'(prod_a) + 49'(prod_b);
   end
 
   // Write-back: shift in the first cycle, round and saturate in the second.
@@ -905,7 +935,15 @@ module irc_weights
   assign round_bit0 = (wb_amount == 6'd0) ? 1'b0 : source0[wb_amount - 6'd1];
   assign round_bit1 = (wb_amount == 6'd0) ? 1'b0 : source1[wb_amount - 6'd1];
 
-  always_ff @(posedge clk) begin
+  // read only in the second write-back cycle
+  logic shifted_enable;
+  logic clk_shifted;
+
+  assign shifted_enable = (wb_a.kind != WB_NONE);
+
+  clock_gate u_cg_shifted (.clk(clk), .enable(shifted_enable), .scan_en(scan_en), .gclk(clk_shifted));
+
+  always_ff @(posedge clk_shifted) begin
     shifted0_q <= shifted0;
     shifted1_q <= shifted1;
     round_bit0_q <= round_bit0;
@@ -1371,14 +1409,29 @@ module irc_weights
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ce_rvalid) begin
-      h_fifo[h_wr_ptr] <= ce_rdata;
+  for (genvar n = 0; n < 2; n++) begin : g_h_fifo
+    logic            enable;
+    logic            gclk;
+    logic [RE_W-1:0] entry;
+
+    assign enable = ce_rvalid && (h_wr_ptr == 1'(n));
+
+    clock_gate u_cg (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(gclk));
+
+    always_ff @(posedge gclk) begin
+      entry <= ce_rdata;
     end
-    if (stage[7]) begin
-      for (int a = 0; a < 4; a++) begin
-        h_hold[a] <= h_head[32*a +: 32];
-      end
+
+    assign h_fifo[n] = entry;
+  end
+
+  logic clk_h_hold;
+
+  clock_gate u_cg_h_hold (.clk(clk), .enable(stage[7]), .scan_en(scan_en), .gclk(clk_h_hold));
+
+  always_ff @(posedge clk_h_hold) begin
+    for (int a = 0; a < 4; a++) begin
+      h_hold[a] <= h_head[32*a +: 32];
     end
   end
 
@@ -1394,6 +1447,17 @@ module irc_weights
   logic signed [35:0] lane_im [2];
 
   assign lane_on = sub_start || (|stage[7:1]);
+
+  // The lane registers and multipliers are used only while weights are
+  // formed, and the sums load only under lane_on_d2.
+  logic lane_enable;
+  logic clk_lane;
+  logic clk_lane_sum;
+
+  assign lane_enable = (state == HOP_WEIGHTS);
+
+  clock_gate u_cg_lane (.clk(clk), .enable(lane_enable), .scan_en(scan_en), .gclk(clk_lane));
+  clock_gate u_cg_lane_sum (.clk(clk), .enable(lane_on_d2), .scan_en(scan_en), .gclk(clk_lane_sum));
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [1:0] a;
@@ -1431,7 +1495,7 @@ module irc_weights
     assign h_r = $signed(h_head[32*b +: 16]);
     assign h_i = $signed(h_head[32*b+16 +: 16]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_lane) begin
       p_r_q <= p_r;
       p_diff_q <= 19'(p_i) - 19'(p_r);
       p_sum_q <= 19'(p_r) + 19'(p_i);
@@ -1440,20 +1504,18 @@ module irc_weights
       h_i_q <= h_i;
     end
 
-    wgt_mult #(.AW(18), .BW(17), .SUM_REG(1'b0)) u_common (.clk(clk), .a(p_r_q), .b(h_sum_q), .p(common));
-    wgt_mult #(.AW(19), .BW(16), .SUM_REG(1'b0)) u_imag (.clk(clk), .a(p_diff_q), .b(h_r_q), .p(imag_part));
-    wgt_mult #(.AW(19), .BW(16), .SUM_REG(1'b0)) u_real (.clk(clk), .a(p_sum_q), .b(h_i_q), .p(real_part));
+    wgt_mult #(.AW(18), .BW(17), .SUM_REG(1'b0)) u_common (.clk(clk_lane), .a(p_r_q), .b(h_sum_q), .p(common));
+    wgt_mult #(.AW(19), .BW(16), .SUM_REG(1'b0)) u_imag (.clk(clk_lane), .a(p_diff_q), .b(h_r_q), .p(imag_part));
+    wgt_mult #(.AW(19), .BW(16), .SUM_REG(1'b0)) u_real (.clk(clk_lane), .a(p_sum_q), .b(h_i_q), .p(real_part));
 
     // the multipliers' second stage is this accumulator
-    always_ff @(posedge clk) begin
-      if (lane_on_d2) begin
-        if (lane_phase_d2 == 2'd0) begin
-          lane_re[l] <= 36'(common) - 36'(real_part);
-          lane_im[l] <= 36'(common) + 36'(imag_part);
-        end else begin
-          lane_re[l] <= lane_re[l] + 36'(common) - 36'(real_part);
-          lane_im[l] <= lane_im[l] + 36'(common) + 36'(imag_part);
-        end
+    always_ff @(posedge clk_lane_sum) begin
+      if (lane_phase_d2 == 2'd0) begin
+        lane_re[l] <= 36'(common) - 36'(real_part);
+        lane_im[l] <= 36'(common) + 36'(imag_part);
+      end else begin
+        lane_re[l] <= lane_re[l] + 36'(common) - 36'(real_part);
+        lane_im[l] <= lane_im[l] + 36'(common) + 36'(imag_part);
       end
     end
   end
@@ -1496,18 +1558,54 @@ module irc_weights
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[6] || stage[10]) begin
-      for (int l = 0; l < 2; l++) begin
-        g_re[g_wr_slot][l + (stage[10] ? 2 : 0)] <= sat25((AW+1)'(g_round[l][0]));
-        g_im[g_wr_slot][l + (stage[10] ? 2 : 0)] <= sat25((AW+1)'(g_round[l][1]));
+  // one gate per slot and pair of antennas (G0, G1 at stage 6, G2, G3 at 10)
+  for (genvar n = 0; n < 3; n++) begin : g_slot
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic                 enable;
+      logic                 gclk;
+      logic signed [BW-1:0] real_part [2];
+      logic signed [BW-1:0] imag_part [2];
+
+      if (h == 0) begin : g_low
+        assign enable = stage[6] && !stage[10] && (g_wr_slot == 2'(n));
+      end else begin : g_high
+        assign enable = stage[10] && (g_wr_slot == 2'(n));
+      end
+
+      clock_gate u_cg (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(gclk));
+
+      always_ff @(posedge gclk) begin
+        for (int l = 0; l < 2; l++) begin
+          real_part[l] <= sat25((AW+1)'(g_round[l][0]));
+          imag_part[l] <= sat25((AW+1)'(g_round[l][1]));
+        end
+      end
+
+      for (genvar l = 0; l < 2; l++) begin : g_copy
+        assign g_re[n][2*h + l] = real_part[l];
+        assign g_im[n][2*h + l] = imag_part[l];
       end
     end
+  end
+
+  // The peak is read only in the weights, so it is cleared during the scale
+  // steps instead of in every cycle outside them.
+  logic peak_enable;
+  logic clk_peak;
+
+  assign peak_enable = (state == HOP_SCALE) || ((state == HOP_WEIGHTS) && (stage[6] || stage[10]) && g_first);
+
+  clock_gate u_cg_peak (.clk(clk), .enable(peak_enable), .scan_en(scan_en), .gclk(clk_peak));
+
+  always_ff @(posedge clk_peak) begin
     if (state != HOP_WEIGHTS) begin
       peak <= '0;
-    end else if ((stage[6] || stage[10]) && g_first) begin
+    end else begin
       peak <= peak | peak_new;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (state != HOP_WEIGHTS) begin
       g_first <= 1'b1;
     end else if (stage[13]) begin
@@ -1524,24 +1622,47 @@ module irc_weights
   end
 
   // reciprocal of the subcarrier in flight is held for its weights
-  always_ff @(posedge clk) begin
-    if (stage[26]) begin
-      rm_hold <= recip_mant[13:0];
-      exp_hold <= recip_exp;
-    end
+  logic clk_hold;
+
+  clock_gate u_cg_hold (.clk(clk), .enable(stage[26]), .scan_en(scan_en), .gclk(clk_hold));
+
+  always_ff @(posedge clk_hold) begin
+    rm_hold <= recip_mant[13:0];
+    exp_hold <= recip_exp;
   end
 
-  // weight words and their write between combiner reads
-  always_ff @(posedge clk) begin
-    if (wb_b.kind == WB_WEIGHT) begin
-      w_word[2 * wb_b.index] <= sat16(out0);
-      w_word[2 * wb_b.index + 1] <= sat16(out1);
+  // weight words, one gate per antenna, and their write between combiner reads
+  for (genvar a = 0; a < 4; a++) begin : g_word
+    logic        enable;
+    logic        gclk;
+    logic [15:0] real_part;
+    logic [15:0] imag_part;
+
+    assign enable = (wb_b.kind == WB_WEIGHT) && (wb_b.index == 2'(a));
+
+    clock_gate u_cg (.clk(clk), .enable(enable), .scan_en(scan_en), .gclk(gclk));
+
+    always_ff @(posedge gclk) begin
+      real_part <= sat16(out0);
+      imag_part <= sat16(out1);
     end
+
+    assign w_word[2 * a] = real_part;
+    assign w_word[2 * a + 1] = imag_part;
   end
 
   assign w_write = w_pending && !w_rd_valid;
 
-  always_ff @(posedge clk) begin
+  // The schedule is cleared in the cycle after the weights and stays clear
+  // until the next weights, so its clock runs only then and in reset.
+  logic schedule_enable;
+  logic clk_schedule;
+
+  assign schedule_enable = (state == HOP_WEIGHTS) || (state == HOP_FINISH) || rst;
+
+  clock_gate u_cg_schedule (.clk(clk), .enable(schedule_enable), .scan_en(scan_en), .gclk(clk_schedule));
+
+  always_ff @(posedge clk_schedule) begin
     if (rst) begin
       phase <= '0;
       stage <= '0;
