@@ -1746,8 +1746,15 @@ module irc_weights
     end
   end
 
-  // read data is only looked at with w_rvalid, so it is taken every cycle
-  always_ff @(posedge clk) begin
+  // read data is only looked at with w_rvalid, so it is taken only after a read
+  logic rdata_enable;
+  logic clk_rdata;
+
+  assign rdata_enable = read_d1;
+
+  clock_gate u_cg_rdata (.clk(clk), .enable(rdata_enable), .scan_en(scan_en), .gclk(clk_rdata));
+
+  always_ff @(posedge clk_rdata) begin
     w_rdata <= mem_rdata;
   end
 
@@ -1762,5 +1769,10 @@ module irc_weights
   a_queue_room: assert property (@(posedge clk) disable iff (rst)
     !(ce_rvalid && fill == 2'd2 && !stage[7]))
     else $error("irc_weights: estimate arrived without room");
+
+  // weight read data, taken only in the cycle after a read
+  a_w_read_data: assert property (@(posedge clk) disable iff (rst)
+    rdata_enable |-> $past(mem_ce && !mem_we))
+    else $error("irc_weights: weight read data taken without a read");
 
 endmodule
