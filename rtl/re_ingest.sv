@@ -59,6 +59,8 @@ module re_ingest
   logic            in_valid;
   logic [RE_W-1:0] in_data;
   logic [15:0]     in_tag;
+  logic            ready_q;
+  logic            clk_input;
 
   assign accept = re_valid & re_ready;
 
@@ -70,16 +72,26 @@ module re_ingest
     end
   end
 
-  // The payload is taken every cycle, so the port pins see a bare flop and
+  // The payload is taken in every cycle in which the port is open. Its gate
+  // is enabled by the ready flop, so the port pins still see a bare flop and
   // the late re_valid drives only in_valid.
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_input (
+    .clk     (clk),
+    .enable  (ready_q),
+    .scan_en (scan_en),
+    .gclk    (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
     in_data <= re_data;
     in_tag <= re_tag;
   end
 
-  // skid buffer
+  // skid buffer, each entry on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [SKID-1:0][RE_W-1:0] skid_data;
   logic [SKID-1:0][15:0]     skid_tag;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]                skid_wr;
   logic [1:0]                skid_rd;
   logic [2:0]                skid_count;
@@ -106,10 +118,19 @@ module re_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      skid_data[skid_wr] <= in_data;
-      skid_tag[skid_wr] <= in_tag;
+  logic [SKID-1:0] clk_skid;
+
+  for (genvar i = 0; i < SKID; i++) begin : g_skid
+    clock_gate u_cg_skid (
+      .clk     (clk),
+      .enable  (in_valid & (skid_wr == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (clk_skid[i])
+    );
+
+    always_ff @(posedge clk_skid[i]) begin
+      skid_data[i] <= in_data;
+      skid_tag[i] <= in_tag;
     end
   end
 
@@ -124,15 +145,21 @@ module re_ingest
   logic [6:0]         last_subcarrier;
   logic [7:0]         symbols_x12;
   logic [7:0]         last_start_x12;
+  logic               clk_occasion;
 
-  always_ff @(posedge clk) begin
-    if (state == S_IDLE) begin
-      occ_slot <= head_slot;
-      occ_id <= head_occ.occ_id;
-      occ_rejected <= head_occ.rejected;
-      occ_symbols <= head_occ.n_symb;
-      occ_size <= head_occ.size;
-    end
+  clock_gate u_cg_occasion (
+    .clk     (clk),
+    .enable  (state == S_IDLE),
+    .scan_en (scan_en),
+    .gclk    (clk_occasion)
+  );
+
+  always_ff @(posedge clk_occasion) begin
+    occ_slot <= head_slot;
+    occ_id <= head_occ.occ_id;
+    occ_rejected <= head_occ.rejected;
+    occ_symbols <= head_occ.n_symb;
+    occ_size <= head_occ.size;
   end
 
   assign symbols_x12 = {1'b0, occ_symbols, 3'b000} + {2'b00, occ_symbols, 2'b00};
@@ -309,11 +336,20 @@ module re_ingest
 
   // REs left in the occasion and before its last symbol, counting the one
   // at the matcher. room_hold goes negative inside the last symbol.
-  always_ff @(posedge clk) begin
+  logic clk_room;
+
+  clock_gate u_cg_room (
+    .clk     (clk),
+    .enable  ((state == S_LOAD) | take | fill),
+    .scan_en (scan_en),
+    .gclk    (clk_room)
+  );
+
+  always_ff @(posedge clk_room) begin
     if (state == S_LOAD) begin
       room_total <= RING_AW'({3'b000, symbols_x12} << occ_size) - RING_AW'(1);
       room_hold <= (RING_PW'({4'b0000, last_start_x12}) << occ_size) - RING_PW'(1);
-    end else if (take | fill) begin
+    end else begin
       room_total <= room_total - 1'b1;
       room_hold <= room_hold - 1'b1;
     end
@@ -354,16 +390,24 @@ module re_ingest
     end
   end
 
-  // The payload is loaded whenever the register is free, valid or not, so
-  // that the late write decision drives only w_valid.
-  always_ff @(posedge clk) begin
-    if (write_free) begin
-      w_addr <= write_pointer[RING_AW-1:0];
-      w_data <= (state == S_FILL) ? '0 : head_data;
-      w_last_symbol <= last_of_symbol;
-      w_symbol <= symbol;
-      w_last_occasion <= last_of_occasion;
-    end
+  // The payload is loaded only with a new write and is looked at only under
+  // w_valid. The write decision is late, but it drives the gate's enable
+  // alone, not a load mux on every bit.
+  logic clk_write;
+
+  clock_gate u_cg_write (
+    .clk     (clk),
+    .enable  (take | fill),
+    .scan_en (scan_en),
+    .gclk    (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    w_addr <= write_pointer[RING_AW-1:0];
+    w_data <= (state == S_FILL) ? '0 : head_data;
+    w_last_symbol <= last_of_symbol;
+    w_symbol <= symbol;
+    w_last_occasion <= last_of_occasion;
   end
 
   assign wr_valid = w_valid;
@@ -377,7 +421,6 @@ module re_ingest
   logic               skid_room;
   logic               count_room;
   logic               ready_next;
-  logic               ready_q;
   logic               last_now;
 
   // in flight, and in reach with the RE the port may take in this cycle
