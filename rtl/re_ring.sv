@@ -24,7 +24,9 @@ module re_ring
   output logic [READERS-1:0]                 smp_valid,
   output logic [READERS-1:0][1:0]            smp_ant,
   output logic [READERS-1:0][32*LANES-1:0]   smp_data,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [READERS-1:0][15:0]           smp_tag,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [READERS-1:0]                 smp_last
 );
 
@@ -230,8 +232,15 @@ module re_ring
 
   assign ring_data = pair_data[rd_bank[2:1]];
 
+  // read data taken only in the cycle after a read of its bank
+  a_ring_read_data: assert property (@(posedge clk) disable iff (rst)
+    (rd_reader != '0) |-> $past(bank_ce[rq_bank] && !bank_write[rq_bank]) && rd_bank == $past(rq_bank))
+    else $error("re_ring: read data taken without a read of its bank");
+
   // serializers, which shift in zeros when idle and so stop toggling
+  /* verilator lint_off MULTIDRIVEN */
   logic [READERS-1:0][RE_W-1:0]       shift;
+  /* verilator lint_on MULTIDRIVEN */
   logic [READERS-1:0][GROUP_BITS-1:0] group;
 
   always_ff @(posedge clk) begin
@@ -251,11 +260,39 @@ module re_ring
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < READERS; r++) begin
+  // Every tag loads only with its word. The estimator's and residual path's
+  // serializers are idle in most cycles and get a gate that is open while
+  // they hold a word, so they still end on zeros. The combiner's is busy in
+  // more than half of the cycles and stays on clk.
+  logic [READERS-1:0] clk_tag;
+  logic [READERS-1:0] clk_shift;
+
+  for (genvar r = 0; r < READERS; r++) begin : g_serializer
+    clock_gate u_cg_tag (
+      .clk     (clk),
+      .enable  (rd_reader[r]),
+      .scan_en (scan_en),
+      .gclk    (clk_tag[r])
+    );
+
+    always_ff @(posedge clk_tag[r]) begin
+      smp_tag[r] <= rd_tag;
+    end
+
+    if (r == RD_COMB) begin : g_free
+      assign clk_shift[r] = clk;
+    end else begin : g_gated
+      clock_gate u_cg_shift (
+        .clk     (clk),
+        .enable  (rd_reader[r] | smp_valid[r]),
+        .scan_en (scan_en),
+        .gclk    (clk_shift[r])
+      );
+    end
+
+    always_ff @(posedge clk_shift[r]) begin
       if (rd_reader[r]) begin
         shift[r] <= ring_data;
-        smp_tag[r] <= rd_tag;
       end else begin
         shift[r] <= shift[r] >> GROUP_W;
       end
