@@ -5,6 +5,7 @@ module seq_job_former
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               load,
   input  job_t               fields,
   input  logic [RING_AW-1:0] base,
@@ -26,16 +27,29 @@ module seq_job_former
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      job <= '0;
       stage <= 1'b0;
       formed <= 1'b0;
     end else begin
       stage <= load;
       formed <= stage;
-      if (stage) begin
-        job <= fields;
-        job.ring_addr <= base + offset;
-      end
+    end
+  end
+
+  logic clk_job;
+
+  clock_gate u_cg_job (
+    .clk     (clk),
+    .enable  (rst | stage),
+    .scan_en (scan_en),
+    .gclk    (clk_job)
+  );
+
+  always_ff @(posedge clk_job) begin
+    if (rst) begin
+      job <= '0;
+    end else begin
+      job <= fields;
+      job.ring_addr <= base + offset;
     end
   end
 

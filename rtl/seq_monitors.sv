@@ -4,6 +4,7 @@ module seq_monitors
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // occasion: last RE accepted to first offer of its result
   input  logic          last_accept,
@@ -27,29 +28,69 @@ module seq_monitors
 
   // occasion latency counters
   logic [QDEPTH-1:0]        armed;
+  /* verilator lint_off MULTIDRIVEN */
   logic [QDEPTH-1:0][15:0]  age;
+  /* verilator lint_on MULTIDRIVEN */
+  logic                     clk_occ_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       armed <= '0;
-      age <= '0;
       occ_valid <= 1'b0;
-      occ_value <= '0;
     end else begin
       occ_valid <= result_offer && armed[result_slot];
-      if (result_offer) begin
-        occ_value <= age[result_slot];
-      end
 
       for (int s = 0; s < QDEPTH; s++) begin
         if (last_accept && last_accept_slot == QW'(s)) begin
           armed[s] <= 1'b1;
-          age[s] <= 16'd1;
         end else if (result_offer && result_slot == QW'(s)) begin
           armed[s] <= 1'b0;
-        end else if (armed[s] && age[s] != 16'hffff) begin
-          age[s] <= age[s] + 16'd1;
         end
+      end
+    end
+  end
+
+  clock_gate u_cg_occ_value (
+    .clk     (clk),
+    .enable  (rst | result_offer),
+    .scan_en (scan_en),
+    .gclk    (clk_occ_value)
+  );
+
+  always_ff @(posedge clk_occ_value) begin
+    if (rst) begin
+      occ_value <= '0;
+    end else begin
+      occ_value <= age[result_slot];
+    end
+  end
+
+  // Each counter's gate is open while it counts. last_accept comes from the
+  // RE port's valid through the ingest's count compare, so this enable is
+  // one of the later ones.
+  logic [QDEPTH-1:0] clk_age;
+
+  for (genvar s = 0; s < QDEPTH; s++) begin : g_age
+    logic start;
+    logic count;
+
+    assign start = last_accept && last_accept_slot == QW'(s);
+    assign count = armed[s] && !(result_offer && result_slot == QW'(s)) && age[s] != 16'hffff;
+
+    clock_gate u_cg_age (
+      .clk     (clk),
+      .enable  (rst | start | count),
+      .scan_en (scan_en),
+      .gclk    (clk_age[s])
+    );
+
+    always_ff @(posedge clk_age[s]) begin
+      if (rst) begin
+        age[s] <= '0;
+      end else if (start) begin
+        age[s] <= 16'd1;
+      end else begin
+        age[s] <= age[s] + 16'd1;
       end
     end
   end
@@ -60,6 +101,7 @@ module seq_monitors
   logic [RET_AW-1:0]         ret_head;
   logic [RET_AW-1:0]         ret_tail;
   logic                      ret_full;
+  logic                      clk_ret_value;
 
   assign ret_full = ret_busy[ret_tail];
 
@@ -70,7 +112,6 @@ module seq_monitors
       ret_head <= '0;
       ret_tail <= '0;
       ret_valid <= 1'b0;
-      ret_value <= '0;
     end else begin
       ret_valid <= 1'b0;
 
@@ -82,7 +123,6 @@ module seq_monitors
 
       if (ret_end && ret_busy[ret_head]) begin
         ret_valid <= 1'b1;
-        ret_value <= {8'd0, ret_age[ret_head]};
         ret_busy[ret_head] <= 1'b0;
         ret_head <= ret_head + RET_AW'(1);
       end
@@ -91,12 +131,28 @@ module seq_monitors
       // lost, because that many REs in flight means the bound is broken anyway.
       if (ret_start && ret_full) begin
         ret_valid <= 1'b1;
-        ret_value <= 16'hffff;
       end else if (ret_start) begin
         ret_busy[ret_tail] <= 1'b1;
         ret_age[ret_tail] <= 8'd1;
         ret_tail <= ret_tail + RET_AW'(1);
       end
+    end
+  end
+
+  clock_gate u_cg_ret_value (
+    .clk     (clk),
+    .enable  (rst | (ret_end && ret_busy[ret_head]) | (ret_start && ret_full)),
+    .scan_en (scan_en),
+    .gclk    (clk_ret_value)
+  );
+
+  always_ff @(posedge clk_ret_value) begin
+    if (rst) begin
+      ret_value <= '0;
+    end else if (ret_start && ret_full) begin
+      ret_value <= 16'hffff;
+    end else begin
+      ret_value <= {8'd0, ret_age[ret_head]};
     end
   end
 

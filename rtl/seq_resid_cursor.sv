@@ -4,6 +4,7 @@ module seq_resid_cursor
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               start,
   input  logic [3:0]         first_symbol,
   input  logic [QW-1:0]      slot,
@@ -57,13 +58,14 @@ module seq_resid_cursor
   end
 
   seq_job_former u_former (
-    .clk    (clk),
-    .rst    (rst),
-    .load   (state == C_LOAD),
-    .fields (fields),
-    .base   (base),
-    .job    (job),
-    .formed (formed)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .load    (state == C_LOAD),
+    .fields  (fields),
+    .base    (base),
+    .job     (job),
+    .formed  (formed)
   );
 
   assign job_valid = state == C_OFFER;

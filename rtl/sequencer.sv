@@ -121,13 +121,25 @@ module sequencer
     end else begin
       in_valid <= accept;
     end
-    if (accept) begin
-      in_desc <= desc_t'(desc_data);
-      in_group <= cfg_group;
-      in_n_id <= cfg_n_id;
-      in_llr_shift <= cfg_llr_shift;
-      in_diag_load <= cfg_diag_load;
-    end
+  end
+
+  // The descriptor's gate is enabled from desc_valid, which arrives late
+  // from its port, through one gate.
+  logic clk_desc;
+
+  clock_gate u_cg_desc (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (clk_desc)
+  );
+
+  always_ff @(posedge clk_desc) begin
+    in_desc <= desc_t'(desc_data);
+    in_group <= cfg_group;
+    in_n_id <= cfg_n_id;
+    in_llr_shift <= cfg_llr_shift;
+    in_diag_load <= cfg_diag_load;
   end
 
   logic             chk_malformed;
@@ -217,24 +229,43 @@ module sequencer
       ck_valid <= in_valid;
       pr_valid <= ck_valid;
     end
-    if (in_valid) begin
-      ck_slot <= alloc_ptr;
-      ck_rejected <= chk_rejected;
-      ck_hopping <= in_desc.hopping;
-      ck_pi2bpsk <= in_desc.pi2bpsk;
-      ck_size <= chk_size;
-      ck_n_data <= chk_n_data;
-      ck_cost_factor <= chk_cost_factor;
-    end
-    if (ck_valid) begin
-      pr_slot <= ck_slot;
-      pr_rejected <= ck_rejected;
-      pr_hopping <= ck_hopping;
-      pr_pi2bpsk <= ck_pi2bpsk;
-      pr_size <= ck_size;
-      pr_data_x12 <= {1'b0, ck_n_data, 3'b000} + {2'b00, ck_n_data, 2'b00};
-      pr_cost_x12 <= {1'b0, ck_cost_factor, 3'b000} + {2'b00, ck_cost_factor, 2'b00};
-    end
+  end
+
+  logic clk_check;
+  logic clk_product;
+
+  clock_gate u_cg_check (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_check)
+  );
+
+  always_ff @(posedge clk_check) begin
+    ck_slot <= alloc_ptr;
+    ck_rejected <= chk_rejected;
+    ck_hopping <= in_desc.hopping;
+    ck_pi2bpsk <= in_desc.pi2bpsk;
+    ck_size <= chk_size;
+    ck_n_data <= chk_n_data;
+    ck_cost_factor <= chk_cost_factor;
+  end
+
+  clock_gate u_cg_product (
+    .clk     (clk),
+    .enable  (ck_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
+    pr_slot <= ck_slot;
+    pr_rejected <= ck_rejected;
+    pr_hopping <= ck_hopping;
+    pr_pi2bpsk <= ck_pi2bpsk;
+    pr_size <= ck_size;
+    pr_data_x12 <= {1'b0, ck_n_data, 3'b000} + {2'b00, ck_n_data, 2'b00};
+    pr_cost_x12 <= {1'b0, ck_cost_factor, 3'b000} + {2'b00, ck_cost_factor, 2'b00};
   end
 
   // E coded bits and the admission cost
@@ -258,15 +289,26 @@ module sequencer
   //--------------------------------------------------------------------------
   // occasion table and the state of every slot
 
+  // Each slot's entry and geometry sit on gates of their own, so these
+  // arrays are written by one block per slot.
   occ_t [QDEPTH-1:0]           table_q;
+  /* verilator lint_off MULTIDRIVEN */
+  occ_t [QDEPTH-1:0]           table_entry;
   logic [QDEPTH-1:0][3:0][3:0] dmrs_pos;
   logic [QDEPTH-1:0][2:0]      n_dmrs;
   logic [QDEPTH-1:0][2:0]      first_dmrs_hop1;
   logic [QDEPTH-1:0][15:0]     dmrs_mask;
   logic [QDEPTH-1:0][3:0]      first_symbol_hop1;
   logic [QDEPTH-1:0][3:0]      n_data;
-  logic [QDEPTH-1:0][14:0]     cost;
   logic [QDEPTH-1:0]           half0;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [QDEPTH-1:0][14:0]     cost;
+
+  // fields that change after acceptance
+  logic [QDEPTH-1:0]              table_valid;
+  logic [QDEPTH-1:0][2:0]         table_status;
+  logic [QDEPTH-1:0][11:0]        table_n_llr;
+  logic [QDEPTH-1:0][RING_AW-1:0] table_base;
 
   logic [QDEPTH-1:0][3:0]      written;
   logic [QDEPTH-1:0]           ing_fin;
@@ -285,6 +327,16 @@ module sequencer
   logic [QDEPTH-1:0]           result_done;
   logic [QDEPTH-1:0][2:0]      cov_done;
   logic [QDEPTH-1:0][3:0]      p2_done;
+
+  always_comb begin
+    table_q = table_entry;
+    for (int s = 0; s < QDEPTH; s++) begin
+      table_q[s].valid = table_valid[s];
+      table_q[s].status = table_status[s];
+      table_q[s].n_llr = table_n_llr[s];
+      table_q[s].base = table_base[s];
+    end
+  end
 
   assign occ_table = table_q;
 
@@ -367,17 +419,46 @@ module sequencer
     end
   end
 
-  // slot geometry, written once at acceptance
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      dmrs_pos[alloc_ptr] <= chk_dmrs_pos;
-      n_dmrs[alloc_ptr] <= chk_n_dmrs;
-      first_dmrs_hop1[alloc_ptr] <= chk_first_dmrs_hop1;
-      dmrs_mask[alloc_ptr] <= {2'b00, chk_dmrs_mask};
-      first_symbol_hop1[alloc_ptr] <= chk_first_symbol_hop1;
-      n_data[alloc_ptr] <= chk_n_data;
-      half0[alloc_ptr] <= next_half;
+  // Table entry and slot geometry, written once at acceptance. The entry
+  // takes the reset and the geometry does not, so each has its own gate.
+  logic [QDEPTH-1:0] clk_entry;
+  logic [QDEPTH-1:0] clk_geometry;
+
+  for (genvar s = 0; s < QDEPTH; s++) begin : g_slot
+    clock_gate u_cg_entry (
+      .clk     (clk),
+      .enable  (rst || (in_valid && alloc_ptr == QW'(s))),
+      .scan_en (scan_en),
+      .gclk    (clk_entry[s])
+    );
+
+    always_ff @(posedge clk_entry[s]) begin
+      if (rst) begin
+        table_entry[s] <= '0;
+      end else begin
+        table_entry[s] <= new_occ;
+      end
     end
+
+    clock_gate u_cg_geometry (
+      .clk     (clk),
+      .enable  (in_valid && alloc_ptr == QW'(s)),
+      .scan_en (scan_en),
+      .gclk    (clk_geometry[s])
+    );
+
+    always_ff @(posedge clk_geometry[s]) begin
+      dmrs_pos[s] <= chk_dmrs_pos;
+      n_dmrs[s] <= chk_n_dmrs;
+      first_dmrs_hop1[s] <= chk_first_dmrs_hop1;
+      dmrs_mask[s] <= {2'b00, chk_dmrs_mask};
+      first_symbol_hop1[s] <= chk_first_symbol_hop1;
+      n_data[s] <= chk_n_data;
+      half0[s] <= next_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (pr_valid) begin
       cost[pr_slot] <= new_cost;
     end
@@ -507,13 +588,14 @@ module sequencer
   end
 
   seq_job_former u_est_former (
-    .clk    (clk),
-    .rst    (rst),
-    .load   (est_state == J_CHECK && est_go),
-    .fields (est_fields),
-    .base   (table_q[est_slot].base),
-    .job    (est_job),
-    .formed (est_formed)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .load    (est_state == J_CHECK && est_go),
+    .fields  (est_fields),
+    .base    (table_q[est_slot].base),
+    .job     (est_job),
+    .formed  (est_formed)
   );
 
   assign est_job_valid = est_state == J_OFFER;
@@ -668,13 +750,14 @@ module sequencer
   end
 
   seq_job_former u_comb_former (
-    .clk    (clk),
-    .rst    (rst),
-    .load   (comb_state == J_CHECK && comb_go),
-    .fields (comb_fields),
-    .base   (table_q[pass_slot].base),
-    .job    (comb_job),
-    .formed (comb_formed)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .load    (comb_state == J_CHECK && comb_go),
+    .fields  (comb_fields),
+    .base    (table_q[pass_slot].base),
+    .job     (comb_job),
+    .formed  (comb_formed)
   );
 
   assign comb_job_valid = comb_state == J_OFFER;
@@ -781,6 +864,7 @@ module sequencer
   seq_resid_cursor u_reb_cursor (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (resid_go),
     .first_symbol  (first_data_symbol),
     .slot          (pass_slot),
@@ -799,6 +883,7 @@ module sequencer
   seq_resid_cursor u_res_cursor (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (resid_go),
     .first_symbol  (first_data_symbol),
     .slot          (pass_slot),
@@ -934,7 +1019,10 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      table_q <= '0;
+      table_valid <= '0;
+      table_status <= '0;
+      table_n_llr <= '0;
+      table_base <= '0;
       written <= '0;
       ing_fin <= '0;
       admitted <= '0;
@@ -955,7 +1043,10 @@ module sequencer
     end else begin
       for (int s = 0; s < QDEPTH; s++) begin
         if (in_valid && alloc_ptr == QW'(s)) begin
-          table_q[s] <= new_occ;
+          table_valid[s] <= new_occ.valid;
+          table_status[s] <= new_occ.status;
+          table_n_llr[s] <= new_occ.n_llr;
+          table_base[s] <= new_occ.base;
           written[s] <= '0;
           ing_fin[s] <= 1'b0;
           admitted[s] <= chk_rejected;
@@ -974,17 +1065,17 @@ module sequencer
           cov_done[s] <= '0;
           p2_done[s] <= '0;
         end else if (free_slot && free_ptr == QW'(s)) begin
-          table_q[s].valid <= 1'b0;
+          table_valid[s] <= 1'b0;
         end
       end
 
       if (pr_valid) begin
-        table_q[pr_slot].n_llr <= new_n_llr;
+        table_n_llr[pr_slot] <= new_n_llr;
       end
 
       // ingest
       if (ing_start) begin
-        table_q[head_ptr].base <= ing_base;
+        table_base[head_ptr] <= ing_base;
       end
       if (ing_sym_written) begin
         written[head_ptr] <= ing_sym + 4'd1;
@@ -992,7 +1083,7 @@ module sequencer
       if (ing_done) begin
         ing_fin[head_ptr] <= 1'b1;
         if (ing_tag_error) begin
-          table_q[head_ptr].status <= ST_TAG_ERROR;
+          table_status[head_ptr] <= ST_TAG_ERROR;
         end
       end
       if (admit) begin
@@ -1056,6 +1147,7 @@ module sequencer
   seq_monitors u_monitors (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .last_accept      (ing_last_accept),
     .last_accept_slot (head_ptr),
     .result_offer     (result_offer),
