@@ -151,22 +151,14 @@ module reg_bridge (
     if (regc_rst) begin
       core_state <= C_IDLE;
       cross_ack <= 1'b0;
-      core_we <= 1'b0;
-      core_word <= '0;
-      core_wdata <= '0;
-      core_rdata <= '0;
     end else begin
       case (core_state)
         C_IDLE: begin
           if (cross_req_sync && !core_rst) begin
-            core_we <= held_we;
-            core_word <= held_word;
-            core_wdata <= held_wdata;
             core_state <= C_ACCESS;
           end
         end
         C_ACCESS: begin
-          core_rdata <= core_we ? 32'd0 : file_rdata;
           cross_ack <= 1'b1;
           core_state <= C_DONE;
         end
@@ -180,9 +172,50 @@ module reg_bridge (
     end
   end
 
+  // The access and its read data load on gates of their own. Like the
+  // registers, the gates open for regc_rst and never for the core reset,
+  // because an access and its read data must survive a core reset.
+  logic clk_access;
+  logic clk_read;
+
+  clock_gate u_cg_access (
+    .clk     (clk),
+    .enable  (regc_rst | (core_state == C_IDLE && cross_req_sync && !core_rst)),
+    .scan_en (scan_en),
+    .gclk    (clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
+    if (regc_rst) begin
+      core_we <= 1'b0;
+      core_word <= '0;
+      core_wdata <= '0;
+    end else begin
+      core_we <= held_we;
+      core_word <= held_word;
+      core_wdata <= held_wdata;
+    end
+  end
+
+  clock_gate u_cg_read (
+    .clk     (clk),
+    .enable  (regc_rst | (core_state == C_ACCESS)),
+    .scan_en (scan_en),
+    .gclk    (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    if (regc_rst) begin
+      core_rdata <= '0;
+    end else begin
+      core_rdata <= core_we ? 32'd0 : file_rdata;
+    end
+  end
+
   reg_file u_file (
     .clk            (clk),
     .rst            (regc_rst),
+    .scan_en        (scan_en),
     .access         (core_state == C_ACCESS),
     .write          (core_we),
     .word           (core_word),

@@ -2,6 +2,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // one access per strobe
   input  logic        access,
@@ -16,7 +17,9 @@ module reg_file (
   output logic [2:0]  cfg_llr_shift,
   output logic [15:0] cfg_diag_load,
   output logic [23:0] cfg_phi12,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [47:0] cfg_phi24,
+  /* verilator lint_on MULTIDRIVEN */
 
   // status, events and monitors
   input  logic        st_idle,
@@ -62,6 +65,8 @@ module reg_file (
   logic        clear_errors;
   logic        clear_return;
   logic        clear_occ;
+  logic        ret_worst_load;
+  logic        occ_worst_load;
 
   assign write_strobe = access && write;
   assign clear_errors = write_strobe && word == A_ERRORS;
@@ -74,9 +79,6 @@ module reg_file (
       cfg_group <= '0;
       cfg_n_id <= '0;
       cfg_llr_shift <= 3'd4;
-      cfg_diag_load <= 16'd16;
-      cfg_phi12 <= '0;
-      cfg_phi24 <= '0;
     end else if (write_strobe) begin
       case (word)
         A_CELL: begin
@@ -84,12 +86,75 @@ module reg_file (
           cfg_n_id <= wdata[25:16];
         end
         A_LLR_CFG: cfg_llr_shift <= wdata[2:0];
-        A_DIAG_LOAD: cfg_diag_load <= wdata[15:0];
-        A_PHI12: cfg_phi12 <= wdata[23:0];
-        A_PHI24_LO: cfg_phi24[31:0] <= wdata;
-        A_PHI24_HI: cfg_phi24[47:32] <= wdata[15:0];
         default: ;
       endcase
+    end
+  end
+
+  // Words of 16 bits and more load on gates of their own, opened by a write
+  // to the word or by this file's reset, which comes from the register port.
+  logic clk_diag_load;
+  logic clk_phi12;
+  logic clk_phi24_low;
+  logic clk_phi24_high;
+
+  clock_gate u_cg_diag_load (
+    .clk     (clk),
+    .enable  (rst | (write_strobe && word == A_DIAG_LOAD)),
+    .scan_en (scan_en),
+    .gclk    (clk_diag_load)
+  );
+
+  always_ff @(posedge clk_diag_load) begin
+    if (rst) begin
+      cfg_diag_load <= 16'd16;
+    end else begin
+      cfg_diag_load <= wdata[15:0];
+    end
+  end
+
+  clock_gate u_cg_phi12 (
+    .clk     (clk),
+    .enable  (rst | (write_strobe && word == A_PHI12)),
+    .scan_en (scan_en),
+    .gclk    (clk_phi12)
+  );
+
+  always_ff @(posedge clk_phi12) begin
+    if (rst) begin
+      cfg_phi12 <= '0;
+    end else begin
+      cfg_phi12 <= wdata[23:0];
+    end
+  end
+
+  clock_gate u_cg_phi24_low (
+    .clk     (clk),
+    .enable  (rst | (write_strobe && word == A_PHI24_LO)),
+    .scan_en (scan_en),
+    .gclk    (clk_phi24_low)
+  );
+
+  always_ff @(posedge clk_phi24_low) begin
+    if (rst) begin
+      cfg_phi24[31:0] <= '0;
+    end else begin
+      cfg_phi24[31:0] <= wdata;
+    end
+  end
+
+  clock_gate u_cg_phi24_high (
+    .clk     (clk),
+    .enable  (rst | (write_strobe && word == A_PHI24_HI)),
+    .scan_en (scan_en),
+    .gclk    (clk_phi24_high)
+  );
+
+  always_ff @(posedge clk_phi24_high) begin
+    if (rst) begin
+      cfg_phi24[47:32] <= '0;
+    end else begin
+      cfg_phi24[47:32] <= wdata[15:0];
     end
   end
 
@@ -97,13 +162,26 @@ module reg_file (
   always_ff @(posedge clk) begin
     if (rst) begin
       errors <= '0;
-      results <= '0;
     end else begin
       errors <= (errors & ~(clear_errors ? wdata[3:0] : 4'd0))
                 | {ev_discard, ev_tag_error, ev_unsupported, ev_malformed};
-      if (ev_result) begin
-        results <= results + 16'd1;
-      end
+    end
+  end
+
+  logic clk_results;
+
+  clock_gate u_cg_results (
+    .clk     (clk),
+    .enable  (rst | ev_result),
+    .scan_en (scan_en),
+    .gclk    (clk_results)
+  );
+
+  always_ff @(posedge clk_results) begin
+    if (rst) begin
+      results <= '0;
+    end else begin
+      results <= results + 16'd1;
     end
   end
 
@@ -111,38 +189,81 @@ module reg_file (
   // register then holds that measurement alone.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ret_worst <= '0;
       ret_sticky <= 1'b0;
-      occ_last <= '0;
-      occ_worst <= '0;
       occ_sticky <= 1'b0;
     end else begin
       if (clear_return) begin
-        ret_worst <= mon_ret_valid ? mon_ret_value : 16'd0;
         ret_sticky <= mon_ret_valid && mon_ret_value > RETURN_BOUND;
       end else if (mon_ret_valid) begin
-        if (mon_ret_value > ret_worst) begin
-          ret_worst <= mon_ret_value;
-        end
         if (mon_ret_value > RETURN_BOUND) begin
           ret_sticky <= 1'b1;
         end
       end
 
-      if (mon_occ_valid) begin
-        occ_last <= mon_occ_value;
-      end
       if (clear_occ) begin
-        occ_worst <= mon_occ_valid ? mon_occ_value : 16'd0;
         occ_sticky <= mon_occ_valid && mon_occ_value > OCCASION_BOUND;
       end else if (mon_occ_valid) begin
-        if (mon_occ_value > occ_worst) begin
-          occ_worst <= mon_occ_value;
-        end
         if (mon_occ_value > OCCASION_BOUND) begin
           occ_sticky <= 1'b1;
         end
       end
+    end
+  end
+
+  // The worst-value gates are enabled through the 16-bit comparison.
+  logic clk_ret_worst;
+  logic clk_occ_last;
+  logic clk_occ_worst;
+
+  assign ret_worst_load = clear_return || (mon_ret_valid && mon_ret_value > ret_worst);
+  assign occ_worst_load = clear_occ || (mon_occ_valid && mon_occ_value > occ_worst);
+
+  clock_gate u_cg_ret_worst (
+    .clk     (clk),
+    .enable  (rst | ret_worst_load),
+    .scan_en (scan_en),
+    .gclk    (clk_ret_worst)
+  );
+
+  always_ff @(posedge clk_ret_worst) begin
+    if (rst) begin
+      ret_worst <= '0;
+    end else if (clear_return) begin
+      ret_worst <= mon_ret_valid ? mon_ret_value : 16'd0;
+    end else begin
+      ret_worst <= mon_ret_value;
+    end
+  end
+
+  clock_gate u_cg_occ_last (
+    .clk     (clk),
+    .enable  (rst | mon_occ_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_occ_last)
+  );
+
+  always_ff @(posedge clk_occ_last) begin
+    if (rst) begin
+      occ_last <= '0;
+    end else begin
+      occ_last <= mon_occ_value;
+    end
+  end
+
+  clock_gate u_cg_occ_worst (
+    .clk     (clk),
+    .enable  (rst | occ_worst_load),
+    .scan_en (scan_en),
+    .gclk    (clk_occ_worst)
+  );
+
+  always_ff @(posedge clk_occ_worst) begin
+    if (rst) begin
+      occ_worst <= '0;
+    end else if (clear_occ) begin
+      occ_worst <= mon_occ_valid ? mon_occ_value : 16'd0;
+    end else begin
+      occ_worst <= mon_occ_value;
     end
   end
 
