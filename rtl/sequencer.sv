@@ -123,8 +123,7 @@ module sequencer
     end
   end
 
-  // The descriptor's gate is enabled from desc_valid, which arrives late
-  // from its port, through one gate.
+  // The gate is enabled by accept, one gate from the desc_valid port.
   logic clk_desc;
 
   clock_gate u_cg_desc (
@@ -289,9 +288,8 @@ module sequencer
   //--------------------------------------------------------------------------
   // occasion table and the state of every slot
 
-  // Each slot's entry and geometry sit on gates of their own, so these
-  // arrays are written by one block per slot.
   occ_t [QDEPTH-1:0]           table_q;
+  // written by one gated block per slot
   /* verilator lint_off MULTIDRIVEN */
   occ_t [QDEPTH-1:0]           table_entry;
   logic [QDEPTH-1:0][3:0][3:0] dmrs_pos;
