@@ -25,26 +25,26 @@ Units
 =================  ================  ==================================================================
 instance           module            job
 =================  ================  ==================================================================
-``u_ingest``       ``re_ingest``     RE port, skid buffer of four REs, tag matching, ring allocation and
+``u_ingest``       ``re_ingest``     RE p ort, skid buffer of four REs, tag matching, ring allocation and
                                      writes, zero fill after a tag error
-``u_ring``         ``re_ring``       eight banks, fetch slots, bank mux, read register, one serializer
+``u_ring``         ``re_ring``       eigh t banks, fetch slots, bank mux, read register, one serializer
                                      per reader
-``u_est``          ``chan_est``      DMRS sequence, LS estimate, smoothing, hop average, covariance
+``u_est``          ``chan_est``      DMRS  sequence, LS estimate, smoothing, hop average, covariance
                                      accumulator of both passes, channel-estimate memory
-``u_resid``        ``residual``      y - h s per antenna sample in the residual pass
-``u_wgt``          ``irc_weights``   4x4 Cholesky per hop, forward and back substitution and MMSE
+``u_resid``        ``residual``      y -  h s per antenna sample in the residual pass
+``u_wgt``          ``irc_weights``   4x4  Cholesky per hop, forward and back substitution and MMSE
                                      scaling per subcarrier, weight memory
-``u_comb``         ``combiner``      w^H y per RE
-``u_idft``         ``dft_engine``    inverse transform of 12, 24, 48 or 96 points after combining
-``u_dft``          ``dft_engine``    forward transform of the rebuilt symbols
-``u_demap``        ``soft_demap``    QPSK and pi/2-BPSK LLRs, descrambling
-``u_dec``          ``uci_decoder``   repetition combining and FHT decoding of the (32,K) code, LLR
+``u_comb``         ``combiner``      w^H  y per RE
+``u_idft``         ``dft_engine``    inve rse transform of 12, 24, 48 or 96 points after combining
+``u_dft``          ``dft_engine``    forw ard transform of the rebuilt symbols
+``u_demap``        ``soft_demap``    QPSK  and pi/2-BPSK LLRs, descrambling
+``u_dec``          ``uci_decoder``   repe tition combining and FHT decoding of the (32,K) code, LLR
                                      store, LLR and UCI output stages
-``u_rebuild``      ``rebuild``       re-encoding or soft symbols, scrambling, modulation, return bus
+``u_rebuild``      ``rebuild``       re-e ncoding or soft symbols, scrambling, modulation, return bus
                                      station
-``u_seq``          ``sequencer``     descriptor queue, occasion table, pass schedule, admission, ring
+``u_seq``          ``sequencer``     desc riptor queue, occasion table, pass schedule, admission, ring
                                      release, latency monitors
-``u_regs``         ``reg_bridge``    four-phase port on ``reg_clk``, crossing, ``reg_file`` in the core
+``u_regs``         ``reg_bridge``    four -phase port on ``reg_clk``, crossing, ``reg_file`` in the core
                                      domain
 =================  ================  ==================================================================
 
@@ -491,6 +491,34 @@ only. Pipeline registers that load in every active cycle stay on the unit
 clock. The banks were chosen from the activity table of the workload (``make
 activity``), not by width. Every gate's test enable is ``scan_en``, none is
 tied off.
+
+The synthesized netlist of release 1.3 has 241 clock gates and 18,644 flops:
+
+================  ==========  ============  ===============  ===================
+unit              bank gates  memory gates  flops behind a   flops on the unit
+                                            bank gate        or free clock
+================  ==========  ============  ===============  ===================
+``u_wgt``         67          1             4,163            120
+``u_est``         25          1             2,298            1,020
+``u_dec``         32          2             2,852            212
+``u_idft``        11          4             406              901
+``u_dft``         11          4             370              899
+``u_seq``         21                        846              619
+``u_ingest``      8                         885              75
+``u_comb``        7                         417              394
+``u_rebuild``     9                         507              91
+``u_regs``        10                        227              154
+``u_ring``        5           8             279              195
+``u_resid``       4                         166              225
+``u_demap``       2                         109              196
+others                                                       18
+total             212         20            13,525           5,119
+================  ==========  ============  ===============  ===================
+
+The nine unit gates come on top. Several banks whose value is only looked
+at under a valid flag now load only under that flag (the weight unit's read
+register, the estimator's job copy, the ingest's input register and the
+transforms' radix-3 holds, for example); no port sees a difference.
 
 A gate's enable is timed to the gate's clock pin, which sees the edge before
 the flops behind it. An enable that cannot meet that setup at SS is computed
