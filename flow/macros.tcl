@@ -132,4 +132,83 @@ foreach inst $placed {
   }
 }
 
+# Memory clock gates
+#
+# The channels hold no rows, so the placer would leave a memory's clock
+# gate wherever its enable logic pulls it and the gated clock would run a
+# long stub to the macro's pin. Each gate in a macro's wrapper is fixed
+# instead on the nearest row under (or over) the clock pin that it drives.
+# The rows are cut around the macros first, as the tap stage would cut
+# them: that stage leaves a row with a fixed cell in it uncut.
+cut_rows -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
+set gate_boxes {}
+foreach macro $placed {
+  set wrapper [join [lrange [split [$macro getName] .] 0 end-1] .]
+  set box [$macro getBBox]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string first $wrapper. [$inst getName]] != 0} {
+      continue
+    }
+    set pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $macro} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq ""} {
+      error "macros: [$inst getName] drives no clock pin of [$macro getName]"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set below [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+    set candidates {}
+    foreach pair $rows {
+      set row [lindex $pair 1]
+      set row_box [$row getBBox]
+      if {$pin_x < [$row_box xMin] || $pin_x > [$row_box xMax]} {
+        continue
+      }
+      if {$below && [$row_box yMax] <= [$box yMin]} {
+        set candidates [linsert $candidates 0 $row]
+      } elseif {!$below && [$row_box yMin] >= [$box yMax]} {
+        lappend candidates $row
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set spot ""
+    foreach row $candidates {
+      set site [[$row getSite] getWidth]
+      set row_box [$row getBBox]
+      set x [expr {[$row_box xMin] + round(($pin_x - $width / 2.0 - [$row_box xMin]) / $site) * $site}]
+      set x [expr {max([$row_box xMin], min($x, [$row_box xMax] - $width))}]
+      set y [$row_box yMin]
+      set free 1
+      foreach other $gate_boxes {
+        lassign $other x0 y0 x1 y1
+        if {$x < $x1 && $x0 < $x + $width && $y < $y1 && $y0 < $y + $height} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set spot [list $x $y [$row getOrient]]
+        break
+      }
+    }
+    if {$spot eq ""} {
+      error "macros: no row for [$inst getName] near its pin"
+    }
+    lassign $spot x y orientation
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend gate_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    puts [format "memory gate %-36s %6.2f um from %s/%s" [$inst getName] \
+      [expr {(abs($x + $width / 2.0 - $pin_x) + abs($y + $height / 2.0 - $pin_y)) / $micron}] \
+      [$macro getName] [[$pin getMTerm] getName]]
+  }
+}
+
 source $::env(FLOW_DIR)/save.tcl
