@@ -8,15 +8,24 @@ set block [ord::get_db_block]
 # The tree builder gives the memories a tree of their own, which clocks them
 # well ahead of their registers and costs hold buffers at every pin. Their
 # clock pins come off before the tree is built and join the register tree
-# after it.
+# after it. A pin behind its memory's clock gate stays on: the builder
+# balances the gate's branch like any other, and buffers the gated net
+# itself. Taken off with its gate left empty, it had come 90 ps after the
+# registers at SS, since the builder clocks an empty gate early and the
+# macro then hung on the gate with one buffer.
 set memory_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+    set net [$iterm getNet]
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend memory_pins [list $iterm [$net getName]]
       $iterm disconnect
     }
   }
@@ -156,24 +165,36 @@ estimate_parasitics -placement
 puts [format "clock tree: mean arrival at the fast corner on the platform's wire values, clk %.1f ps, reg_clk %.1f ps" \
   [mean_clock_arrival clk func_fast] [mean_clock_arrival reg_clk func_fast]]
 
-# A clock gate whose few registers got no tree of their own is timed with
-# an unbuffered clock, which sign-off refuses, so it gets one buffer.
+# The tree builder leaves a gate with a few dozen registers or fewer
+# without a tree of its own, sizes the gate for them and balances the
+# branch with the gate driving them. Such a gate gets a buffer only where
+# its edge at the registers is slower than the tree's aim. A buffer added
+# behind every one of them made their registers 26 to 42 ps late at SS,
+# against the mean of the bank gates' registers.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
   set buffered 0
+  set slew 0.0
   foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+    if {![$iterm isInputSignal]} {
+      continue
     }
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      set buffered 1
+      break
+    }
+    set pin [get_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
-  if {!$buffered} {
+  if {!$buffered && $slew > $::env(CTS_MAX_SLEW)} {
     set label [string map {. _} [$inst getName]]
     insert_buffer -net [$gated getName] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
       -buffer_name clock_buffer_$label -net_name clock_$label
-    puts "clock tree: [$inst getName] had no tree, one buffer added"
+    puts [format "clock tree: %s had no tree and a %.0f ps edge, one buffer added" [$inst getName] $slew]
   }
 }
 
