@@ -77,4 +77,8 @@ export VIEW_TIMING_TCL = $(CURDIR)/tools/view_timing.tcl
 # simulation, four-state, compiled and run in one call
 SIM_RUN = $(SIMULATOR) sim --threads 2
 
+# Dump of every net of a run into the file named next, arrays included,
+# since many registers are unpacked arrays
+SIM_DUMP = +vcd_arrays -vcd
+
 endif
