@@ -1,0 +1,35 @@
+# Clock activity and clock power of the macro pins and register banks on the sustained workload
+
+ACTIVITY_DIR ?= build/activity
+ACTIVITY_DESIGN = $(ACTIVITY_DIR)/design.json
+ACTIVITY_VCD = $(ACTIVITY_DIR)/workload.vcd
+ACTIVITY_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  $(patsubst %,$(PLATFORM_DIR)/lib/NLDM/%.lib,$(MACROS))
+# Synthesis maps the registers to DFFHQNx1, which the scan swap makes SDFHx1.
+ACTIVITY_FLOP = SDFHx1_ASAP7_75t_R
+# clock slew at TT in the sign-off runs of releases 1.0 to 1.2
+ACTIVITY_SLEW_PS = 30
+ACTIVITY = python3 flow/activity.py --top $(DESIGN_NAME) --liberty $(ACTIVITY_LIBERTY) \
+  --flop $(ACTIVITY_FLOP) --slew $(ACTIVITY_SLEW_PS) --design $(ACTIVITY_DESIGN)
+
+.PHONY: activity
+
+# The RTL flattened, with memories as flops and each flop named after the
+# register it belongs to. Wide write enables are not widened into shared
+# words, so that every array element keeps the name the dump gives it.
+$(ACTIVITY_DESIGN): $(RTL_FILES) flow/activity.mk
+	mkdir -p $(@D)
+	yosys -q -l $(ACTIVITY_DIR)/yosys.log -p "read_liberty -lib $(ACTIVITY_LIBERTY); \
+	  read_slang --allow-use-before-declare --ignore-assertions --top $(DESIGN_NAME) $(RTL_FILES); \
+	  hierarchy -top $(DESIGN_NAME); proc; opt_expr; opt_clean; \
+	  memory -nordff -nowiden; opt_expr; opt_merge; opt_clean; opt_dff; opt_merge; opt_clean; \
+	  rename -wire -suffix .q t:\$$*dff*; flatten; opt_clean; write_json $@"
+
+$(ACTIVITY_VCD): $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) tools/tools.mk
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory sim TEST=workload SIM_RUN="$(SIM_RUN) $(SIM_DUMP) $@" > $(ACTIVITY_DIR)/workload.log 2>&1 \
+	  || (tail -20 $(ACTIVITY_DIR)/workload.log; rm -f $@; exit 1)
+	@grep -q "BENCH PASS" $(ACTIVITY_DIR)/workload.log || (tail -20 $(ACTIVITY_DIR)/workload.log; rm -f $@; exit 1)
+
+activity: $(ACTIVITY_DESIGN) $(ACTIVITY_VCD)
+	$(ACTIVITY) --vcd $(ACTIVITY_VCD) --table $(ACTIVITY_DIR)/activity.rpt
