@@ -3,6 +3,7 @@
 ACTIVITY_DIR ?= build/activity
 ACTIVITY_DESIGN = $(ACTIVITY_DIR)/design.json
 ACTIVITY_VCD = $(ACTIVITY_DIR)/workload.vcd
+ACTIVITY_CASES = $(ACTIVITY_DIR)/cases
 ACTIVITY_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
   $(patsubst %,$(PLATFORM_DIR)/lib/NLDM/%.lib,$(MACROS))
 # Synthesis maps the registers to DFFHQNx1, which the scan swap makes SDFHx1.
@@ -12,7 +13,7 @@ ACTIVITY_SLEW_PS = 30
 ACTIVITY = python3 flow/activity.py --top $(DESIGN_NAME) --liberty $(ACTIVITY_LIBERTY) \
   --flop $(ACTIVITY_FLOP) --slew $(ACTIVITY_SLEW_PS) --design $(ACTIVITY_DESIGN)
 
-.PHONY: activity
+.PHONY: activity activity-fails
 
 # The RTL flattened, with memories as flops and each flop named after the
 # register it belongs to. Wide write enables are not widened into shared
@@ -33,3 +34,26 @@ $(ACTIVITY_VCD): $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) tools/tools.mk
 
 activity: $(ACTIVITY_DESIGN) $(ACTIVITY_VCD)
 	$(ACTIVITY) --vcd $(ACTIVITY_VCD) --table $(ACTIVITY_DIR)/activity.rpt
+
+# One bad dump: the script must exit with 1 and the message given.
+activity_fails = output=$$($(ACTIVITY) --vcd $(1) --table $(ACTIVITY_CASES)/activity.rpt 2>&1); status=$$?; \
+  echo "$$output" | tail -1; test $$status -eq 1 && echo "$$output" | grep -q "$(2)"
+
+# The bad dumps are cut from the workload's: one without the gated clock of
+# the first ring bank under any of its names, one empty, and one with a
+# line that is no value change.
+activity-fails: $(ACTIVITY_DESIGN) $(ACTIVITY_VCD)
+	mkdir -p $(ACTIVITY_CASES)
+	code=$$(awk '$$1 == "$$scope" { path = path "." $$3 } $$1 == "$$upscope" { sub(/\.[^.]*$$/, "", path) } \
+	  $$1 == "$$var" && $$5 == "macro_clk" && path ~ /\.u_ring\.u_bank0$$/ { print $$4; exit } \
+	  $$1 == "$$enddefinitions" { exit }' $(ACTIVITY_VCD)); \
+	  test -n "$$code" && code="$$code" awk '!($$1 == "$$var" && $$4 == ENVIRON["code"]) && $$0 != "0" ENVIRON["code"] \
+	  && $$0 != "1" ENVIRON["code"] && $$0 != "x" ENVIRON["code"] && $$0 != "z" ENVIRON["code"] \
+	  && !($$1 ~ /^b/ && $$2 == ENVIRON["code"])' \
+	  $(ACTIVITY_VCD) | head -n 2000000 > $(ACTIVITY_CASES)/missing.vcd
+	: > $(ACTIVITY_CASES)/empty.vcd
+	awk 'NR == 1500000 { print "not a value change" } { print }' $(ACTIVITY_VCD) | head -n 2000000 > $(ACTIVITY_CASES)/unparsed.vcd
+	$(call activity_fails,$(ACTIVITY_CASES)/missing.vcd,gated clock of u_ring.u_bank0.u_cg)
+	$(call activity_fails,$(ACTIVITY_CASES)/empty.vcd,empty.vcd is empty)
+	$(call activity_fails,$(ACTIVITY_CASES)/unparsed.vcd,line 1500000 is not understood)
+	@echo "activity table rejects every bad dump as it should"
