@@ -84,7 +84,7 @@ signoff:
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
 	$(MAKE) equivalence-final
-	$(MAKE) check-bumps check-bumps-fails layout-figures check-slvt-fails clock-report hold-causes hold-causes-fails handoff bus-plan-fails pin-order-fails unit-picture
+	$(MAKE) check-bumps check-bumps-fails layout-figures check-slvt-fails clock-report hold-causes hold-causes-fails handoff bus-plan-fails pin-order-fails unit-picture activity activity-fails
 	$(MAKE) check-views-fails
 	$(MAKE) check-views || echo check-views >> $(OWN_FAILED)
 	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)
