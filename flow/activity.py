@@ -850,7 +850,6 @@ class Trace:
         pending = []
         rising = []
         time = 0
-        number = dump.line
         for number, line in self.lines_of(dump):
             first = line[0] if line else 10
             if first == 98:
@@ -901,7 +900,6 @@ class Trace:
                 raise Failure(f'{dump.path}: line {number} is not understood')
         if pending:
             self.step(pending, rising, time)
-        self.lines = number
 
     # Lines without their ends, read in large blocks
     @staticmethod
@@ -1010,6 +1008,20 @@ def bitset(toggles, count):
 
 
 # Table
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', text)]
+
+
+# the bits of a register that a bank holds, where it holds only some
+def bit_range(bits, width):
+    bits = sorted(bits)
+    if not bits or len(bits) == width:
+        return ''
+    if bits == list(range(bits[0], bits[-1] + 1)):
+        return f'[{bits[-1]}:{bits[0]}]'
+    return f' ({len(bits)} bits)'
+
 
 def find_prefix(design, dump):
     for gate in sorted(design.gates.values(), key=lambda gate: gate['instance']):
@@ -1192,10 +1204,18 @@ def main():
         cycles = trace.count[root]
         name = entry['name']
         if entry['basis'] == 'gate':
-            name += ' (' + ', '.join(sorted(entry['registers'])) + ')'
+            registers = []
+            for register, bits in sorted(entry['registers'].items(), key=lambda item: natural(item[0])):
+                common = 0
+                for index, (left, right) in enumerate(zip(name.split('.'), register.split('.')[:-1])):
+                    if left != right:
+                        break
+                    common = index + 1
+                short = '.'.join(register.split('.')[common:])
+                registers.append(short + bit_range(bits, len(design.netnames.get(register, bits))))
+            name += ' (' + ', '.join(registers[:3]) + (f' and {len(registers) - 3} more' if len(registers) > 3 else '') + ')'
         elif slices[name] > 1:
-            bits = sorted(entry['registers'][name])
-            name += f'[{bits[-1]}:{bits[0]}]' if bits == list(range(bits[0], bits[-1] + 1)) else f' ({len(bits)} bits)'
+            name += bit_range(entry['registers'][name], 0)
         if root != main_clock:
             name += f' on {root}'
         before = entry['clock'] * entry['flops'] * flop_energy
@@ -1210,7 +1230,7 @@ def main():
 
 def write_table(args, trace, clock, period, pins, banks, flop_energy):
     lines = [f'Clock activity of {args.top} over {args.vcd}: {trace.count[clock]:,} cycles of {clock} '
-             f'({period[clock] * 1e9:.5f} ns); shares are of those cycles',
+             f'({period[clock] * 1e9:.5f} ns); shares are of those cycles, or of the cycles of the clock a row names',
              f'Energies at TT from the Liberty of the macros, {args.flop} and the clock gate, at a clock slew '
              f'of {args.slew:g} ps (flop clock pin {flop_energy * 1e15:.3f} fJ a cycle)', '']
     lines.append('Macro clock pins: the wrapper clock runs, the pin is accessed, and its gate passes an edge')
@@ -1238,7 +1258,9 @@ def write_table(args, trace, clock, period, pins, banks, flop_energy):
     lines.append(f'{"total":{width}} {flops:5} {"":7} {"":7} {"":7} {"":7} {register_before * 1e3:10.3f} '
                  f'{register_after * 1e3:9.3f}')
     lines.append('')
-    lines.append('Left out: clock tree buffers and wires, data and output toggling of the macros and flops, and leakage.')
+    lines.append('Left out: clock tree buffers and wires, the gates\' enable logic, data and output toggling of the macros')
+    lines.append('and flops, and leakage. The memory views charge a clock edge without an access as fully as one with an')
+    lines.append('access, so the memory saving is an upper bound of what a real macro would show.')
     with open(args.table, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
     lower = sum(1 for bank in banks if bank['basis'] == 'changes')
@@ -1246,6 +1268,11 @@ def write_table(args, trace, clock, period, pins, banks, flop_energy):
     print(f'memories: {len(pins)} clock pins, {memory_before * 1e3:.2f} mW before gating, {memory_after * 1e3:.2f} mW after')
     print(f'registers: {len(banks)} banks of {flops:,} flops, {register_before * 1e3:.2f} mW before gating, '
           f'{register_after * 1e3:.2f} mW after' + (f' ({lower} of them lower bounds from value changes)' if lower else ''))
+    for gated, words in ((True, 'behind bank gates'), (False, 'without a bank gate')):
+        part = [bank for bank in banks if (bank['basis'] == 'gate') == gated]
+        if part and len(part) < len(banks):
+            print(f'  {words}: {len(part)} banks of {sum(bank["flops"] for bank in part):,} flops, '
+                  f'{sum(bank["before"] for bank in part) * 1e3:.2f} mW before, {sum(bank["after"] for bank in part) * 1e3:.2f} mW after')
 
 
 if __name__ == '__main__':
