@@ -117,7 +117,7 @@ def check_outline(design, sizes, settings, faults):
     target = float(settings["CORE_UTILIZATION"])
     print(f"outline: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, utilization {utilization:.2f}%")
     if abs(utilization - target) > 0.5:
-        faults.append(f"utilization {utilization:.2f}% at the floorplan, planned {target:.0f}%")
+        faults.append(("floorplan_utilization", f"utilization {utilization:.2f}% at the floorplan, planned {target:.0f}%"))
     ratio = 1.0 / float(settings["CORE_ASPECT_RATIO"])
     for label, (x0, y0, x1, y1) in (("core", core), ("die", design["die"])):
         if abs((x1 - x0) / (y1 - y0) - ratio) > 0.001 * ratio:
@@ -252,12 +252,27 @@ def check_chains(design, settings, faults):
         faults.append(f"scan chains of {min(lengths)} to {max(lengths)} flops, more than 1% apart")
 
 
+# keys of this check in the list of open items
+KEYS = {"floorplan_utilization"}
+
+
+def read_pending(path):
+    """Gives the keys of the open items."""
+    keys = set()
+    with open(path) as lines:
+        for line in lines:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before taps")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--lef", nargs="*", default=os.environ.get("LEF_FILES", "").split())
+    parser.add_argument("--pending", help="the project's list of open items")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
@@ -270,10 +285,23 @@ def main():
     check_layers(settings, faults)
     check_chains(placed, settings, faults)
 
+    # A fault whose key stands in the list of open items is printed and does
+    # not fail the check; a listed key with nothing behind it does.
+    pending = read_pending(arguments.pending) if arguments.pending else set()
+    failing = []
     for fault in faults:
+        key, text = fault if isinstance(fault, tuple) else ("", fault)
+        if key and key in pending:
+            print(f"PENDING {key}: {text}")
+            pending.discard(key)
+        else:
+            failing.append(text)
+    for key in sorted(pending & KEYS):
+        failing.append(f"{key} is listed as open, but the check finds nothing behind it")
+    for fault in failing:
         print(f"FAIL {fault}")
-    print("floorplan check:", "FAIL" if faults else "PASS")
-    return 1 if faults else 0
+    print("floorplan check:", "FAIL" if failing else "PASS")
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":

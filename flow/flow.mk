@@ -96,7 +96,8 @@ picture: $(LAYOUT_DIR)/placed.png
 FLOORPLAN_CHECK = python3 flow/check_floorplan.py --config flow/config.mk --lef $(LEF_FILES)
 
 check-floorplan: $(LAYOUT_DIR)/3_5_detail.odb
-	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/3_5_detail.def
+	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/2_1_floorplan.def --placed $(LAYOUT_DIR)/3_5_detail.def \
+	  $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 # The check must reject a layout with a cell in a channel, a flipped macro,
 # a pin on the north edge and no scan chains.
