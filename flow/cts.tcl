@@ -35,6 +35,54 @@ puts "clock tree: [llength $memory_pins] memory clock pins set aside"
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -no_inverters
 
+# A memory gate sits a few um from its macro's clock pin, and the tree
+# builder still puts a buffer between them, which clocks the macro one stage
+# after its registers. The macros' inputs need some 50 ps of hold, so the
+# gate, at the strength of the tree's own gates, drives its pin directly and
+# the macro's edge comes a stage earlier.
+set direct {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set sinks 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        incr sinks
+      }
+    }
+    set gate_net [[$buffer findITerm A] getNet]
+    set gate [$gate_net getFirstOutput]
+    if {$sinks != 1 || $gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]
+        || [llength [$gate_net getITerms]] != 2} {
+      continue
+    }
+    lappend direct [list $iterm $buffer $net $gate_net]
+  }
+}
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+foreach item $direct {
+  lassign $item iterm buffer net gate_net
+  set gate [[$gate_net getFirstOutput] getInst]
+  $gate swapMaster $strong_gate
+  $gate setPlacementStatus PLACED
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $gate_net
+  puts "clock tree: [[[$gate_net getFirstOutput] getInst] getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] directly"
+}
+
 # leaf nets of the tree below a net, through the tree's buffers
 proc tree_leaves {name} {
   set block [ord::get_db_block]
