@@ -29,6 +29,14 @@ module rf_128x64 (
     .gclk    (write_clk)
   );
 
+  // A transform writes each word once per stage, so two writes in a row
+  // never go to one address. The macro model checked this (for equal data
+  // too) on its write clock, which now stops between writes and so never
+  // shows the model an idle cycle; the wrapper checks it on its own clock.
+  a_write_repeat: assert property (@(posedge clk)
+    !(we === 1'b1 && $past(we) === 1'b1 && waddr === $past(waddr)))
+    else $error("rf_128x64: %m writes %h to address %0d again in the next cycle", wdata, waddr);
+
   fakeregfile_128x64 u_macro (
     .rclk      (read_clk),
     .ren_in    (re),
