@@ -237,7 +237,12 @@ the release's power target.
      - An early enable takes the next cycle's reset from the reset
        synchronizer one stage ahead of its output (one stage added), and its
        register runs on the clock ahead of the unit gate.
-     - G2_COVER
+     - No early enable was needed in release 1.3: every gate's enable meets
+       its setup at SS in the sign-off slack check, so the rule waits for a
+       later change. Accesses to gated banks in the first cycle after each
+       reset: ``test=core_reset`` and ``test=reg_reset`` (a register read
+       and a descriptor in that cycle), and the four-state reset check. No
+       run accesses a gated memory in that cycle.
    * - G3
      - The chains are first stitched after placement, before a tree exists,
        so a lockup latch chosen from arrivals would be a guess (an estimator

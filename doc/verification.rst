@@ -308,7 +308,8 @@ Checks
        arrives
    * - memory interface
      - no transform register file is written in two consecutive cycles with the
-       same address, data and mask (in the macro model, see below)
+       same address, data and mask (in the macro model, see below); from
+       release 1.3, with the same address (in the wrapper's assertion)
    * - return latency
      - ``MON_RETURN`` at most 12 with its sticky bit clear, read at the end of every
        run
@@ -340,6 +341,22 @@ only once it has seen its write enable low, so that no cycle before a reset
 has acted is judged. The twelve runs, the transform's unit bench in
 all six of its runs, and the scan flush of the placed and of the final
 netlist (also with ``+test=`` added) pass with the check.
+
+From release 1.3 the register file's write clock runs only on a write, so
+the model never sees its write enable low at a clock edge and its check
+never starts. The wrapper ``rf_128x64`` therefore makes the check on its
+own clock, the unit clock in front of the memory gate, as an assertion
+(``a_write_repeat``). It judges the address alone: no two writes in a row
+go to one address, whatever their data. The twelve runs never break it, and
+it catches the radix-3 write tap held valid, which the model's check caught
+in release 1.2 and which survived the first mutation run of release 1.3.
+The same stop of the macro clock ends the models' second check, that read
+data is unknown after a clocked cycle without an access, so every
+consumer of read data asserts on the unit clock that it takes the data
+only in the cycle after a read of its memory (``a_ring_read_data``,
+``a_ce_rdata_read``, ``a_est_word_read``, ``a_w_read_data``,
+``a_pull_read_data``, ``a_compute_read_data``, ``a_frame_read_data`` and
+``a_lrd_read_data``).
 
 Pass 2 recovering pass 1
 ------------------------
