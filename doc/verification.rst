@@ -348,8 +348,10 @@ never starts. The wrapper ``rf_128x64`` therefore makes the check on its
 own clock, the unit clock in front of the memory gate, as an assertion
 (``a_write_repeat``). It judges the address alone: no two writes in a row
 go to one address, whatever their data. The twelve runs never break it, and
-it catches the radix-3 write tap held valid, which the model's check caught
-in release 1.2 and which survived the first mutation run of release 1.3.
+in simulation of the RTL it catches the radix-3 write tap held valid, which
+the model's check caught in release 1.2. The sign-off's mutation check
+builds its mutants through synthesis, which leaves assertions out, so that
+mutant still survives there (see Mutation check).
 The same stop of the macro clock ends the models' second check, that read
 data is unknown after a clocked cycle without an access, so every
 consumer of read data asserts on the unit clock that it takes the data
@@ -455,6 +457,45 @@ Each new check was also seen failing on the RTL before commit 4020d29, built
 in a scratch folder with the present bench: ``workload`` fails with the
 reference result at 18,794 cycles against 18,410, and with four pairs above
 the interval bound (16,336, 16,340, 16,358 and 16,358 cycles).
+
+The RTL of release 1.3 gives the check a new draw. It catches 27 of 30 and
+18 of 20 in control logic (limits 85% and 70%), in the record run of release
+1.3 and in an earlier run on the merged bank gates. The bench is locked for
+this release, so the five survivors stay, each with the reason no run sees
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - place
+     - fault
+     - why no run sees it
+   * - ``reg_file.sv``, ``ret_sticky``
+     - the monitor's valid stuck at 1 in the test against the return bound
+     - the held ``MON_RETURN`` value is compared every cycle, and no legal
+       run ever exceeds the bound (11 against 12), so the sticky bit never
+       sets either way
+   * - ``combiner.sv``, ``active``
+     - the queued-word term of the clock enable stuck at 0
+     - the survivor of release 1.2 under a new number, with the same argument
+       (see Known weaknesses)
+   * - ``seq_monitors.sv``, ``ret_age``
+     - the age counter's saturation test stuck at 0, so the age never counts
+     - ``MON_RETURN`` then reads too small a latency, which the bench
+       accepts because it only bounds the figure from above; the return bound itself is also an RTL
+       assertion, which is independent of the monitor
+   * - ``irc_weights.sv``, ``lane_enable``
+     - the lane bank's clock-gate enable stuck at 1
+     - the gate only saves power: the lane registers are read only in the
+       weights state, which loads them before use, so no port differs
+   * - ``dft_control.sv``, ``wr_token_valid``
+     - the radix-3 write tap always valid
+     - the macro model's repeated-write check runs on the gated write clock
+       and never arms; the wrapper's assertion catches it in simulation
+       (360 times in ``sizes``), but the mutants are built through synthesis,
+       which drops assertions. Catching it in the sign-off needs the locked
+       model to check on a free clock.
 
 Known weaknesses
 ----------------
