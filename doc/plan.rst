@@ -441,6 +441,15 @@ from release 1.1 on. Hold repair before routing works to estimated wires,
 so the ECO stage extracts the routed design with the sign-off rules and pads
 the few ends that read under the reserve there (from release 1.2).
 
+The memory gates of release 1.3 sit beside their macros' clock pins, and
+each drives its pin without a buffer, so a macro is clocked 12 to 14 ps
+before its registers at FF (about 17 to 20 ps at SS). The macros' inputs
+need some 50 ps of hold, and with the tree builder's own buffer behind each
+memory gate the macros came a stage after their registers: 1,279 hold
+buffers on memory pins, against 626 without it. Removing the hold
+multiplexers of the gated banks shortens many short paths, so the other
+hold buffers rose from 1,317 in release 1.2 to 1,773.
+
 Repair may use SLVT cells where a path needs them; the specification allows
 25% of the cells. Release 1.0 had 5.5%, and from release 1.2 on every SLVT
 cell whose paths keep 30 ps of setup goes back to LVT after the

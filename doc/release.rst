@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``pucch_rx`` is commit b7dbd4c. It has the same ports,
+outline, pins, function and cycle behaviour as release 1.2, and cuts the
+power of the sustained workload at TT from 89.87 mW to 50.36 mW in the
+sign-off's figure (``runs/10_release_1_3.rst``). Both figures hold 26.0 mW
+of fixed macro power, which the locked limits give for the static drop and
+the sign-off adds to the macro views, so the workload's own power fell from
+63.87 to 24.36 mW:
+
+* Every macro clock pin has its own clock gate in its memory wrapper,
+  enabled by that pin's access. The memories draw 8.25 mW by their views
+  (37.43 mW in release 1.2), 34.25 mW with the fixed 26.0 mW (63.43 mW).
+* 212 bank gates inside the units clock 13,525 of the 18,644 flops, each
+  only when its bank loads (or takes its own reset). Registers and clock
+  tree draw 9.90 mW together (19.49 mW), and synthesis gives 93,177
+  cells (108,707).
+* ``weight_limit`` is declared before its first use in ``combiner``.
+
+``make signoff RECORD=1`` in a fresh clone of b7dbd4c rebuilt every stage,
+passed every own check, and the whole sign-off passed 27 checks and gave
+SIGNOFF FAIL on two goals of the release: power 50.36 mW (at most 50) and
+memories 34.25 mW (at most 20). Both goals were set as if the whole figure
+were workload power, and both now stand in ``signoff/pending`` with that
+reason, beside the floorplan's utilization (49.52% of the frozen core
+against the planned 52%, because the die-area goal of the locked limits
+keeps the outline that the frozen RTL filled). Release 1.3 is therefore not
+signed off, and no run with the release bars was made.
+
+What changed for integration:
+
+* The ``clk`` insertion delay is 330, 248 and 203 ps at SS, TT and FF
+  (329, 249 and 205 ps in release 1.2); ``reg_clk`` is 356, 264 and 209 ps
+  (339, 250 and 198 ps). ``reg_clk`` arrives 5.5 ps after ``clk`` at FF and
+  27 ps after it at SS, and the scan-shift port skew is 22 ps at SS (20 ps).
+* Hold at FF is +10.9 ps in both modes (+12.6 and +13.1 ps), setup at SS
+  +43.6 ps (+44.9 ps).
+* 241 clock gates: the nine unit gates, 20 memory gates and 212 bank gates,
+  every test enable on ``scan_en``. The chains still number eight of 2,329
+  or 2,330 flops, now with 222 lockup latches (14), one at every change of
+  gate branch or tree; test patterns are made from this release's netlist.
+* The static drop from the chip's feed points is 1.18% on ``VDD`` and
+  1.02% on ``VSS`` (1.87% and 1.63%).
+
+Known weaknesses of release 1.3, beside those of releases 1.0 to 1.2 that
+still hold (the latency cases, the timing models' joint switching,
+typical-only memory views):
+
+* The power goals of 50 and 20 mW fail on the sign-off's figures, which
+  hold the fixed 26.0 mW; they stand in ``signoff/pending``.
+* The floorplan's utilization is 49.52% against the planned 52%, listed in
+  ``signoff/pending``. Setting the outline again from this netlist needs a
+  new die-area goal in the locked limits.
+* Five mutants of the sign-off's new draw survive (27 of 30, 18 of 20), each
+  with its reason in the verification document. One of them, the radix-3
+  write tap held valid, was caught in release 1.2 by the register-file
+  model's check, which the gated write clock now keeps from starting; the
+  wrapper's assertion catches it in simulation only.
+* The memory figures rest on views that charge an idle clock edge like an
+  access, so the memory saving is an upper bound of what a real macro
+  would show.
+* Hold at FF keeps +10.9 ps in both modes, 0.9 ps above the reserve; the
+  removed hold multiplexers shortened many short paths (1,773 hold buffers
+  off the memory pins, 1,317 in release 1.2).
+* No bench run accesses a gated memory in the first cycle after a reset.
+  No early enable exists, so design review G2 has nothing to judge yet.
+* The unit documents do not describe each bank gate; the specification
+  gives the gates by unit.
+* The gated estimator and residual serializers, and the ingest's write
+  register, hold unknown values from power-on until their first load
+  (visible only on internal buses while their valid is low; the four-state
+  check passes).
+
 Release 1.2
 -----------
 
