@@ -12,3 +12,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 08_release_1_1,8a2ad4d,whole sign-off with release bars,0.042,0.000,0.012,0,0,17364,117863,release 1.1; SIGNOFF PASS with --release in the clean clone after the record run (29 checks; record within 2%)
 09_release_1_2,0d82af1,whole sign-off,0.045,0.000,0.013,0,0,17369,117844,record run of release 1.2; SIGNOFF PASS from a clean checkout with --record (28 checks; runs/signoff.csv); SLVT 1.7% (9.1% in 1.1); 2187 hold buffers; hold goals +12.6/+13.1 ps at FF; shift port skew 20 ps
 09_release_1_2,0d82af1,whole sign-off with release bars,0.045,0.000,0.013,0,0,17369,117844,release 1.2; SIGNOFF PASS with --release in the clean clone after the record run (29 checks; record equal)
+10_release_1_3,400c2ae,global route,0.023,0.000,0.010,,,,,bank and memory gates with release 1.2's layout scripts; 6591 hold buffers counted in a scratch copy of the same netlist (5040 on memory pins)
+10_release_1_3,2625784,final with slack and clocks,0.043,0.000,0.011,0,,16245,103939,gate-subtree scan order (222 lockup latches) and memory gates on the tree; slack and power checks pass; 3067 hold buffers (1279 on memory pins)
+10_release_1_3,2625784 + trial,global route,0.021,0.000,0.011,,,,,memory gate left at ICGx1 drives its macro pin; 290 ps edge, a buffer came back; 3418 hold buffers
+10_release_1_3,1f18d3e,final with slack and clocks,0.044,0.000,0.011,0,,16257,103249,memory gate at ICGx8DC drives its macro pin; 2399 hold buffers (626 on memory pins); slack and clocks pass; shift port skew 22 ps
+10_release_1_3,b7dbd4c,whole sign-off,0.044,0.000,0.011,0,0,16146,103249,record run of release 1.3 from a clean checkout with --record; SIGNOFF FAIL on goals power_mw (50.36 against 50) and macro_power_mw (34.25 against 20) only, both holding 26.0 mW of fixed macro power of the locked limits; 27 checks passed; 2399 hold buffers; 9.90 mW registers and clock tree
