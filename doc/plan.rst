@@ -497,8 +497,9 @@ that keeps its value through a core reset (the offered UCI word, an LLR beat
 held by ``llr_ready``, the read data of the register crossing) has no core
 reset term, and a bank cleared by the register-port reset takes that reset
 only. Pipeline registers that load in every active cycle stay on the unit
-clock. The banks were chosen from the activity table of the workload (``make
-activity``), not by width. Every gate's test enable is ``scan_en``, none is
+clock. The banks were chosen by their load share in the sustained workload
+run, not by width, and ``make activity`` gives that share and the clock
+power it predicts for every macro pin and bank. Every gate's test enable is ``scan_en``, none is
 tied off.
 
 The synthesized netlist of release 1.3 has 241 clock gates and 18,644 flops:
@@ -579,4 +580,6 @@ bank gates described under Clocks, resets and modes, and keeps the function
 and the cycle behaviour: the testbench passes unchanged with every bench
 figure as before. The same change moves the declaration of ``weight_limit``
 in ``combiner`` ahead of its first use, which simulators accepted with a
-warning since release 1.0.
+warning since release 1.0. The RTL of release 1.3 is commit b7dbd4c; its
+last change adds an assertion to the register-file wrapper that stands in
+for a check of the macro model that the gated write clock silences.
