@@ -105,8 +105,10 @@ max = 20000
 figure = "bench_return_latency_cycles"
 max = 12
 
-# outline fixed at RTL freeze: 353.70 x 176.85 um, 52% starting utilization
+# Outline of the clock-gated netlist at 52% starting utilization, 2:1:
+# 631 rows, core 340.74 x 170.37 um, die 345.06 x 172.53 um. The outline
+# of the RTL frozen before clock gating was 353.70 x 176.85 um.
 [[goal]]
 figure = "die_area_um2"
-min = 62551
-max = 62552
+min = 59533
+max = 59534
