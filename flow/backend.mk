@@ -66,7 +66,7 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1)
 
-.PHONY: handoff cts global-route route final gds routed-picture layout-figures check-slvt-fails clock-report bumps check-bumps check-bumps-fails signoff-layout
+.PHONY: ir-worst ir-worst-fails handoff cts global-route route final gds routed-picture layout-figures check-slvt-fails clock-report bumps check-bumps check-bumps-fails signoff-layout
 
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global_route.odb
@@ -116,6 +116,27 @@ check-bumps-fails: bumps
 	sed -e '/^sources.VDD/s/\["M9", \([0-9.]*\), /["M9", 1\1, /' signoff/pucch_rx.toml > $(LAYOUT_DIR)/bumps_fault.toml
 	! python3 flow/check_bumps.py --config $(LAYOUT_DIR)/bumps_fault.toml --bumps $(LAYOUT_DIR)/bumps.toml
 	@echo "bump check fails on a moved feed point as it should"
+
+# Worst static drop of each rail and where it lies, read from a whole
+# sign-off run's voltage maps (SIGNOFF_OUT is set in the Makefile).
+IR_WORST = python3 flow/ir_worst.py --config signoff/pucch_rx.toml --def $(LAYOUT_DIR)/final.def \
+  --lef $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(MACROS))
+ir-worst:
+	$(IR_WORST) --ir $(SIGNOFF_OUT)/ir
+
+# one map with a line cut short, and one rail's map missing
+ir-worst-fails:
+	rm -rf $(LAYOUT_DIR)/ir_fault && mkdir -p $(LAYOUT_DIR)/ir_fault
+	head -1000 $(SIGNOFF_OUT)/ir/VDD.voltage.csv > $(LAYOUT_DIR)/ir_fault/VDD.voltage.csv
+	echo "FILLER_0_1,VDD,M1,2.7540" >> $(LAYOUT_DIR)/ir_fault/VDD.voltage.csv
+	cp $(SIGNOFF_OUT)/ir/VSS.voltage.csv $(LAYOUT_DIR)/ir_fault/
+	! $(IR_WORST) --ir $(LAYOUT_DIR)/ir_fault > $(LAYOUT_DIR)/ir_fault/cut.log
+	grep -q "line 1001 is not understood" $(LAYOUT_DIR)/ir_fault/cut.log
+	rm $(LAYOUT_DIR)/ir_fault/VSS.voltage.csv
+	head -1000 $(SIGNOFF_OUT)/ir/VDD.voltage.csv > $(LAYOUT_DIR)/ir_fault/VDD.voltage.csv
+	! $(IR_WORST) --ir $(LAYOUT_DIR)/ir_fault > $(LAYOUT_DIR)/ir_fault/missing.log
+	grep -q "VSS.voltage.csv is missing" $(LAYOUT_DIR)/ir_fault/missing.log
+	@echo "drop report fails on a cut line and a missing map as it should"
 
 # the layout checks of sign-off, in a folder of their own
 SIGNOFF_LAYOUT_CHECKS = placement,macros,grid,routing,slack,clocks,electrical
