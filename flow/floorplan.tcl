@@ -28,9 +28,12 @@ foreach library [[ord::get_db] getLibs] {
     set row_height [expr {double([$site getHeight]) / $micron}]
   }
 }
-# The outline was sized at RTL freeze from that netlist, at 52% and 2:1,
-# and is held since at its 647 rows (core 349.38 x 174.69 um).
-set frozen_rows 647
+# The outline is sized by this rule from the netlist of release 1.3, the
+# clock-gated RTL (30,224 um2 of instances: 631 rows, core 340.74 x 170.37 um,
+# die 345.06 x 172.53 um), and is held at its 631 rows. Releases 1.0 to 1.3
+# held 647 rows (core 349.38 x 174.69 um), sized at RTL freeze before the
+# clock gating.
+set frozen_rows 631
 set core_area [expr {$area * 100.0 / $::env(CORE_UTILIZATION)}]
 set rows [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
 if {$rows != $frozen_rows} {
