@@ -8,6 +8,7 @@ module seq_admission #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        request,
   input  logic [14:0] request_cost,
   input  logic        force_admit,
@@ -51,20 +52,14 @@ module seq_admission #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      backlog <= '0;
       retired <= 1'b0;
-      retired_cost <= '0;
       elapsed <= '0;
       admitted <= '0;
       remaining <= '0;
-      cost <= '0;
-      limit <= '0;
       fits <= 1'b0;
       settle <= 2'd3;
     end else begin
-      backlog <= backlog_next;
       retired <= retire;
-      retired_cost <= retire_cost;
 
       case ({admit, retired})
         2'b10: admitted <= admitted + 3'd1;
@@ -84,12 +79,6 @@ module seq_admission #(
       end else begin
         remaining <= '0;
       end
-      cost <= request_cost;
-      if ({2'b00, cost} >= 17'(BOUND)) begin
-        limit <= '0;
-      end else begin
-        limit <= 17'(BOUND) - {2'b00, cost};
-      end
       fits <= backlog == 17'd0 || remaining <= limit;
 
       // the comparison pipeline holds stale figures for three cycles after a change
@@ -97,6 +86,68 @@ module seq_admission #(
         settle <= 2'd3;
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;
+      end
+    end
+  end
+
+  // The backlog changes only with an admission or a result, and the
+  // result's cost is looked at only under retired.
+  logic clk_backlog;
+  logic clk_retired;
+
+  clock_gate u_cg_backlog (
+    .clk     (clk),
+    .enable  (rst | admit | retired),
+    .scan_en (scan_en),
+    .gclk    (clk_backlog)
+  );
+
+  always_ff @(posedge clk_backlog) begin
+    if (rst) begin
+      backlog <= '0;
+    end else begin
+      backlog <= backlog_next;
+    end
+  end
+
+  clock_gate u_cg_retired (
+    .clk     (clk),
+    .enable  (rst | retire),
+    .scan_en (scan_en),
+    .gclk    (clk_retired)
+  );
+
+  always_ff @(posedge clk_retired) begin
+    if (rst) begin
+      retired_cost <= '0;
+    end else begin
+      retired_cost <= retire_cost;
+    end
+  end
+
+  // request_cost can change only in the cycle after a head change (the head
+  // moving on or a cost being written), which sets settle to 3. So cost
+  // needs an edge only while settle is 3, and limit one cycle later. Between
+  // those edges both would reload the value they hold.
+  logic clk_cost;
+
+  clock_gate u_cg_cost (
+    .clk     (clk),
+    .enable  (rst | settle[1]),
+    .scan_en (scan_en),
+    .gclk    (clk_cost)
+  );
+
+  always_ff @(posedge clk_cost) begin
+    if (rst) begin
+      cost <= '0;
+      limit <= '0;
+    end else begin
+      cost <= request_cost;
+      if ({2'b00, cost} >= 17'(BOUND)) begin
+        limit <= '0;
+      end else begin
+        limit <= 17'(BOUND) - {2'b00, cost};
       end
     end
   end

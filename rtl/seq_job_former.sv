@@ -19,10 +19,17 @@ module seq_job_former
 
   assign symbol_x12 = {1'b0, fields.symbol, 3'b000} + {2'b00, fields.symbol, 2'b00};
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      offset <= RING_AW'({3'b000, symbol_x12} << fields.size);
-    end
+  logic clk_offset;
+
+  clock_gate u_cg_offset (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (clk_offset)
+  );
+
+  always_ff @(posedge clk_offset) begin
+    offset <= RING_AW'({3'b000, symbol_x12} << fields.size);
   end
 
   always_ff @(posedge clk) begin

@@ -102,24 +102,18 @@ module seq_monitors
   logic [RET_AW-1:0]         ret_tail;
   logic                      ret_full;
   logic                      clk_ret_value;
+  logic                      clk_ret_age;
 
   assign ret_full = ret_busy[ret_tail];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ret_age <= '0;
       ret_busy <= '0;
       ret_head <= '0;
       ret_tail <= '0;
       ret_valid <= 1'b0;
     end else begin
       ret_valid <= 1'b0;
-
-      for (int e = 0; e < RET_DEPTH; e++) begin
-        if (ret_busy[e] && ret_age[e] != 8'hff) begin
-          ret_age[e] <= ret_age[e] + 8'd1;
-        end
-      end
 
       if (ret_end && ret_busy[ret_head]) begin
         ret_valid <= 1'b1;
@@ -133,8 +127,32 @@ module seq_monitors
         ret_valid <= 1'b1;
       end else if (ret_start) begin
         ret_busy[ret_tail] <= 1'b1;
-        ret_age[ret_tail] <= 8'd1;
         ret_tail <= ret_tail + RET_AW'(1);
+      end
+    end
+  end
+
+  // The ages count only while an RE is in flight, which is the residual
+  // pass, so they share one gate.
+  clock_gate u_cg_ret_age (
+    .clk     (clk),
+    .enable  (rst | ret_start | (ret_busy != '0)),
+    .scan_en (scan_en),
+    .gclk    (clk_ret_age)
+  );
+
+  always_ff @(posedge clk_ret_age) begin
+    if (rst) begin
+      ret_age <= '0;
+    end else begin
+      for (int e = 0; e < RET_DEPTH; e++) begin
+        if (ret_busy[e] && ret_age[e] != 8'hff) begin
+          ret_age[e] <= ret_age[e] + 8'd1;
+        end
+      end
+
+      if (ret_start && !ret_full) begin
+        ret_age[ret_tail] <= 8'd1;
       end
     end
   end

@@ -456,10 +456,17 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pr_valid) begin
-      cost[pr_slot] <= new_cost;
-    end
+  logic clk_cost;
+
+  clock_gate u_cg_cost (
+    .clk     (clk),
+    .enable  (pr_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_cost)
+  );
+
+  always_ff @(posedge clk_cost) begin
+    cost[pr_slot] <= new_cost;
   end
 
   //--------------------------------------------------------------------------
@@ -479,6 +486,7 @@ module sequencer
   ) u_admission (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .request        (head_valid && !head_admitted),
     .request_cost   (cost[head_ptr]),
     .force_admit    (ing_done && !head_admitted),
@@ -667,19 +675,34 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      est_fifo <= '0;
       est_wr <= '0;
       est_rd <= '0;
       est_count <= '0;
     end else begin
       if (est_push) begin
-        est_fifo[est_wr] <= {est_job_cov, est_job.slot};
         est_wr <= est_wr + 2'd1;
       end
       if (est_pop) begin
         est_rd <= est_rd + 2'd1;
       end
       est_count <= est_count + {2'b00, est_push} - {2'b00, est_pop};
+    end
+  end
+
+  logic clk_est_fifo;
+
+  clock_gate u_cg_est_fifo (
+    .clk     (clk),
+    .enable  (rst | est_push),
+    .scan_en (scan_en),
+    .gclk    (clk_est_fifo)
+  );
+
+  always_ff @(posedge clk_est_fifo) begin
+    if (rst) begin
+      est_fifo <= '0;
+    end else begin
+      est_fifo[est_wr] <= {est_job_cov, est_job.slot};
     end
   end
 
@@ -828,19 +851,34 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      comb_fifo <= '0;
       comb_wr <= '0;
       comb_rd <= '0;
       comb_count <= '0;
     end else begin
       if (comb_push) begin
-        comb_fifo[comb_wr] <= {comb_pass2, comb_job.last_of_hop, comb_job.half, comb_job.slot};
         comb_wr <= comb_wr + 2'd1;
       end
       if (comb_pop) begin
         comb_rd <= comb_rd + 2'd1;
       end
       comb_count <= comb_count + {2'b00, comb_push} - {2'b00, comb_pop};
+    end
+  end
+
+  logic clk_comb_fifo;
+
+  clock_gate u_cg_comb_fifo (
+    .clk     (clk),
+    .enable  (rst | comb_push),
+    .scan_en (scan_en),
+    .gclk    (clk_comb_fifo)
+  );
+
+  always_ff @(posedge clk_comb_fifo) begin
+    if (rst) begin
+      comb_fifo <= '0;
+    end else begin
+      comb_fifo[comb_wr] <= {comb_pass2, comb_job.last_of_hop, comb_job.half, comb_job.slot};
     end
   end
 
@@ -932,7 +970,16 @@ module sequencer
   assign rel_finish = table_q[rel_ptr].valid && !released[rel_ptr] && !table_q[rel_ptr].rejected
                       && rel_symbol == table_q[rel_ptr].n_symb;
 
-  always_ff @(posedge clk) begin
+  logic clk_release;
+
+  clock_gate u_cg_release (
+    .clk     (clk),
+    .enable  (rst | rel_step | rel_skip | rel_finish),
+    .scan_en (scan_en),
+    .gclk    (clk_release)
+  );
+
+  always_ff @(posedge clk_release) begin
     if (rst) begin
       rel_ptr <= '0;
       rel_symbol <= '0;
@@ -1018,10 +1065,6 @@ module sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       table_valid <= '0;
-      table_status <= '0;
-      table_n_llr <= '0;
-      table_base <= '0;
-      written <= '0;
       ing_fin <= '0;
       admitted <= '0;
       est_fin <= '0;
@@ -1036,16 +1079,10 @@ module sequencer
       released <= '0;
       rej_sent <= '0;
       result_done <= '0;
-      cov_done <= '0;
-      p2_done <= '0;
     end else begin
       for (int s = 0; s < QDEPTH; s++) begin
         if (in_valid && alloc_ptr == QW'(s)) begin
           table_valid[s] <= new_occ.valid;
-          table_status[s] <= new_occ.status;
-          table_n_llr[s] <= new_occ.n_llr;
-          table_base[s] <= new_occ.base;
-          written[s] <= '0;
           ing_fin[s] <= 1'b0;
           admitted[s] <= chk_rejected;
           est_fin[s] <= 1'b0;
@@ -1060,29 +1097,14 @@ module sequencer
           released[s] <= 1'b0;
           rej_sent[s] <= 1'b0;
           result_done[s] <= 1'b0;
-          cov_done[s] <= '0;
-          p2_done[s] <= '0;
         end else if (free_slot && free_ptr == QW'(s)) begin
           table_valid[s] <= 1'b0;
         end
       end
 
-      if (pr_valid) begin
-        table_n_llr[pr_slot] <= new_n_llr;
-      end
-
       // ingest
-      if (ing_start) begin
-        table_base[head_ptr] <= ing_base;
-      end
-      if (ing_sym_written) begin
-        written[head_ptr] <= ing_sym + 4'd1;
-      end
       if (ing_done) begin
         ing_fin[head_ptr] <= 1'b1;
-        if (ing_tag_error) begin
-          table_status[head_ptr] <= ST_TAG_ERROR;
-        end
       end
       if (admit) begin
         admitted[head_ptr] <= 1'b1;
@@ -1094,9 +1116,6 @@ module sequencer
       end
       if (est_push && est_job_cov && est_job.first_of_hop) begin
         cov_started[est_job.slot][est_job.hop] <= 1'b1;
-      end
-      if (est_pop && est_pop_cov) begin
-        cov_done[est_pop_slot] <= cov_done[est_pop_slot] + 3'd1;
       end
       if (wgt_done) begin
         if (wgt_done_job.pass == PASS_1) begin
@@ -1122,9 +1141,6 @@ module sequencer
       if (pass_skip || pass2_finish) begin
         pass_fin[pass_slot] <= 1'b1;
       end
-      if (comb_pop && comb_pop_pass2) begin
-        p2_done[comb_pop_slot] <= p2_done[comb_pop_slot] + 4'd1;
-      end
 
       // release and results
       if (rel_skip || rel_finish) begin
@@ -1135,6 +1151,153 @@ module sequencer
       end
       if (result_offer) begin
         result_done[result_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // Slot fields that change after acceptance but only a few times per
+  // occasion, each on its own gate. The gate opens for the reset, the slot's
+  // acceptance and the field's own event.
+  logic clk_status;
+
+  clock_gate u_cg_status (
+    .clk     (clk),
+    .enable  (rst | in_valid | (ing_done && ing_tag_error)),
+    .scan_en (scan_en),
+    .gclk    (clk_status)
+  );
+
+  always_ff @(posedge clk_status) begin
+    if (rst) begin
+      table_status <= '0;
+    end else begin
+      for (int s = 0; s < QDEPTH; s++) begin
+        if (in_valid && alloc_ptr == QW'(s)) begin
+          table_status[s] <= new_occ.status;
+        end
+      end
+      if (ing_done && ing_tag_error) begin
+        table_status[head_ptr] <= ST_TAG_ERROR;
+      end
+    end
+  end
+
+  logic clk_n_llr;
+
+  clock_gate u_cg_n_llr (
+    .clk     (clk),
+    .enable  (rst | in_valid | pr_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_n_llr)
+  );
+
+  always_ff @(posedge clk_n_llr) begin
+    if (rst) begin
+      table_n_llr <= '0;
+    end else begin
+      for (int s = 0; s < QDEPTH; s++) begin
+        if (in_valid && alloc_ptr == QW'(s)) begin
+          table_n_llr[s] <= new_occ.n_llr;
+        end
+      end
+      if (pr_valid) begin
+        table_n_llr[pr_slot] <= new_n_llr;
+      end
+    end
+  end
+
+  logic clk_base;
+
+  clock_gate u_cg_base (
+    .clk     (clk),
+    .enable  (rst | in_valid | ing_start),
+    .scan_en (scan_en),
+    .gclk    (clk_base)
+  );
+
+  always_ff @(posedge clk_base) begin
+    if (rst) begin
+      table_base <= '0;
+    end else begin
+      for (int s = 0; s < QDEPTH; s++) begin
+        if (in_valid && alloc_ptr == QW'(s)) begin
+          table_base[s] <= new_occ.base;
+        end
+      end
+      if (ing_start) begin
+        table_base[head_ptr] <= ing_base;
+      end
+    end
+  end
+
+  logic clk_written;
+
+  clock_gate u_cg_written (
+    .clk     (clk),
+    .enable  (rst | in_valid | ing_sym_written),
+    .scan_en (scan_en),
+    .gclk    (clk_written)
+  );
+
+  always_ff @(posedge clk_written) begin
+    if (rst) begin
+      written <= '0;
+    end else begin
+      for (int s = 0; s < QDEPTH; s++) begin
+        if (in_valid && alloc_ptr == QW'(s)) begin
+          written[s] <= '0;
+        end
+      end
+      if (ing_sym_written) begin
+        written[head_ptr] <= ing_sym + 4'd1;
+      end
+    end
+  end
+
+  logic clk_cov_done;
+
+  clock_gate u_cg_cov_done (
+    .clk     (clk),
+    .enable  (rst | in_valid | (est_pop && est_pop_cov)),
+    .scan_en (scan_en),
+    .gclk    (clk_cov_done)
+  );
+
+  always_ff @(posedge clk_cov_done) begin
+    if (rst) begin
+      cov_done <= '0;
+    end else begin
+      for (int s = 0; s < QDEPTH; s++) begin
+        if (in_valid && alloc_ptr == QW'(s)) begin
+          cov_done[s] <= '0;
+        end
+      end
+      if (est_pop && est_pop_cov) begin
+        cov_done[est_pop_slot] <= cov_done[est_pop_slot] + 3'd1;
+      end
+    end
+  end
+
+  logic clk_p2_done;
+
+  clock_gate u_cg_p2_done (
+    .clk     (clk),
+    .enable  (rst | in_valid | (comb_pop && comb_pop_pass2)),
+    .scan_en (scan_en),
+    .gclk    (clk_p2_done)
+  );
+
+  always_ff @(posedge clk_p2_done) begin
+    if (rst) begin
+      p2_done <= '0;
+    end else begin
+      for (int s = 0; s < QDEPTH; s++) begin
+        if (in_valid && alloc_ptr == QW'(s)) begin
+          p2_done[s] <= '0;
+        end
+      end
+      if (comb_pop && comb_pop_pass2) begin
+        p2_done[comb_pop_slot] <= p2_done[comb_pop_slot] + 4'd1;
       end
     end
   end
