@@ -165,11 +165,18 @@ module re_ingest
   assign symbols_x12 = {1'b0, occ_symbols, 3'b000} + {2'b00, occ_symbols, 2'b00};
   assign last_start_x12 = symbols_x12 - 8'd12;
 
-  always_ff @(posedge clk) begin
-    if (state == S_LOAD) begin
-      last_symbol <= occ_symbols - 4'd1;
-      last_subcarrier <= 7'((12 << occ_size) - 1);
-    end
+  logic clk_last;
+
+  clock_gate u_cg_last (
+    .clk     (clk),
+    .enable  (state == S_LOAD),
+    .scan_en (scan_en),
+    .gclk    (clk_last)
+  );
+
+  always_ff @(posedge clk_last) begin
+    last_symbol <= occ_symbols - 4'd1;
+    last_subcarrier <= 7'((12 << occ_size) - 1);
   end
 
   // Each skid entry keeps whether its id is the head's, set on entry and
