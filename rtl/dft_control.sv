@@ -17,6 +17,7 @@ module dft_control
 
   output logic       rd_en,
   output logic [6:0] rd_addr,
+  output logic       window_load,
 
   output logic [1:0] mode,
   output logic       shift,
@@ -278,6 +279,9 @@ module dft_control
   assign wr_pos = wr_token.pos;
 
   assign wr_en = wr_token_valid && wr_token.parity == parity;
+
+  // read data of the last two cycles, which the operand window holds
+  assign window_load = delay_valid[0] || delay_valid[1];
   assign wr_addr = wr_token_addr;
 
 endmodule

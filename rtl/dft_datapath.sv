@@ -13,6 +13,7 @@ module dft_datapath #(
   input  logic        odd_power,
 
   input  logic [63:0] rdata,
+  input  logic        window_load,
   input  logic        op_valid,
   input  logic [1:0]  op_pos,
   input  logic [5:0]  op_exponent,
@@ -46,8 +47,19 @@ module dft_datapath #(
   sample_t     held_x0;
   logic        x0_load;
   logic        x0_clk;
+  logic        window_clk;
 
-  always_ff @(posedge clk) begin
+  // Each stage below loads only under its valid, and its registers are read
+  // only under the valid that follows, so a stage keeps its last operation
+  // while the control sends none.
+  clock_gate u_cg_window (
+    .clk     (clk),
+    .enable  (window_load),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     word_1 <= rdata;
     word_2 <= word_1;
   end
@@ -104,8 +116,16 @@ module dft_datapath #(
   logic signed [13:0] w_im_1;
   logic               valid_1;
   logic [1:0]         pos_1;
+  logic               add_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_add (
+    .clk     (clk),
+    .enable  (op_valid),
+    .scan_en (scan_en),
+    .gclk    (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
     sum_re <= 17'(op_x.re) + 17'(op_y.re);
     sum_im <= 17'(op_x.im) + 17'(op_y.im);
     dif_re <= 17'(op_x.re) - 17'(op_y.re);
@@ -113,8 +133,11 @@ module dft_datapath #(
     x0_1 <= op_x0;
     w_re_1 <= w_re;
     w_im_1 <= w_im;
-    valid_1 <= op_valid;
     pos_1 <= op_pos;
+  end
+
+  always_ff @(posedge clk) begin
+    valid_1 <= op_valid;
   end
 
   // operand preparation
@@ -211,6 +234,9 @@ module dft_datapath #(
   logic       u_clk;
   logic       vt_load;
   logic       vt_clk;
+  logic       prepare_clk;
+  logic       product_clk;
+  logic       round_clk;
 
   // radix-3 holds
   assign u_load = valid_1 && mode == MODE_RADIX3 && pos_1 == 2'd0;
@@ -242,25 +268,57 @@ module dft_datapath #(
     t_held_im <= dif_im;
   end
 
-  always_ff @(posedge clk) begin
+  // operands, products and rounded products
+  clock_gate u_cg_prepare (
+    .clk     (clk),
+    .enable  (valid_1),
+    .scan_en (scan_en),
+    .gclk    (prepare_clk)
+  );
+
+  clock_gate u_cg_product (
+    .clk     (clk),
+    .enable  (valid_2),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  clock_gate u_cg_round (
+    .clk     (clk),
+    .enable  (valid_3),
+    .scan_en (scan_en),
+    .gclk    (round_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
     mul_a <= next_a;
     mul_b <= next_b;
     sum_2 <= sum_rounded;
+    pos_2 <= pos_1;
+  end
+
+  always_ff @(posedge product_clk) begin
     sum_3 <= sum_2;
+    pos_3 <= pos_2;
+  end
+
+  always_ff @(posedge round_clk) begin
     sum_4 <= sum_3;
+    pos_4 <= pos_3;
+  end
+
+  always_ff @(posedge clk) begin
     valid_2 <= valid_1;
     valid_3 <= valid_2;
     valid_4 <= valid_3;
-    pos_2 <= pos_1;
-    pos_3 <= pos_2;
-    pos_4 <= pos_3;
   end
 
   // multipliers
   logic signed [19:0] q [4];
 
   dft_multiplier u_multiplier (
-    .clk          (clk),
+    .product_clk  (product_clk),
+    .round_clk    (round_clk),
     .complex_mode (mode != MODE_RADIX3),
     .shift        (shift),
     .a            (mul_a),

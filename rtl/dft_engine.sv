@@ -81,6 +81,7 @@ module dft_engine
   logic        compute_done;
   logic        ctl_rd_en;
   logic [6:0]  ctl_rd_addr;
+  logic        ctl_window_load;
   logic [1:0]  ctl_mode;
   logic        ctl_shift;
   logic        ctl_odd_power;
@@ -107,6 +108,7 @@ module dft_engine
     .done         (compute_done),
     .rd_en        (ctl_rd_en),
     .rd_addr      (ctl_rd_addr),
+    .window_load  (ctl_window_load),
     .mode         (ctl_mode),
     .shift        (ctl_shift),
     .odd_power    (ctl_odd_power),
@@ -134,6 +136,7 @@ module dft_engine
     .shift       (ctl_shift),
     .odd_power   (ctl_odd_power),
     .rdata       (compute_rdata),
+    .window_load (ctl_window_load),
     .op_valid    (ctl_op_valid),
     .op_pos      (ctl_op_pos),
     .op_exponent (ctl_op_exponent),

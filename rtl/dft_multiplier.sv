@@ -1,6 +1,7 @@
 // Four 18 x 14 products, summed in pairs for a complex product, then rounded
 module dft_multiplier (
-  input  logic               clk,
+  input  logic               product_clk,
+  input  logic               round_clk,
   input  logic               complex_mode,
   input  logic               shift,
   input  logic signed [17:0] a [4],
@@ -12,7 +13,7 @@ module dft_multiplier (
   logic signed [32:0] pair_sum [2];
   logic signed [32:0] rounded [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int i = 0; i < 4; i++) begin
       product[i] <= a[i] * b[i];
     end
@@ -40,7 +41,7 @@ module dft_multiplier (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge round_clk) begin
     for (int i = 0; i < 4; i++) begin
       q[i] <= rounded[i][19:0];
     end
