@@ -231,6 +231,7 @@ module chan_est
   logic signed [BW-1:0] op_b_q;
   logic signed [DW-1:0] op_add_i [LANES];
   logic signed [DW-1:0] op_add_q [LANES];
+  logic                 clk_operand;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -240,7 +241,11 @@ module chan_est
     end
   end
 
-  always_ff @(posedge clk) begin
+  // From here to the hop sums each stage loads only under its valid, and
+  // nothing reads a stage while the valid behind it is low.
+  clock_gate u_cg_operand (.clk(clk), .enable(smp_valid), .scan_en(scan_en), .gclk(clk_operand));
+
+  always_ff @(posedge clk_operand) begin
     op_group <= smp_group;
     op_k <= smp_tag[6:0];
     op_last_k <= smp_tag[7];
@@ -262,12 +267,28 @@ module chan_est
   end
 
   // complex multipliers, two stages
+  logic          mul1_valid;
+  logic          mul2_valid;
+  logic [GW-1:0] mul1_group;
+  logic [GW-1:0] mul2_group;
+  logic [6:0]    mul1_k;
+  logic [6:0]    mul2_k;
+  logic          mul1_last_k;
+  logic          mul2_last_k;
+
   logic signed [PW-1:0] prod_i [LANES];
   logic signed [PW-1:0] prod_q [LANES];
+  logic                 multiply_load;
+  logic                 clk_multiply;
+
+  // both stages of the multipliers on one gate
+  assign multiply_load = op_valid | mul1_valid;
+
+  clock_gate u_cg_multiply (.clk(clk), .enable(multiply_load), .scan_en(scan_en), .gclk(clk_multiply));
 
   for (genvar l = 0; l < LANES; l++) begin : g_mul
     est_cmul #(.AW(AW), .BW(BW), .DW(DW), .PW(PW), .CONJ(1'b0)) u_mul (
-      .clk   (clk),
+      .clk   (clk_multiply),
       .a_i   (op_a_i[l]),
       .a_q   (op_a_q[l]),
       .b_i   (op_b_i),
@@ -279,15 +300,6 @@ module chan_est
     );
   end
 
-  logic          mul1_valid;
-  logic          mul2_valid;
-  logic [GW-1:0] mul1_group;
-  logic [GW-1:0] mul2_group;
-  logic [6:0]    mul1_k;
-  logic [6:0]    mul2_k;
-  logic          mul1_last_k;
-  logic          mul2_last_k;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       mul1_valid <= 1'b0;
@@ -298,12 +310,15 @@ module chan_est
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_multiply) begin
     mul1_group <= op_group;
-    mul2_group <= mul1_group;
     mul1_k <= op_k;
-    mul2_k <= mul1_k;
     mul1_last_k <= op_last_k;
+  end
+
+  always_ff @(posedge clk) begin
+    mul2_group <= mul1_group;
+    mul2_k <= mul1_k;
     mul2_last_k <= mul1_last_k;
   end
 
@@ -371,6 +386,7 @@ module chan_est
   logic                 rounded_last_k;
   logic signed [UW-1:0] rounded_i [LANES];
   logic signed [UW-1:0] rounded_q [LANES];
+  logic                 clk_rounded;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -380,7 +396,9 @@ module chan_est
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_rounded (.clk(clk), .enable(pre_valid), .scan_en(scan_en), .gclk(clk_rounded));
+
+  always_ff @(posedge clk_rounded) begin
     rounded_flush <= flushing;
     rounded_group <= pre_group;
     rounded_k <= mul2_k;
@@ -448,6 +466,7 @@ module chan_est
   logic [6:0]            sum_k;
   logic signed [SUM_W-1:0] sum_i [LANES];
   logic signed [SUM_W-1:0] sum_q [LANES];
+  logic                    clk_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -457,7 +476,9 @@ module chan_est
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_sum (.clk(clk), .enable(out_valid), .scan_en(scan_en), .gclk(clk_sum));
+
+  always_ff @(posedge clk_sum) begin
     sum_group <= rounded_group;
     sum_k <= out_k;
     for (int l = 0; l < LANES; l++) begin

@@ -42,6 +42,8 @@ module est_cov
   logic                last_ant_0;
   logic                last_hop_0;
   logic                from_res_0;
+  logic                input_load;
+  logic                clk_input;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,7 +53,11 @@ module est_cov
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input register is read only under valid_0, and at one lane also by
+  // the deferred product in the cycle after antenna 3.
+  clock_gate u_cg_input (.clk(clk), .enable(input_load), .scan_en(scan_en), .gclk(clk_input));
+
+  always_ff @(posedge clk_input) begin
     group_0 <= in_group;
     data_0 <= in_data;
     last_ant_0 <= in_last_ant;
@@ -120,6 +126,10 @@ module est_cov
     logic defer;
     logic defer_hop;
     logic defer_res;
+    logic multiply_load;
+    logic clk_multiply;
+    logic cross_y_load;
+    logic clk_cross_y;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -155,8 +165,16 @@ module est_cov
 
     assign defer_next = valid_0 & (group_0 == 2'd3);
     assign first_now = valid_0 & (group_0 == 2'd0);
+    assign input_load = in_valid | defer_next;
 
-    always_ff @(posedge clk) begin
+    // multiplier X and the squares, and multiplier Y for antennas 2 and 3
+    assign multiply_load = valid_0 | defer;
+    assign cross_y_load = valid_0 & group_0[1];
+
+    clock_gate u_cg_multiply (.clk(clk), .enable(multiply_load), .scan_en(scan_en), .gclk(clk_multiply));
+    clock_gate u_cg_cross_y (.clk(clk), .enable(cross_y_load), .scan_en(scan_en), .gclk(clk_cross_y));
+
+    always_ff @(posedge clk_input) begin
       x_a_i <= defer_next ? new_i[0] : in_data[EW-1:0];
       x_a_q <= defer_next ? new_q[0] : in_data[2*EW-1:EW];
       if (defer_next) begin
@@ -172,7 +190,7 @@ module est_cov
     end
 
     est_cmul #(.AW(EW), .BW(EW), .DW(1), .PW(PW), .CONJ(1'b1), .OUT_REG(1'b0)) u_cross_x (
-      .clk   (clk),
+      .clk   (clk_multiply),
       .a_i   (x_a_i),
       .a_q   (x_a_q),
       .b_i   (x_b_i),
@@ -191,7 +209,7 @@ module est_cov
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_multiply) begin
       x_final <= defer;
       x_hop <= defer_hop;
       x_res <= defer_res;
@@ -213,7 +231,7 @@ module est_cov
     logic [2:0]           y_term;
 
     est_cmul #(.AW(EW), .BW(EW), .DW(1), .PW(PW), .CONJ(1'b1), .OUT_REG(1'b0)) u_cross_y (
-      .clk   (clk),
+      .clk   (clk_cross_y),
       .a_i   (new_i[0]),
       .a_q   (new_q[0]),
       .b_i   (kept_i[1]),
@@ -232,7 +250,7 @@ module est_cov
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_cross_y) begin
       y_term <= group_0[0] ? 3'd4 : 3'd2;
     end
 
@@ -248,7 +266,7 @@ module est_cov
     assign product_i = new_i[0] * new_i[0];
     assign product_q = new_q[0] * new_q[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_multiply) begin
       square_i <= product_i[2*EW-2:0];
       square_q <= product_q[2*EW-2:0];
     end
@@ -263,7 +281,7 @@ module est_cov
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_multiply) begin
       d_term <= group_0;
     end
 
@@ -329,6 +347,8 @@ module est_cov
     logic                 last_ant_1;
     logic                 hop_1;
     logic                 res_1;
+
+    assign input_load = in_valid;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       logic signed [PW-1:0] diag_q;
