@@ -282,11 +282,36 @@ the LS multipliers and the smoothing line.
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist. With 14,859 um2 of standard
-cells and 16,573 um2 of macros (commit 688c0bb), 52% utilization asks for a
-core of 60,450 um2, and a west-east span twice the north-south span gives
-about 348 x 174 um. On the placement grid the core is 349.4 x 174.7 um. The die
-adds a margin of 1.08 um on each side.
+The outline follows from the synthesized netlist: its instance area at 52%
+utilization, a west-east span twice the north-south span on whole rows of
+0.27 um, and a margin of 1.08 um north and south and 2.16 um east and west,
+so that the die keeps the 2:1 ratio. The outline is set once from a netlist
+and then held at its number of rows, so that later RTL changes only move the
+utilization, which the floorplan check holds to 52 +/- 0.5%.
+
+=====================  ===========================  ===========================
+                       releases 1.0 to 1.3          release 1.4
+=====================  ===========================  ===========================
+netlist                RTL freeze (commit 688c0bb)  release 1.3 (clock gated)
+instances (um2)        31,432                       30,224
+core at 52% (um2)      60,450                       58,123
+rows                   647                          631
+core (um)              349.38 x 174.69              340.74 x 170.37
+core area (um2)        61,033.2                     58,051.9
+die (um)               353.70 x 176.85              345.06 x 172.53
+die area (um2)         62,551.8                     59,533.2
+=====================  ===========================  ===========================
+
+The macros take 16,573 um2 in both. The clock gating of release 1.3 removed
+about 15,500 cells, so its netlist filled only 49.5% of the old core. In the
+new outline the core loses 8.6 um of width and 4.3 um of height, about 6.7%
+of the area outside the macros. The floorplan check's band at 631 rows is
+29,897 to 30,477 um2 of instances, which leaves 327 um2 below the release
+1.3 netlist, about 2,900 flops at the 0.113 um2 that a gated flop saved in
+release 1.3 when it lost its hold multiplexer. An RTL change is sized against
+that band before it lands; one that leaves it sets the outline again in a
+later release. Release 1.3's outline stays described in the integration notes
+for a chip that keeps it.
 
 * North row, flush with the core's north edge: the ten 256x128 macros
   (16.72 x 84.0 um each) in five mirrored pairs, ring banks 0 to 7 from the
@@ -304,7 +329,10 @@ adds a margin of 1.08 um on each side.
   the ingest and estimator settle in the west under the ring, the weight
   unit fills the south band, the combiner sits at the mouth of the weight
   macro's channel, and the residual path, transforms and decoder gather in
-  the east (the README's picture colours the cells by unit).
+  the east (the README's picture colours the cells by unit). The smaller
+  core of release 1.4 keeps the same structure: the north row still starts
+  at the west edge (225.8 um of the 340.7 um core), and the south-east
+  corner's macros stay flush with the east and south edges.
 * The forward flow runs west to east in the band under the north row. The
   return leg from ``u_dft`` to ``u_resid`` was planned east to west along the
   south band. Because the placer moved the residual path east beside the
