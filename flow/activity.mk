@@ -10,8 +10,11 @@ ACTIVITY_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.l
 ACTIVITY_FLOP = SDFHx1_ASAP7_75t_R
 # clock slew at TT in the sign-off runs of releases 1.0 to 1.2
 ACTIVITY_SLEW_PS = 30
+# A macro read bit drives one cell input and the wire past the macro's halo,
+# 4 to 18 fF in the routed layout of release 1.3.
+ACTIVITY_MACRO_LOAD_FF = 12
 ACTIVITY = python3 flow/activity.py --top $(DESIGN_NAME) --liberty $(ACTIVITY_LIBERTY) \
-  --flop $(ACTIVITY_FLOP) --slew $(ACTIVITY_SLEW_PS) --design $(ACTIVITY_DESIGN)
+  --flop $(ACTIVITY_FLOP) --slew $(ACTIVITY_SLEW_PS) --macro-load $(ACTIVITY_MACRO_LOAD_FF) --design $(ACTIVITY_DESIGN)
 
 .PHONY: activity activity-fails
 

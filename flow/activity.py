@@ -92,6 +92,8 @@ class Library:
             capacitance = float(load[0]) * UNITS[load[1][0].lower()]
             voltage = unit(attrs.get('voltage_unit', '1V'), 'V')
             time = unit(attrs.get('time_unit', '1ns'), 's')
+            leakage = unit(attrs['leakage_power_unit'], 'W') if 'leakage_power_unit' in attrs else None
+            supply = float(attrs['nom_voltage']) * voltage if 'nom_voltage' in attrs else None
             templates = {group['args'][0]: group for group in library['groups']
                          if group['kind'] in ('power_lut_template', 'lu_table_template')}
             for cell in library['groups']:
@@ -103,7 +105,8 @@ class Library:
                         pins[pin['args'][0]] = pin
                 self.cells[cell['args'][0]] = {
                     'group': cell, 'pins': pins, 'templates': templates, 'path': path,
-                    'capacitance': capacitance, 'energy': capacitance * voltage * voltage, 'time': time}
+                    'capacitance': capacitance, 'energy': capacitance * voltage * voltage, 'time': time,
+                    'leakage': leakage, 'supply': supply}
 
     def cell(self, name):
         if name not in self.cells:
@@ -125,6 +128,45 @@ class Library:
             if group['attrs'].get(f'clock_gate_{role}_pin') == 'true':
                 return pin
         raise Failure(f'clock gate {name} has no {role} pin')
+
+    # Data pins of a macro: inputs that carry internal power, and every output
+    def data_pins(self, name):
+        inputs, outputs = [], []
+        for pin, group in sorted(self.cell(name)['pins'].items()):
+            if group['attrs'].get('clock') == 'true':
+                continue
+            direction = group['attrs'].get('direction')
+            if direction == 'input' and any(inner['kind'] == 'internal_power' for inner in group['groups']):
+                inputs.append(pin)
+            elif direction == 'output':
+                outputs.append(pin)
+        return inputs, outputs
+
+    def is_bus(self, name, pin):
+        return self.cell(name)['pins'][pin]['kind'] == 'bus'
+
+    def supply(self, name):
+        cell = self.cell(name)
+        if cell['supply'] is None:
+            raise Failure(f'{cell["path"]} gives no nom_voltage')
+        return cell['supply']
+
+    # Leakage in watts: the leakage_power groups weighted by their conditions,
+    # or else the cell's one figure
+    def leakage(self, name, state):
+        cell = self.cell(name)
+        groups = [group for group in cell['group']['groups'] if group['kind'] == 'leakage_power']
+        attrs = cell['group']['attrs']
+        if not groups and 'cell_leakage_power' not in attrs:
+            raise Failure(f'cell {name} has no leakage in {cell["path"]}')
+        if cell['leakage'] is None:
+            raise Failure(f'{cell["path"]} has no leakage_power_unit')
+        if groups:
+            total = sum(probability(group['attrs'].get('when'), state) * float(group['attrs'].get('value', 0))
+                        for group in groups)
+        else:
+            total = float(attrs['cell_leakage_power'])
+        return total * cell['leakage']
 
     def pin_capacitance(self, name, pin):
         cell = self.cell(name)
@@ -288,10 +330,12 @@ class Design:
 
     def find_macro_pins(self):
         self.macro_pins = []
+        self.macros = []
         gate_outputs = {gate['out_bit']: name for name, gate in self.gates.items()}
         for name, cell in sorted(self.cells.items()):
             if cell['type'].startswith('$') or not self.library.is_memory(cell['type']):
                 continue
+            self.macros.append((name, cell['type']))
             for pin in self.library.clock_pins(cell['type']):
                 bit = self.pin_bit(name, pin)
                 gate = gate_outputs.get(bit)
@@ -414,6 +458,7 @@ class Design:
 
 
 MIN_FLOPS = 16
+MACRO_TERMS = ('clock', 'inputs', 'buses', 'outputs', 'nets', 'leakage')
 
 
 # Dump
@@ -789,6 +834,35 @@ def reduce_bits(bits, conjunction, ones):
 # edge.
 
 SCALARS = {ord(character): character.lower() for character in '01xzXZ'}
+KNOWN = str.maketrans('01xz', '1100')
+HIGH = str.maketrans('xz', '00')
+
+
+# Transitions between known levels of one dump variable, summed over its
+# bits, and the time its lowest bit was high. An x or z between two levels
+# is passed over, so that 0 x 1 counts once and 0 x 0 not at all.
+class Toggles:
+    __slots__ = ('level', 'known', 'count', 'high', 'since')
+
+    def __init__(self):
+        self.level = self.known = self.count = self.high = 0
+        self.since = 0
+
+    def change(self, value, time):
+        if 'x' in value or 'z' in value:
+            known, level = int(value.translate(KNOWN), 2), int(value.translate(HIGH), 2)
+        else:
+            known, level = (1 << len(value)) - 1, int(value, 2)
+        self.count += ((self.level ^ level) & self.known & known).bit_count()
+        if self.level & self.known & 1:
+            self.high += time - self.since
+        self.since = time
+        self.level = self.level & ~known | level
+        self.known |= known
+
+    def duty(self, end):
+        high = self.high + (end - self.since if self.level & self.known & 1 else 0)
+        return high / end if end else 0.0
 
 
 class Trace:
@@ -799,6 +873,10 @@ class Trace:
         self.watch = {}
         self.changes = {}
         self.ran_cache = {}
+        self.toggled = {}
+
+    def toggle(self, code):
+        self.toggled.setdefault(code, Toggles())
 
     def clock(self, source, root):
         code, character = source
@@ -821,7 +899,7 @@ class Trace:
         dump = self.dump
         widths = dump.widths
         roots = {code.encode(): root for root, code in self.roots.items()}
-        codes = set(self.watch) | set(self.changes) | set(self.clocks) | {code for code in self.roots.values()}
+        codes = set(self.watch) | set(self.changes) | set(self.clocks) | set(self.toggled) | set(self.roots.values())
         table = {code.encode(): None for code in dump.declared}
         for code in codes:
             table[code.encode()] = code
@@ -900,6 +978,7 @@ class Trace:
                 raise Failure(f'{dump.path}: line {number} is not understood')
         if pending:
             self.step(pending, rising, time)
+        self.end = time
 
     # Lines without their ends, read in large blocks
     @staticmethod
@@ -936,11 +1015,14 @@ class Trace:
         current = self.current
         effects = self.effects
         count = self.count
+        toggled = self.toggled
         for code, value in pending:
             old = current[code]
             if old == value:
                 continue
             current[code] = value
+            if code in toggled:
+                toggled[code].change(value, time)
             dirty, clocks = effects[code]
             for entries in dirty:
                 entries.add(code)
@@ -1040,6 +1122,7 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True, help='typical Liberty of the cells and macros')
     parser.add_argument('--flop', required=True, help='flop cell whose clock pin each register bit takes')
     parser.add_argument('--slew', type=float, required=True, help='clock slew in ps')
+    parser.add_argument('--macro-load', type=float, required=True, help='load of each macro output bit in fF')
     parser.add_argument('--table', required=True, help='table to write')
     args = parser.parse_args()
     slew = args.slew * 1e-12
@@ -1081,6 +1164,20 @@ def main():
         gate = design.gates[pin['gate']]
         if not cones[design.clock_root(gate['clock_bit'], pin['macro'])].walk(gate['enable_bit']):
             missing.append(f'enable of {gate["instance"]} ({design.label(gate["enable_bit"])})')
+
+    # macro data pins, found by the model's port names under the macro's scope
+    macro_codes = {}
+    for macro, kind in design.macros:
+        inputs, outputs = library.data_pins(kind)
+        for pin in inputs + outputs:
+            width = len(design.cells[macro]['connections'].get(pin, []))
+            path = f'{prefix}.{macro}.{pin}'
+            code = dump.vars.get(path)
+            if code is None or dump.widths[code] != width:
+                missing.append(f'pin {pin} of {macro} ({path}, {width} bits)')
+                continue
+            macro_codes[(macro, pin)] = code
+            trace.toggle(code)
 
     # Register banks: the load of each enable class is formed from its
     # enable where the dump holds what the enable is made of, else counted
@@ -1154,7 +1251,33 @@ def main():
         pins.append({
             'name': f'{pin["macro"]}/{pin["pin"]}', 'clock': before / cycles, 'access': accesses / cycles,
             'passed': after / cycles, 'before': before * energy / duration[root],
-            'after': (after * energy + gate_energy(after, before, load)) / duration[root]})
+            'after': (after * energy + gate_energy(after, before, load)) / duration[root],
+            'macro': pin['macro'], 'root': root, 'own': after * energy / duration[root]})
+
+    # Each macro's power as the views charge it. The clock term leaves out
+    # the memory gate, which is a cell of its own in the layout's power.
+    macro_load = args.macro_load * 1e-15
+    macros = []
+    for macro, kind in design.macros:
+        inputs, outputs = library.data_pins(kind)
+        root = next(pin['root'] for pin in pins if pin['macro'] == macro)
+        toggles = {pin: trace.toggled[macro_codes[(macro, pin)]].count for pin in inputs + outputs}
+        state = {pin: trace.toggled[macro_codes[(macro, pin)]].duty(trace.end)
+                 for pin in inputs if dump.widths[macro_codes[(macro, pin)]] == 1}
+        entry = {'name': macro, 'type': kind, 'clock': sum(pin['own'] for pin in pins if pin['macro'] == macro),
+                 'inputs': 0.0, 'buses': 0.0, 'outputs': 0.0, 'nets': 0.0,
+                 'in_toggles': sum(toggles[pin] for pin in inputs) / trace.count[root],
+                 'out_toggles': sum(toggles[pin] for pin in outputs) / trace.count[root],
+                 'leakage': library.leakage(kind, state), 'supply': library.supply(kind)}
+        for pin in inputs:
+            energy = library.pin_energy(kind, pin, state, slew) / 2
+            entry['buses' if library.is_bus(kind, pin) else 'inputs'] += toggles[pin] * energy / duration[root]
+        for pin in outputs:
+            energy = library.pin_energy(kind, pin, state, slew, macro_load) / 2
+            entry['outputs'] += toggles[pin] * energy / duration[root]
+            entry['nets'] += toggles[pin] * 0.5 * macro_load * entry['supply'] ** 2 / duration[root]
+        entry['total'] = sum(entry[term] for term in MACRO_TERMS)
+        macros.append(entry)
 
     # Classes of one register that loaded in exactly the same cycles make
     # one bank, and so do all flops behind one bank gate.
@@ -1225,10 +1348,10 @@ def main():
             'clock': entry['clock'] / cycles, 'loads': entry['loads'] / cycles,
             'before': before / duration[root], 'after': after / duration[root]})
 
-    write_table(args, trace, main_clock, period, pins, banks, flop_energy)
+    write_table(args, trace, main_clock, period, pins, macros, banks, flop_energy)
 
 
-def write_table(args, trace, clock, period, pins, banks, flop_energy):
+def write_table(args, trace, clock, period, pins, macros, banks, flop_energy):
     lines = [f'Clock activity of {args.top} over {args.vcd}: {trace.count[clock]:,} cycles of {clock} '
              f'({period[clock] * 1e9:.5f} ns); shares are of those cycles, or of the cycles of the clock a row names',
              f'Energies at TT from the Liberty of the macros, {args.flop} and the clock gate, at a clock slew '
@@ -1241,6 +1364,30 @@ def write_table(args, trace, clock, period, pins, banks, flop_energy):
     memory_before = sum(pin['before'] for pin in pins)
     memory_after = sum(pin['after'] for pin in pins)
     lines.append(f'{"total":44} {"":7} {"":7} {"":7} {memory_before * 1e3:10.3f} {memory_after * 1e3:9.3f}')
+    lines.append('')
+    lines.append('Macro power after gating as the views charge it, in mW: clock pins (without their gates), internal power')
+    lines.append('of the scalar inputs and of the input buses, internal power of the outputs, switching of the output nets,')
+    lines.append('and leakage. Toggles are bit transitions per cycle, summed over the inputs and over the outputs.')
+    header = (f'{"clock":>7} {"inputs":>7} {"buses":>7} {"outputs":>7} {"nets":>7} {"leakage":>7} {"total":>7}')
+    lines.append(f'{"macro":26} {"type":19} {"in tgl":>7} {"out tgl":>7} ' + header)
+    for macro in macros:
+        lines.append(f'{macro["name"]:26} {macro["type"]:19} {macro["in_toggles"]:7.2f} {macro["out_toggles"]:7.2f} '
+                     + ' '.join(f'{macro[term] * 1e3:7.3f}' for term in MACRO_TERMS + ('total',)))
+    lines.append('')
+    lines.append('Macro power by type, in mW')
+    lines.append(f'{"type":19} {"macros":>6} ' + header)
+    types = sorted({macro['type'] for macro in macros})
+    for kind in types + ['total']:
+        part = [macro for macro in macros if kind in ('total', macro['type'])]
+        lines.append(f'{kind:19} {len(part):6} '
+                     + ' '.join(f'{sum(macro[term] for macro in part) * 1e3:7.3f}' for term in MACRO_TERMS + ('total',)))
+    lines.append('')
+    supplies = ' and '.join(f'{supply:g} V' for supply in sorted({macro['supply'] for macro in macros}))
+    lines.append(f'Each macro output bit drives {args.macro_load:g} fF at the views\' {supplies}: one input of the reading cell and')
+    lines.append('the wire from the macro pin past its halo to the bank multiplexer or the reading flops. That is several')
+    lines.append('times the mean net of the design (release 1.3 routed its read nets at 4 to 18 fF a bit, mean 1.1 fF')
+    lines.append('over all nets). Inputs are charged at the clock slew. The buses column is held apart because the')
+    lines.append('layout\'s power analysis charges none of it: it carries no internal power from a bus group to the bits.')
     lines.append('')
     lines.append(f'Register banks of {MIN_FLOPS} flops or more that load under an enable, and the flops behind each bank gate.')
     lines.append('Loads are the edges the bank gate passed (gate), the enable formed from the dump (enable), or the')
@@ -1258,14 +1405,17 @@ def write_table(args, trace, clock, period, pins, banks, flop_energy):
     lines.append(f'{"total":{width}} {flops:5} {"":7} {"":7} {"":7} {"":7} {register_before * 1e3:10.3f} '
                  f'{register_after * 1e3:9.3f}')
     lines.append('')
-    lines.append('Left out: clock tree buffers and wires, the gates\' enable logic, data and output toggling of the macros')
-    lines.append('and flops, and leakage. The memory views charge a clock edge without an access as fully as one with an')
+    lines.append('Left out: clock tree buffers and wires, the gates\' enable logic, data and output toggling of the flops,')
+    lines.append('and their leakage. The memory views charge a clock edge without an access as fully as one with an')
     lines.append('access, so the memory saving is an upper bound of what a real macro would show.')
     with open(args.table, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
     lower = sum(1 for bank in banks if bank['basis'] == 'changes')
     print(f'activity over {trace.count[clock]:,} cycles of {clock}, table in {args.table}')
     print(f'memories: {len(pins)} clock pins, {memory_before * 1e3:.2f} mW before gating, {memory_after * 1e3:.2f} mW after')
+    print(f'macros as the views charge them: {sum(macro["total"] for macro in macros) * 1e3:.2f} mW, of it '
+          f'{sum(macro["leakage"] for macro in macros) * 1e3:.2f} mW leakage and '
+          f'{sum(macro["inputs"] + macro["buses"] for macro in macros) * 1e3:.2f} mW on the data inputs')
     print(f'registers: {len(banks)} banks of {flops:,} flops, {register_before * 1e3:.2f} mW before gating, '
           f'{register_after * 1e3:.2f} mW after' + (f' ({lower} of them lower bounds from value changes)' if lower else ''))
     for gated, words in ((True, 'behind bank gates'), (False, 'without a bank gate')):
