@@ -16,7 +16,7 @@ ACTIVITY_MACRO_LOAD_FF = 12
 ACTIVITY = python3 flow/activity.py --top $(DESIGN_NAME) --liberty $(ACTIVITY_LIBERTY) \
   --flop $(ACTIVITY_FLOP) --slew $(ACTIVITY_SLEW_PS) --macro-load $(ACTIVITY_MACRO_LOAD_FF) --design $(ACTIVITY_DESIGN)
 
-.PHONY: activity activity-fails
+.PHONY: activity activity-fails macro-power macro-power-fails
 
 # The RTL flattened, with memories as flops and each flop named after the
 # register it belongs to. Wide write enables are not widened into shared
@@ -60,3 +60,31 @@ activity-fails: $(ACTIVITY_DESIGN) $(ACTIVITY_VCD)
 	$(call activity_fails,$(ACTIVITY_CASES)/empty.vcd,empty.vcd is empty)
 	$(call activity_fails,$(ACTIVITY_CASES)/unparsed.vcd,line 1500000 is not understood)
 	@echo "activity table rejects every bad dump as it should"
+
+# The table's macro power by type against the views' power in a sign-off.
+# It runs after a whole sign-off, since the sign-off writes its power by
+# instance only at its end, and so it stays out of make signoff.
+MACRO_POWER = python3 flow/macro_power.py --table $(ACTIVITY_DIR)/activity.rpt --limits signoff/$(DESIGN_NAME).limits.toml
+MACRO_POWER_INSTANCES = $(SIGNOFF_OUT)/power/instances.tsv
+MACRO_POWER_CASES = build/macro_power/cases
+
+macro-power:
+	$(MACRO_POWER) --instances $(MACRO_POWER_INSTANCES)
+
+macro_power_fails = output=$$($(MACRO_POWER) --instances $(1) 2>&1); status=$$?; \
+  echo "$$output" | tail -1; test $$status -eq 1 && echo "$$output" | grep -q "$(2)"
+
+# The bad power files are cut from the sign-off's: one without the 256x64
+# memories, one with their figures doubled, and one with a line that is no
+# figure.
+macro-power-fails:
+	mkdir -p $(MACRO_POWER_CASES)
+	awk -F '\t' '$$2 != "fakeram_256x64"' $(MACRO_POWER_INSTANCES) > $(MACRO_POWER_CASES)/no_type.tsv
+	awk 'BEGIN { FS = OFS = "\t" } $$2 == "fakeram_256x64" { $$3 *= 2; $$4 *= 2; $$5 *= 2; $$6 *= 2 } { print }' \
+	  $(MACRO_POWER_INSTANCES) > $(MACRO_POWER_CASES)/doubled.tsv
+	awk 'NR == 1000 { print "not a figure" } { print }' $(MACRO_POWER_INSTANCES) > $(MACRO_POWER_CASES)/unparsed.tsv
+	$(call macro_power_fails,$(MACRO_POWER_CASES)/no_type.tsv,no_type.tsv has no fakeram_256x64)
+	$(call macro_power_fails,$(MACRO_POWER_CASES)/doubled.tsv,^fakeram_256x64 .* FAIL$$)
+	$(call macro_power_fails,$(MACRO_POWER_CASES)/unparsed.tsv,line 1000 is not understood)
+	$(call macro_power_fails,$(MACRO_POWER_CASES)/absent.tsv,cannot read $(MACRO_POWER_CASES)/absent.tsv)
+	@echo "macro power comparison rejects every bad power file as it should"
