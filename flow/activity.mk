@@ -64,7 +64,8 @@ activity-fails: $(ACTIVITY_DESIGN) $(ACTIVITY_VCD)
 # The table's macro power by type against the views' power in a sign-off.
 # It runs after a whole sign-off, since the sign-off writes its power by
 # instance only at its end, and so it stays out of make signoff.
-MACRO_POWER = python3 flow/macro_power.py --table $(ACTIVITY_DIR)/activity.rpt --limits signoff/$(DESIGN_NAME).limits.toml
+MACRO_POWER = python3 flow/macro_power.py --table $(ACTIVITY_DIR)/activity.rpt --limits signoff/$(DESIGN_NAME).limits.toml \
+  --report $(SIGNOFF_OUT)/report.json --config signoff/$(DESIGN_NAME).toml
 MACRO_POWER_INSTANCES = $(SIGNOFF_OUT)/power/instances.tsv
 MACRO_POWER_CASES = build/macro_power/cases
 
@@ -75,8 +76,8 @@ macro_power_fails = output=$$($(MACRO_POWER) --instances $(1) 2>&1); status=$$?;
   echo "$$output" | tail -1; test $$status -eq 1 && echo "$$output" | grep -q "$(2)"
 
 # The bad power files are cut from the sign-off's: one without the 256x64
-# memories, one with their figures doubled, and one with a line that is no
-# figure.
+# memories, one with their figures doubled, one with a line that is no
+# figure, one missing, and a report whose power is over its goal.
 macro-power-fails:
 	mkdir -p $(MACRO_POWER_CASES)
 	awk -F '\t' '$$2 != "fakeram_256x64"' $(MACRO_POWER_INSTANCES) > $(MACRO_POWER_CASES)/no_type.tsv
@@ -87,4 +88,7 @@ macro-power-fails:
 	$(call macro_power_fails,$(MACRO_POWER_CASES)/doubled.tsv,^fakeram_256x64 .* FAIL$$)
 	$(call macro_power_fails,$(MACRO_POWER_CASES)/unparsed.tsv,line 1000 is not understood)
 	$(call macro_power_fails,$(MACRO_POWER_CASES)/absent.tsv,cannot read $(MACRO_POWER_CASES)/absent.tsv)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = 60.0; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/report.json $(MACRO_POWER_CASES)/report.json
+	$(call macro_power_fails,$(MACRO_POWER_INSTANCES) --report $(MACRO_POWER_CASES)/report.json,^power_mw with the input buses: .* FAIL$$)
 	@echo "macro power comparison rejects every bad power file as it should"

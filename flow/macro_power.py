@@ -2,6 +2,7 @@
 """Macro power of the activity table against the sign-off's power by instance, per macro type"""
 
 import argparse
+import json
 import re
 import sys
 import tomllib
@@ -84,11 +85,29 @@ def read_fixed(path):
     return {kind: float(value) * 1e-3 for kind, value in fixed.items()}
 
 
+def read_figures(path):
+    try:
+        figures = json.loads(read_text(path))['figures']
+        return {name: float(figures[name]) for name in ('power_mw', 'macro_power_mw')}
+    except (ValueError, KeyError, TypeError) as error:
+        raise Failure(f'{path} gives no power_mw and macro_power_mw: {error}')
+
+
+def read_goals(path):
+    try:
+        config = tomllib.loads(read_text(path))
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f'{path} is not understood: {error}')
+    return {goal['figure']: float(goal['max']) for goal in config.get('goal', []) if 'max' in goal}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--table', required=True, help='activity table')
     parser.add_argument('--instances', required=True, help="sign-off's power by instance")
     parser.add_argument('--limits', required=True, help='locked limits with [power] macro_mw')
+    parser.add_argument('--report', required=True, help="the sign-off's report.json, for its power figures")
+    parser.add_argument('--config', required=True, help='sign-off configuration with the power goals')
     args = parser.parse_args()
 
     prediction = read_prediction(args.table)
@@ -105,7 +124,8 @@ def main():
     print(f'Macro power in mW: the activity table ({args.table}) against the views in the sign-off '
           f'({args.instances}),')
     print(f'and the fixed power per macro that the limits add for the static drop ({args.limits}).')
-    print('"less buses" is the prediction without the input buses, which the sign-off charges nothing for.')
+    print('The sign-off charges nothing for the internal power that the views give on the input buses, so the')
+    print('comparison is made without them ("less buses"), and the buses are added to the power goals below.')
     print(f'{"type":19} {"macros":>6} {"predicted":>9} {"less buses":>10} {"views":>7} {"diff":>7} '
           f'{"fixed":>7} {"sign-off":>8}  result')
     failed = []
@@ -117,7 +137,8 @@ def main():
             added = sum(fixed[name] * views[name]['macros'] for name in types)
         else:
             added = fixed[kind] * seen['macros']
-        difference = predicted['total'] / seen['power'] - 1 if seen['power'] else float('inf')
+        charged = predicted['total'] - predicted['buses']
+        difference = charged / seen['power'] - 1 if seen['power'] else float('inf')
         good = abs(difference) <= TOLERANCE and predicted['macros'] == seen['macros']
         if not good:
             failed.append(kind)
@@ -126,10 +147,32 @@ def main():
               f'{difference:+7.1%} {added * 1e3:7.3f} {(seen["power"] + added) * 1e3:8.3f}  {"PASS" if good else "FAIL"}')
         if predicted['macros'] != seen['macros']:
             print(f'  the table holds {predicted["macros"]} macros of {kind}, the sign-off {seen["macros"]}')
+
+    # The power goals again, with the input buses that the sign-off leaves out
+    figures = read_figures(args.report)
+    goals = read_goals(args.config)
+    buses = rows[-1][1]['buses'] * 1e3
+    fixed_total = sum(fixed[name] * views[name]['macros'] for name in types) * 1e3
+    full = {'power_mw': figures['power_mw'] + buses,
+            'macro_view_power_mw': figures['macro_power_mw'] - fixed_total + buses}
+    print(f'input buses by the views: {buses:.3f} mW')
+    # The memory goal is set on the sign-off's own figure, so its bus term is shown only.
+    for figure, value in full.items():
+        if figure not in goals:
+            raise Failure(f'{args.config} has no goal on {figure}')
+        if figure == 'macro_view_power_mw':
+            print(f'{figure} with the input buses: {value:.3f} mW (goal {goals[figure]:g} on the sign-off figure '
+                  f'{value - buses:.3f})')
+            continue
+        good = value <= goals[figure]
+        if not good:
+            failed.append(figure)
+        print(f'{figure} with the input buses: {value:.3f} mW (at most {goals[figure]:g})  {"PASS" if good else "FAIL"}')
+
     if failed:
-        print(f'macro power: FAIL, beyond {TOLERANCE:.0%}: {", ".join(failed)}')
+        print(f'macro power: FAIL: {", ".join(failed)}')
         sys.exit(1)
-    print(f'macro power: PASS, every type within {TOLERANCE:.0%}')
+    print(f'macro power: PASS, every type within {TOLERANCE:.0%}, and the power goal met with the input buses')
 
 
 if __name__ == '__main__':
