@@ -241,8 +241,9 @@ the release's power target.
        its setup at SS in the sign-off slack check, so the rule waits for a
        later change. Accesses to gated banks in the first cycle after each
        reset: ``test=core_reset`` and ``test=reg_reset`` (a register read
-       and a descriptor in that cycle), and the four-state reset check. No
-       run accesses a gated memory in that cycle.
+       and a descriptor in that cycle), and the four-state reset check.
+       Open: no run accesses a gated memory in that cycle, because no bench
+       run issues an access then and the bench is locked.
    * - G3
      - The chains are first stitched after placement, before a tree exists,
        so a lockup latch chosen from arrivals would be a guess (an estimator
@@ -255,3 +256,62 @@ the release's power target.
      - chain check and both flushes of the placed and the final netlist
        (``make scan-flush``), shift hold at FF in sign-off, latch and hold
        buffer counts in the run record
+
+Release 1.4: the gated design in its own outline
+------------------------------------------------
+
+The new outline and the power closure of release 1.4 were reviewed against
+the requirements and the whole plan before layout, over ordinary operation,
+limits and mode changes, and the budgets. The review recomputed the outline
+(631 rows, core 340.74 x 170.37 um, die 345.06 x 172.53 um, 59,533.2 um2,
+52.06%), the north row of ten 256x128 macros (225.84 um of 340.74 um), the
+south-east corner's clearance from it, the pin pitch on the west and east
+edges and the standard-cell density outside the macros (32.9% against 34.2%
+in release 1.2). It noted that the feed points of the grid fall from 32 to
+24 on VSS on the smaller die, none east of x = 296 um over the LLR memories,
+so the run record reports the drop of each rail and where it lies. It also
+found that release 1.3's review had taken the whole macro figure for
+clock-pin power and missed the 26.0 mW of fixed macro power that sign-off
+adds for the static drop, which is why the 20 mW memory goal of release 1.3
+could not be met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The plan's band for RTL changes (29,730 to 30,310 um2 of instances)
+       did not match the floorplan check, which passes 51.5% to 52.5% of the
+       58,051.9 um2 core at 631 rows (29,897 to 30,477 um2). Gating another
+       3,500 flops at the 0.113 um2 each saved in release 1.3 would give
+       29,829 um2, inside the plan's band, and fail the check at 51.38%.
+     - serious
+     - The plan states the check's band and the 327 um2 left below the
+       release 1.3 netlist. A bank-gate change is sized against it before it
+       lands.
+     - floorplan check in CI and in the record run
+   * - H2
+     - A memory goal of 12 mW on the views (release 1.3's fraction applied
+       to release 1.2's 37.43 mW) leaves 3.75 mW over release 1.3's
+       8.25 mW, so one ring bank back on the free clock (about 2.6 mW) would
+       still pass it.
+     - moderate
+     - The goal is 8.5 mW on the macro figure less its fixed 26.0 mW.
+     - goal ``macro_view_power_mw`` in every whole sign-off run
+   * - H3
+     - The activity table predicts clock-pin power only (6.03 mW in release
+       1.3), while the views' 8.25 mW holds the macros' leakage (128.9 uW
+       each, 2.06 mW for the sixteen in the sign-off's power report; the
+       finding gave 1.55 mW, the figure for twelve) and their data pins, so a comparison is 27% apart on
+       unchanged RTL, and a rarely used macro fails on its leakage alone.
+     - moderate
+     - The table adds each macro's leakage and data-pin terms from the views
+       and is compared per macro type with the sign-off's macro figure less
+       the fixed part.
+     - ``make macro-power`` after a whole sign-off, run on release 1.3 and
+       on the record run of release 1.4 (run record)
