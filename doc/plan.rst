@@ -530,28 +530,42 @@ run, not by width, and ``make activity`` gives that share and the clock
 power it predicts for every macro pin and bank. Every gate's test enable is ``scan_en``, none is
 tied off.
 
-The synthesized netlist of release 1.3 has 241 clock gates and 18,644 flops:
+The synthesized netlist of release 1.4 has 279 clock gates and 18,644 flops
+(release 1.3: 241 gates, 212 of them bank gates, 13,525 flops behind them):
 
 ================  ==========  ============  ===============  ===================
 unit              bank gates  memory gates  flops behind a   flops on the unit
                                             bank gate        or free clock
 ================  ==========  ============  ===============  ===================
 ``u_wgt``         67          1             4,163            120
-``u_est``         25          1             2,298            1,020
+``u_est``         32          1             3,085            233
 ``u_dec``         32          2             2,852            212
-``u_idft``        11          4             406              901
-``u_dft``         11          4             370              899
-``u_seq``         21                        846              619
-``u_ingest``      8                         885              75
+``u_seq``         39                        1,240            225
+``u_idft``        16          4             1,102            205
+``u_dft``         16          4             1,066            203
+``u_ingest``      9                         896              64
 ``u_comb``        7                         417              394
 ``u_rebuild``     9                         507              91
-``u_regs``        10                        227              154
-``u_ring``        5           8             279              195
+``u_ring``        7           8             424              50
 ``u_resid``       4                         166              225
+``u_regs``        10                        227              154
 ``u_demap``       2                         109              196
 others                                                       18
-total             212         20            13,525           5,119
+total             250         20            16,254           2,390
 ================  ==========  ============  ===============  ===================
+
+Release 1.4 added the 38 bank gates that the sign-off's power report of
+release 1.3 asked for, on flops that still drew clock power while loading in
+a small share of cycles. In the sequencer these are the per-occasion tables
+(cost, LLR count, ring base, status, written and done flags), the two job
+FIFOs, the release pointers and the admission arithmetic, which load a few
+times an occasion on the free clock. In the ring the combiner's serializer is
+now gated while it holds no word, and in the ingest the last-symbol registers.
+In the transforms and the estimator the pipeline stages load only under their
+stage's valid flag, so each stage has a gate opened by that flag. The pipeline
+flops had no hold multiplexer to lose, so these gates cost a little area,
+and the netlist of release 1.4 fills 52.34% of the 631-row core, inside the
+floorplan check's band.
 
 The nine unit gates come on top. Several banks whose value is only looked
 at under a valid flag now load only under that flag (the weight unit's read

@@ -152,4 +152,10 @@ module seq_admission #(
     end
   end
 
+  // Closed gate: both registers already hold what they would load. Before
+  // the first reset they hold no value, so unknown contents are left out.
+  a_cost_settled: assert property (@(posedge clk) disable iff (rst)
+    !settle[1] && !$isunknown({cost, limit}) |-> cost == request_cost
+                   && limit == (({2'b00, cost} >= 17'(BOUND)) ? 17'd0 : 17'(BOUND) - {2'b00, cost}));
+
 endmodule
