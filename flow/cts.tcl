@@ -128,7 +128,7 @@ foreach pair $memory_pins {
       set best_distance $distance
     }
   }
-  set label [string map {. _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  set label [string map {. _ \\ {} [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
   if {$best eq ""} {
     # a tree without buffers: the pin goes back on its net
     $iterm connect [$block findNet $name]
@@ -239,7 +239,9 @@ foreach inst [$block getInsts] {
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
   if {!$buffered && $slew > $::env(CTS_MAX_SLEW)} {
-    set label [string map {. _} [$inst getName]]
+    # Net names with brackets come out escaped in the SPEF, which its
+    # readers refuse, so the label keeps to letters, digits and '_'.
+    set label [string map {. _ \\ {} [ _ ] _} [$inst getName]]
     insert_buffer -net [$gated getName] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
       -buffer_name clock_buffer_$label -net_name clock_$label
     puts [format "clock tree: %s had no tree and a %.0f ps edge, one buffer added" [$inst getName] $slew]
