@@ -92,3 +92,26 @@ macro-power-fails:
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/report.json $(MACRO_POWER_CASES)/report.json
 	$(call macro_power_fails,$(MACRO_POWER_INSTANCES) --report $(MACRO_POWER_CASES)/report.json,^power_mw with the input buses: .* FAIL$$)
 	@echo "macro power comparison rejects every bad power file as it should"
+
+# The sign-off's power by instance summed by class (registers, clock tree
+# above, between and below the gates, hold buffers, logic) and by unit, over
+# the final netlist. Like macro-power it runs after a whole sign-off.
+POWER_SPLIT = python3 flow/power_split.py --netlist $(LAYOUT_DIR)/final.v
+POWER_SPLIT_CASES = build/power_split/cases
+
+.PHONY: power-split power-split-fails
+
+power-split:
+	$(POWER_SPLIT) --instances $(MACRO_POWER_INSTANCES)
+
+# one power file with a line cut short, one with an instance the netlist lacks
+power-split-fails:
+	mkdir -p $(POWER_SPLIT_CASES)
+	awk 'NR == 500 { print "u_seq.cost" } { print }' $(MACRO_POWER_INSTANCES) > $(POWER_SPLIT_CASES)/cut.tsv
+	awk 'BEGIN { OFS = "\t" } { print } END { print "u_seq.spare", "BUFx2_ASAP7_75t_R", 0, 0, 0, 0 }' \
+	  $(MACRO_POWER_INSTANCES) > $(POWER_SPLIT_CASES)/stranger.tsv
+	! $(POWER_SPLIT) --instances $(POWER_SPLIT_CASES)/cut.tsv > $(POWER_SPLIT_CASES)/cut.log
+	grep -q "line 500 is not understood" $(POWER_SPLIT_CASES)/cut.log
+	! $(POWER_SPLIT) --instances $(POWER_SPLIT_CASES)/stranger.tsv > $(POWER_SPLIT_CASES)/stranger.log
+	grep -q "u_seq.spare is not in" $(POWER_SPLIT_CASES)/stranger.log
+	@echo "power split rejects every bad power file as it should"
