@@ -17,3 +17,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 10_release_1_3,2625784 + trial,global route,0.021,0.000,0.011,,,,,memory gate left at ICGx1 drives its macro pin; 290 ps edge, a buffer came back; 3418 hold buffers
 10_release_1_3,1f18d3e,final with slack and clocks,0.044,0.000,0.011,0,,16257,103249,memory gate at ICGx8DC drives its macro pin; 2399 hold buffers (626 on memory pins); slack and clocks pass; shift port skew 22 ps
 10_release_1_3,b7dbd4c,whole sign-off,0.044,0.000,0.011,0,0,16146,103249,record run of release 1.3 from a clean checkout with --record; SIGNOFF FAIL on goals power_mw (50.36 against 50) and macro_power_mw (34.25 against 20) only, both holding 26.0 mW of fixed macro power of the locked limits; 27 checks passed; 2399 hold buffers; 9.90 mW registers and clock tree
+11_release_1_4,6a1b568,final with power,0.034,0.000,0.012,0,,16154,103522,release 1.3 RTL in the outline of 631 rows; layout tool's final slack; signoff --only power 50.13 mW; 2599 hold buffers; wire 801146 um
+11_release_1_4,de136d9,final with power,0.025,0.000,0.010,0,,16397,105676,release 1.4 RTL (38 more bank gates); layout tool's final slack; signoff --only power 48.89 mW after the clock net names were mended; 2536 hold buffers; SLVT 1.9%
+11_release_1_4,9a1deb8,whole sign-off,0.033,0.000,0.011,0,0,16290,105676,record run of release 1.4 from a clean checkout with --record; SIGNOFF PASS 28 checks; power 48.89 mW (49.996 with the views' input buses); memories by views 8.27 mW; registers and clock tree 8.71 mW; IR 1.27/1.36%; clock slew 59.3 ps
