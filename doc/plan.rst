@@ -359,8 +359,10 @@ M9     vertical straps, the pins   1.6         10
 =====  ==========================  ==========  =========
 
 The chip's bumps lie on a 50 um lattice for each supply, the other supply's
-half a pitch away both ways; over the die that is 21 VDD and 32 VSS bumps,
-each feeding the nearest M9 strap of its net. M9 has 0.4 ohm a square here, so
+half a pitch away both ways; over the die of release 1.4 that is 21 VDD and
+24 VSS bumps (32 VSS on the larger die of releases 1.0 to 1.3), none of VSS
+east of x 296 um over the LLR memories, each feeding the nearest M9 strap of
+its net. M9 has 0.4 ohm a square here, so
 a bump's current must reach an M8 crossing within a few um: with M8 and M9 at
 a 25 um pitch it ran up to 20 um along one strap and the static drop was 9%,
 and at 10 um it is within 2% (runs on the first routed layout). The macros'
@@ -625,3 +627,12 @@ in ``combiner`` ahead of its first use, which simulators accepted with a
 warning since release 1.0. The RTL of release 1.3 is commit b7dbd4c; its
 last change adds an assertion to the register-file wrapper that stands in
 for a check of the macro model that the gated write clock silences.
+
+Release 1.4 changes the RTL for power again, on what release 1.3's power
+report named by register: 38 bank gates in the sequencer, ring, ingest,
+transforms and estimator, with function and cycle behaviour kept and the
+testbench unchanged. The netlist stays inside the floorplan check's band of
+the new outline. The RTL of release 1.4 is commit 3d4b3af (release 1.4 is
+9a1deb8, whose later changes are to the layout scripts); its last change
+adds the assertion ``a_cost_settled`` on the admission's settle-gated
+registers.

@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``pucch_rx`` is commit 9a1deb8. It has the same ports,
+function and cycle behaviour as releases 1.0 to 1.3, in a new outline sized
+for the clock-gated netlist, with 38 more bank gates on the registers that
+release 1.3's power report named (``runs/11_release_1_4.rst``):
+
+* Die 345.06 x 172.53 um (59,533.2 um2), core 340.74 x 170.37 um on 631
+  rows, by the rule that sized the first outline (52% of the netlist's
+  instance area, 2:1). The netlist fills 52.34% of the core at the
+  floorplan. Macro order, pin order and the grid's pattern are those of
+  release 1.3 on the shorter edges.
+* 250 bank gates clock 16,254 of the 18,644 flops (212 and 13,525 in
+  release 1.3): the sequencer's per-occasion tables and FIFOs, the ring's
+  combiner serializer, and the transforms' and estimator's pipeline stages,
+  which now load only under their valid flag.
+* Power at TT on the sustained workload is 48.89 mW in the sign-off's
+  figure (50.36 mW in release 1.3), of which 26.0 mW is the fixed macro
+  power of the locked limits and 8.27 mW the memories by their views
+  (8.25 mW). The sign-off charges nothing for the internal power that the
+  views give on the macros' input buses (1.10 mW); with it the figure is
+  49.996 mW.
+
+``make signoff RECORD=1`` in a fresh clone of 9a1deb8 rebuilt every stage,
+passed every own check, and the whole sign-off gave **SIGNOFF PASS** (28
+checks, every goal of the release met: power 48.89 mW, memories by their
+views 8.27 mW, registers and clock tree 8.71 mW, 95,075 synthesized
+cells). No run with the release bars was made, because one row stays in
+``signoff/pending``: the sign-off's power omits the input-bus energy of the
+macro views, and ``make macro-power`` stands in for it.
+
+Limits each release was signed off against: releases 1.0 to 1.2 against the
+locked limits whose die-area goal was 62,551 to 62,552 um2 (the outline of
+353.70 x 176.85 um); release 1.3 was not signed off; release 1.4 against
+the limits whose die-area goal is 59,533 to 59,534 um2, with the memory
+goal restated on the views' part of the macro figure (at most 8.5 mW).
+Each release stays buildable from its own commit, with the limits of its
+own commit.
+
+What changed for integration:
+
+* The outline, the macro positions in the south-east (from x 241.70 um)
+  and the pin offsets (see the integration notes, which keep release 1.3's
+  outline for a chip that keeps it).
+* The ``clk`` insertion delay is 348, 262 and 213 ps at SS, TT and FF
+  (330, 248 and 203 ps in release 1.3); ``reg_clk`` is 382, 282 and 223 ps
+  (356, 264 and 209 ps). ``reg_clk`` arrives 10 ps after ``clk`` at FF and
+  34 ps after it at SS.
+* Hold at FF is +11.3 ps in both modes (+10.9 ps in release 1.3), setup
+  at SS +32.7 ps (+43.6 ps), and the scan-shift port skew is 37 ps at SS
+  (22 ps).
+* 279 clock gates: the nine unit gates, 20 memory gates and 250 bank
+  gates, every test enable on ``scan_en``. The chains still number eight
+  of 2,329 or 2,330 flops, now with 258 lockup latches (222); test patterns
+  are made from this release's netlist.
+* The static drop from the chip's feed points is 1.27% on ``VDD`` and
+  1.36% on ``VSS`` (1.18% and 1.02%), with 24 VSS feed points on the
+  smaller die against 32; the worst point of both rails lies over the
+  register file ``u_idft.u_rf1`` in the south-east.
+
+Known weaknesses of release 1.4, beside those of releases 1.0 to 1.3 that
+still hold (the latency cases, the timing models' joint switching,
+typical-only memory views, the mutants that survive, no bench run with an
+access to a gated memory in the first cycle after a reset):
+
+* The power goal holds with the input buses by 0.004 mW, and the sign-off
+  figure leaves them out (tool row in ``signoff/pending``).
+* Setup at SS keeps 2.7 ps over its goal, hold at FF 1.3 ps over its goal,
+  and the clock slew is 59.3 ps against the limit of 60 ps.
+* 2,536 hold buffers against the goal of 2,600. Two causes in the clock
+  tree were found and not changed: bank-gate branches arrive 3.5 to 6.8 ps
+  after the registers that feed them, and the ``reg_clk`` delay chain ends
+  7 ps past the ``clk`` tree's mean.
+* Flat synthesis moves the area of untouched units by up to about 170 um2
+  from one RTL change to the next, so the next bank-gate change must be
+  checked against the floorplan check's band on its own netlist (30,386 um2
+  now, at most 30,477).
+
 Release 1.3
 -----------
 

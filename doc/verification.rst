@@ -360,6 +360,16 @@ only in the cycle after a read of its memory (``a_ring_read_data``,
 ``a_pull_read_data``, ``a_compute_read_data``, ``a_frame_read_data`` and
 ``a_lrd_read_data``).
 
+Release 1.4 gates the admission's ``cost`` and ``limit`` registers, which
+used to load in every cycle, by the settle count of the admission
+comparison rather than by a load condition, because the head's cost can
+only change in the cycle after a head change, which restarts that count.
+The assertion ``a_cost_settled`` checks that invariant: whenever the gate is
+closed, both registers already hold what they would load. The twelve runs
+never break it, and it fires on a copy whose gate opens for one settle
+cycle instead of two (55,000 times in ``sizes``). Before the first reset the
+registers hold no value, so unknown contents are left out of the check.
+
 Pass 2 recovering pass 1
 ------------------------
 
@@ -460,7 +470,8 @@ the interval bound (16,336, 16,340, 16,358 and 16,358 cycles).
 
 The RTL of release 1.3 gives the check a new draw. It catches 27 of 30 and
 18 of 20 in control logic (limits 85% and 70%), in the record run of release
-1.3 and in an earlier run on the merged bank gates. The bench is locked for
+1.3 and in an earlier run on the merged bank gates. The RTL of release 1.4 gives
+the same result with the same five survivors in its record run (9a1deb8). The bench is locked for
 this release, so the five survivors stay, each with the reason no run sees
 it:
 

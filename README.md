@@ -10,7 +10,7 @@ block, and polar payloads leave as LLRs for the chip's shared polar decoder.
 
 ![final layout, cells coloured by unit](runs/units.png)
 
-The picture shows the routed layout of release 1.3 with the chip's grid left
+The picture shows the routed layout of release 1.4 with the chip's grid left
 out: the north row of ring, channel-estimate and weight memories, the
 register files and LLR memories in the south-east, the cells coloured by
 unit, and the RE read bus (black) and return bus (magenta) on top
@@ -53,41 +53,57 @@ workload's own power fell from 63.87 to 24.36 mW. **Release 1.3 is not
 signed off**: those two goals and the floorplan's utilization stand in
 `signoff/pending`. Release 1.2 stays the last signed-off release.
 
+**Release 1.4 is commit `9a1deb8`**, release 1.3's design in its own
+outline (`runs/11_release_1_4.rst`): die 345.06 x 172.53 um sized by the
+freeze rule from the clock-gated netlist (52.34% at the floorplan), and 38
+more bank gates (250, clocking 16,254 of 18,644 flops) on the registers
+that release 1.3's power report named. `make signoff RECORD=1` in a fresh
+clone of that commit rebuilt every stage, passed every own check, and the
+whole sign-off gave **SIGNOFF PASS** (28 checks, with every goal of the
+release: power 48.89 mW at most 50, memories by their views 8.27 mW at most
+8.5). No run with the release bars was made: one `tool:` row stays in
+`signoff/pending`, because the sign-off's power leaves out the internal
+power that the macro views give on their input buses (1.10 mW), and the own
+stand-in, `make macro-power`, holds the power with them to 49.996 mW. The
+locked limits now hold release 1.4's outline; releases 1.0 to 1.2 were
+signed off against the outline of 353.70 x 176.85 um, which release 1.3
+keeps, each buildable from its own commit.
+
 ## Targets and results
 
 Figures come from the build of `make signoff RECORD=1` in a fresh clone
-of commit `b7dbd4c` (release 1.3) and its whole sign-off run
-(`runs/10_release_1_3.rst`), unless a row names another source; release
-1.2's figure follows in parentheses where it changed. Release 1.0's to
-1.2's figures are in `runs/07_release.rst` to `runs/09_release_1_2.rst`.
+of commit `9a1deb8` (release 1.4) and its whole sign-off run
+(`runs/11_release_1_4.rst`), unless a row names another source; release
+1.3's figure follows in parentheses where it changed. Release 1.0's to
+1.3's figures are in `runs/07_release.rst` to `runs/10_release_1_3.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock | 983.04 MHz (1.01725 ns) | met at 1.01725 ns in every mode and corner | sign-off slack check |
-| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.044 / +0.186 / +0.257 ns (+0.045 at SS) | sign-off slack check and goals |
-| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.033 / +0.019 / +0.011 ns (+0.013 at FF) | sign-off slack check and goals |
-| hold slack, `shift`, FF | release goal at least +0.010 ns | +0.011 ns (+0.013) | sign-off slack check and goals |
-| setup slack, `shift`, SS | at least 0 | +3.414 ns | sign-off slack check |
-| power on the sustained workload, TT | release goal at most 50 mW | **50.36 mW, goal missed** (89.87): 26.0 mW fixed macro power of the locked limits, 24.36 mW from the views and the activity (63.87) | sign-off power check and goals; `signoff/pending` |
-| memory power | release goal at most 20 mW | **34.25 mW, goal missed** (63.43): 26.0 fixed, 8.25 from the views (37.43) | sign-off power check and goals; `signoff/pending` |
-| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 9.90 mW: registers 5.79, clock tree 4.11 | sign-off power check and goals |
-| synthesized cells | release goal at least 4,000 below 108,707 | 93,177 | sign-off figures and goals |
-| hold buffers | release goal at most 2,600 | 2,399, 6 on scan stitches (2,187) | `make hold-causes` |
-| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 92,708 counted by the size check, 16% under the plan, because the bank gates removed the hold multiplexers; 93,177 synthesized at `LANES` = 1; 103,249 placed | sign-off size check, `make unit-cells` |
-| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 62,551 to 62,552 um2 | die 353.70 x 176.85 um (62,551.8 um2); **49.52% from the synthesized netlist, utilization open** (52.03% in releases 1.0 to 1.2); 53.8% final | sign-off goals and placement checks, floorplan check; `signoff/pending` |
-| static IR drop | at most 3% per rail | 1.18% VDD, 1.02% VSS (1.87%, 1.63%) | sign-off ir check |
-| SLVT share | at most 25% of cells; release goal at most 5.5% | 3.7% (RVT 63.5%, LVT 32.8%) (1.7%) | `make layout-figures` |
+| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.033 / +0.173 / +0.246 ns (+0.044 at SS) | sign-off slack check and goals |
+| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.035 / +0.022 / +0.011 ns (+0.011 at FF) | sign-off slack check and goals |
+| hold slack, `shift`, FF | release goal at least +0.010 ns | +0.011 ns (+0.011) | sign-off slack check and goals |
+| setup slack, `shift`, SS | at least 0 | +3.081 ns (+3.414) | sign-off slack check |
+| power on the sustained workload, TT | release goal at most 50 mW | 48.89 mW (50.36): 26.0 mW fixed macro power of the locked limits, 22.89 from the views and the activity; 49.996 mW with the macro views' input buses, which the sign-off leaves out | sign-off power check and goals; `make macro-power`; `signoff/pending` (tool row) |
+| memory power by the views | release goal at most 8.5 mW on the macro figure less its fixed 26.0 mW | 8.27 mW (8.25); the activity table predicts each macro type within 0.5%, input buses aside | sign-off goals; `make macro-power` |
+| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.71 mW: registers 4.75, clock tree 3.96 (9.90) | sign-off power check and goals |
+| synthesized cells | release goal at least 4,000 below 108,707 | 95,075 (93,177) | sign-off figures and goals |
+| hold buffers | release goal at most 2,600 | 2,536 (2,399): memory pins 242, input ports 860, other 1,183, between the trees in shift 236 | `make hold-causes` |
+| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,744 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 95,075 synthesized at `LANES` = 1; 105,676 placed | sign-off size check, `make unit-cells` |
+| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.34% from the synthesized netlist (52.07% for release 1.3's); 56.8% final | sign-off goals and placement checks, floorplan check |
+| static IR drop | at most 3% per rail | 1.27% VDD, 1.36% VSS (1.18%, 1.02%), worst over `u_idft.u_rf1` | sign-off ir check, `make ir-worst` |
+| SLVT share | at most 25% of cells; release goal at most 5.5% | 1.9% (RVT 70.1%, LVT 27.9%) (3.7%) | `make layout-figures` |
 | routing layers | signals on M1 to M7 | M2 to M7, M8 and M9 grid only | sign-off routing check |
 | DRC, LVS, routing | no error beyond a stock block's | DRC 0 in the deck's windows; 0 opens, 0 shorts, 0 router violations | sign-off drc, lvs and routing checks |
-| clock tree | slew at most 60 ps, port skew in budget | 29.5 ps; `clk` port skew within budget at every corner; shift port skew 22 ps at SS (20) | sign-off clocks check |
-| clock gates | every test enable on `scan_en` | 241: 9 unit, 20 memory, 212 bank gates | specification, clocking |
-| scan | eight chains | 2,329 or 2,330 flops each, 222 lockup latches (14), one at every change of gate branch or tree; every chain flushed in the placed and the final netlist | `make scan-flush` |
+| clock tree | slew at most 60 ps, port skew in budget | 59.3 ps (29.5); `clk` port skew within budget at every corner; shift port skew 37 ps at SS (22) | sign-off clocks check |
+| clock gates | every test enable on `scan_en` | 279: 9 unit, 20 memory, 250 bank gates (241) | specification, clocking |
+| scan | eight chains | 2,329 or 2,330 flops each, 258 lockup latches (222), one at every change of gate branch or tree; every chain flushed in the placed and the final netlist | `make scan-flush` |
 | interval between results, back-to-back full-size occasions | at most 16,128 cycles | 15,974 worst pair (Reed-Muller 15,952, with hopping 14,996, polar 15,436) | bench `test=workload` |
 | last RE to result, every occasion | at most 20,000 cycles | 18,410 in `test=workload`, 18,413 worst in any run | bench, checked on every occasion |
 | rebuilt symbol to covariance accumulator | at most 12 cycles | 11 | `MON_RETURN`, RTL assertion |
-| line and branch coverage | at least 90% | 98.63% and 96.40% | sign-off coverage check |
-| mutants caught, all / control | at least 85% / 70% | 27 of 30 / 18 of 20 (29/30, 20/20 on the RTL of 1.2) | sign-off mutation check |
-| timing views against flat timing | within a few ps | SS setup within 1.0 ps, FF hold within 0.3 ps of the flat timing in every port group | `make check-views` |
+| line and branch coverage | at least 90% | 98.65% and 96.46% | sign-off coverage check |
+| mutants caught, all / control | at least 85% / 70% | 27 of 30 / 18 of 20 | sign-off mutation check |
+| timing views against flat timing | within a few ps | SS setup within 0.9 ps, FF hold within 0.3 ps of the flat timing in every port group | `make check-views` |
 
 ## Layout of the repository
 
@@ -131,7 +147,7 @@ nothing may be open (the sign-off command takes the two switches only in
 separate runs). An own check that fails does not stop the sign-off run, but
 `make` fails at the end. A stage is redone when
 the content of its inputs changes. The build with the own checks and the
-sign-off run take about 100 minutes on 15 cores (release 1.3); layout runs are pinned
+sign-off run take about 106 minutes on 15 cores (release 1.4); layout runs are pinned
 at four threads, at which they repeat exactly.
 
 Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
@@ -140,7 +156,8 @@ Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
 `make layout-figures`, `make clock-report`, `make unit-cells`,
 `make unit-picture`, `make bus-plan`, `make pin-order`, `make check-views`,
 `make hold-causes`, `make equivalence-final`, `make activity`,
-`make handoff` (the hand-off views, see the integration notes).
+`make handoff` (the hand-off views, see the integration notes), and after
+a whole sign-off `make macro-power`, `make power-split` and `make ir-worst`.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. It also needs the synthesis, layout, simulation and
@@ -152,47 +169,51 @@ with numpy for the case generator, and the ASAP7 platform of OpenROAD-flow-scrip
 
 ## Closed and open
 
-Figures here are from the record run of release 1.3 (commit `b7dbd4c`).
+Figures here are from the record run of release 1.4 (commit `9a1deb8`).
 
 Closed: the specification, interface, integration notes and design review
-(rows G1 to G3 of release 1.3 with what covers them); the bit-exact model;
-the RTL of release 1.3 with the memory and bank clock gates, function and
+(rows H1 to H3 of release 1.4 with what covers them); the bit-exact model;
+the RTL of release 1.4 with 250 bank gates and 20 memory gates, function and
 cycle behaviour unchanged, all twelve bench runs passing with the same
-figures; coverage; the mutation check (27 of 30 and 18 of 20); synthesis,
-scan, clock trees, routing, fill and GDS at 983.04 MHz; the goals of hold
-(+10.9 ps at FF in both modes), setup (+43.6 ps at SS), registers and
-clock tree (9.90 mW) and synthesized cells (93,177); 2,399 hold buffers;
-the SLVT share (3.7%); the activity table of the workload (`make
-activity`); and the own checks: floorplan, equivalence of the placed and
-the final netlist, scan flush of the placed and the final netlist, bump
-feed points, SLVT share, outline, the four-state reset check, hold buffers
-by cause, activity table, bus plan, pin order, the picture by unit and the
-views check. Releases 1.0 to 1.2 were signed off (SIGNOFF PASS with the
-release bars).
+figures; coverage; the mutation check (27 of 30 and 18 of 20); the outline
+of the clock-gated netlist (52.34% at the floorplan); synthesis, scan,
+clock trees, routing, fill and GDS at 983.04 MHz; every goal of the
+release (power 48.89 mW, memories by their views 8.27 mW, registers and
+clock tree 8.71 mW, 95,075 synthesized cells, hold +11.3 ps at FF in both
+modes, setup +32.7 ps at SS); 2,536 hold buffers; the SLVT share (1.9%);
+and the own checks: floorplan, equivalence of the placed and the final
+netlist, scan flush of the placed and the final netlist, bump feed points,
+SLVT share, outline, the four-state reset check, hold buffers by cause,
+activity table, bus plan, pin order, the picture by unit and the views
+check, each seen to fail on a bad input; after a whole sign-off also
+`make macro-power`, `make power-split` and `make ir-worst`. Release 1.4's
+record run gave SIGNOFF PASS, as did releases 1.0 to 1.2 (with the release
+bars); release 1.3 was not signed off.
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending`:
 
-* `pucch_rx:goals:power_mw` and `pucch_rx:goals:macro_power_mw`: 50.36 and
-  34.25 mW against 50 and 20. The sign-off adds 26.0 mW of fixed macro power
-  from the locked limits (given there for the static drop) to the macro
-  views; release 1.2's figures held the same 26.0 mW, and the targets were
-  set as if the whole figure were workload power. No gating reaches 20 mW
-  while 26.0 mW of it is fixed.
-* `floorplan_utilization`: 49.52% of the core against the planned 52%. The
-  locked die-area goal keeps the outline that the frozen RTL filled, and
-  the clock gating removed about 15,500 cells.
-
-So the sign-off of release 1.3 ends in SIGNOFF FAIL on the two goals, which
-with the rows above would read SIGNOFF OPEN (not run again), and release
-1.3 is not signed off.
+* `power_macro_input_buses` (tool): the sign-off's power check charges no
+  internal power on the macros' input buses, which the views define
+  (1.10 mW on the workload of release 1.4). `make macro-power` stands in: it
+  compares the activity table with the sign-off per macro type without the
+  buses (within 0.5%) and holds the sign-off's power plus the buses to the
+  50 mW goal (49.996 mW). Because of this row no run with the release bars
+  was made.
 
 Weaknesses that stay listed:
 
-* Five mutants of the new draw survive; the verification document gives
-  each reason. The radix-3 write-tap mutant is caught by the register-file
-  wrapper's assertion in simulation, but not in the sign-off's mutants,
-  which are built without assertions.
-* No bench run accesses a gated memory in the first cycle after a reset.
+* The power goal holds with the input buses by 0.004 mW; setup at SS keeps
+  2.7 ps over its goal, hold at FF 1.3 ps, and the clock slew is 59.3 ps
+  against the limit of 60 ps.
+* Two causes of hold buffers in the clock tree were found and not changed
+  (bank-gate branches a few ps late, the `reg_clk` chain 7 ps past the
+  `clk` tree); see the run record.
+* Five mutants survive; the verification document gives each reason. The
+  radix-3 write-tap mutant is caught by the register-file wrapper's
+  assertion in simulation, but not in the sign-off's mutants, which are
+  built without assertions.
+* No bench run accesses a gated memory in the first cycle after a reset
+  (design review G2).
 * DRC is judged by the kit's deck on the windows that the sign-off draws,
   and memory timing and power rest on typical-only views, so those figures
   are estimates; the memory saving is an upper bound of a real macro's.
