@@ -97,7 +97,7 @@ the router drew 801,146 um against 793,880. Release 1.4's gates took
 another 1.24 mW, mostly from the registers (5.77 to 4.75 mW) and the tree
 below the unit gates (1.95 to 1.45 mW), while the tree below the bank
 gates grew from 0.37 to 0.85 mW with the 38 new branches. The hold buffers
-drew 0.07 mW and the SLVT cells a few hundredths of a mW at TT, so neither
+drew 0.07 mW and the SLVT cells leaked 0.03 mW at TT (2,051 cells), so neither
 was a lever for the goal; the clock tree above and between the unit gates
 (2.7 mW) is the largest share left that no gate reaches.
 
