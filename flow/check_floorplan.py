@@ -209,7 +209,10 @@ def check_layers(settings, faults):
 def check_chains(design, settings, faults):
     """Scan chains from each scan_in to its scan_out, with balanced lengths."""
     masters = {name: master for name, (master, _) in design["components"].items()}
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    # Spare flops stay off the chains until an ECO uses one, and that ECO
+    # wires its clock and scan input and flushes the chains again.
+    spares = {name for name, master in masters.items() if master.startswith("SDFH") and name.startswith("spare_")}
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")} - spares
     on_net = {}
     for net, connections in design["nets"].items():
         for connection in connections:
@@ -229,7 +232,7 @@ def check_chains(design, settings, faults):
                 for instance, pin in design["nets"].get(frontier.pop(), []):
                     if instance == "PIN" and pin == f"scan_out[{chain}]":
                         end = True
-                    elif pin == "SI" and instance in scan_flops:
+                    elif pin == "SI" and (instance in scan_flops or instance in spares):
                         following.append((instance, "QN"))
                     elif pin == "D" and masters.get(instance, "").startswith("DLL"):
                         following.append((instance, "Q"))
@@ -240,14 +243,17 @@ def check_chains(design, settings, faults):
                 break
             instance, output = following[0]
             seen.add(instance)
-            length += instance in scan_flops
+            length += instance in scan_flops or instance in spares
             net = on_net.get((instance, output))
         if not end:
             faults.append(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
         lengths.append(length)
-    print(f"scan: {len(scan_flops)} scan flops, chains of {', '.join(str(length) for length in lengths)}")
-    if sum(lengths) != len(scan_flops):
-        faults.append(f"{len(scan_flops) - sum(lengths)} scan flops are on no chain")
+    outside = spares - seen
+    print(f"scan: {len(scan_flops)} scan flops, {len(outside)} spares outside the chains, "
+          f"chains of {', '.join(str(length) for length in lengths)}")
+    strays = sorted(scan_flops - seen)
+    if strays:
+        faults.append(f"{len(strays)} scan flops are on no chain, for example {strays[0]}")
     if lengths and min(lengths) > 0 and (max(lengths) - min(lengths)) > 0.01 * min(lengths) + 1:
         faults.append(f"scan chains of {min(lengths)} to {max(lengths)} flops, more than 1% apart")
 

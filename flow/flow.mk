@@ -100,7 +100,9 @@ check-floorplan: $(LAYOUT_DIR)/3_5_detail.odb
 	  $(if $(wildcard signoff/pending),--pending signoff/pending)
 
 # The check must reject a layout with a cell in a channel, a flipped macro,
-# a pin on the north edge and no scan chains.
+# a pin on the north edge and no scan chains. In chains.def a design flop
+# has its scan input on a spare's tie net: the spare flop is exempt by its
+# name, and the design flop must still fail.
 check-floorplan-fails:
 	mkdir -p $(LAYOUT_DIR)
 	$(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan/bad_placed.def --placed tests/cases/floorplan/bad_placed.def \
@@ -109,7 +111,11 @@ check-floorplan-fails:
 	grep -q "u_ring.u_bank0.u_macro is N, planned S" $(LAYOUT_DIR)/check_floorplan_fails.log
 	grep -q "pin llr_valid is on the north side" $(LAYOUT_DIR)/check_floorplan_fails.log
 	grep -q "scan chain 0 does not run" $(LAYOUT_DIR)/check_floorplan_fails.log
-	@echo "floorplan check rejects the bad layout as it should"
+	$(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan/chains.def --placed tests/cases/floorplan/chains.def \
+	  > $(LAYOUT_DIR)/check_floorplan_chains.log; test $$? -eq 1
+	grep "scan: 9 scan flops, 1 spares outside the chains" $(LAYOUT_DIR)/check_floorplan_chains.log
+	grep "1 scan flops are on no chain, for example u_dec.stray_reg" $(LAYOUT_DIR)/check_floorplan_chains.log
+	@echo "floorplan check rejects the bad layouts as it should"
 
 # run times and the main figures of synthesis and placement
 summary:

@@ -54,7 +54,9 @@ scan-flush: $(SCAN_TABLE) $(SCAN_MODELS)
 # Chain 3 is cut halfway in one copy of the netlist and has an inverter
 # added there in another. The flush with the intact table must fail on
 # both, and the chain check must reject the cut, and a chain whose first
-# lockup latch is bypassed.
+# lockup latch is bypassed. In a last copy one flop of chain 3 is skipped
+# and its scan input put on a spare flop's tie net. The chain check must
+# reject it, since only spare_ names are exempt, and the flush must fail.
 SCAN_FAULT_DIR = $(SCAN_DIR)/fault
 
 scan-flush-fails: $(SCAN_TABLE) $(SCAN_MODELS)
@@ -72,4 +74,10 @@ scan-flush-fails: $(SCAN_TABLE) $(SCAN_MODELS)
 	$(SCAN_CHECK) $(SCAN_FAULT_DIR)/unlatch.v > $(SCAN_FAULT_DIR)/unlatch_chains.log; test $$? -eq 1
 	grep "FAULT" $(SCAN_FAULT_DIR)/unlatch_chains.log
 	grep -q "without a lockup latch" $(SCAN_FAULT_DIR)/unlatch_chains.log
+	$(SCAN_CHECK) $(SCAN_NETLIST) --fault skip --fault-chain 3 --fault-out $(SCAN_FAULT_DIR)/skip.v
+	$(SCAN_CHECK) $(SCAN_FAULT_DIR)/skip.v > $(SCAN_FAULT_DIR)/skip_chains.log; test $$? -eq 1
+	grep "spares outside the chains" $(SCAN_FAULT_DIR)/skip_chains.log
+	grep "FAULT 1 scan flops belong to no chain" $(SCAN_FAULT_DIR)/skip_chains.log
+	$(call scan_flush,$(SCAN_FAULT_DIR)/skip.v,$(SCAN_TABLE),$(SCAN_FAULT_DIR)/skip.log) && exit 1; \
+	  grep -x "BENCH FAIL: 1 of $(SCAN_CHAINS) chains" $(SCAN_FAULT_DIR)/skip.log
 	@echo "the flush and the chain check reject the broken chains as they should"

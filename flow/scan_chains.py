@@ -10,6 +10,7 @@ LATCH = re.compile(r"D[HL]Lx")
 BUFFER = re.compile(r"(BUFx|HB\dxp|CKBUF)")
 INVERTER = re.compile(r"(INVx|CKINV)")
 CLOCK_GATE = re.compile(r"ICGx")
+SPARE = "spare_"
 
 
 class Design:
@@ -242,9 +243,13 @@ def trace(design, chains):
     successors = {}
 
     for flop in flops:
+        # Spare flops stand outside the chains until an ECO uses one, and that
+        # ECO wires their clock and scan input and flushes the chains again. A
+        # spare is traced once its scan input comes from a chain.
+        noted = [] if flop.startswith(SPARE) else faults
         net = design.net(flop, "SI")
         if net is None:
-            faults.append(f"{flop}: scan input not connected")
+            noted.append(f"{flop}: scan input not connected")
             continue
         driver, inversions = source(design, net)
         lockup = None
@@ -253,16 +258,16 @@ def trace(design, chains):
             driver, more = source(design, design.net(lockup, "D"))
             inversions += more
         if driver is None:
-            faults.append(f"{flop}: scan input not driven")
+            noted.append(f"{flop}: scan input not driven")
             continue
         cell, pin = driver
         if cell == "port":
             if not re.fullmatch(r"scan_in\[\d+\]", pin):
-                faults.append(f"{flop}: scan input driven by port {pin}")
+                noted.append(f"{flop}: scan input driven by port {pin}")
                 continue
         elif not SCAN_FLOP.match(design.master(cell)):
-            faults.append(f"{flop}: scan input driven by {design.master(cell)} {cell} (pin {pin}), "
-                          "not by a scan flop or lockup latch")
+            noted.append(f"{flop}: scan input driven by {design.master(cell)} {cell} (pin {pin}), "
+                         "not by a scan flop or lockup latch")
             continue
         if pin == "QN":
             inversions += 1
@@ -318,7 +323,7 @@ def trace(design, chains):
             continue
         member.update(order)
 
-    strays = [flop for flop in flops if flop not in member]
+    strays = [flop for flop in flops if flop not in member and not flop.startswith(SPARE)]
     if strays:
         faults.append(f"{len(strays)} scan flops belong to no chain, for example {strays[0]}")
     return flops, found, faults
@@ -387,6 +392,37 @@ def break_chain(path, output, found, chain, fault):
     print(f"scan: {fault} in chain {chain} at flop {len(order) // 2 + 1} of {len(order)}, {victim}")
 
 
+def skip_flop(design, path, output, found, chain):
+    """Copy of a Verilog netlist with one flop taken off its chain and its scan input on a spare's tie net."""
+    _, order, _, lockups = next(entry for entry in found if entry[0] == chain)
+    latched = {index for index, _ in lockups}
+    index = len(order) // 2
+    while index in latched or index + 1 in latched:
+        index += 1
+    victim, follower = order[index], order[index + 1]
+    spares = sorted(cell for cell, (master, _) in design.cells.items()
+                    if cell.startswith(SPARE) and SCAN_FLOP.match(master))
+    if not spares:
+        sys.exit("scan: no spare flop to take a tie net from")
+    text = open(path).read()
+
+    def scan_input(cell):
+        start = re.search(r"^\s*\S+\s+\\?" + re.escape(cell) + r"\s*\(", text, re.M).start()
+        end = text.index(";", start)
+        return start, end, re.search(r"\.SI\(([^()]*?)\)", text[start:end])
+
+    _, _, tie = scan_input(spares[0])
+    edits = []
+    for cell, net in ((victim, tie.group(1)), (follower, scan_input(victim)[2].group(1))):
+        start, _, match = scan_input(cell)
+        edits.append((start + match.start(), start + match.end(), f".SI({net})"))
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    open(output, "w").write(text)
+    print(f"scan: flop {index + 1} of {len(order)} in chain {chain}, {victim}, skipped, "
+          f"its scan input on the tie net of {spares[0]}")
+
+
 def main():
     """Reads the layout, writes the chain files and fails on a broken or unbalanced chain."""
     parser = argparse.ArgumentParser()
@@ -395,7 +431,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--balance", type=int, default=1, help="flops")
     parser.add_argument("--out", help="folder for the chain files")
-    parser.add_argument("--fault", choices=["cut", "invert", "unlatch"])
+    parser.add_argument("--fault", choices=["cut", "invert", "unlatch", "skip"])
     parser.add_argument("--fault-chain", type=int, default=3)
     parser.add_argument("--fault-out")
     arguments = parser.parse_args()
@@ -424,13 +460,20 @@ def main():
             return
         if len(found) <= arguments.fault_chain:
             sys.exit("scan: no chain to break")
+        if arguments.fault == "skip":
+            skip_flop(design, arguments.layout, arguments.fault_out, found, arguments.fault_chain)
+            return
         break_chain(arguments.layout, arguments.fault_out, found, arguments.fault_chain, arguments.fault)
         return
 
     for chain, order, parity, lockups in found:
         latches = ", ".join(f"{latch} before flop {index + 1}" for index, latch in lockups) or "no lockup latch"
         print(f"scan: chain {chain}: {len(order)} flops, {'inverted' if parity else 'not inverted'}, {latches}")
-    print(f"scan: {len(flops)} scan flops, {sum(lengths)} in {len(found)} chains")
+    chained = {flop for _, order, _, _ in found for flop in order}
+    spares = [flop for flop in flops if flop.startswith(SPARE)]
+    outside = sum(1 for flop in spares if flop not in chained)
+    print(f"scan: {len(flops) - len(spares)} scan flops, {outside} spares outside the chains, "
+          f"{sum(lengths)} flops in {len(found)} chains")
 
     if arguments.out:
         with open(f"{arguments.out}/scan_chains.txt", "w") as table:
