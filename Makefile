@@ -10,6 +10,7 @@ include flow/picture.mk
 include flow/views_check.mk
 include flow/hold_causes.mk
 include flow/activity.mk
+include flow/spares.mk
 
 PYTHON ?= python3
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -63,7 +64,7 @@ check-reset-x-fails:
 # what CI runs on every landing
 ci: check-cases check-reset-x check-reset-x-fails
 	signoff run signoff/pucch_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) place check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
+	$(MAKE) place check-floorplan check-floorplan-fails check-spares-fails equivalence scan-flush scan-flush-fails
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
 
 signoff-early:
@@ -84,7 +85,7 @@ signoff:
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
 	$(MAKE) equivalence-final
-	$(MAKE) check-bumps check-bumps-fails layout-figures check-slvt-fails clock-report hold-causes hold-causes-fails handoff bus-plan-fails pin-order-fails unit-picture activity activity-fails
+	$(MAKE) check-spares check-spares-fails check-bumps check-bumps-fails layout-figures check-slvt-fails clock-report hold-causes hold-causes-fails handoff bus-plan-fails pin-order-fails unit-picture activity activity-fails
 	$(MAKE) check-views-fails
 	$(MAKE) check-views || echo check-views >> $(OWN_FAILED)
 	signoff run signoff/pucch_rx.toml $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)

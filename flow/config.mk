@@ -42,3 +42,12 @@ export MAX_ROUTING_LAYER = M7
 # repair, keeping 40 ps of setup for the clock tree and routing
 export SETUP_SLACK_MARGIN = 40
 export TNS_END_PERCENT = 100
+
+# spare cells: one cluster a grid point, and more where a cell is out of reach
+export SPARE_PITCH = 17
+export SPARE_REACH = 17
+export SPARE_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_R

@@ -13,6 +13,7 @@ foreach port {scan_en scan_mode} {
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+source $::env(FLOW_DIR)/spares.tcl
 
 # Global placement draws the ring's read mux up the channels towards the
 # read data pins, and legalizing moves it back to the channel mouths by up

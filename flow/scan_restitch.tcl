@@ -90,6 +90,9 @@ proc net_name {net} {
 set loose {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* $master]} {
     set iterm [$inst findITerm SI]
     lappend loose [net_name [$iterm getNet]]
@@ -132,7 +135,7 @@ set sequence [tree_sequence [port_net clk] clk clk clk]
 set sequence [insert_register_flops $sequence $register_flops $chains]
 set count 0
 foreach inst [$block getInsts] {
-  incr count [string match SDFH* [[$inst getMaster] getName]]
+  incr count [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 if {[llength $sequence] != $count} {
   error "scan: the clock trees reach [llength $sequence] of $count scan flops"
