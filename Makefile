@@ -11,6 +11,7 @@ include flow/views_check.mk
 include flow/hold_causes.mk
 include flow/activity.mk
 include flow/spares.mk
+include flow/eco.mk
 
 PYTHON ?= python3
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')

@@ -7,21 +7,19 @@ source $::env(FLOW_DIR)/open_corners.tcl
 # the router is spared.
 set edits [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 if {$edits ne ""} {
+  source $::env(FLOW_DIR)/net_pins.tcl
   set block [ord::get_db_block]
-  set before {}
-  foreach net [$block getNets] {
-    dict set before [$net getName] [llength [$net getITerms]]
-  }
+  set before [net_pin_sets $block]
 
   global_route -start_incremental
   source $edits
   detailed_placement
   global_route -end_incremental
 
-  # Nets whose pins changed lose their wires and are routed again.
+  # Nets whose pin set changed lose their wires and are routed again.
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getWire] ne "NULL" && (![dict exists $before $name] || [dict get $before $name] != [llength [$net getITerms]])} {
+    if {[$net getWire] ne "NULL" && (![dict exists $before $name] || [dict get $before $name] ne [net_pin_set $net])} {
       odb::dbWire_destroy [$net getWire]
     }
   }
