@@ -11,6 +11,13 @@ export CTS_MAX_SLEW = 40
 export CTS_SETUP_MARGIN = 20
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_HOLD_MARGIN = 10
+# clock gates by strength, for the slew repair after the tree is built
+export CTS_GATE_CELLS = ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC
+# slew aim at TT on the extraction rules' estimate (ps), 6 ps under the
+# specification's 54 for routing
+export CTS_SLEW_AIM = 48
+# a bank gate's branch against its launching flops (ps), at SS and FF
+export CTS_BRANCH_AIM = 1.5
 
 # global routing
 export MIN_CLOCK_ROUTING_LAYER = M4
@@ -33,7 +40,10 @@ export ANTENNA_MARGIN = 10
 # ECO: a Tcl file of edits on the routed design; by default the hold ends
 # that extraction reads under the reserve of the global-route repair
 export ECO_EDITS ?= flow/eco_hold.tcl
-export ECO_HOLD_MARGIN = $(ROUTE_HOLD_MARGIN)
+# The routed hold repair keeps 2 ps over the global-route reserve: on the
+# first release 1.5 layout, sign-off read 10.4 ps at FF where this repair,
+# on the same extraction rules, had met 10.
+export ECO_HOLD_MARGIN = 12
 
 # fill and final files
 export FILL_CELLS = $(foreach vt,$(LIB_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -46,7 +56,7 @@ PYTHON_EXE ?= python3
 
 BACKEND_INPUTS = flow/open_corners.tcl $(SDC_SHIFT) flow/backend.mk
 
-$(eval $(call layout_stage,4_1_cts,cts.tcl,$(LAYOUT_DIR)/3_5_detail.odb $(BACKEND_INPUTS) flow/scan_chain.tcl flow/scan_restitch.tcl))
+$(eval $(call layout_stage,4_1_cts,cts.tcl,$(LAYOUT_DIR)/3_5_detail.odb $(BACKEND_INPUTS) flow/scan_chain.tcl flow/scan_restitch.tcl flow/clock_branches.tcl))
 $(eval $(call layout_stage,5_1_global_route,route_global.tcl,$(LAYOUT_DIR)/4_1_cts.odb $(BACKEND_INPUTS) flow/vt_recover.tcl))
 $(eval $(call layout_stage,5_2_antenna,antenna.tcl,$(LAYOUT_DIR)/5_1_global_route.odb $(BACKEND_INPUTS)))
 $(eval $(call layout_stage,5_3_detail_route,route_detail.tcl,$(LAYOUT_DIR)/5_2_antenna.odb $(BACKEND_INPUTS)))

@@ -177,3 +177,24 @@ foreach scene {func shift} {
   }
 }
 close $report
+
+# bank gates' branches against the flops that launch into them
+source $::env(FLOW_DIR)/clock_branches.tcl
+set rows [branch_offsets func [bank_gates]]
+set branches [open $::env(REPORT_DIR)/clock_branches_$corner.rpt w]
+puts $branches [format "%-60s %6s %6s %8s %8s %7s" gate sinks starts capture launch offset]
+set within 0
+set worst 0.0
+set offsets {}
+foreach row [lsort -real -decreasing -index 3 [lmap row $rows {linsert $row 3 [expr {[lindex $row 3] - [lindex $row 4]}]}]] {
+  lassign $row gate capture launch offset capture_mean launch_mean
+  puts $branches [format "%-60s %6d %6d %8.1f %8.1f %+7.1f" [$gate getName] $capture $launch $capture_mean $launch_mean $offset]
+  incr within [expr {abs($offset) <= 2.0}]
+  set worst [expr {max($worst, abs($offset))}]
+  lappend offsets $offset
+}
+close $branches
+set report [open $::env(REPORT_DIR)/clock_report_$corner.rpt a]
+puts $report [format "%-6s bank branches against their launching flops: %d, %d within 2 ps, mean %+.1f ps, worst %.1f ps" \
+  $corner [llength $rows] $within [expr {[tcl::mathop::+ {*}$offsets] / max(1, [llength $offsets])}] $worst]
+close $report

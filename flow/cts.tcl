@@ -1,6 +1,7 @@
 # Clock trees, then setup and hold repair against the built trees
 
 set ::clock_tree_built 0
+set ::typical_scene 1
 source $::env(FLOW_DIR)/open_corners.tcl
 
 set block [ord::get_db_block]
@@ -201,6 +202,15 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts [format "clock tree: reg_clk delayed by %d cells, %.1f ps at the fast corner" [llength $delay_cells] $register_arrival]
 }
+# reg_clk no earlier than clk at the fast corner, so that paths from
+# reg_clk to clk, most of those between the trees, keep their hold
+if {$register_arrival < $core_arrival} {
+  lappend delay_cells [insert_buffer -net [$root_net getName] -buffer_cell $::env(CTS_DELAY_BUFFER) -location $location \
+    -buffer_name reg_clk_delay -net_name reg_clk_delayed]
+  estimate_parasitics -placement
+  set register_arrival [mean_clock_arrival reg_clk func_fast]
+  puts [format "clock tree: reg_clk delayed by %d cells, %.1f ps at the fast corner" [llength $delay_cells] $register_arrival]
+}
 foreach inst [$block getInsts] {
   if {[string match reg_clk_delay* [$inst getName]]} {
     [[$inst findITerm Y] getNet] setSigType CLOCK
@@ -213,40 +223,210 @@ estimate_parasitics -placement
 puts [format "clock tree: mean arrival at the fast corner on the platform's wire values, clk %.1f ps, reg_clk %.1f ps" \
   [mean_clock_arrival clk func_fast] [mean_clock_arrival reg_clk func_fast]]
 
-# The tree builder leaves a gate with a few dozen registers or fewer
-# without a tree of its own, sizes the gate for them and balances the
-# branch with the gate driving them. Such a gate gets a buffer only where
-# its edge at the registers is slower than the tree's aim. A buffer added
-# behind every one of them made their registers 26 to 42 ps late at SS,
-# against the mean of the bank gates' registers.
+# Clock slew at the typical corner, judged on the extraction rules'
+# estimate, which read the routed edges of release 1.4 within a few ps. A
+# driver that misses the aim is made stronger, and a gate that is at its
+# strongest shares its load with a twin. No buffer goes behind a gate: in
+# release 1.3 that made the gate's registers 26 to 42 ps late.
+source $::env(FLOW_DIR)/clock_branches.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_parasitics -placement
+
+proc clock_label {name} {
+  string map {. _ \\ {} [ _ ] _} $name
+}
+
+# The twin takes the half of the sinks on the far side of the longer spread.
+proc split_gate {gate} {
+  set block [ord::get_db_block]
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set twin [odb::dbInst_create $block [$gate getMaster] [$gate getName]_twin]
+  foreach pin {CLK ENA SE} {
+    [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set twin_net [odb::dbNet_create $block clock_[clock_label [$gate getName]]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm GCLK] connect $twin_net
+  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $gate $twin] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      if {$inst eq $twin} {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+    }
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+  return $twin
+}
+
+set gate_cells $::env(CTS_GATE_CELLS)
+set buffer_cells [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+set db [ord::get_db]
+set drivers {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  set buffered 0
-  set slew 0.0
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set load [$iterm getInst]
-    if {[string match BUF* [[$load getMaster] getName]]} {
-      set buffered 1
-      break
-    }
-    set pin [get_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-  }
-  if {!$buffered && $slew > $::env(CTS_MAX_SLEW)} {
-    # Net names with brackets come out escaped in the SPEF, which its
-    # readers refuse, so the label keeps to letters, digits and '_'.
-    set label [string map {. _ \\ {} [ _ ] _} [$inst getName]]
-    insert_buffer -net [$gated getName] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
-      -buffer_name clock_buffer_$label -net_name clock_$label
-    puts [format "clock tree: %s had no tree and a %.0f ps edge, one buffer added" [$inst getName] $slew]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend drivers $inst
+  } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"
+            && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+    lappend drivers $inst
   }
 }
+set aim $::env(CTS_SLEW_AIM)
+set resized 0
+set twins 0
+while {[llength $drivers]} {
+  set drivers [lassign $drivers inst]
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set slew [load_slew $net]
+  set before $slew
+  set start [[$inst getMaster] getName]
+  # stronger cells of the same kind and threshold, then the fastest threshold
+  regexp {^(.*)_ASAP7_75t_(\w+)$} $start match base vt
+  set kinds [expr {$output eq "GCLK" ? $gate_cells : [lmap cell $buffer_cells {lindex [split $cell _] 0}]}]
+  set stronger [lrange $kinds [expr {[lsearch -exact $kinds $base] + 1}] end]
+  set steps [lmap kind $stronger {string cat $kind _ASAP7_75t_ $vt}]
+  if {$vt ne "SL"} {
+    lappend steps [lindex $kinds end]_ASAP7_75t_SL
+  }
+  foreach cell $steps {
+    if {$slew <= $aim} {
+      break
+    }
+    set master [$db findMaster $cell]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      set slew [load_slew $net]
+    }
+  }
+  if {[[$inst getMaster] getName] ne $start} {
+    incr resized
+  }
+  if {$slew > $aim && $output eq "GCLK" && [llength [$net getITerms]] > 3} {
+    set twin [split_gate $inst]
+    estimate_parasitics -placement
+    incr twins
+    puts [format "clock tree: %s at %.1f ps shares its load with %s" [$inst getName] $slew [$twin getName]]
+    lappend drivers $inst $twin
+    continue
+  }
+  if {$slew > $before + 0.05 || $slew > $aim || [[$inst getMaster] getName] ne $start} {
+    puts [format "clock tree: %s %s -> %s, %.1f -> %.1f ps at TT%s" [$inst getName] $start \
+      [[$inst getMaster] getName] $before $slew [expr {$slew > $aim ? ", over the aim" : ""}]]
+  }
+}
+estimate_parasitics -placement
+puts "clock tree: $resized clock drivers made stronger, $twins gates split for slew"
+
+# Each bank gate's branch against the flops that launch into it, at the
+# slow and the fast corner. The tree builder leaves the branches spread by
+# about 9 ps at SS around their launching flops, and a late branch costs
+# hold buffers on flop-to-flop paths. A branch that is off by more than the
+# aim at either corner gets the gate size and threshold that bring its
+# registers closest at both, measured on a sample of them, so long as its
+# edge keeps to the slew aim. Moving gates to other taps of the tree was
+# tried and did not converge: each move loads the tap's other sinks.
+proc sample_mean {scene pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $scene $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set balance $::env(CTS_BRANCH_AIM)
+set gates [bank_gates]
+set offsets {}
+foreach scene {func_slow func_fast} {
+  foreach row [branch_offsets $scene $gates] {
+    lassign $row gate capture launch capture_mean launch_mean
+    dict lappend offsets [$gate getName] [expr {$capture_mean - $launch_mean}]
+  }
+}
+set within 0
+set resized 0
+foreach gate $gates {
+  if {![dict exists $offsets [$gate getName]] || [llength [dict get $offsets [$gate getName]]] != 2} {
+    continue
+  }
+  lassign [dict get $offsets [$gate getName]] slow fast
+  set score [expr {max(abs($slow), abs($fast))}]
+  if {$score <= $balance} {
+    incr within
+    continue
+  }
+  set registers [branch_registers $gate]
+  set step [expr {max(1, [llength $registers] / 8)}]
+  set sample {}
+  for {set i 0} {$i < [llength $registers]} {incr i $step} {
+    lappend sample [get_pins [timer_name [lindex $registers $i]]/CLK]
+  }
+  set base_slow [sample_mean func_slow $sample]
+  set base_fast [sample_mean func_fast $sample]
+  set start [$gate getMaster]
+  set best $start
+  set best_score $score
+  foreach kind $gate_cells {
+    foreach vt {L SL} {
+      set master [$db findMaster ${kind}_ASAP7_75t_$vt]
+      if {$master eq "NULL" || $master eq $start} {
+        continue
+      }
+      $gate swapMaster $master
+      set new_slow [expr {$slow + [sample_mean func_slow $sample] - $base_slow}]
+      set new_fast [expr {$fast + [sample_mean func_fast $sample] - $base_fast}]
+      set new_score [expr {max(abs($new_slow), abs($new_fast))}]
+      if {$new_score < $best_score - 0.5 && [load_slew [[$gate findITerm GCLK] getNet]] <= $aim} {
+        set best $master
+        set best_score $new_score
+      }
+    }
+  }
+  $gate swapMaster $best
+  if {$best ne $start} {
+    incr resized
+  }
+  incr within [expr {$best_score <= $balance}]
+}
+puts [format "clock tree: %d of %d bank branches within %.1f ps at SS and FF, %d gates resized" \
+  $within [dict size $offsets] $balance $resized]
+
+# branch offsets as the stage leaves them
+set report [open $::env(REPORT_DIR)/clock_branches.rpt w]
+puts $report [format "%-8s %-60s %6s %6s %8s %8s %7s" scene gate sinks starts capture launch offset]
+foreach scene {func_slow func_fast} {
+  foreach row [branch_offsets $scene $gates] {
+    lassign $row gate capture launch capture_mean launch_mean
+    puts $report [format "%-8s %-60s %6d %6d %8.1f %8.1f %+7.1f" $scene [$gate getName] $capture $launch \
+      $capture_mean $launch_mean [expr {$capture_mean - $launch_mean}]]
+  }
+}
+close $report
+platform_wire_rc
+estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/scan_restitch.tcl
 detailed_placement
@@ -262,6 +442,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Hold is repaired on the extraction rules' estimate. The platform's wire
+# values read the trees slower than extraction does, and hold buffers put in
+# against them sat on paths that kept 57 to 65 ps of hold at sign-off.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

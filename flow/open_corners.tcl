@@ -12,6 +12,17 @@ foreach file $::env(LIB_FILES) {
   }
   lappend fast_libraries $fast
 }
+# The tree stage judges clock slew at the typical corner as sign-off does.
+set typical_libraries {}
+if {[info exists ::typical_scene] && $::typical_scene} {
+  foreach file $::env(LIB_FILES) {
+    set typical [string map {_SS_ _TT_} $file]
+    if {$typical ne $file} {
+      read_liberty $typical
+    }
+    lappend typical_libraries $typical
+  }
+}
 read_db $::env(STAGE_INPUT)
 
 # Port budgets follow the tree once it is built, so the caller sets
@@ -22,6 +33,9 @@ define_scene func_slow -mode func -liberty $slow_libraries
 define_scene func_fast -mode func -liberty $fast_libraries
 define_scene shift_slow -mode shift -liberty $slow_libraries
 define_scene shift_fast -mode shift -liberty $fast_libraries
+if {[llength $typical_libraries]} {
+  define_scene func_typ -mode func -liberty $typical_libraries
+}
 
 # The estimates that repair works to: the platform's wire values, and the
 # clock tree's on M5, where it is routed, at 19 ohm/um against the
