@@ -1,4 +1,4 @@
-# Metal-only ECO on the routed layout: the edits of ECO_EDITS, the changed nets routed again, fill kept
+# Metal-only ECO on the routed layout: the edits of ECO_CHANGE, the changed nets routed again, fill kept
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_corners.tcl
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-source $::env(ECO_EDITS)
+source $::env(ECO_CHANGE)
 
 set added {}
 set changed {}
@@ -187,7 +187,7 @@ read_spef $eco_dir/final.spef
 set after [slack_figures]
 
 # report of the change
-report_line $report "start [file normalize $::env(STAGE_INPUT)], edits $::env(ECO_EDITS)"
+report_line $report "start [file normalize $::env(STAGE_INPUT)], edits $::env(ECO_CHANGE)"
 foreach note $::eco_notes {
   report_line $report $note
 }
