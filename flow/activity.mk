@@ -64,8 +64,11 @@ activity-fails: $(ACTIVITY_DESIGN) $(ACTIVITY_VCD)
 # The table's macro power by type against the views' power in a sign-off.
 # It runs after a whole sign-off, since the sign-off writes its power by
 # instance only at its end, and so it stays out of make signoff.
+# From release 1.5, 0.1 mW under the power goal stays free for a later
+# change, several times what an ECO of a few dozen gates draws.
+MACRO_POWER_RESERVE ?= 0.1
 MACRO_POWER = python3 flow/macro_power.py --table $(ACTIVITY_DIR)/activity.rpt --limits signoff/$(DESIGN_NAME).limits.toml \
-  --report $(SIGNOFF_OUT)/report.json --config signoff/$(DESIGN_NAME).toml
+  --report $(SIGNOFF_OUT)/report.json --config signoff/$(DESIGN_NAME).toml --reserve $(MACRO_POWER_RESERVE)
 MACRO_POWER_INSTANCES = $(SIGNOFF_OUT)/power/instances.tsv
 MACRO_POWER_CASES = build/macro_power/cases
 
@@ -77,7 +80,8 @@ macro_power_fails = output=$$($(MACRO_POWER) --instances $(1) 2>&1); status=$$?;
 
 # The bad power files are cut from the sign-off's: one without the 256x64
 # memories, one with their figures doubled, one with a line that is no
-# figure, one missing, and a report whose power is over its goal.
+# figure, one missing, a report whose power is over its goal, and the
+# sign-off's own report with a reserve that it cannot keep.
 macro-power-fails:
 	mkdir -p $(MACRO_POWER_CASES)
 	awk -F '\t' '$$2 != "fakeram_256x64"' $(MACRO_POWER_INSTANCES) > $(MACRO_POWER_CASES)/no_type.tsv
@@ -91,6 +95,7 @@ macro-power-fails:
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = 60.0; \
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/report.json $(MACRO_POWER_CASES)/report.json
 	$(call macro_power_fails,$(MACRO_POWER_INSTANCES) --report $(MACRO_POWER_CASES)/report.json,^power_mw with the input buses: .* FAIL$$)
+	$(call macro_power_fails,$(MACRO_POWER_INSTANCES) --reserve 40,^power_mw with the input buses: .* less a reserve of 40.* FAIL$$)
 	@echo "macro power comparison rejects every bad power file as it should"
 
 # The sign-off's power by instance summed by class (registers, clock tree

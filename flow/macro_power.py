@@ -108,6 +108,8 @@ def main():
     parser.add_argument('--limits', required=True, help='locked limits with [power] macro_mw')
     parser.add_argument('--report', required=True, help="the sign-off's report.json, for its power figures")
     parser.add_argument('--config', required=True, help='sign-off configuration with the power goals')
+    parser.add_argument('--reserve', type=float, default=0.0,
+                        help='mW kept free under the power goal with the input buses, for a later change')
     args = parser.parse_args()
 
     prediction = read_prediction(args.table)
@@ -164,10 +166,12 @@ def main():
             print(f'{figure} with the input buses: {value:.3f} mW (goal {goals[figure]:g} on the sign-off figure '
                   f'{value - buses:.3f})')
             continue
-        good = value <= goals[figure]
+        bound = goals[figure] - (args.reserve if figure == 'power_mw' else 0.0)
+        good = value <= bound + 1e-9
         if not good:
             failed.append(figure)
-        print(f'{figure} with the input buses: {value:.3f} mW (at most {goals[figure]:g})  {"PASS" if good else "FAIL"}')
+        kept = f', the goal {goals[figure]:g} less a reserve of {args.reserve:g}' if figure == 'power_mw' and args.reserve else ''
+        print(f'{figure} with the input buses: {value:.3f} mW (at most {bound:g}{kept})  {"PASS" if good else "FAIL"}')
 
     if failed:
         print(f'macro power: FAIL: {", ".join(failed)}')

@@ -130,7 +130,9 @@ def main():
                 continue
             if name not in master_of:
                 fail(f"{arguments.instances}: {name} is not in {arguments.netlist}")
-            if cell.startswith("fake"):
+            if name.startswith("spare_"):
+                kind = "spare cells"
+            elif cell.startswith("fake"):
                 kind = "memories, from the views"
             elif cell.startswith(REGISTERS):
                 kind = "registers and latches"
@@ -159,7 +161,7 @@ def main():
     total = [sum(row[index] for row in by_class.values()) for index in range(4)]
     print(f"{'total':42s} {total[0]:7d} {total[1]:9.3f} {total[2]:9.3f} {total[3]:8.3f} {sum(total[1:]):8.3f}")
 
-    groups = ["memories", "registers and latches", "clock tree", "hold buffers", "logic and repair buffers"]
+    groups = ["memories", "registers and latches", "clock tree", "hold buffers", "logic and repair buffers", "spare cells"]
     print()
     print("Power by unit in mW: registers, memories and clock gates by name, clock buffers and logic by the")
     print("nearest register, memory or gate that they feed")
