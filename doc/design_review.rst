@@ -315,3 +315,94 @@ could not be met.
        the fixed part.
      - ``make macro-power`` after a whole sign-off, run on release 1.3 and
        on the record run of release 1.4 (run record)
+
+Release 1.5: spare cells, and the margins an ECO needs
+------------------------------------------------------
+
+The plan for release 1.5 was reviewed against the requirements and the
+whole plan by one independent reading over ordinary operation, limits and
+mode changes, and the budgets, with the run records of releases 1.2 and 1.4,
+the integration notes and the landed tree, ECO and scan scripts. It checked
+the plan's figures (49.996 mW with the input buses, 59.3 ps of clock slew,
+the floorplan check's band, about 1.1 um2 a cluster and about 100 clusters
+on a 20 um grid). It also found that release 1.4's run record read the
+``reg_clk`` chain the wrong way round: on a ``reg_clk`` to ``clk`` path an
+earlier ``reg_clk`` launches earlier and loses hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A power goal of 48.4 mW on the sign-off's figure with release 1.4's
+       RTL had no lever that reaches it: all hold buffers draw 0.07 mW, the
+       SLVT cells 0.03 mW, and the plan's own changes (a lower slew aim,
+       balance delay, spare flops on the free clock) add clock power.
+     - serious
+     - The reserve is set from what a later change draws: at most 49.9 mW
+       with the macro views' input buses and 48.8 mW on the sign-off's
+       ``power_mw``. Spare flops draw no clock power (clock pin tied). The
+       tree above and between the unit gates is the next lever, its buffers
+       sized for the slew they must meet.
+     - goal ``power_mw`` in every whole sign-off run, ``make macro-power``
+       and ``make power-split`` after it (run record of release 1.5)
+   * - J2
+     - The plan moved ``reg_clk`` ahead of the ``clk`` tree's mean at FF to
+       remove the hold buffers between the trees. Those buffers sit on
+       ``reg_clk`` to ``clk`` paths, which an earlier ``reg_clk`` makes
+       worse, and they come from the tree stage's hold repair on the
+       platform's wire values (release 1.2: 119 of them on paths that keep
+       57 to 65 ps of hold at sign-off).
+     - serious
+     - The tree stage's hold repair works to the extraction rules. The
+       ``reg_clk`` chain ends no earlier than the ``clk`` tree's mean at FF.
+       The hold buffer count is a measured target (at most 2,400) with each
+       cause group counted.
+     - ``make hold-causes`` and the hold of the paths between the trees at
+       sign-off, in the run record of release 1.5
+   * - J3
+     - The 59.3 ps clock pin of release 1.4 hangs on a bank gate that the
+       tree stage left unbuffered because its estimated edge met the 40 ps
+       aim; a lower aim met by buffers behind bank gates makes their
+       registers 26 to 42 ps late (release 1.3) and undoes the balance.
+     - serious
+     - The tree stage judges slew at TT on the extraction rules' parasitics.
+       A driver that misses the aim is made stronger, and a bank gate at its
+       strongest shares its load with a twin gate. No buffer goes behind a
+       gate. Each bank gate's branch is then balanced against its launching
+       flops at SS and FF by the gate's size and threshold.
+     - clock slew at TT in the sign-off's clocks check and the branch means
+       per corner in ``make clock-report``
+   * - J4
+     - The landed ECO script destroyed a net's wires only when its pin count
+       changed, so a spare buffer put in series on a two-pin net left the old
+       wire on the sink (a short and an open). Nets the router stops on with
+       DRT-1231 were not handled, and legalization ran with the unchanged
+       cells free to move, against ``[frozen]`` placement.
+     - moderate
+     - Nets are recorded by name with their pin sets, and every net whose
+       set changes is destroyed and routed again. DRT-1231 nets are
+       destroyed and routed again too, and listed. Unchanged cells are
+       locked around legalization, and the stage stops if one moved.
+     - the trial ECO's sign-off run (frozen, routing, lvs, drc, slack and
+       the function checks), run record of release 1.5
+   * - J5
+     - After the scan swap every design flop is a scan flop, so a scan-flop
+       spare outside the chains fails the floorplan check and the chain
+       check; a plain-flop spare adds an unscanned state bit once used; a
+       spare on a live clock is stitched into a chain and draws clock power.
+     - moderate
+     - Spare flops are the design's scan flop (SDFHx1) with the clock pin
+       tied, named ``spare_``, and both chain checks exempt them by name and
+       count them apart, while still failing a design flop left off a
+       chain. An ECO that uses a spare flop wires its clock and scan input
+       in the same edit and flushes the chains again (specification, Spare
+       cells).
+     - floorplan check and chain check with their fail cases
+       (``make check-floorplan-fails``, ``make scan-flush-fails``), and
+       ``make scan-flush`` on the placed and final netlists

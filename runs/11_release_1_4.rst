@@ -202,12 +202,24 @@ are flop-to-flop paths without logic whose multiplexer the bank gates
 removed, and their capture flops behind a bank gate arrive 3.5 to 6.8 ps
 after the launching flops on average, so part of the cause is in the tree:
 the builder balances a bank gate's branch a few ps late. The shift groups
-between the two trees (236, mean skew +12 ps) follow the ``reg_clk``
-delay chain, whose 13 buffers put ``reg_clk`` 7 ps past the ``clk`` tree's
-mean at FF, where 12 would have put it 7 ps before; most paths between the
-trees run from ``reg_clk`` to ``clk``, so the shorter chain would have
-served them. Neither was changed in this release, since each change needs
-a new layout and a whole sign-off run, and the total stays within its goal
+between the two trees number 236 (mean skew +12 ps). The ``reg_clk`` delay
+chain's 13 buffers put ``reg_clk`` 7 ps past the ``clk`` tree's mean at FF.
+
+Correction (release 1.5): this record first read the chain the wrong way
+round, saying that 12 buffers, putting ``reg_clk`` 7 ps before ``clk``,
+would have served the paths between the trees. Most of those paths run
+from ``reg_clk`` to ``clk``, and an earlier ``reg_clk`` launches earlier and
+loses hold on them, so the shorter chain would have needed more buffers,
+not fewer. The counts of earlier releases do not follow the chain either
+(release 1.2: 119 such buffers with ``reg_clk`` 7 ps before ``clk``; 96 at
+5.5 ps after; 236 here at 7 ps after). Release 1.2's record traced its 119
+to the tree stage's hold repair, which worked to the platform's wire values
+and padded paths that keep 57 to 65 ps of hold at sign-off; release 1.5
+moves that repair to the extraction rules and keeps the chain where
+``reg_clk`` is no earlier than ``clk`` at FF.
+
+Neither tree cause was changed in this release, since each change needs a
+new layout and a whole sign-off run, and the total stays within its goal
 of 2,600.
 
 What stays open or was not checked
