@@ -10,8 +10,8 @@ HOLD_SPEF =
 HOLD_NETLIST = $(HOLD_REPORT_DIR)/$(HOLD_STAGE).v
 endif
 HOLD_CASES = tests/cases/hold
-# release 1.1: half of release 1.0's 5,270
-HOLD_BUFFER_LIMIT ?= 2600
+# release 1.5: 2,400 (release 1.1 set 2,600, half of release 1.0's 5,270)
+HOLD_BUFFER_LIMIT ?= 2400
 HOLD_CAUSES = python3 flow/hold_causes.py --lef $(LEF_FILES)
 
 .PHONY: hold-causes hold-causes-fails

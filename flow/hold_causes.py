@@ -18,7 +18,8 @@ NOTES = ("Each chain takes the first cause that fits its worst hold path at the 
          "flop that drives the chain to a scan input or lockup latch), memory pins, tree-to-tree skew in shift (launch "
          "and capture under different clock ports), reset paths, input ports, other.\n"
          "A branch is the clock gate, or the clock port for an ungated flop. Skew is capture minus launch clock arrival, "
-         "each midway between early and late.")
+         "each midway between early and late. Hold kept is the worst path's hold slack through each chain at FF, with its "
+         "buffers, on the layout's final parasitics.")
 
 
 def fail(message):
@@ -194,6 +195,7 @@ def main():
     details = collections.Counter()
     shared = 0
     skews = collections.defaultdict(list)
+    slacks = collections.defaultdict(list)
     pair_chains = collections.Counter()
     for head, driver, members, leaving in chains:
         missing = [buffer for buffer in members if buffer not in rows]
@@ -207,6 +209,7 @@ def main():
             shared += 1
         if row["launch"] is not None and row["capture"] is not None:
             skews[cause].append(row["capture"] - row["launch"])
+        slacks[cause].append(row["slack"])
         buffers[cause] += len(members)
         counts[cause] += 1
         for buffer in members:
@@ -221,11 +224,13 @@ def main():
     columns = sorted({kind for counter in kinds.values() for kind in counter}, key=lambda kind: (kind == "LVT", kind))
     print(NOTES)
     print(f"{'cause':30s} {'buffers':>8s} {'chains':>7s}" + "".join(f" {kind:>6s}" for kind in columns) +
-          "  mean skew ps")
+          "  mean skew ps  hold kept ps: least, median")
     for cause in CAUSES:
         skew = f"{sum(skews[cause]) / len(skews[cause]):13.1f}" if skews[cause] else f"{'-':>13s}"
+        kept = sorted(slacks[cause])
+        hold = f"{kept[0]:16.1f} {kept[len(kept) // 2]:7.1f}" if kept else f"{'-':>16s} {'-':>7s}"
         print(f"{cause:30s} {buffers[cause]:8d} {counts[cause]:7d}" +
-              "".join(f" {kinds[cause][kind]:6d}" for kind in columns) + skew)
+              "".join(f" {kinds[cause][kind]:6d}" for kind in columns) + skew + hold)
     total = sum(buffers.values())
     print(f"{'total':30s} {total:8d} {len(chains):7d}" +
           "".join(f" {sum(kinds[cause][kind] for cause in CAUSES):6d}" for kind in columns))
