@@ -31,6 +31,10 @@ OTHER_COLOUR = 0xCCCCCC
 MACRO_COLOUR = 0xF2F2F2
 INK = 0x202020
 BUS_COLOURS = [0x000000, 0xC00060]
+SPARE_COLOUR = 0xFFFFFF
+SPARE = re.compile(r"^spare_(\d+)_")
+# a spare cluster's mark, um a side, large enough to show at 1000 pixels
+SPARE_MARK = 3.0
 
 MACRO_LABELS = [
     (r"u_ring\.u_bank(\d)\.", r"ring bank \1"),
@@ -282,8 +286,11 @@ def main():
     outline_layer = layout.layer(103, 0)
     bus_layers = [layout.layer(110 + index, 0) for index in range(len(args.bus))]
 
+    spare_layer = layout.layer(104, 0)
+
     # cells
     counts = collections.Counter()
+    clusters = collections.defaultdict(list)
     for name, (master, x, y, orient) in components.items():
         if HIDDEN.match(master):
             continue
@@ -292,6 +299,10 @@ def main():
         box = placed_box(x, y, orient, sizes[master])
         if master.startswith("fake"):
             top.shapes(macro_layer).insert(box)
+            continue
+        spare = SPARE.match(name)
+        if spare:
+            clusters[spare.group(1)].append(box.center())
             continue
         unit = owner.get(name) if GATE.match(name) else unit_of(name)
         if unit in unit_layers:
@@ -302,6 +313,14 @@ def main():
             counts["other cells"] += 1
     die_box = db.DBox(*die)
     top.shapes(outline_layer).insert(die_box)
+
+    # spare clusters, each a square mark at the mean of its cells
+    for points in clusters.values():
+        x = sum(point.x for point in points) / len(points)
+        y = sum(point.y for point in points) / len(points)
+        top.shapes(spare_layer).insert(db.DBox(x - SPARE_MARK / 2, y - SPARE_MARK / 2, x + SPARE_MARK / 2, y + SPARE_MARK / 2))
+    counts["spare clusters"] = len(clusters)
+    counts["spare cells"] = sum(len(points) for points in clusters.values())
 
     # macro names along each macro's long side, on two lines where one is too small
     for name, (master, x, y, orient) in sorted(components.items()):
@@ -340,13 +359,15 @@ def main():
     text_size = die_box.width() / 95
     swatch = text_size * 1.2
     entries = [(unit, unit_layers[unit]) for unit, _ in UNITS] + [("other cells", other_layer)]
+    if clusters:
+        entries.append(("spare clusters", spare_layer))
     columns = (len(entries) + 1) // 2
+    # cell entries fill two rows; the buses take the third, half a row apart
+    places = [divmod(index, columns) for index in range(len(entries))]
+    places += [(2, index * max(1, columns // 2)) for index in range(len(args.bus))]
     entries += [(text, layer) for (text, _, _), layer in zip(args.bus, bus_layers)]
     pitch = die_box.width() / columns
-    for index, (text, layer) in enumerate(entries):
-        row, column = divmod(index, columns)
-        if row == 2:
-            column *= 2
+    for (text, layer), (row, column) in zip(entries, places):
         left = die_box.left + column * pitch
         bottom = die_box.bottom - (1.8 + 2 * row) * swatch
         if layer in bus_layers:
@@ -355,7 +376,7 @@ def main():
         else:
             top.shapes(layer).insert(db.DBox(left, bottom, left + swatch, bottom + swatch))
         top.shapes(ink_layer).insert(label(text, left + swatch * 1.5, bottom + swatch / 2, text_size, centred=False))
-    bottom = die_box.bottom - (1.8 + 2 * ((len(entries) - 1) // columns) + 1.6) * swatch
+    bottom = die_box.bottom - (1.8 + 2 * max(row for row, _ in places) + 1.6) * swatch
     if args.caption:
         top.shapes(ink_layer).insert(label(args.caption, die_box.left, bottom, text_size * 0.8, centred=False))
     frame = db.DBox(die_box.left - swatch, bottom - swatch, die_box.right + swatch, die_box.top + swatch)
@@ -365,7 +386,7 @@ def main():
     styles = [(unit_layers[unit], colour, colour, 1) for unit, colour in UNITS]
     styles += [(other_layer, OTHER_COLOUR, OTHER_COLOUR, 1), (macro_layer, MACRO_COLOUR, INK, 1), (outline_layer, None, INK, 1)]
     styles += [(layer, colour, colour, 1) for layer, colour in zip(bus_layers, BUS_COLOURS * len(bus_layers))]
-    styles += [(ink_layer, None, INK, 0)]
+    styles += [(spare_layer, SPARE_COLOUR, INK, 1), (ink_layer, None, INK, 0)]
     view = lay.LayoutView()
     for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("grid-show-ruler", "false"),
                        ("text-font", "2"), ("text-color", "#202020"), ("apply-text-trans", "true")):
@@ -389,7 +410,10 @@ def main():
 
     for unit, _ in entries[:len(UNITS) + 1]:
         print(f"{unit:<12} {counts[unit]:>7} cells")
-    print(f"{'total':<12} {sum(counts.values()):>7} cells")
+    print(f"{'total':<12} {sum(counts[unit] for unit, _ in entries[:len(UNITS) + 1]):>7} cells")
+    if clusters:
+        print(f"{'spares':<12} {counts['spare cells']:>7} cells in {counts['spare clusters']} clusters, "
+              f"drawn as white squares of {SPARE_MARK:g} um")
     for text, chosen, routed in bus_counts:
         print(f"{text:<12} {chosen:>7} nets, {routed} routed")
 
