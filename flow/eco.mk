@@ -23,7 +23,7 @@ eco-metal:
 	  test -f $(ECO_SPEF_DIR)/$$corner.spef || { echo "eco: no sign-off parasitics $(ECO_SPEF_DIR)/$$corner.spef"; exit 1; }; \
 	done
 	mkdir -p $(ECO_DIR)/reports
-	rm -f $(addprefix $(ECO_DIR)/,6_2_final.odb final.def final.v final.spef final.gds eco.rpt)
+	rm -f $(addprefix $(ECO_DIR)/,6_2_final.odb final.def final.v final.spef start.spef final.gds eco.rpt)
 	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$(ECO_DIR)/6_2_final REPORT_DIR=$(ECO_DIR)/reports ECO_DIR=$(ECO_DIR) \
 	  ECO_CHANGE=$(ECO_CHANGE) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ACCESS_ROUNDS=$(ECO_ACCESS_ROUNDS) SDC_FILE=$(SDC_FUNC) \
 	  /usr/bin/time -f "eco %e s %M kB" -o $(ECO_DIR)/eco.time \

@@ -40,8 +40,11 @@ foreach {scene corner} {func_slow SS shift_slow SS func_fast FF shift_fast FF} {
 }
 set before_signoff [slack_figures]
 # the start again on the extraction that the change is judged with, so that
-# before and after compare like with like
+# before and after compare like with like; the timer takes the extraction
+# through a SPEF, as it does after the change
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $eco_dir/start.spef
+read_spef $eco_dir/start.spef
 set before [slack_figures]
 
 # the start, by name
@@ -202,6 +205,25 @@ foreach inst $changed {
 report_line $report "cells removed [llength $removed]"
 foreach name $removed {
   report_line $report "  $name"
+}
+# spare cells that the change put to use: those whose inputs left their tie
+# nets or whose outputs joined a net
+set used {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *_tie* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![string match spare_* [$net getName]] || ($net ne "NULL" && [$iterm isOutputSignal])} {
+      lappend used "[$inst getName] [[$inst getMaster] getName]"
+      break
+    }
+  }
+}
+report_line $report "spare cells put to use [llength $used]"
+foreach line $used {
+  report_line $report "  $line"
 }
 report_line $report "nets rerouted [llength $rerouted] (worst setup and hold through each after, ps)"
 foreach name $rerouted {
