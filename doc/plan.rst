@@ -605,6 +605,62 @@ slow at FF and left ``reg_clk`` that much behind).
 
 The block is one flat level, so its sign-off timing is the flat timing.
 
+Spare cells
+-----------
+
+From release 1.5 the layout holds spare cells, so that a functional fix
+after tape-out can be made in metal alone. They are put in after global
+placement, in the stage that repairs ports and tie cells
+(``flow/spares.tcl``), and so after the netlist that the floorplan check
+measures; its band is unchanged.
+
+* Mix. A cluster holds twelve gates and two tie cells, all RVT: two
+  ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
+  ``OAI22x1``, an ``XOR2x1``, a ``BUFx4``, one ``SDFHx1`` (the design's own
+  scan flop) and a ``TIELOx1`` and a ``TIEHIx1``. These are the gates that a
+  register bit, a decode term or an enable change needs.
+* Grid. Cluster points stand on a checkerboard of 17 um pitch over the core
+  (``SPARE_PITCH``), which reaches a Manhattan distance of one pitch with
+  half the points of a square grid. Each point moves to the placed cell
+  nearest it, so that no cluster stands in a channel or over a macro, and a
+  point with no cell within one pitch gets no cluster. A cell still more
+  than 17 um (``SPARE_REACH``) from every cluster gets a cluster of its own
+  at the nearest such cell, from the west. Legalization follows.
+* Connection. Every spare input is on its cluster's tie nets
+  (``spare_N_lo``, ``spare_N_hi``): the NAND2 and AOI22 inputs high, the
+  rest low, so that every output is steady. Outputs are on no net. Every
+  spare, the flop and the ties included, is dont_touch, and the names start
+  with ``spare_N_`` for cluster N.
+* The spare flop's clock pin is tied low, so it draws no clock power on the
+  workload, and it stands outside the scan chains. The floorplan check and
+  the chain check exempt flops named ``spare_`` because they are not yet
+  part of the design, count them apart, and still fail on a design flop left
+  off a chain.
+* Count. Release 1.5 has 172 clusters: 110 on the grid and 62 more where
+  1,637 cells were out of the grid's reach, since a grid point's move to its
+  nearest cell leaves gaps; they are spread over the core, 17 of them along
+  the macro row's south edge and its east end. They hold 2,236 cells (1,892
+  gates and flops and 344 tie cells), 2.35% of the 95,091 synthesized cells,
+  in 250.8 um2 (0.43% of the core). The farthest standard cell, ``_123470_`` at x 270.7 um, y
+  89.8 um, lies 17.15 um from the centre of its nearest cluster,
+  ``spare_88``. On the sign-off's workload the spares draw under 1 uW, all
+  leakage (run record of release 1.5).
+* ``make check-spares`` holds the final layout to these rules: at least 1%
+  of the synthesized cells, the full mix in every cluster, tied inputs and
+  open outputs, and every standard cell (taps, fill, spares and macros
+  aside) within 20 um Manhattan of a cluster's centre.
+
+An ECO uses a spare in the metal-only ECO stage (``make eco-metal``;
+integration notes, Spare cells and ECO): it moves the spare's inputs from
+the tie nets to the design's nets and puts its output on a net, lifting
+dont_touch for the edit only. An ECO that uses a spare flop wires its clock
+pin to a clock net of the branch it joins and its scan input into a chain in
+the same edit: its scan input takes the net of a chain neighbour's scan
+output, and its output feeds the next flop's scan input, with a lockup latch
+where the chain changes gate branch or tree, as everywhere else. The chains
+are then flushed again (``make eco-scan-flush``) and the chain check is run
+on it, where the flop now counts as a design flop.
+
 RTL freeze
 ----------
 

@@ -6,7 +6,7 @@ ECO_CHANGE_TRIAL ?= flow/eco_trial.tcl
 ECO_DIR ?= build/eco
 ECO_ACCESS_ROUNDS ?= 3
 
-.PHONY: eco-metal eco-trial
+.PHONY: eco-metal eco-trial eco-scan-flush
 
 # make eco-metal ECO_CHANGE=file.tcl: the edits are Tcl on the routed database
 # (odb), which may reconnect spare cells; the stage routes what changed.
@@ -32,3 +32,8 @@ eco-metal:
 	$(PYTHON_EXE) flow/gds.py --def $(ECO_DIR)/final.def --lef $(LEF_FILES) --gds $(GDS_FILES) \
 	  --tech $(GDS_LAYER_MAP) --allow-empty 'fake.*' -o $(ECO_DIR)/final.gds > $(ECO_DIR)/gds.log 2>&1 || (tail -20 $(ECO_DIR)/gds.log; exit 1)
 	@cat $(ECO_DIR)/eco.time $(ECO_DIR)/eco.rpt
+
+# The chain check and the flush on the ECO's netlist. -o keeps make from
+# building the ECO folder's final DEF through the layout stages.
+eco-scan-flush:
+	$(MAKE) scan-flush LAYOUT_DIR=$(ECO_DIR) SCAN_STAGE=final SCAN_DIR=$(ECO_DIR)/scan -o $(ECO_DIR)/final.def
