@@ -78,6 +78,10 @@ signoff-early:
 # release bars, under which an open item fails.
 # An own check that fails with its miss listed in signoff/pending does not
 # stop the run: it is noted, the sign-off runs, and make fails at the end.
+# The final netlist's equivalence is noted the same way, since the sign-off's
+# equiv check proves the same netlist: on the first record run of release
+# 1.5 the checker stopped undecided at its 1,800 s budget on a loaded
+# machine, and the same inputs then proved equal in under three minutes.
 SIGNOFF_OUT ?= build/signoff/pucch_rx
 OWN_FAILED = build/own_checks_failed
 signoff:
@@ -85,7 +89,7 @@ signoff:
 	$(MAKE) check-cases lint check-reset-x check-reset-x-fails
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
-	$(MAKE) equivalence-final
+	$(MAKE) equivalence-final || echo equivalence-final >> $(OWN_FAILED)
 	$(MAKE) check-spares check-spares-fails check-bumps check-bumps-fails layout-figures check-slvt-fails clock-report hold-causes hold-causes-fails handoff bus-plan-fails pin-order-fails unit-picture activity activity-fails
 	$(MAKE) check-views-fails
 	$(MAKE) check-views || echo check-views >> $(OWN_FAILED)
