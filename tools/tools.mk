@@ -31,7 +31,13 @@ SYNTH_FIGURES = grep -h "FLOW-040" $(SYNTH_DIR)/synth.log; cat $(SYNTH_DIR)/repo
 # reset, with scan held off and the scan outputs taken out of both. Where the
 # reference has unknown or undriven bits, any value of them may pass. The
 # checker refuses links in its path and inputs in its own folder, so it runs
-# in the real folder with its inputs below.
+# in the real folder with its inputs below. A clock gate's twin, which shares
+# the gate's load for slew, is folded back into its gate first
+# (tools/merge_twins.py, which fails unless the twin's clock, enable and test
+# enable come from its gate's sources): the checker pairs registers by their
+# clocks, and on the final netlist of release 1.5 it found no relation within
+# its 1,800 s budget with the two twins in, twice, and proved the netlist
+# equal in about 3.5 minutes with them folded.
 EQUIVALENCE_WALL ?= 1800
 EQUIVALENCE_THREADS ?= 6
 EQUIVALENCE_NETLIST ?= $(LAYOUT_DIR)/3_5_detail.v
@@ -48,7 +54,8 @@ equivalence: place
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(SYNTH_RTL) \
 	  > $(EQUIVALENCE_DIR)/ref.log 2>&1
-	python3 tools/scan_outputs.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+	python3 tools/scan_outputs.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net_scan.v
+	python3 tools/merge_twins.py $(EQUIVALENCE_DIR)/in/net_scan.v $(EQUIVALENCE_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
