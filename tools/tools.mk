@@ -89,3 +89,19 @@ SIM_RUN = $(SIMULATOR) sim --threads 2
 SIM_DUMP = +vcd_arrays -vcd
 
 endif
+
+# The twin folding on three small netlists: a twin whose enable comes
+# through two inverters is folded, one whose enable is inverted and one
+# without its gate fail.
+TWIN_CASES = tests/cases/twins
+merge_twins_fails = output=$$(python3 tools/merge_twins.py $(TWIN_CASES)/$(1) $(EQUIVALENCE_DIR)/twins_$(1) 2>&1); status=$$?; \
+  echo "$$output" | tail -1; test $$status -eq 1 && echo "$$output" | grep -q "$(2)"
+
+.PHONY: merge-twins-fails
+merge-twins-fails:
+	mkdir -p $(EQUIVALENCE_DIR)
+	python3 tools/merge_twins.py $(TWIN_CASES)/good.v $(EQUIVALENCE_DIR)/twins_good.v | tail -1
+	! grep -q "gclk_twin)" $(EQUIVALENCE_DIR)/twins_good.v
+	$(call merge_twins_fails,inverted_enable.v,has ENA from)
+	$(call merge_twins_fails,no_gate.v,has no gate u_cg.u_icg)
+	@echo "twin folding rejects every bad netlist as it should"
