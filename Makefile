@@ -65,7 +65,7 @@ check-reset-x-fails:
 # what CI runs on every landing
 ci: check-cases check-reset-x check-reset-x-fails
 	signoff run signoff/pucch_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) place check-floorplan check-floorplan-fails check-spares-fails equivalence scan-flush scan-flush-fails
+	$(MAKE) place check-floorplan check-floorplan-fails check-spares-fails merge-twins-fails equivalence scan-flush scan-flush-fails
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
 
 signoff-early:
@@ -89,6 +89,7 @@ signoff:
 	$(MAKE) check-cases lint check-reset-x check-reset-x-fails
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
+	$(MAKE) merge-twins-fails
 	$(MAKE) equivalence-final || echo equivalence-final >> $(OWN_FAILED)
 	$(MAKE) check-spares check-spares-fails check-bumps check-bumps-fails layout-figures check-slvt-fails clock-report hold-causes hold-causes-fails handoff bus-plan-fails pin-order-fails unit-picture activity activity-fails
 	$(MAKE) check-views-fails
