@@ -79,9 +79,9 @@ signoff-early:
 # An own check that fails with its miss listed in signoff/pending does not
 # stop the run: it is noted, the sign-off runs, and make fails at the end.
 # The final netlist's equivalence is noted the same way, since the sign-off's
-# equiv check proves the same netlist: on the first record run of release
-# 1.5 the checker stopped undecided at its 1,800 s budget on a loaded
-# machine, and the same inputs then proved equal in under three minutes.
+# equiv check proves the same netlist: on the first two record runs of
+# release 1.5 the checker stopped undecided at its 1,800 s budget, on the
+# registers behind the two twin clock gates, which it now reads folded.
 SIGNOFF_OUT ?= build/signoff/pucch_rx
 OWN_FAILED = build/own_checks_failed
 signoff:
