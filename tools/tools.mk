@@ -88,8 +88,6 @@ SIM_RUN = $(SIMULATOR) sim --threads 2
 # since many registers are unpacked arrays
 SIM_DUMP = +vcd_arrays -vcd
 
-endif
-
 # The twin folding on three small netlists: a twin whose enable comes
 # through two inverters is folded, one whose enable is inverted and one
 # without its gate fail.
@@ -105,3 +103,5 @@ merge-twins-fails:
 	$(call merge_twins_fails,inverted_enable.v,has ENA from)
 	$(call merge_twins_fails,no_gate.v,has no gate u_cg.u_icg)
 	@echo "twin folding rejects every bad netlist as it should"
+
+endif
