@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of ``pucch_rx`` is commit 78a2b3f, the commit of its record
+run. It has release 1.4's RTL, ports, outline, floorplan, function and cycle
+behaviour, and adds spare cells, a metal-only ECO stage and the margins an
+ECO needs (``runs/12_release_1_5.rst``):
+
+* 172 spare clusters (two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an
+  ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, a ``BUFx4``, one ``SDFHx1`` and
+  two ties each; 2,236 cells, 2.35% of the synthesized cells, 250.8 um2),
+  every standard cell within 17.15 um of one. The spare flops' clock pins
+  are tied and they stand outside the chains (specification, Spare cells).
+* ``make eco-metal`` changes the routed layout in metal alone, and
+  ``signoff/pucch_rx_eco.toml`` signs the change off against the routed
+  start; a trial with one spare buffer in series passed 27 checks (integration
+  notes, Spare cells and ECO).
+* Clock slew 43.5 ps at TT (59.3 ps), setup at SS +41.2 ps (+32.7 ps), hold
+  at FF +11.9 ps in both modes (+11.3 ps), 1,986 hold buffers (2,536),
+  power 48.60 mW in the sign-off's figure (48.89 mW) and 49.70 mW with the
+  macro views' input buses (49.996 mW).
+
+``make signoff RECORD=1`` in a fresh clone of 78a2b3f rebuilt every stage
+and the whole sign-off gave **SIGNOFF PASS** (28 checks, every goal of the
+release met: power 48.60 mW against 50 and against the new 48.8, memories
+by their views 8.27 mW, registers and clock tree 8.42 mW, setup +41.2 ps at
+SS, hold +11.9 ps at FF). One own check failed in that run, the final
+netlist's equivalence, which the checker left undecided on the registers
+behind the two twin clock gates; it passes with the twins folded into their
+gates. A run with the release bars cannot pass while the two rows of
+``signoff/pending`` stand (the tool row and the branch balance); the run
+record gives what it judged.
+
+Later commits change documents, the equivalence check of the final netlist
+(a twin clock gate is folded into its gate before the checker reads the
+netlist, ``tools/merge_twins.py``) and its fail cases; the layout scripts
+are those of 78a2b3f.
+
+What changed for integration:
+
+* The clock insertion delays (integration notes): ``clk`` 331, 250 and
+  204 ps at SS, TT and FF (348, 262 and 213 ps), ``reg_clk`` 359, 265 and
+  210 ps (382, 282 and 223 ps). The scan-shift port skew is 21 ps at SS
+  (37 ps).
+* 281 clock gates: two gates share their load with a twin of the same
+  cell on the same clock, enable and test enable (``u_cg_idft.u_icg_twin``,
+  ``u_ring.g_serializer[2].u_cg_shift.u_icg_twin``). The eight chains keep
+  2,329 or 2,330 flops, now with 261 lockup latches (258); test patterns
+  are made from this release's netlist.
+* Spare cells named ``spare_N_*`` are part of the netlist and the GDS:
+  dead logic on tie nets, dont_touch, under 1 uW in all.
+
+Known weaknesses of release 1.5, beside those of releases 1.0 to 1.4 that
+still hold (typical-only memory views, the mutants that survive, no bench
+run with an access to a gated memory in the first cycle after a reset):
+
+* Bank-gate branches within 2 ps of their launching flops: 102 of 249 at
+  SS and 143 at FF after three ways were tried (``signoff/pending``).
+* The sign-off's power leaves out the macros' input buses (tool row in
+  ``signoff/pending``), so the run with the release bars cannot pass.
+* Most of the 218 hold buffers between the two trees pad paths that keep
+  tens of ps of hold at sign-off; 154 of them come from the global-route
+  repair.
+
 Release 1.4
 -----------
 

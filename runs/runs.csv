@@ -20,3 +20,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 11_release_1_4,6a1b568,final with power,0.034,0.000,0.012,0,,16154,103522,release 1.3 RTL in the outline of 631 rows; layout tool's final slack; signoff --only power 50.13 mW; 2599 hold buffers; wire 801146 um
 11_release_1_4,de136d9,final with power,0.025,0.000,0.010,0,,16397,105676,release 1.4 RTL (38 more bank gates); layout tool's final slack; signoff --only power 48.89 mW after the clock net names were mended; 2536 hold buffers; SLVT 1.9%
 11_release_1_4,9a1deb8,whole sign-off,0.033,0.000,0.011,0,0,16290,105676,record run of release 1.4 from a clean checkout with --record; SIGNOFF PASS 28 checks; power 48.89 mW (49.996 with the views' input buses); memories by views 8.27 mW; registers and clock tree 8.71 mW; IR 1.27/1.36%; clock slew 59.3 ps
+12_release_1_5,a30973a,final with power,0.041,0.000,0.010,0,,16444,106886,new tree stage (slew at TT on the extraction rules; gates sized per bank branch; twin gates) with spares; signoff --only timing clocks power ir layout; power 48.60 mW; clock slew 43.5 ps; 1985 hold buffers; routed hold repair at 10 ps gave 10.4 ps
+12_release_1_5,ff11379,whole flow,,,,,,,,first record invocation from a clean checkout; stopped at the own equivalence check of the final netlist (undecided at 1800 s) before the sign-off
+12_release_1_5,78a2b3f,whole sign-off,0.041,0.000,0.012,0,0,16444,106887,record run of release 1.5 from a clean checkout with --record; SIGNOFF PASS 28 checks; power 48.60 mW (49.705 with the views' input buses); clock slew 43.5 ps at TT; 1986 hold buffers; 172 spare clusters 2236 cells; own check equivalence-final undecided (twin gates)
+12_release_1_5,60c1d5c + trial,sign-off of function logic layout decks timing,0.041,0.000,0.012,0,0,16444,106887,trial metal-only ECO on the record layout: spare_4_bufx4_9 in series on net16336; 3 nets rerouted; frozen 0 changes; 27 checks passed

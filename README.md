@@ -10,11 +10,12 @@ block, and polar payloads leave as LLRs for the chip's shared polar decoder.
 
 ![final layout, cells coloured by unit](runs/units.png)
 
-The picture shows the routed layout of release 1.4 with the chip's grid left
+The picture shows the routed layout of release 1.5 with the chip's grid left
 out: the north row of ring, channel-estimate and weight memories, the
 register files and LLR memories in the south-east, the cells coloured by
-unit, and the RE read bus (black) and return bus (magenta) on top
-(`make unit-picture`; full size in `runs/units_large.png`).
+unit, the 172 spare-cell clusters as white squares, and the RE read bus
+(black) and return bus (magenta) on top (`make unit-picture`; full size in
+`runs/units_large.png`).
 
 **Release 1.0 is commit `515e645`** (RTL of `040b335`), described in
 `doc/release.rst`. `make signoff RELEASE=1` in a fresh clone of that commit
@@ -69,41 +70,63 @@ locked limits now hold release 1.4's outline; releases 1.0 to 1.2 were
 signed off against the outline of 353.70 x 176.85 um, which release 1.3
 keeps, each buildable from its own commit.
 
+**Release 1.5 is commit `78a2b3f`**, release 1.4's RTL and outline with
+spare cells, a metal-only ECO stage and the margins an ECO needs
+(`runs/12_release_1_5.rst`): 172 spare clusters of twelve gates, a scan
+flop and two ties (2,236 cells, 2.35% of the synthesized cells, every
+standard cell within 17.15 um of one); `make eco-metal`, tried once with a
+spare buffer in series, whose sign-off passed 27 checks, frozen, routing,
+lvs, drc, slack and the function checks among them; clock slew 43.5 ps at
+TT (59.3); 1,986 hold buffers (2,536); power 48.60 mW (48.89) and 49.70 mW
+with the macro views' input buses, under the new 48.8 and 49.9 mW bounds.
+`make signoff RECORD=1` in a fresh clone of that commit rebuilt every stage
+and the whole sign-off gave **SIGNOFF PASS** (28 checks, every goal of the
+release met). One own check failed in that run, the final netlist's
+equivalence, which the checker left undecided on the registers behind the
+two twin clock gates; later commits fold the twins into their gates for
+that check (`75c6b46`), after which it passes on the same netlist, and
+change documents. The branch-balance target (each bank gate's branch
+within 2 ps of its launching flops) was missed after three attempts and
+stays in `signoff/pending` with the tool row. A run with the release bars in the same clone cannot pass while those rows stand; the run record gives what it judged.
+
 ## Targets and results
 
 Figures come from the build of `make signoff RECORD=1` in a fresh clone
-of commit `9a1deb8` (release 1.4) and its whole sign-off run
-(`runs/11_release_1_4.rst`), unless a row names another source; release
-1.3's figure follows in parentheses where it changed. Release 1.0's to
-1.3's figures are in `runs/07_release.rst` to `runs/10_release_1_3.rst`.
+of commit `78a2b3f` (release 1.5) and its whole sign-off run
+(`runs/12_release_1_5.rst`), unless a row names another source; release
+1.4's figure follows in parentheses where it changed. Release 1.0's to
+1.4's figures are in `runs/07_release.rst` to `runs/11_release_1_4.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock | 983.04 MHz (1.01725 ns) | met at 1.01725 ns in every mode and corner | sign-off slack check |
-| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.033 / +0.173 / +0.246 ns (+0.044 at SS) | sign-off slack check and goals |
-| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.035 / +0.022 / +0.011 ns (+0.011 at FF) | sign-off slack check and goals |
-| hold slack, `shift`, FF | release goal at least +0.010 ns | +0.011 ns (+0.011) | sign-off slack check and goals |
-| setup slack, `shift`, SS | at least 0 | +3.081 ns (+3.414) | sign-off slack check |
-| power on the sustained workload, TT | release goal at most 50 mW | 48.89 mW (50.36): 26.0 mW fixed macro power of the locked limits, 22.89 from the views and the activity; 49.996 mW with the macro views' input buses, which the sign-off leaves out | sign-off power check and goals; `make macro-power`; `signoff/pending` (tool row) |
-| memory power by the views | release goal at most 8.5 mW on the macro figure less its fixed 26.0 mW | 8.27 mW (8.25); the activity table predicts each macro type within 0.5%, input buses aside | sign-off goals; `make macro-power` |
-| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.71 mW: registers 4.75, clock tree 3.96 (9.90) | sign-off power check and goals |
-| synthesized cells | release goal at least 4,000 below 108,707 | 95,075 (93,177) | sign-off figures and goals |
-| hold buffers | release goal at most 2,600 | 2,536 (2,399): memory pins 242, input ports 860, other 1,183, between the trees in shift 236 | `make hold-causes` |
-| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,744 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 95,075 synthesized at `LANES` = 1; 105,676 placed | sign-off size check, `make unit-cells` |
-| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.34% from the synthesized netlist (52.07% for release 1.3's); 56.8% final | sign-off goals and placement checks, floorplan check |
-| static IR drop | at most 3% per rail | 1.27% VDD, 1.36% VSS (1.18%, 1.02%), worst over `u_idft.u_rf1` | sign-off ir check, `make ir-worst` |
-| SLVT share | at most 25% of cells; release goal at most 5.5% | 1.9% (RVT 70.1%, LVT 27.9%) (3.7%) | `make layout-figures` |
+| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.041 / +0.178 / +0.247 ns (+0.033 at SS) | sign-off slack check and goals |
+| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.037 / +0.022 / +0.012 ns (+0.011 at FF) | sign-off slack check and goals |
+| hold slack, `shift`, FF | release goal at least +0.010 ns | +0.012 ns (+0.011) | sign-off slack check and goals |
+| setup slack, `shift`, SS | at least 0 | +3.126 ns (+3.081) | sign-off slack check |
+| power on the sustained workload, TT | release goal at most 50 mW, and from release 1.5 at most 48.8 mW (a reserve for a later change) | 48.60 mW (48.89): 26.0 mW fixed macro power of the locked limits, 22.60 from the views and the activity; 49.70 mW with the macro views' input buses, which the sign-off leaves out, against 49.9 | sign-off power check and goals; `make macro-power`; `signoff/pending` (tool row) |
+| memory power by the views | release goal at most 8.5 mW on the macro figure less its fixed 26.0 mW | 8.27 mW (8.27) | sign-off goals; `make macro-power` |
+| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.42 mW (8.71) | sign-off power check and goals |
+| synthesized cells | release goal at least 4,000 below 108,707 | 95,075 (95,075) | sign-off figures and goals |
+| spare cells | at least 1% of the synthesized cells, every standard cell within 20 um of a cluster | 172 clusters, 2,236 cells (2.35% of 95,091 instances), 250.8 um2; farthest cell 17.15 um from `spare_88` | `make check-spares` |
+| metal-only ECO | trial's sign-off passes frozen, routing, lvs, drc, slack and the function checks | one spare buffer in series, 3 nets rerouted, none without access; 27 checks passed, worst slack unchanged | `make eco-trial`, `signoff/pucch_rx_eco.toml` |
+| hold buffers | release goal at most 2,400 | 1,986 (2,536): memory pins 188, input ports 793, other 775, between the trees in shift 218 (which keep 23.2 ps of hold at least, 70.8 ps at the median) | `make hold-causes` |
+| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,744 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 95,075 synthesized at `LANES` = 1; 106,886 placed with the spares | sign-off size check, `make unit-cells` |
+| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.34% from the synthesized netlist; 57.1% final | sign-off goals and placement checks, floorplan check |
+| static IR drop | at most 3% per rail | 1.35% worst rail (1.36%) | sign-off ir check, `make ir-worst` |
+| SLVT share | at most 25% of cells; release goal at most 5.5% | 2.4% (1.9%) | `make layout-figures` |
 | routing layers | signals on M1 to M7 | M2 to M7, M8 and M9 grid only | sign-off routing check |
 | DRC, LVS, routing | no error beyond a stock block's | DRC 0 in the deck's windows; 0 opens, 0 shorts, 0 router violations | sign-off drc, lvs and routing checks |
-| clock tree | slew at most 60 ps, port skew in budget | 59.3 ps (29.5); `clk` port skew within budget at every corner; shift port skew 37 ps at SS (22) | sign-off clocks check |
-| clock gates | every test enable on `scan_en` | 279: 9 unit, 20 memory, 250 bank gates (241) | specification, clocking |
-| scan | eight chains | 2,329 or 2,330 flops each, 258 lockup latches (222), one at every change of gate branch or tree; every chain flushed in the placed and the final netlist | `make scan-flush` |
+| clock tree | slew at most 60 ps, port skew in budget; release goal at TT at most 54 ps | 43.5 ps at TT (59.3), at `u_regs.u_file.results[8]`; `clk` port skew within budget at every corner; shift port skew 21 ps at SS (37) | sign-off clocks check |
+| bank-gate branches | release target: each within 2 ps of its launching flops at SS and FF | missed: 102 of 249 at SS and 143 at FF, mean +1.0 / +0.7 ps, worst 44.2 ps; three ways tried | `make clock-report`; `signoff/pending` |
+| clock gates | every test enable on `scan_en` | 281: 9 unit, 20 memory, 250 bank gates and 2 twins that share a gate's load for slew | specification, clocking |
+| scan | eight chains | 2,329 or 2,330 flops each, 261 lockup latches (258), one at every change of gate branch or tree; spare flops outside the chains; every chain flushed in the placed and the final netlist | `make scan-flush` |
 | interval between results, back-to-back full-size occasions | at most 16,128 cycles | 15,974 worst pair (Reed-Muller 15,952, with hopping 14,996, polar 15,436) | bench `test=workload` |
 | last RE to result, every occasion | at most 20,000 cycles | 18,410 in `test=workload`, 18,413 worst in any run | bench, checked on every occasion |
 | rebuilt symbol to covariance accumulator | at most 12 cycles | 11 | `MON_RETURN`, RTL assertion |
 | line and branch coverage | at least 90% | 98.65% and 96.46% | sign-off coverage check |
 | mutants caught, all / control | at least 85% / 70% | 27 of 30 / 18 of 20 | sign-off mutation check |
-| timing views against flat timing | within a few ps | SS setup within 0.9 ps, FF hold within 0.3 ps of the flat timing in every port group | `make check-views` |
+| timing views against flat timing | within a few ps | SS setup within 1.9 ps, FF hold within 0.2 ps of the flat timing in every port group | `make check-views` |
 
 ## Layout of the repository
 
@@ -140,14 +163,15 @@ checks (cases, lint, four-state reset check, floorplan, equivalence of the
 placed and the final netlist, scan flush of the placed and the final
 netlist, bump feed points, cell and Vt figures, clock report, hold buffers
 by cause, hand-off views, bus plan, pin order, picture by unit, views
-check, activity table of the workload), each also run on a bad input where it must fail, and then the
+check, spare cells, activity table of the workload), each also run on a bad input where it must fail, and then the
 whole `signoff run signoff/pucch_rx.toml`. `RECORD=1` renews
 `runs/signoff.csv`, and `RELEASE=1` applies the release bars, under which
 nothing may be open (the sign-off command takes the two switches only in
 separate runs). An own check that fails does not stop the sign-off run, but
 `make` fails at the end. A stage is redone when
 the content of its inputs changes. The build with the own checks and the
-sign-off run take about 106 minutes on 15 cores (release 1.4); layout runs are pinned
+sign-off run took about 170 minutes on 15 cores in release 1.5's record run
+(30 of them the undecided equivalence check, 62 the sign-off); layout runs are pinned
 at four threads, at which they repeat exactly.
 
 Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
@@ -156,6 +180,8 @@ Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
 `make layout-figures`, `make clock-report`, `make unit-cells`,
 `make unit-picture`, `make bus-plan`, `make pin-order`, `make check-views`,
 `make hold-causes`, `make equivalence-final`, `make activity`,
+`make check-spares`, `make eco-metal ECO_CHANGE=file` (the metal-only
+ECO stage), `make eco-trial`, `make eco-scan-flush`,
 `make handoff` (the hand-off views, see the integration notes), and after
 a whole sign-off `make macro-power`, `make power-split` and `make ir-worst`.
 
@@ -169,45 +195,56 @@ with numpy for the case generator, and the ASAP7 platform of OpenROAD-flow-scrip
 
 ## Closed and open
 
-Figures here are from the record run of release 1.4 (commit `9a1deb8`).
+Figures here are from the record run of release 1.5 (commit `78a2b3f`).
 
-Closed: the specification, interface, integration notes and design review
-(rows H1 to H3 of release 1.4 with what covers them); the bit-exact model;
-the RTL of release 1.4 with 250 bank gates and 20 memory gates, function and
-cycle behaviour unchanged, all twelve bench runs passing with the same
-figures; coverage; the mutation check (27 of 30 and 18 of 20); the outline
-of the clock-gated netlist (52.34% at the floorplan); synthesis, scan,
-clock trees, routing, fill and GDS at 983.04 MHz; every goal of the
-release (power 48.89 mW, memories by their views 8.27 mW, registers and
-clock tree 8.71 mW, 95,075 synthesized cells, hold +11.3 ps at FF in both
-modes, setup +32.7 ps at SS); 2,536 hold buffers; the SLVT share (1.9%);
-and the own checks: floorplan, equivalence of the placed and the final
-netlist, scan flush of the placed and the final netlist, bump feed points,
+Closed: the specification (with its section on spare cells), interface,
+integration notes (with the spare clusters and the ECO stage) and design
+review (rows J1 to J5 of release 1.5 with what covers them); the bit-exact
+model; release 1.4's RTL, function and cycle behaviour unchanged, all twelve
+bench runs passing with the same figures; coverage; the mutation check (27
+of 30 and 18 of 20); the outline (52.34% at the floorplan); synthesis,
+scan, clock trees, routing, fill and GDS at 983.04 MHz; the spare cells
+(172 clusters, 2.35%, every cell within 17.15 um); the metal-only ECO stage
+and its trial, signed off on frozen, logic, layout, decks, timing and the
+function checks; clock slew 43.5 ps at TT; 1,986 hold buffers; every goal of the release
+(power 48.60 mW against 48.8, memories by their views 8.27 mW,
+registers and clock tree 8.42 mW, 95,075 synthesized cells, hold +11.9 ps
+at FF in both modes, setup +41.2 ps at SS); and the own checks: floorplan, equivalence of the placed netlist, scan
+flush of the placed and the final netlist, spare cells, bump feed points,
 SLVT share, outline, the four-state reset check, hold buffers by cause,
-activity table, bus plan, pin order, the picture by unit and the views
-check, each seen to fail on a bad input; after a whole sign-off also
-`make macro-power`, `make power-split` and `make ir-worst`. Release 1.4's
-record run gave SIGNOFF PASS, as did releases 1.0 to 1.2 (with the release
-bars); release 1.3 was not signed off.
+activity table, bus plan, pin order, twin folding, the picture by unit and
+the views check, each seen to fail on a bad input; after a whole sign-off
+also `make macro-power` (49.70 mW with the input buses, at most 49.9),
+`make power-split` and `make ir-worst`. Release 1.5's record run gave
+SIGNOFF PASS, as did release 1.4's and releases 1.0 to 1.2 (with the
+release bars); release 1.3 was not signed off.
 
 Open, in `signoff/pending`:
 
 * `power_macro_input_buses` (tool): the sign-off's power check charges no
   internal power on the macros' input buses, which the views define
-  (1.10 mW on the workload of release 1.4). `make macro-power` stands in: it
-  compares the activity table with the sign-off per macro type without the
-  buses (within 0.5%) and holds the sign-off's power plus the buses to the
-  50 mW goal (49.996 mW). Because of this row no run with the release bars
-  was made.
+  (1.103 mW on the workload of release 1.5; tried again in this release,
+  with the same result). `make macro-power` stands in: it compares the
+  activity table with the sign-off per macro type without the buses and
+  holds the sign-off's power plus the buses to the 50 mW goal less a
+  reserve of 0.1 mW (49.70 mW). Because of this row the run with the release
+  bars cannot pass.
+* `clock_branch_balance`: release 1.5's target of every bank gate's branch
+  within 2 ps of its launching flops at SS and FF was missed after three
+  ways were tried; best 102 of 249 at SS and 143 at FF (worst 44.2 ps),
+  with setup and hold goals met.
 
 Weaknesses that stay listed:
 
-* The power goal holds with the input buses by 0.004 mW; setup at SS keeps
-  2.7 ps over its goal, hold at FF 1.3 ps, and the clock slew is 59.3 ps
-  against the limit of 60 ps.
-* Two causes of hold buffers in the clock tree were found and not changed
-  (bank-gate branches a few ps late, the `reg_clk` chain 7 ps past the
-  `clk` tree); see the run record.
+* The final netlist's own equivalence check was undecided in the record run
+  (the checker found no relation for the registers behind the two twin
+  clock gates within 1,800 s); with the twins folded into their gates
+  (`tools/merge_twins.py`, after the record run) the same netlist proves
+  equal. The sign-off's own equiv check proved the record run's netlist.
+* The 218 hold buffers between the two trees keep 70.8 ps of hold at the
+  median at sign-off, so most of them pad paths that needed none: 64 come
+  from the tree stage's repair and 154 from the global-route repair, which
+  works to the global routes' estimate.
 * Five mutants survive; the verification document gives each reason. The
   radix-3 write-tap mutant is caught by the register-file wrapper's
   assertion in simulation, but not in the sign-off's mutants, which are
