@@ -614,7 +614,7 @@ placement, in the stage that repairs ports and tie cells
 (``flow/spares.tcl``), and so after the netlist that the floorplan check
 measures; its band is unchanged.
 
-* Mix. A cluster holds twelve gates and two tie cells, all RVT: two
+* Mix. A cluster holds ten gates, a flop and two tie cells, all RVT: two
   ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an
   ``OAI22x1``, an ``XOR2x1``, a ``BUFx4``, one ``SDFHx1`` (the design's own
   scan flop) and a ``TIELOx1`` and a ``TIEHIx1``. These are the gates that a

@@ -72,7 +72,7 @@ keeps, each buildable from its own commit.
 
 **Release 1.5 is commit `78a2b3f`**, release 1.4's RTL and outline with
 spare cells, a metal-only ECO stage and the margins an ECO needs
-(`runs/12_release_1_5.rst`): 172 spare clusters of twelve gates, a scan
+(`runs/12_release_1_5.rst`): 172 spare clusters of ten gates, a scan
 flop and two ties (2,236 cells, 2.35% of the synthesized cells, every
 standard cell within 17.15 um of one); `make eco-metal`, tried once with a
 spare buffer in series, whose sign-off passed 27 checks, frozen, routing,
