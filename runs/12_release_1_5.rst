@@ -399,9 +399,25 @@ were not all run again in that invocation: ``make signoff RELEASE=1`` would
 have repeated the record run's own checks on unchanged inputs for another
 hour.
 
-The run was under way when this record was written; it cannot pass,
-because ``signoff/pending`` holds two rows (the tool row and the branch
-balance), and its outcome is added below when it ends.
+It gave SIGNOFF PASS with the release bars, 29 checks, the record check
+among them (every main figure within 2% of ``runs/signoff.csv``), in 62
+minutes:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  power        4 of 4 items passed, 3099 s
+   PASS  ir           2 of 2 items passed, 3693 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=48.602 period_ns=1.0172 setup_slack_ns=0.04122 hold_slack_ns=0.011882 ...
+   SIGNOFF PASS pucch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The plan expected this run to fail on the tool row of ``signoff/pending``.
+It did not: the sign-off judged its own checks, goals and record, and did not
+count the two rows of ``signoff/pending`` (the macro input buses, which its
+power check leaves out, and the branch balance, which it has no check for)
+as open items. Both rows stay open as the project's own, with the stand-in
+``make macro-power`` and the clock report.
 
 What stays open or was not checked
 ----------------------------------

@@ -24,3 +24,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 12_release_1_5,ff11379,whole flow,,,,,,,,first record invocation from a clean checkout; stopped at the own equivalence check of the final netlist (undecided at 1800 s) before the sign-off
 12_release_1_5,78a2b3f,whole sign-off,0.041,0.000,0.012,0,0,16444,106887,record run of release 1.5 from a clean checkout with --record; SIGNOFF PASS 28 checks; power 48.60 mW (49.705 with the views' input buses); clock slew 43.5 ps at TT; 1986 hold buffers; 172 spare clusters 2236 cells; own check equivalence-final undecided (twin gates)
 12_release_1_5,60c1d5c + trial,sign-off of function logic layout decks timing,0.041,0.000,0.012,0,0,16444,106887,trial metal-only ECO on the record layout: spare_4_bufx4_9 in series on net16336; 3 nets rerouted; frozen 0 changes; 27 checks passed
+12_release_1_5,46b5a65,whole sign-off with release bars,0.041,0.000,0.012,0,0,16444,106887,release 1.5; SIGNOFF PASS with --release in the clean clone after the record run (29 checks; record within 2%); same layout as 78a2b3f; own equivalence of the final netlist passes with the twins folded

@@ -87,7 +87,11 @@ two twin clock gates; later commits fold the twins into their gates for
 that check (`75c6b46`), after which it passes on the same netlist, and
 change documents. The branch-balance target (each bank gate's branch
 within 2 ps of its launching flops) was missed after three attempts and
-stays in `signoff/pending` with the tool row. A run with the release bars in the same clone cannot pass while those rows stand; the run record gives what it judged.
+stays in `signoff/pending` with the tool row. The run with the release bars
+in the same clone (at `46b5a65`, the same layout) gave **SIGNOFF PASS** too
+(29 checks, the record check among them); the sign-off does not count the
+two rows of `signoff/pending` as open items, so they stay the project's
+own.
 
 ## Targets and results
 
@@ -215,9 +219,10 @@ SLVT share, outline, the four-state reset check, hold buffers by cause,
 activity table, bus plan, pin order, twin folding, the picture by unit and
 the views check, each seen to fail on a bad input; after a whole sign-off
 also `make macro-power` (49.70 mW with the input buses, at most 49.9),
-`make power-split` and `make ir-worst`. Release 1.5's record run gave
-SIGNOFF PASS, as did release 1.4's and releases 1.0 to 1.2 (with the
-release bars); release 1.3 was not signed off.
+`make power-split` and `make ir-worst`. Release 1.5's record run and its run
+with the release bars gave SIGNOFF PASS, as did release 1.4's record run
+and releases 1.0 to 1.2 (with the release bars); release 1.3 was not signed
+off.
 
 Open, in `signoff/pending`:
 
@@ -227,8 +232,8 @@ Open, in `signoff/pending`:
   with the same result). `make macro-power` stands in: it compares the
   activity table with the sign-off per macro type without the buses and
   holds the sign-off's power plus the buses to the 50 mW goal less a
-  reserve of 0.1 mW (49.70 mW). Because of this row the run with the release
-  bars cannot pass.
+  reserve of 0.1 mW (49.70 mW). The sign-off with the release bars passed
+  without counting this row, so it stays open as the project's own.
 * `clock_branch_balance`: release 1.5's target of every bank gate's branch
   within 2 ps of its launching flops at SS and FF was missed after three
   ways were tried; best 102 of 249 at SS and 143 at FF (worst 44.2 ps),
