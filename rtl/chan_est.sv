@@ -11,8 +11,6 @@ module chan_est
   input  logic                       scan_en = 1'b0,
   output logic                       active,
   input  occ_t [QDEPTH-1:0]          occ_table,
-  input  logic [23:0]                phi12,
-  input  logic [47:0]                phi24,
 
   // symbol jobs: LS estimate or DMRS covariance
   input  logic                       job_valid,
@@ -161,8 +159,8 @@ module chan_est
     .size    (job_q.size),
     .group   (job_occ.group),
     .cs      (job_occ.dmrs_cs[4*job_q.dmrs_index +: 4]),
-    .phi12   (phi12),
-    .phi24   (phi24),
+    .phi12   (job_occ.phi[23:0]),
+    .phi24   (job_occ.phi),
     .pop     (ref_pop),
     .r_i     (ref_i),
     .r_q     (ref_q),

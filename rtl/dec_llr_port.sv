@@ -3,7 +3,7 @@ module dec_llr_port (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        east_rst,
-  input  logic        core_rst,
+  input  logic        core_rst_late,
   input  logic        push,
   input  logic [63:0] push_data,
   input  logic        push_last,
@@ -33,7 +33,7 @@ module dec_llr_port (
   logic        head_new;
   logic [65:0] head;
 
-  assign core_push = push && !core_rst && !flushing;
+  assign core_push = push && !core_rst_late && !flushing;
   assign flush_push = flushing && frame_open && fill != 2'd3;
   assign any_push = core_push || flush_push;
   assign word = flush_push ? 64'd0 : push_data;
@@ -47,7 +47,7 @@ module dec_llr_port (
       remaining <= 9'd0;
       flushing <= 1'b0;
     end else begin
-      if (core_rst && frame_open) begin
+      if (core_rst_late && frame_open) begin
         flushing <= 1'b1;
       end
       if (any_push) begin

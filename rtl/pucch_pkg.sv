@@ -76,6 +76,7 @@ package pucch_pkg;
     logic [4:0]  group;
     logic [2:0]  llr_shift;
     logic [15:0] diag_load;
+    logic [47:0] phi;
     logic [11:0] n_llr;
     logic [RING_AW-1:0] base;
   } occ_t;

@@ -76,6 +76,19 @@ module pucch_rx
   // cleared only while both resets are asserted, as at power-on.
   assign east_rst = core_rst & regc_rst;
 
+  // core_rst asserts between clock edges. Logic that keeps its state through
+  // a core reset takes it only from these two flops, so that every one of
+  // its flops sees the reset at the same edge, two cycles after the flops
+  // that the reset clears.
+  logic [1:0] core_rst_stage;
+  logic       core_rst_late;
+
+  always_ff @(posedge clk) begin
+    core_rst_stage <= {core_rst_stage[0], core_rst};
+  end
+
+  assign core_rst_late = core_rst_stage[1];
+
   // unit clocks
   logic est_active;
   logic resid_active;
@@ -121,7 +134,9 @@ module pucch_rx
   clock_gate u_cg_idft    (.clk(clk), .enable(unit_enable[4]), .scan_en(scan_en), .gclk(clk_idft));
   clock_gate u_cg_dft     (.clk(clk), .enable(unit_enable[5]), .scan_en(scan_en), .gclk(clk_dft));
   clock_gate u_cg_demap   (.clk(clk), .enable(unit_enable[6]), .scan_en(scan_en), .gclk(clk_demap));
-  clock_gate u_cg_dec     (.clk(clk), .enable(unit_enable[7] | east_rst), .scan_en(scan_en), .gclk(clk_dec));
+  // The decoder's gate also clocks the east ports, which outlive a core
+  // reset, so its enable takes the reset only through flops.
+  clock_gate u_cg_dec     (.clk(clk), .enable(dec_active | unit_active_last[7] | core_rst_late), .scan_en(scan_en), .gclk(clk_dec));
   clock_gate u_cg_rebuild (.clk(clk), .enable(unit_enable[8]), .scan_en(scan_en), .gclk(clk_rebuild));
 
   // register port and cell configuration
@@ -153,7 +168,7 @@ module pucch_rx
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst_late  (core_rst_late),
     .regc_rst       (regc_rst),
     .scan_en        (scan_en),
     .cfg_group      (cfg_group),
@@ -299,8 +314,6 @@ module pucch_rx
     .scan_en         (scan_en),
     .active          (est_active),
     .occ_table       (occ_table),
-    .phi12           (cfg_phi12),
-    .phi24           (cfg_phi24),
     .job_valid       (est_job_valid),
     .job_ready       (est_job_ready),
     .job             (est_job),
@@ -572,6 +585,7 @@ module pucch_rx
     .rst            (core_rst),
     .scan_en        (scan_en),
     .east_rst       (east_rst),
+    .rst_late       (core_rst_late),
     .active         (dec_active),
     .occ_table      (occ_table),
     .in_valid       (dm_valid),
@@ -650,6 +664,8 @@ module pucch_rx
     .cfg_n_id        (cfg_n_id),
     .cfg_llr_shift   (cfg_llr_shift),
     .cfg_diag_load   (cfg_diag_load),
+    .cfg_phi12       (cfg_phi12),
+    .cfg_phi24       (cfg_phi24),
     .occ_table       (occ_table),
     .ing_valid       (ing_valid),
     .ing_slot        (ing_slot),

@@ -450,8 +450,6 @@ module re_ingest
     end
   end
 
-  // The flop lags the synchronous reset by a cycle, so the port is also
-  // closed directly while rst is high.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
@@ -460,7 +458,7 @@ module re_ingest
     end
   end
 
-  assign re_ready = ready_q & !rst;
+  assign re_ready = ready_q;
 
   // occasion's last RE at the port
   assign last_now = accept & counting & !last_sent & (room_total == RING_AW'(in_flight));

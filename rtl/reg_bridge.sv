@@ -17,7 +17,7 @@ module reg_bridge (
 
   // core side
   input  logic        clk,
-  input  logic        core_rst,
+  input  logic        core_rst_late,
   input  logic        regc_rst,
   input  logic        scan_en = 1'b0,
   output logic [4:0]  cfg_group,
@@ -154,7 +154,7 @@ module reg_bridge (
     end else begin
       case (core_state)
         C_IDLE: begin
-          if (cross_req_sync && !core_rst) begin
+          if (cross_req_sync && !core_rst_late) begin
             core_state <= C_ACCESS;
           end
         end
@@ -180,7 +180,7 @@ module reg_bridge (
 
   clock_gate u_cg_access (
     .clk     (clk),
-    .enable  (regc_rst | (core_state == C_IDLE && cross_req_sync && !core_rst)),
+    .enable  (regc_rst | (core_state == C_IDLE && cross_req_sync && !core_rst_late)),
     .scan_en (scan_en),
     .gclk    (clk_access)
   );

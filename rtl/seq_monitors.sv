@@ -33,13 +33,17 @@ module seq_monitors
   /* verilator lint_on MULTIDRIVEN */
   logic                     clk_occ_value;
 
+  // A result can be first offered in the cycle in which the core reset
+  // asserts, and the UCI port keeps it offered, so its measurement must not
+  // take the reset. It clears itself once armed is cleared.
+  always_ff @(posedge clk) begin
+    occ_valid <= result_offer && armed[result_slot];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       armed <= '0;
-      occ_valid <= 1'b0;
     end else begin
-      occ_valid <= result_offer && armed[result_slot];
-
       for (int s = 0; s < QDEPTH; s++) begin
         if (last_accept && last_accept_slot == QW'(s)) begin
           armed[s] <= 1'b1;
@@ -52,17 +56,13 @@ module seq_monitors
 
   clock_gate u_cg_occ_value (
     .clk     (clk),
-    .enable  (rst | result_offer),
+    .enable  (result_offer),
     .scan_en (scan_en),
     .gclk    (clk_occ_value)
   );
 
   always_ff @(posedge clk_occ_value) begin
-    if (rst) begin
-      occ_value <= '0;
-    end else begin
-      occ_value <= age[result_slot];
-    end
+    occ_value <= age[result_slot];
   end
 
   // Each counter's gate is open while it counts. last_accept comes from the

@@ -20,6 +20,8 @@ module sequencer
   input  logic [9:0]         cfg_n_id,
   input  logic [2:0]         cfg_llr_shift,
   input  logic [15:0]        cfg_diag_load,
+  input  logic [23:0]        cfg_phi12,
+  input  logic [47:0]        cfg_phi24,
   output occ_t [QDEPTH-1:0]  occ_table,
 
   // ingest
@@ -110,10 +112,19 @@ module sequencer
   logic [9:0]    in_n_id;
   logic [2:0]    in_llr_shift;
   logic [15:0]   in_diag_load;
+  logic [47:0]   in_phi;
   logic          accept;
   logic [QW-1:0] alloc_ptr;
 
   assign accept = desc_valid && desc_ready;
+
+  // An occasion keeps the PHI row of its own size, as the register file held
+  // it at acceptance, because a register-port reset clears the registers.
+  desc_t      desc_word;
+  logic [3:0] desc_prb;
+
+  assign desc_word = desc_t'(desc_data);
+  assign desc_prb = desc_word.n_prb;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,6 +150,7 @@ module sequencer
     in_n_id <= cfg_n_id;
     in_llr_shift <= cfg_llr_shift;
     in_diag_load <= cfg_diag_load;
+    in_phi <= (desc_prb == 4'd1) ? {24'd0, cfg_phi12} : cfg_phi24;
   end
 
   logic             chk_malformed;
@@ -200,6 +212,7 @@ module sequencer
     new_occ.group = in_group;
     new_occ.llr_shift = in_llr_shift;
     new_occ.diag_load = in_diag_load;
+    new_occ.phi = in_phi;
   end
 
   // products: 12 N_data and 12 times the cost factor
@@ -491,7 +504,7 @@ module sequencer
     .request_cost   (cost[head_ptr]),
     .force_admit    (ing_done && !head_admitted),
     .head_change    (ing_done || in_valid || ck_valid || pr_valid),
-    .head_ingesting (head_valid && head_admitted),
+    .head_ingesting (head_valid && head_admitted && !table_q[head_ptr].rejected),
     .retire         (result_offer && !table_q[result_slot].rejected),
     .retire_cost    (cost[result_slot]),
     .admit          (admit)
@@ -1012,14 +1025,18 @@ module sequencer
   assign rej_raise = table_q[res_ptr].valid && table_q[res_ptr].rejected && !rej_sent[res_ptr]
                      && !result_done[res_ptr] && !rej_valid;
 
+  // The UCI port keeps an offered word through a core reset, and RESULTS
+  // counts it even when it is first offered as the reset asserts.
+  always_ff @(posedge clk) begin
+    ev_result <= result_offer;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_ptr <= '0;
       rej_valid <= 1'b0;
       rej_slot <= '0;
-      ev_result <= 1'b0;
     end else begin
-      ev_result <= result_offer;
       if (rej_raise) begin
         rej_valid <= 1'b1;
         rej_slot <= res_ptr;

@@ -11,6 +11,7 @@ module uci_decoder
   input  logic              rst,
   input  logic              scan_en = 1'b0,
   input  logic              east_rst,
+  input  logic              rst_late,
   output logic              active,
   input  occ_t [QDEPTH-1:0] occ_table,
 
@@ -451,7 +452,7 @@ module uci_decoder
                      && (head_rm ? decided[head] : header_seen);
   assign order_pop = head_done && !staged;
   assign staged_push = staged && uci_room;
-  assign rej_ready = !rst && uci_room && !staged;
+  assign rej_ready = !rst_late && uci_room && !staged;
   assign reject_push = rej_valid && rej_ready;
   assign uci_push = staged_push || reject_push;
   assign uci_word = staged ? staged_word : reject_word;
@@ -549,7 +550,7 @@ module uci_decoder
     .clk            (clk),
     .scan_en        (scan_en),
     .east_rst       (east_rst),
-    .core_rst       (rst),
+    .core_rst_late  (rst_late),
     .push           (store_push),
     .push_data      (store_push_data),
     .push_last      (store_push_last),
@@ -567,7 +568,7 @@ module uci_decoder
     .clk          (clk),
     .scan_en      (scan_en),
     .east_rst     (east_rst),
-    .core_rst     (rst),
+    .core_rst_late (rst_late),
     .push         (uci_push),
     .push_word    (uci_word),
     .push_slot    (uci_slot),
@@ -579,6 +580,16 @@ module uci_decoder
     .uci_ready    (uci_ready),
     .uci_data     (uci_data)
   );
+
+  // The east ports drop what comes while rst_late is high. That is from
+  // two cycles into a core reset to two cycles after it, when the decoder
+  // has nothing to send.
+  always_ff @(posedge clk) begin
+    if (!east_rst) begin
+      assert (!(rst_late && (store_push || uci_push)))
+        else $error("uci_decoder: word for an east port while rst_late drops it");
+    end
+  end
 
   assign active = in_valid || llr_in_valid || rm_pending || fht_busy || fht_done || dec_valid
                   || order_count != '0 || staged || store_busy || lrd_valid || rej_valid

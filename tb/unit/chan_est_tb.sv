@@ -18,8 +18,6 @@ module chan_est_tb;
 
   // design under test
   occ_t [QDEPTH-1:0]          occ_table;
-  logic [23:0]                phi12;
-  logic [47:0]                phi24;
   logic                       est_active;
   logic                       est_job_valid;
   logic                       est_job_ready;
@@ -74,8 +72,6 @@ module chan_est_tb;
     .rst             (rst),
     .active          (est_active),
     .occ_table       (occ_table),
-    .phi12           (phi12),
-    .phi24           (phi24),
     .job_valid       (est_job_valid),
     .job_ready       (est_job_ready),
     .job             (est_job),
@@ -536,8 +532,7 @@ module chan_est_tb;
     occ_table[occ_slot].hopping = vec[at+3][0];
     occ_table[occ_slot].add_dmrs = vec[at+3][1];
     occ_table[occ_slot].dmrs_cs = vec[at+4][15:0];
-    phi12 = vec[at+5][23:0];
-    phi24 = {vec[at+7][15:0], vec[at+6]};
+    occ_table[occ_slot].phi = (vec[at] == 0) ? {24'd0, vec[at+5][23:0]} : {vec[at+7][15:0], vec[at+6]};
     base = case_base(c);
     for (int n = 0; n < (case_dmrs(c) + case_data(c)) * m_sc; n++) begin
       for (int a = 0; a < ANTENNAS; a++) begin
@@ -672,8 +667,6 @@ module chan_est_tb;
     int p;
     $readmemh("tests/cases/unit/estimator/cases.hex", vec);
     occ_table = '0;
-    phi12 = '0;
-    phi24 = '0;
     est_job_valid = 1'b0;
     est_job = '0;
     est_job_cov = 1'b0;

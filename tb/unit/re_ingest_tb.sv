@@ -334,11 +334,15 @@ module re_ingest_tb;
     end
   end
 
+  // re_ready is a flop, so it falls at the first edge that takes the reset
+  bit rst_before;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     hold_before <= head_hold;
+    rst_before <= rst;
     if (rst) begin
-      if (re_ready) begin
+      if (re_ready && rst_before) begin
         fail("re_ready high in reset");
       end
     end else begin

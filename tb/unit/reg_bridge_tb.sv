@@ -45,6 +45,12 @@ module reg_bridge_tb;
   logic [15:0] mon_occ_value = '0;
 
   reset_sync u_rst_core (.clk(clk), .rst_n(rst_n), .scan_mode(1'b0), .rst(core_rst));
+
+  logic [1:0] core_rst_stage;
+  logic       core_rst_late;
+
+  always @(posedge clk) core_rst_stage <= {core_rst_stage[0], core_rst};
+  assign core_rst_late = core_rst_stage[1];
   reset_sync u_rst_reg (.clk(reg_clk), .rst_n(reg_rst_n), .scan_mode(1'b0), .rst(reg_side_rst));
   reset_sync u_rst_regc (.clk(clk), .rst_n(reg_rst_n), .scan_mode(1'b0), .rst(regc_rst));
 
@@ -58,7 +64,7 @@ module reg_bridge_tb;
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .clk            (clk),
-    .core_rst       (core_rst),
+    .core_rst_late  (core_rst_late),
     .regc_rst       (regc_rst),
     .cfg_group      (cfg_group),
     .cfg_n_id       (cfg_n_id),

@@ -72,7 +72,9 @@ module sequencer_tb;
     .cfg_group     (5'd3),
     .cfg_n_id      (10'd77),
     .cfg_llr_shift (3'd4),
-    .cfg_diag_load (16'd16)
+    .cfg_diag_load (16'd16),
+    .cfg_phi12     (24'd0),
+    .cfg_phi24     (48'd0)
   );
 
   //--------------------------------------------------------------------------

@@ -59,10 +59,15 @@ module uci_decoder_tb;
   logic              uci_ready;
   logic [63:0]       uci_data;
 
+  logic [1:0] rst_stage;
+
+  always @(posedge clk) rst_stage <= {rst_stage[0], rst};
+
   uci_decoder dut (
     .clk            (clk),
     .rst            (rst),
     .east_rst       (east_rst),
+    .rst_late       (rst_stage[1]),
     .active         (active),
     .occ_table      (occ_table),
     .in_valid       (in_valid),
