@@ -147,8 +147,9 @@ bits     field            meaning
 
 A Reed-Muller occasion with a tag error still runs both passes on its
 zero-filled REs, and its result carries status 4 with payload, metric and
-pass-1 payload set to 0. A polar occasion with a tag error still sends its
-LLR frame, with bit 8 of the header set, and its UCI word has status 4.
+pass-1 payload set to 0. A polar occasion with a tag error likewise runs both
+passes on its zero-filled REs and sends their frame, with bit 8 of the header
+set, and its UCI word has status 4.
 
 LLR frames
 ----------
@@ -175,19 +176,23 @@ so one RE takes four cycles. The targets, measured at the ports, are:
 * back-to-back full-size occasions (8 PRBs, 14 symbols) give one result every
   16,128 cycles or less;
 * from the acceptance of an occasion's last RE to the first cycle of its UCI
-  result's ``uci_valid``, at most 20,000 cycles for every occasion, also one
-  queued behind others;
+  result's ``uci_valid``, at most 20,000 cycles for every occasion whose REs
+  all arrived, also one queued behind others;
 * a rebuilt symbol reaches the covariance accumulator within 12 cycles
   (read from the monitor registers).
 
 To hold the second bound, the block holds ``re_ready`` low before the last
 symbol of an occasion until its own worst-case processing time plus the work
 queued ahead of it fits. The upstream buffer absorbs the wait.
+An occasion ended by a tag error is let in at once whatever its cost, and its
+count in the occasion monitors can exceed 20,000 and set bit 31 of
+``MON_OCC_WORST``.
 
 The LLRs of a polar occasion's first pass enter the LLR store only when it
 has room for all E of them, and the passes behind wait meanwhile. A polar decoder that stalls ``llr_ready`` for long therefore
 delays later polar occasions, and the latency bound holds only while
-``llr_ready`` is high for at least one cycle in eight on average.
+``llr_ready`` is high for at least one cycle in eight on average and
+``uci_ready`` takes each UCI word in the cycle it is offered.
 
 Alone in the block, an occasion follows a fixed schedule. Take an idle block
 (every earlier UCI word and LLR word accepted), the descriptor and then the
@@ -221,7 +226,8 @@ An access is a four-phase handshake on ``reg_clk``. The requester sets
 stable until ``reg_ack`` is high. The block raises ``reg_ack`` when the access is
 done, with the read data on ``reg_rdata``. The requester then drops ``reg_req``,
 and the block drops ``reg_ack``. A new request may start once ``reg_ack`` is
-low. An access takes about 8 ``reg_clk`` cycles.
+low. An access takes about 8 ``reg_clk`` cycles. ``reg_clk`` may be stopped
+while no access is in flight, because the register file runs on ``clk``.
 
 ==========  ====================  ======  ======================================================
 address     name                  access  fields
@@ -250,7 +256,9 @@ address     name                  access  fields
 ``STATUS`` reads idle when every accepted descriptor's result has been offered.
 A rejected descriptor at the end of the queue still holds its queue entry until
 an RE with another id arrives, but does not keep ``STATUS`` busy. ``RESULTS``
-counts a UCI word in the cycle it is first offered. Other addresses read 0 and
+counts a UCI word in the cycle it is first offered. The tag-error bit of
+``ERRORS`` is set once the occasion's zero fill has been written, at least one
+cycle per missing RE after the mismatching RE. Other addresses read 0 and
 ignore writes. All reset values not given are 0.
 Unused bits read 0.
 
@@ -264,9 +272,11 @@ processed and must be written only while ``STATUS`` reads idle.
 
 The occasion monitors count from the cycle an occasion's last RE is accepted
 to the first cycle of its UCI word's ``uci_valid``, as the latency target does.
-An occasion that a tag error ended has no last RE, so its count starts when
-the error is found, two to six cycles after the mismatching RE was accepted. A
-rejected descriptor leaves both registers unchanged. ``MON_RETURN`` counts from
+An occasion that a tag error ended has no last RE, so its count starts at the
+earlier of two cycles, the one in which the port takes the RE that completes
+the occasion's count of REs and the one in which the error is found, two to
+six cycles after the mismatching RE was accepted when the ingest has no
+backlog. A rejected descriptor leaves both registers unchanged. ``MON_RETURN`` counts from
 the cycle a rebuilt symbol leaves the reconstruction transform to the cycle the
 last covariance term of its RE is added.
 
@@ -295,6 +305,7 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are synchronized inside, and the block leaves reset
 three ``clk`` (or ``reg_clk``) cycles after the input rises. At power-on both
 must be asserted together for at least four cycles of each clock.
+After power-on a reset alone may be one cycle of its clock long.
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) drops every descriptor
 and every occasion in the block, and holds ``re_ready`` and ``desc_ready`` low.
@@ -310,6 +321,9 @@ A register-port reset alone (``reg_rst_n`` low, ``rst_n`` high) returns the
 register port to idle, with ``reg_ack`` low, and sets every register to its
 reset value. It does not disturb occasions in flight, except that the cell
 registers they copied at acceptance are kept.
+
+A request that stays up through a register-port reset, from a requester that
+the reset does not reach, is served after the reset ends.
 
 While both resets are asserted, every output is reset: ``re_ready``,
 ``desc_ready``, ``reg_ack``, ``llr_valid`` and ``uci_valid`` are 0.

@@ -52,7 +52,7 @@ quadrant  real part    imaginary
 ========  ===========  ===========
 
 So the reference has amplitude 4,096 and 14-bit components. Its phase error
-against the exact sequence stays below 0.004 rad. The generator runs ahead of
+against the exact sequence stays below 0.0055 rad. The generator runs ahead of
 the ring reads by up to two elements (three at two lanes) and a ring read is
 issued only for an element already under way.
 

@@ -200,9 +200,9 @@ REs and at most five are in flight.
 
 ``last_accept`` pulses, once per occasion, in the cycle in which the port
 accepts the RE that is the occasion's N-th when counted with n and the REs in
-flight (n + F + I = N - 1). An occasion cut short by a tag error has no such
-RE, so its ``last_accept`` pulses when the matcher finds the error, a few
-cycles after the RE was taken. A rejected occasion gives no ``last_accept``.
+flight (n + F + I = N - 1). An occasion cut short by a tag error before the
+port accepts that RE has no such RE, so its ``last_accept`` pulses when the
+matcher finds the error. A rejected occasion gives no ``last_accept``.
 
 Events
 ~~~~~~

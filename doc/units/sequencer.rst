@@ -160,6 +160,11 @@ at the later of the previous result and the oldest occasion's last RE, and
 it stands still while the only admitted occasion is still arriving. An
 occasion is admitted at once when nothing is admitted, when it is rejected,
 or when its ingest ends early through a tag error.
+An occasion ended by a tag error counts as arriving until its zero fill is
+written. The previous result is the first offer of the UCI word of the last
+occasion that was not rejected, and a rejected descriptor's result does not
+restart the clock. Remaining stops at 0, where the head is let in whatever
+its cost.
 
 The cost is a conservative time from that start to the result, with
 N_dmrs and N_data symbols, H hops and S = 4 / ``LANES`` cycles per RE:
@@ -175,9 +180,11 @@ figure of 1,152 cycles is the weight unit's present hop time at 96
 subcarriers (about 1,080) with some margin, rather than its budget of 700,
 so that the cost stays an upper bound. A full-size occasion costs 19,712
 cycles without hopping and 20,864 with it. A cost at or above the bound lets
-the occasion in only when nothing is ahead of it, and an occasion alone is
-always admitted. The comparison is pipelined over three cycles and is held
-off for three cycles after each change of the figures.
+the occasion in only when nothing is ahead of it or remaining is 0, which
+happens only while ``llr_ready`` or ``uci_ready`` holds results back beyond
+what the latency bound assumes. An occasion alone is always admitted. The
+comparison is pipelined over three cycles and is held off for three cycles
+after each change of the figures.
 
 For back-to-back full-size occasions the hold releases at the latest with the
 previous occasion's result. The next occasion's pass 1 has then run for a few

@@ -152,8 +152,9 @@ inputs are not taken into a register first, because a sender that learns of
 a transfer only a cycle later must either repeat or drop a word. The LLR
 stage (``dec_llr_port``) tracks frames itself. A header opens a frame and
 gives its length, and the last word closes it. The frame reader keeps at most
-three words in the stage or in flight, and streams one word per cycle while
-the port is ready.
+three words in the stage or in flight, and streams up to one word per cycle
+while the port is ready. It skips a cycle after the header and a cycle for
+each LLR write or reconstruction read that takes the macro of its next word.
 
 The stages run on ``east_rst`` (both resets asserted) and take a core reset
 at a frame boundary:
