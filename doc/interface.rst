@@ -265,10 +265,10 @@ Unused bits read 0.
 ``PHI12`` and ``PHI24`` hold the base sequences of TS 38.211, clause 5.2.2.2,
 for the cell's sequence group: a code c stands for phi(n) = 2c - 3, so codes
 0 to 3 give -3, -1, 1 and 3. The sequences of 48 and 96 subcarriers are
-computed from u. ``CELL`` and ``LLR_CFG`` and ``DIAG_LOAD`` are copied into each
-occasion when its descriptor is accepted, so a write takes effect from the next
-descriptor on. ``PHI12`` and ``PHI24`` are read while DMRS symbols are
-processed and must be written only while ``STATUS`` reads idle.
+computed from u. ``CELL``, ``LLR_CFG``, ``DIAG_LOAD`` and the base sequence of
+the occasion's size (``PHI12`` for 1 PRB, ``PHI24`` for 2 PRBs) are copied into
+each occasion when its descriptor is accepted, so a write takes effect from the
+next descriptor on.
 
 The occasion monitors count from the cycle an occasion's last RE is accepted
 to the first cycle of its UCI word's ``uci_valid``, as the latency target does.
@@ -307,9 +307,12 @@ three ``clk`` (or ``reg_clk``) cycles after the input rises. At power-on both
 must be asserted together for at least four cycles of each clock.
 After power-on a reset alone may be one cycle of its clock long.
 
-A core reset alone (``rst_n`` low, ``reg_rst_n`` high) drops every descriptor
-and every occasion in the block, and holds ``re_ready`` and ``desc_ready`` low.
-The east output stages take it at a frame boundary: an LLR frame that has
+A core reset alone (``rst_n`` low, ``reg_rst_n`` high) takes effect at the first
+rising edge of ``clk`` after ``rst_n`` falls. It drops every descriptor and
+every occasion in the block, a descriptor or RE taken at that edge included,
+and holds ``re_ready`` and ``desc_ready`` low from that edge. Results that the
+decoder hands to the east output stages at that edge still leave the block.
+The east output stages take the reset at a frame boundary: an LLR frame that has
 started is completed with zero LLRs up to its length and ``llr_last``, and a UCI
 word already offered stays offered until it is accepted. Then both ports stay
 idle until new results exist. The register contents are kept, because the
@@ -319,8 +322,9 @@ after the core reset has ended.
 
 A register-port reset alone (``reg_rst_n`` low, ``rst_n`` high) returns the
 register port to idle, with ``reg_ack`` low, and sets every register to its
-reset value. It does not disturb occasions in flight, except that the cell
-registers they copied at acceptance are kept.
+reset value. It does not disturb occasions in flight, which keep the values of
+``CELL``, ``LLR_CFG``, ``DIAG_LOAD`` and ``PHI12`` or ``PHI24`` copied at their
+acceptance.
 
 A request that stays up through a register-port reset, from a requester that
 the reset does not reach, is served after the reset ends.

@@ -511,9 +511,20 @@ synchronizers. ASAP7 has no scan flop with an asynchronous reset, so every
 other flop resets synchronously. The east output stages are cleared only while
 both resets are asserted, so a core reset alone lets them finish a frame.
 
+The synchronizer asserts its output as soon as the pin falls, between clock
+edges, and only flops that the reset clears may take it. Logic that keeps its
+state through a core reset (the east stages, the register bridge's core side
+and the decoder's clock gate, which clocks the east stages) takes
+``core_rst_late`` instead, ``core_rst`` through two plain flops on ``clk``.
+Every flop of that logic then sees the reset at the same edge, two cycles after
+the rest of the core. The decoder is reset by then and pushes nothing into the
+east stages until two cycles after the reset ends, which an assertion in the
+decoder checks.
+
 Each unit that can idle has its own clock gate, an ICG whose test enable is
 ``scan_en``. Its enable is the unit's ``active`` output or the core reset, so
-that the synchronous reset reaches every flop. The ingest, ring, sequencer,
+that the synchronous reset reaches every flop. The decoder's gate takes the
+reset through its ``active`` register and ``core_rst_late``. The ingest, ring, sequencer,
 register file and the east stages run on the free clock.
 
 From release 1.3 two more kinds of gate sit behind these. Every macro clock

@@ -28,7 +28,7 @@ steps per turn and build every phase with integer arithmetic:
 * cyclic shift: c(n) = cs n mod 12, phase round(1024 c / 12), a table of 12
   entries (0, 85, 171, 256, 341, 427, 512, 597, 683, 768, 853, 939),
 * M = 12 and 24: phase 256 c - 384 for the two-bit code c of element n in
-  ``PHI12`` or ``PHI24``, that is phi(n) pi / 4,
+  the occasion's copy of ``PHI12`` or ``PHI24``, that is phi(n) pi / 4,
 * M = 48 and 96: the Zadoff-Chu sequence of TS 38.211, clause 5.2.2.1, with
   N_ZC = 47 or 89, group u from the occasion and v = 0. The root is
   q = floor((2 N_ZC (u + 1) + 31) / 62), from a table of 30 entries per

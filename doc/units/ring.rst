@@ -126,9 +126,8 @@ costs the port one cycle. With the three readers at full rate at one lane and
 sequential addresses, the unit bench measures 1,344 REs in 1,467 cycles,
 about 1.09 cycles per RE.
 
-``re_ready`` is also low while ``rst`` is high (gated directly, since the flop
-follows the reset a cycle late), while no descriptor is at the ingest head,
-during a zero fill and between occasions.
+``re_ready`` is also low from the first edge that takes ``rst``, while no
+descriptor is at the ingest head, during a zero fill and between occasions.
 
 Ingest states
 ~~~~~~~~~~~~~
@@ -233,8 +232,8 @@ Reset
 
 ``rst`` clears the slot count, the request and serializer valids, the input
 register, the skid buffer, the write register and the write pointer. The ring
-contents are kept. ``re_ready`` and ``rd_req_ready`` are low while ``rst`` is
-high, and an RE offered in the first cycle after reset is taken as soon as
+contents are kept. ``re_ready`` is low from the first edge that takes ``rst``
+and ``rd_req_ready`` while ``rst`` is high. An RE offered in the first cycle after reset is taken as soon as
 ``re_ready`` rises, three cycles later with a head waiting.
 
 Unit benches

@@ -20,8 +20,8 @@ Descriptors
 ~~~~~~~~~~~
 
 The descriptor port has an input register, and ``desc_ready`` comes from a
-flop. The input register also takes a copy of ``CELL``, ``LLR_CFG`` and
-``DIAG_LOAD``. The checks run on it, and the table entry is written at the
+flop. The input register also takes a copy of ``CELL``, ``LLR_CFG``,
+``DIAG_LOAD`` and the base sequence of the descriptor's size. The checks run on it, and the table entry is written at the
 next clock edge, so the ingest sees the new occasion one cycle after the
 transfer. E, the LLR words and the admission cost follow in a small pipeline
 two cycles later, so a descriptor can be taken in every cycle. ``desc_ready``
@@ -45,6 +45,7 @@ item              value
 ``n_llr``         E = M N_data, doubled for QPSK
 DMRS positions    the list of TS 38.211, Table 6.4.1.3.3.2-1, by hop
 cost              the admission cost below
+``phi``           ``PHI12`` for 1 PRB or ``PHI24`` for 2 PRBs, as at acceptance
 ``base``          ring address of the first RE, taken at ``ing_start``
 ================  =======================================================
 
@@ -158,8 +159,10 @@ Here remaining is the sum of the costs of every admitted occasion without a
 result, less the cycles that the oldest of them has worked. That clock starts
 at the later of the previous result and the oldest occasion's last RE, and
 it stands still while the only admitted occasion is still arriving. An
-occasion is admitted at once when nothing is admitted, when it is rejected,
-or when its ingest ends early through a tag error.
+occasion is admitted at once when nothing is admitted or when its ingest ends
+early through a tag error. A rejected descriptor passes at once, and it is
+neither counted as admitted nor stops the clock while it waits at the ingest
+head.
 An occasion ended by a tag error counts as arriving until its zero fill is
 written. The previous result is the first offer of the UCI word of the last
 occasion that was not rejected, and a rejected descriptor's result does not
@@ -202,7 +205,9 @@ in a FIFO of 4 ``LANES`` saturating 8-bit ages, matched in order, enough for
 every RE in flight within the bound. A start that finds the FIFO full is
 reported as 65,535 cycles. Each measurement is one ``mon_*_valid`` pulse for
 the register file. ``ev_result`` pulses when a result is first offered, so
-``RESULTS`` counts offered results.
+``RESULTS`` counts offered results. ``ev_result``, ``mon_occ_valid`` and
+``mon_occ_value`` take no core reset, because the UCI port keeps a word that is
+first offered in the reset's first cycle.
 
 ``st_queue`` (``STATUS`` bits 3:1) counts the occasions whose result has not
 been offered yet, and ``st_idle`` is set when that count is zero. A rejected
@@ -225,7 +230,7 @@ step   domain                  action
                                acknowledge low, the access is copied into hold
                                registers and the request level rises
 2      ``clk``                 the synchronized request copies the hold
-                               registers, unless ``core_rst`` is high
+                               registers, unless ``core_rst_late`` is high
 3      ``clk``                 ``reg_file`` performs the access, the read data
                                is registered and the acknowledge level rises
 4      ``reg_clk``             the synchronized acknowledge loads ``reg_rdata``

@@ -157,10 +157,10 @@ while the port is ready. It skips a cycle after the header and a cycle for
 each LLR write or reconstruction read that takes the macro of its next word.
 
 The stages run on ``east_rst`` (both resets asserted) and take a core reset
-at a frame boundary:
+at a frame boundary, as ``rst_late``, two cycles after the rest of the decoder:
 
 =========  ====================================================  ===============
-stage      core reset alone (``rst``)                            ``east_rst``
+stage      core reset alone (``rst_late``)                       ``east_rst``
 =========  ====================================================  ===============
 LLR port   An open frame is completed with zero words up to its  cleared at once
            length, the last with ``llr_last``. Words already in
