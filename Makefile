@@ -62,11 +62,60 @@ check-reset-x-fails:
 	grep -q "reset_x: FAIL" $(SIM_DIR)/reset_x_fault/run.log
 	@echo "four-state check fails on the faulty design as it should"
 
+# Storage that the core reset reaches other than through its reset, from the
+# elaborated RTL. Arrays stay registers, since a memory's write logic hides
+# which write the reset takes. The exemptions give their reasons.
+RESET_DATA_DIR = build/reset_data
+RESET_DATA_CASES = tests/cases/reset_data
+RESET_DATA_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  $(patsubst %,$(PLATFORM_DIR)/lib/NLDM/%.lib,$(MACROS))
+reset_data_design = yosys -q -l $(basename $(3)).log -p "read_liberty -lib $(RESET_DATA_LIBERTY); \
+  read_slang --allow-use-before-declare --no-implicit-memories $(4) --top $(1) $(2); hierarchy -top $(1); proc; \
+  setattr -set register 1 t:\$$*dff* t:\$$*latch* %u %x:+[Q] t:* %d; \
+  opt_expr -keepdc; opt_clean; opt_dff -keepdc; opt_expr -mux_undef; opt_clean; flatten; opt_clean; write_json $(3)"
+RESET_DATA = python3 flow/reset_data.py --net core_rst --tie scan_mode=0 --tie scan_en=0 --clock-gate ICGx1_ASAP7_75t_R
+
+.PHONY: check-reset-data check-reset-data-fails
+
+check-reset-data:
+	mkdir -p $(RESET_DATA_DIR)
+	$(call reset_data_design,$(DESIGN_NAME),$(RTL_FILES),$(RESET_DATA_DIR)/design.json,--ignore-assertions)
+	$(RESET_DATA) --design $(RESET_DATA_DIR)/design.json --top $(DESIGN_NAME) --exempt flow/reset_data.exempt
+
+# The case holds one register of each kind that must pass or fail, and an
+# immediate assertion, so it is read with its assertions. A check that
+# cannot run must fail too.
+reset_data_fails = output=$$($(RESET_DATA) --top reset_case $(1) 2>&1); status=$$?; \
+  echo "$$output" | tail -1; test $$status -eq 1 && echo "$$output" | grep -q "$(2)"
+
+check-reset-data-fails:
+	mkdir -p $(RESET_DATA_DIR)/cases
+	$(call reset_data_design,reset_case,rtl/clock_gate.sv $(RESET_DATA_CASES)/reset_case.sv,$(RESET_DATA_DIR)/cases/design.json,)
+	grep -q '"type": "$$check"' $(RESET_DATA_DIR)/cases/design.json
+	! $(RESET_DATA) --top reset_case --design $(RESET_DATA_DIR)/cases/design.json --exempt $(RESET_DATA_CASES)/exempt.txt \
+	  > $(RESET_DATA_DIR)/cases/case.log
+	sed "0,/ exempt$$/d" $(RESET_DATA_DIR)/cases/case.log > $(RESET_DATA_DIR)/cases/listed.log
+	printf '%s\n' "  bad_bits[0]  (data)" "  bad_enable[7:0]  (enable)" "  bad_frame  (enable)" "  ready  (output port)" \
+	  "  u_cg_bad  (clock gate whose enable is not 1 in reset)" "reset data: 5 elements take core_rst as data" "reset data: FAIL" \
+	  | diff - $(RESET_DATA_DIR)/cases/listed.log
+	grep -q " 2 exempt$$" $(RESET_DATA_DIR)/cases/case.log
+	head -c 3000 $(RESET_DATA_DIR)/cases/design.json > $(RESET_DATA_DIR)/cases/cut.json
+	printf 'exempt_flag\n' > $(RESET_DATA_DIR)/cases/no_reason.txt
+	printf 'gone  A register that the case does not have.\n' > $(RESET_DATA_DIR)/cases/stale.txt
+	$(call reset_data_fails,--design $(RESET_DATA_DIR)/cases/cut.json,cut.json is not understood)
+	$(call reset_data_fails,--design $(RESET_DATA_DIR)/cases/design.json --net no_reset,net no_reset is not in the netlist)
+	$(call reset_data_fails,--design $(RESET_DATA_DIR)/cases/design.json --exempt $(RESET_DATA_DIR)/cases/no_reason.txt,line 1 gives no reason)
+	$(call reset_data_fails,--design $(RESET_DATA_DIR)/cases/design.json --exempt $(RESET_DATA_DIR)/cases/stale.txt,exemption gone is not in the cone)
+	@echo "reset data check fails on the bad cases as it should"
+
 # what CI runs on every landing
 ci: check-cases check-reset-x check-reset-x-fails
 	signoff run signoff/pucch_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place check-floorplan check-floorplan-fails check-spares-fails merge-twins-fails equivalence scan-flush scan-flush-fails
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
+
+# reset data check in CI
+ci: check-reset-data check-reset-data-fails
 
 signoff-early:
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
