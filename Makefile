@@ -109,13 +109,10 @@ check-reset-data-fails:
 	@echo "reset data check fails on the bad cases as it should"
 
 # what CI runs on every landing
-ci: check-cases check-reset-x check-reset-x-fails
+ci: check-cases check-reset-x check-reset-x-fails check-reset-data check-reset-data-fails
 	signoff run signoff/pucch_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place check-floorplan check-floorplan-fails check-spares-fails merge-twins-fails equivalence scan-flush scan-flush-fails
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
-
-# reset data check in CI
-ci: check-reset-data check-reset-data-fails
 
 signoff-early:
 	signoff run signoff/pucch_rx.toml --early $(LAYOUT_DIR)/3_5_detail.def --out build/signoff/early
@@ -135,7 +132,7 @@ SIGNOFF_OUT ?= build/signoff/pucch_rx
 OWN_FAILED = build/own_checks_failed
 signoff:
 	rm -f $(OWN_FAILED)
-	$(MAKE) check-cases lint check-reset-x check-reset-x-fails
+	$(MAKE) check-cases lint check-reset-x check-reset-x-fails check-reset-data check-reset-data-fails
 	$(MAKE) gds routed-picture check-floorplan check-floorplan-fails equivalence scan-flush scan-flush-fails
 	$(MAKE) scan-flush scan-flush-fails SCAN_STAGE=6_2_final SCAN_DIR=build/scan_final
 	$(MAKE) merge-twins-fails

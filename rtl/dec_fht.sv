@@ -259,7 +259,7 @@ module dec_fht (
 
   assign better = top_valid && (!best_valid || top_metric > best_metric
                                 || (top_metric == best_metric && top_value < best_value));
-  assign best_load = better && !(rst || start);
+  assign best_load = better && !start;
 
   clock_gate u_cg_best (
     .clk     (clk),

@@ -177,7 +177,7 @@ module dec_store (
   logic       lrd_pending;
   logic       lrd_bank;
 
-  assign lrd_ready = !rst && !lrd_held;
+  assign lrd_ready = !lrd_held;
   assign lrd_take = lrd_held && !(write_pending && write_address[0] == lrd_address[0]);
 
   always_ff @(posedge clk) begin

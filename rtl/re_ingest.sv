@@ -377,7 +377,7 @@ module re_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      ring_full <= ring_tail == RING_PW'(2048);
+      ring_full <= 1'b0;
     end else if (take | fill) begin
       write_pointer <= pointer_step;
       ring_full <= full_step;

@@ -51,16 +51,14 @@ module re_ring
   // path wins because its reads are locked to the transform pulls.
   always_comb begin
     rd_req_ready = '0;
-    if (!rst) begin
-      if (LANES == 1) begin
-        rd_req_ready[RD_EST] = slot == 2'd0;
-        rd_req_ready[RD_COMB] = slot == 2'd1;
-        rd_req_ready[RD_RESID] = slot == 2'd2;
-      end else begin
-        rd_req_ready[RD_COMB] = !slot[0];
-        rd_req_ready[RD_RESID] = slot[0];
-        rd_req_ready[RD_EST] = slot[0] & !rd_req_valid[RD_RESID];
-      end
+    if (LANES == 1) begin
+      rd_req_ready[RD_EST] = slot == 2'd0;
+      rd_req_ready[RD_COMB] = slot == 2'd1;
+      rd_req_ready[RD_RESID] = slot == 2'd2;
+    end else begin
+      rd_req_ready[RD_COMB] = !slot[0];
+      rd_req_ready[RD_RESID] = slot[0];
+      rd_req_ready[RD_EST] = slot[0] & !rd_req_valid[RD_RESID];
     end
   end
 
