@@ -39,6 +39,7 @@ OP_WATCHDOG = 0x14
 OP_KEEP = 0x15
 OP_SAME = 0x16
 OP_WAIT_VALID = 0x17
+OP_CHECK_SPAN = 0x18
 
 # counters for OP_WAIT_COUNT and the gates
 CNT_DESC_OFFERED = 0
@@ -104,6 +105,13 @@ REFERENCE_LATENCY = {
     (4, 14, False, False, 0): 9294,
     (2, 14, False, False, 0): 5028,
 }
+
+# Admission: the head's last symbol waits until the work ahead plus its own
+# cost fits the occasion latency bound.
+LATENCY_BOUND = 20000
+CYCLES_PER_RE = 4
+HOP_CYCLES = 1152
+DECODE_CYCLES = 2 * 320 + 256
 
 
 class Run:
@@ -305,9 +313,11 @@ class Run:
         self.op(OP_WAIT_COUNT, CNT_UCI_PHASE, ucis)
         self.op(OP_WAIT_COUNT, CNT_LLR_PHASE, llrs)
 
-    def core_reset(self, cycles=20):
-        """Pulses rst_n; later stimulus and outputs form a new phase."""
-        self.op(OP_CORE_RESET, cycles)
+    def core_reset(self, cycles=20, offset_ps=0, on_offer=False, later=0):
+        """Pulses rst_n; later stimulus and outputs form a new phase. rst_n falls
+        offset_ps after a rising edge of clk, with on_offer the edge that
+        starts the first cycle of a new UCI word, or the later-th after it."""
+        self.op(OP_CORE_RESET, cycles, offset_ps, int(on_offer), later)
         self.phase += 1
 
     def end(self):
@@ -344,6 +354,15 @@ def reference_latency(desc):
     if key not in REFERENCE_LATENCY:
         raise ValueError(f"no reference latency for {key}")
     return REFERENCE_LATENCY[key]
+
+
+def admission_cost(desc):
+    """The conservative processing time that admission counts for an occasion."""
+    n_dmrs = len(desc.dmrs)
+    n_data = desc.n_symb - n_dmrs
+    hops = 2 if desc.hopping else 1
+    return (CYCLES_PER_RE * desc.subcarriers * (2 * n_dmrs + 3 * n_data + 3)
+            + (hops + 1) * HOP_CYCLES + DECODE_CYCLES)
 
 
 def _dump(path, digits, values):
@@ -465,6 +484,27 @@ def run_queued():
         desc = run.descriptor(n_prb, 14, hopping=hopping, add_dmrs=add_dmrs, pi2bpsk=pi2bpsk,
                               rm_bits=rm_bits)
         run.occasion(desc, typical_channel(run.rng), desc_gate=gate, exact=exact)
+
+    # A rejected descriptor waits at the ingest head for its REs behind a
+    # full-size occasion that has fully arrived. The full-size occasion's
+    # clock runs on, so the last symbol of the occasion behind the rejected
+    # one is let in when the admission rule allows it, whatever the gap.
+    for gap in (1006, 4006):
+        run.wait_results()
+        run.op(OP_WAIT, 200)
+        gate = (CNT_TOKEN, run.signal())
+        ahead = run.descriptor(8, 14, rm_bits=11)
+        run.occasion(ahead, typical_channel(run.rng), desc_gate=gate)
+        arrived = len(run.res) - 1
+        rejected = run.descriptor(6, 14, rm_bits=5)
+        run.occasion(rejected, send_res=False)
+        for k in range(12):
+            run.send_re(_tag(rejected.occ_id, 0), k, gap=gap if k == 0 else 0)
+        behind = run.descriptor(1, 14, hopping=True, add_dmrs=True,
+                                rm_bits=int(run.rng.integers(3, 12)))
+        run.occasion(behind, typical_channel(run.rng))
+        allowed = admission_cost(ahead) + admission_cost(behind) - LATENCY_BOUND
+        run.op(OP_CHECK_SPAN, arrived, len(run.res) - behind.subcarriers, allowed, allowed + 16)
     figures(run, False)
     run.end()
     return run
@@ -641,6 +681,31 @@ def run_core_reset():
         run.op(OP_WAIT, 40 + offset)
         gate = (CNT_TOKEN, run.signal())
         run.occasion(run.descriptor(1, 4, rm_bits=11), typical_channel(run.rng), desc_gate=gate)
+
+    # rst_n falls inside a cycle while an 8-PRB occasion streams its REs at
+    # one per cycle. re_ready must still change only at edges of clk.
+    for offset in (60, 250, 440):
+        run.wait_results()
+        gate = (CNT_TOKEN, run.signal())
+        run.occasion(run.descriptor(8, 14, rm_bits=int(run.rng.integers(3, 12))),
+                     typical_channel(run.rng), desc_gate=gate, latency=False)
+        run.op(OP_WAIT, 400 + offset)
+        run.core_reset(20, offset_ps=offset)
+
+    # rst_n falls just after the edge that starts the first cycle of a UCI
+    # word, in the first case one cycle later. The word stays offered
+    # through the reset, so RESULTS and MON_OCC_LAST count it. The two
+    # occasions differ in latency, so a stale MON_OCC_LAST shows.
+    run.op(OP_CHECK_RESULTS)
+    for later, n_prb, n_symb in ((1, 2, 6), (0, 1, 4)):
+        run.wait_results()
+        run.op(OP_WAIT, 200)
+        gate = (CNT_TOKEN, run.signal())
+        run.occasion(run.descriptor(n_prb, n_symb, rm_bits=3), typical_channel(run.rng),
+                     desc_gate=gate)
+        run.core_reset(8, offset_ps=60, on_offer=True, later=later)
+        run.op(OP_CHECK_RESULTS)
+        run.op(OP_CHECK_OCC_LAST)
     figures(run, False, compare=False)
     run.end()
     return run
@@ -677,6 +742,30 @@ def run_reg_reset():
     run.op(OP_WAIT, 500)
     run.op(OP_REG_RESET, 5)
     run.read(REG_ID, 0x50430301)
+    run.wait_results()
+    run.op(OP_CHECK_RESULTS)
+
+    # PHI12, PHI24 and CELL are written while idle. The 2 and 1-PRB occasions
+    # take their reference from PHI, and their descriptors are accepted
+    # before a register-port reset that their REs follow. They must still use
+    # the PHI of their acceptance.
+    run.op(OP_WAIT_IDLE)
+    cell = random_cell(run.rng)
+    gate = run.configure(cell)
+    run.occasion(run.descriptor(8, 14, rm_bits=int(run.rng.integers(3, 12))),
+                 typical_channel(run.rng), desc_gate=gate)
+    token = run.tokens + 1
+    for n, (n_prb, n_symb, hopping, add_dmrs, rm_bits) in enumerate(
+            ((2, 8, True, False, 5), (1, 10, False, True, 7))):
+        run.occasion(run.descriptor(n_prb, n_symb, hopping=hopping, add_dmrs=add_dmrs,
+                                    rm_bits=rm_bits),
+                     typical_channel(run.rng), re_gate=(CNT_TOKEN, token) if n == 0 else None)
+    run.op(OP_WAIT_COUNT, CNT_DESC_TAKEN, len(run.descs))
+    run.op(OP_REG_RESET, 4)
+    assert run.signal() == token
+    run.cell = Cell()
+    for address in (REG_PHI12, REG_PHI24_LO, REG_PHI24_HI):
+        run.read(address, 0)
     figures(run, False, compare=False)
     run.op(OP_CHECK_RESULTS)
     run.end()

@@ -44,6 +44,7 @@ module pucch_rx_tb;
   localparam int OP_KEEP = 'h15;
   localparam int OP_SAME = 'h16;
   localparam int OP_WAIT_VALID = 'h17;
+  localparam int OP_CHECK_SPAN = 'h18;
 
   // counters that gates and waits refer to
   localparam int CNT_DESC_OFFERED = 0;
@@ -270,6 +271,7 @@ module pucch_rx_tb;
   bit last_measured = 1'b0;
   longint interval_worst [4];
   longint previous_offer = -1;
+  longint re_take_cycle [MAX_RES];
 
   // output ready patterns
   int ready_mode [2] = '{READY_HIGH, READY_HIGH};
@@ -330,6 +332,9 @@ module pucch_rx_tb;
     end
     for (int i = 0; i < MAX_LLRS; i++) begin
       header_offer[i] = -1;
+    end
+    for (int i = 0; i < MAX_RES; i++) begin
+      re_take_cycle[i] = -1;
     end
   end
 
@@ -484,6 +489,19 @@ module pucch_rx_tb;
     return (u >= uci_total || uci_phase(u) > phase) && (l >= llr_total || llr_phase(l) > phase);
   endfunction
 
+  // The ready flags come from flops, so they change only at rising edges of
+  // clk, also when rst_n falls inside a cycle.
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+
+  always @(re_ready or desc_ready) begin
+    if (started && $realtime != clk_edge_time) begin
+      fail($sformatf("re_ready %b desc_ready %b changed %0d ps after the rising edge of clk",
+                     re_ready, desc_ready, longint'(($realtime - clk_edge_time) * 1000.0)));
+    end
+  end
+
   // core clock domain: drivers, checkers and protocol rules
   always @(posedge clk) begin
     logic [239:0] re_entry;
@@ -521,6 +539,7 @@ module pucch_rx_tb;
     if (re_offered && re_valid && re_ready === 1'b1) begin
       re_entry = re_mem[re_ptr];
       re_taken++;
+      re_take_cycle[re_ptr] = cycle;
       last_progress = cycle;
       if (re_entry[216]) begin
         last_re_cycle[int'(re_entry[159:144])] = cycle;
@@ -831,10 +850,34 @@ module pucch_rx_tb;
     $finish;
   endtask
 
-  // core reset: at release, a word or frame still offered may finish
-  task automatic core_reset(input int edges);
+  // Core reset: at release, a word or frame still offered may finish.
+  // With an offset, rst_n falls that many ps after a rising edge of clk.
+  // With on_offer, that edge is the one that starts the first cycle of a
+  // new UCI word, or the later-th edge after it.
+  task automatic core_reset(input int edges, input int offset_ps = 0, input bit on_offer = 1'b0,
+                            input int later = 0);
+    bit was_offered;
     @(posedge clk);
-    rst_n <= 1'b0;
+    if (offset_ps > 0) #(offset_ps / 1000.0);
+    if (on_offer) begin
+      was_offered = uci_valid === 1'b1;
+      while (was_offered || uci_valid !== 1'b1) begin
+        was_offered = uci_valid === 1'b1;
+        @(posedge clk);
+        if (offset_ps > 0) #(offset_ps / 1000.0);
+      end
+      repeat (later) begin
+        @(posedge clk);
+        if (offset_ps > 0) #(offset_ps / 1000.0);
+      end
+    end
+    if (offset_ps > 0) begin
+      rst_n = 1'b0;
+      $display("BENCH: rst_n falls %0d ps after the edge of cycle %0d, re_valid %b re_ready %b uci_valid %b",
+               offset_ps, cycle, re_valid, re_ready, uci_valid);
+    end else begin
+      rst_n <= 1'b0;
+    end
     llr_cut = 1'b1;
     $display("BENCH: core reset at cycle %0d, %0s", cycle,
              llr_in_frame ? "in mid LLR frame" : "between LLR frames");
@@ -977,7 +1020,7 @@ module pucch_rx_tb;
           token++;
         end
         OP_CORE_RESET: begin
-          core_reset(int'(a));
+          core_reset(int'(a), int'(b), c[0], int'(d));
         end
         OP_REG_RESET: begin
           reg_reset(int'(a));
@@ -1036,6 +1079,20 @@ module pucch_rx_tb;
           if (value !== kept_value) begin
             fail($sformatf("register %h changed from %h to %h, with no event that may change it",
                            a[11:0], kept_value, value));
+          end
+        end
+        OP_CHECK_SPAN: begin
+          while (re_ptr <= int'(b) && !finished) @(posedge clk);
+          if (a >= MAX_RES || b >= MAX_RES || re_take_cycle[a] < 0 || re_take_cycle[b] < 0) begin
+            fail($sformatf("RE %0d or RE %0d never taken", a, b));
+          end else begin
+            value = 32'(re_take_cycle[b] - re_take_cycle[a]);
+            $display("BENCH: REs %0d and %0d taken %0d cycles apart, %0d to %0d allowed", a, b,
+                     value, c, d);
+            if (value < c || value > d) begin
+              fail($sformatf("RE %0d taken %0d cycles after RE %0d, expected %0d to %0d", b, value,
+                             a, c, d));
+            end
           end
         end
         OP_WATCHDOG: begin
