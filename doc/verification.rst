@@ -114,7 +114,11 @@ Verilator.
      - a 4-PRB, 14-symbol occasion, then full ones, then two 1-PRB ones and a full
        one; after 25,000 idle cycles a full one with an 8-PRB, 7-symbol one right
        behind it; every latency checked against 20,000; then six occasions
-       alone in the block, five of them reference occasions
+       alone in the block, five of them reference occasions; then twice a
+       full-size Reed-Muller occasion, a rejected descriptor whose REs start
+       1,006 or 4,006 cycles after its last RE, and a 1-PRB occasion right
+       behind them, whose last symbol must be taken within 16 cycles of what
+       the admission rule allows
      - R10
    * - ``ingest``
      - six occasions of mixed size, mostly polar, REs at full rate while DMRS
@@ -141,12 +145,18 @@ Verilator.
        stay offered; a core reset while pass 1 of a full-size Reed-Muller occasion is
        combined, followed by a weak 1-PRB occasion; a register read and a descriptor in
        the first cycle after each reset, and occasions after each; four more
-       resets, each followed by a 1-PRB occasion one cycle later than the last
+       resets, each followed by a 1-PRB occasion one cycle later than the last;
+       three with ``rst_n`` falling 60, 250 and 440 ps into a cycle while an
+       8-PRB occasion streams its REs; two with ``rst_n`` falling just after
+       the edge that starts a UCI word's first cycle, or one cycle later, after
+       which ``RESULTS`` and ``MON_OCC_LAST`` must count that word
      - R8, R9, S2
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle
        after it, reset values, occasions before and after with different cell
-       registers; at the end, ``scan_mode`` at 1 with ``scan_en`` at 0: the
+       registers; a register-port reset between the acceptance of a 2-PRB and
+       a 1-PRB occasion and their REs, after which both must decode with the
+       PHI written before it; at the end, ``scan_mode`` at 1 with ``scan_en`` at 0: the
        block must answer and take descriptors with both resets high, and each
        reset alone must act from its pin
      - R9
@@ -209,6 +219,9 @@ after a reset into each of the four cycles of the ring's read round. A job
 that started with state left over from the reset would fetch its first RE
 twice in one of them, and the estimate, and with it the result word, would
 change.
+
+In every run the bench fails when ``re_ready`` or ``desc_ready`` changes
+anywhere but at a rising edge of ``clk``, because both come from flops.
 
 The return-latency assertion in the RTL (R3) is active in every run, and the
 four-state check after reset (R6) is the separate bench ``tb/reset_x_tb.sv``.
