@@ -521,6 +521,27 @@ it:
        which drops assertions. Catching it in the sign-off needs the locked
        model to check on a free clock.
 
+The RTL with the timed core reset gives a new draw, run with ``--only
+lock,design,bench,coverage,mutants``. It catches 26 of 30 and 18 of 20 in
+control logic. The five survivors above survive again, and one more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - place
+     - fault
+     - why no run sees it
+   * - ``dec_llr_port.sv``, ``core_push``
+     - the ``!flushing`` term stuck at 1, so a push from the decoder is taken
+       during a zero fill
+     - no stimulus can make the decoder push during a zero fill. The LLR
+       store pushes a header or a frame word only with credit, which needs
+       the port's ``accepting`` (``!flushing``), and a zero fill starts only
+       under ``core_rst_late``, two cycles after the store's read pipeline
+       was cleared by the core reset, so no word is in flight. This is an
+       argument from the RTL, not a proof
+
 Known weaknesses
 ----------------
 
