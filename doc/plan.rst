@@ -647,15 +647,14 @@ measures; its band is unchanged.
   the chain check exempt flops named ``spare_`` because they are not yet
   part of the design, count them apart, and still fail on a design flop left
   off a chain.
-* Count. Release 1.5 has 172 clusters: 110 on the grid and 62 more where
-  1,637 cells were out of the grid's reach, since a grid point's move to its
-  nearest cell leaves gaps; they are spread over the core, 17 of them along
-  the macro row's south edge and its east end. They hold 2,236 cells (1,892
-  gates and flops and 344 tie cells), 2.35% of the 95,091 synthesized cells,
-  in 250.8 um2 (0.43% of the core). The farthest standard cell, ``_123470_`` at x 270.7 um, y
-  89.8 um, lies 17.15 um from the centre of its nearest cluster,
-  ``spare_88``. On the sign-off's workload the spares draw under 1 uW, all
-  leakage (run record of release 1.5).
+* Count. Release 1.6 has 175 clusters: 113 on the grid and 62 more where
+  1,546 cells were out of the grid's reach, since a grid point's move to its
+  nearest cell leaves gaps. They hold 2,275 cells (1,925 gates and flops and
+  350 tie cells), 2.40% of the 94,826 synthesized cells, in 255.2 um2
+  (0.44% of the core). The farthest standard cell, ``_122747_`` at x
+  126.2 um, y 29.8 um, lies 17.16 um from the centre of its nearest cluster,
+  ``spare_44`` (record run of release 1.6). On the sign-off's workload the
+  spares draw under 1 uW, all leakage (run record of release 1.5).
 * ``make check-spares`` holds the final layout to these rules: at least 1%
   of the synthesized cells, the full mix in every cluster, tied inputs and
   open outputs, and every standard cell (taps, fill, spares and macros

@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of ``pucch_rx`` is commit 3188a47, the commit of its record
+run. It has release 1.5's ports, outline, floorplan and flow, and its RTL
+mends five defects of release 1.5 (``runs/13_release_1_6.rst``):
+
+* An occasion copies the base sequence of its size (``PHI12`` for 1 PRB,
+  ``PHI24`` for 2 PRBs) at acceptance, like ``CELL``, so a register-port
+  reset no longer changes the DMRS reference of 1- and 2-PRB occasions in
+  flight.
+* The core reset, which asserts between clock edges, reaches only flops that
+  it clears. The east ports, the register bridge's core side and the
+  decoder's clock gate take it through two flops on ``clk``
+  (``core_rst_late``), so every flop of that logic sees it at the same edge.
+  ``make check-reset-data`` holds the RTL to this.
+* ``re_ready`` comes from its flop alone and falls at the first ``clk`` edge
+  after ``rst_n`` falls, as ``desc_ready`` does. A core reset takes effect at
+  that edge, and a descriptor or RE taken at it is dropped.
+* A UCI word first offered in the reset's first cycle is counted in
+  ``RESULTS`` and measured in ``MON_OCC_LAST``.
+* A rejected descriptor at the ingest head no longer stops the admission
+  clock of the occasion ahead of it.
+
+``make signoff RECORD=1`` in a fresh clone of 3188a47 rebuilt every stage,
+passed every own check (the final netlist's equivalence among them), and
+the whole sign-off gave **SIGNOFF PASS** (28 checks, every goal of the
+release met: power 48.54 mW against 48.8, memories by their views 8.25 mW,
+registers and clock tree 8.57 mW, setup +44.0 ps at SS, hold +12.4 ps at FF
+in both modes). The bench's figures are unchanged (interval 15,974, latency
+18,410, return 11 cycles), as are the reference latencies of the interface
+document.
+
+What changed for integration:
+
+* The core reset's timing at the ports, as above (interface document,
+  Resets), and ``PHI12`` and ``PHI24`` may be written at any time, taking
+  effect from the next descriptor.
+* The clock insertion delays (integration notes): ``clk`` 351, 263 and
+  214 ps at SS, TT and FF (331, 250 and 204 ps), ``reg_clk`` 384, 284 and
+  225 ps (359, 265 and 210 ps). The scan-shift port skew is 28 ps at SS
+  (21 ps).
+* 279 clock gates (no twin gate this time), eight chains of 2,359 or 2,360
+  flops with 259 lockup latches, and 175 spare clusters; test patterns are
+  made from this release's netlist.
+
+Known weaknesses of release 1.6, beside those of earlier releases that
+still hold:
+
+* 2,293 hold buffers (1,986 in release 1.5), under the limit of 2,400. The
+  cause of the rise was not isolated.
+* Bank-gate branches within 2 ps of their launching flops: 102 of 248 at
+  SS and 112 at FF (``signoff/pending``).
+* The sign-off's power leaves out the macros' input buses (tool row in
+  ``signoff/pending``); ``make macro-power`` stands in (49.65 mW).
+* The metal-only ECO stage was tried on release 1.5's layout only.
+
 Release 1.5
 -----------
 

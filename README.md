@@ -10,10 +10,10 @@ block, and polar payloads leave as LLRs for the chip's shared polar decoder.
 
 ![final layout, cells coloured by unit](runs/units.png)
 
-The picture shows the routed layout of release 1.5 with the chip's grid left
+The picture shows the routed layout of release 1.6 with the chip's grid left
 out: the north row of ring, channel-estimate and weight memories, the
 register files and LLR memories in the south-east, the cells coloured by
-unit, the 172 spare-cell clusters as white squares, and the RE read bus
+unit, the 175 spare-cell clusters as white squares, and the RE read bus
 (black) and return bus (magenta) on top (`make unit-picture`; full size in
 `runs/units_large.png`).
 
@@ -93,44 +93,66 @@ in the same clone (at `46b5a65`, the same layout) gave **SIGNOFF PASS** too
 two rows of `signoff/pending` as open items, so they stay the project's
 own.
 
+**Release 1.6 is commit `3188a47`**, release 1.5's outline, floorplan and
+flow with five RTL defects mended (`runs/13_release_1_6.rst`): an occasion
+copies the base sequence of its size at acceptance, so a register-port reset
+no longer changes it in flight; the core reset, which asserts between clock
+edges, reaches only flops that it clears, and logic that outlives it (the
+east ports, the register bridge's core side, the decoder's clock gate)
+takes it through two flops on `clk`; `re_ready` comes from its flop alone; a
+UCI word first offered as the reset asserts is counted in `RESULTS` and
+`MON_OCC_LAST`; and a rejected descriptor at the ingest head no longer stops
+the admission clock. Each mend has a test that fails on release 1.5's RTL:
+four in the bench (`reg_reset`, `core_reset`, `queued`) and
+`make check-reset-data`, a check of the elaborated RTL for storage that
+takes the core reset as data. The PHI copy needs 240 flops, more than spare
+cells can give, so the mends went into a new layout run, not an ECO;
+`make eco-metal`, `make eco-trial` and `signoff/pucch_rx_eco.toml` ran on
+release 1.5's layout (`78a2b3f`) and are part of neither `make signoff` nor
+CI. `make signoff RECORD=1` in a fresh clone of `3188a47` rebuilt every
+stage, passed every own check, and the whole sign-off gave **SIGNOFF PASS**
+(28 checks, every goal of the release met), with the bench's interval,
+latency and return figures and the reference latencies unchanged.
+
 ## Targets and results
 
 Figures come from the build of `make signoff RECORD=1` in a fresh clone
-of commit `78a2b3f` (release 1.5) and its whole sign-off run
-(`runs/12_release_1_5.rst`), unless a row names another source; release
-1.4's figure follows in parentheses where it changed. Release 1.0's to
-1.4's figures are in `runs/07_release.rst` to `runs/11_release_1_4.rst`.
+of commit `3188a47` (release 1.6) and its whole sign-off run
+(`runs/13_release_1_6.rst`), unless a row names another source; release
+1.5's figure follows in parentheses where it changed. Release 1.0's to
+1.5's figures are in `runs/07_release.rst` to `runs/12_release_1_5.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock | 983.04 MHz (1.01725 ns) | met at 1.01725 ns in every mode and corner | sign-off slack check |
-| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.041 / +0.178 / +0.247 ns (+0.033 at SS) | sign-off slack check and goals |
-| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.037 / +0.022 / +0.012 ns (+0.011 at FF) | sign-off slack check and goals |
-| hold slack, `shift`, FF | release goal at least +0.010 ns | +0.012 ns (+0.011) | sign-off slack check and goals |
-| setup slack, `shift`, SS | at least 0 | +3.126 ns (+3.081) | sign-off slack check |
-| power on the sustained workload, TT | release goal at most 50 mW, and from release 1.5 at most 48.8 mW (a reserve for a later change) | 48.60 mW (48.89): 26.0 mW fixed macro power of the locked limits, 22.60 from the views and the activity; 49.70 mW with the macro views' input buses, which the sign-off leaves out, against 49.9 | sign-off power check and goals; `make macro-power`; `signoff/pending` (tool row) |
-| memory power by the views | release goal at most 8.5 mW on the macro figure less its fixed 26.0 mW | 8.27 mW (8.27) | sign-off goals; `make macro-power` |
-| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.42 mW (8.71) | sign-off power check and goals |
-| synthesized cells | release goal at least 4,000 below 108,707 | 95,075 (95,075) | sign-off figures and goals |
-| spare cells | at least 1% of the synthesized cells, every standard cell within 20 um of a cluster | 172 clusters, 2,236 cells (2.35% of 95,091 instances), 250.8 um2; farthest cell 17.15 um from `spare_88` | `make check-spares` |
-| metal-only ECO | trial's sign-off passes frozen, routing, lvs, drc, slack and the function checks | one spare buffer in series, 3 nets rerouted, none without access; 27 checks passed, worst slack unchanged | `make eco-trial`, `signoff/pucch_rx_eco.toml` |
-| hold buffers | release goal at most 2,400 | 1,986 (2,536): memory pins 188, input ports 793, other 775, between the trees in shift 218 (which keep 23.2 ps of hold at least, 70.8 ps at the median) | `make hold-causes` |
-| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,744 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 95,075 synthesized at `LANES` = 1; 106,886 placed with the spares | sign-off size check, `make unit-cells` |
-| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.34% from the synthesized netlist; 57.1% final | sign-off goals and placement checks, floorplan check |
-| static IR drop | at most 3% per rail | 1.35% worst rail (1.36%) | sign-off ir check, `make ir-worst` |
-| SLVT share | at most 25% of cells; release goal at most 5.5% | 2.4% (1.9%) | `make layout-figures` |
+| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.044 / +0.181 / +0.248 ns (+0.041 / +0.178 / +0.247) | sign-off slack check and goals |
+| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.035 / +0.022 / +0.012 ns (+0.037 / +0.022 / +0.012) | sign-off slack check and goals |
+| hold slack, `shift`, FF | release goal at least +0.010 ns | +0.012 ns (+0.012) | sign-off slack check and goals |
+| setup slack, `shift`, SS | at least 0 | +4.553 ns (+3.126) | sign-off slack check |
+| power on the sustained workload, TT | release goal at most 50 mW, and from release 1.5 at most 48.8 mW (a reserve for a later change) | 48.54 mW (48.60): 26.0 mW fixed macro power of the locked limits, 22.54 from the views and the activity; 49.65 mW with the macro views' input buses, which the sign-off leaves out, against 49.9 | sign-off power check and goals; `make macro-power`; `signoff/pending` (tool row) |
+| memory power by the views | release goal at most 8.5 mW on the macro figure less its fixed 26.0 mW | 8.25 mW (8.27) | sign-off goals; `make macro-power` |
+| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.57 mW (8.42) | sign-off power check and goals |
+| synthesized cells | release goal at least 4,000 below 108,707 | 94,810 (95,075) | sign-off figures and goals |
+| spare cells | at least 1% of the synthesized cells, every standard cell within 20 um of a cluster | 175 clusters, 2,275 cells (2.40% of 94,826 instances), 255.2 um2; farthest cell 17.16 um from `spare_44` | `make check-spares` |
+| metal-only ECO | trial's sign-off passes frozen, routing, lvs, drc, slack and the function checks | release 1.5 (`78a2b3f`): one spare buffer in series, 3 nets rerouted, none without access; 27 checks passed, worst slack unchanged; not run on release 1.6's layout | `make eco-trial`, `signoff/pucch_rx_eco.toml` |
+| hold buffers | release goal at most 2,400 | 2,293 (1,986): memory pins 291, input ports 879, other 940, between the trees in shift 165 (which keep 20.0 ps of hold at least, 64.7 ps at the median), reset paths 11, scan stitch 7 | `make hold-causes` |
+| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,401 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 94,810 synthesized at `LANES` = 1; 107,084 placed with the spares | sign-off size check, `make unit-cells` |
+| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.41% from the synthesized netlist; 57.3% final | sign-off goals and placement checks, floorplan check |
+| static IR drop | at most 3% per rail | 1.34% worst rail (1.35%) | sign-off ir check |
+| SLVT share | at most 25% of cells; release goal at most 5.5% | 3.2% (2.4%) | `make layout-figures` |
 | routing layers | signals on M1 to M7 | M2 to M7, M8 and M9 grid only | sign-off routing check |
 | DRC, LVS, routing | no error beyond a stock block's | DRC 0 in the deck's windows; 0 opens, 0 shorts, 0 router violations | sign-off drc, lvs and routing checks |
-| clock tree | slew at most 60 ps, port skew in budget; release goal at TT at most 54 ps | 43.5 ps at TT (59.3), at `u_regs.u_file.results[8]`; `clk` port skew within budget at every corner; shift port skew 21 ps at SS (37) | sign-off clocks check |
-| bank-gate branches | release target: each within 2 ps of its launching flops at SS and FF | missed: 102 of 249 at SS and 143 at FF, mean +1.0 / +0.7 ps, worst 44.2 ps; three ways tried | `make clock-report`; `signoff/pending` |
-| clock gates | every test enable on `scan_en` | 281: 9 unit, 20 memory, 250 bank gates and 2 twins that share a gate's load for slew | specification, clocking |
-| scan | eight chains | 2,329 or 2,330 flops each, 261 lockup latches (258), one at every change of gate branch or tree; spare flops outside the chains; every chain flushed in the placed and the final netlist | `make scan-flush` |
+| clock tree | slew at most 60 ps, port skew in budget; release goal at TT at most 54 ps | 44.0 ps at TT (43.5), at `u_seq.u_comb_former.job[28]`; `clk` port skew within budget at every corner; shift port skew 28 ps at SS (21) | sign-off clocks check |
+| bank-gate branches | release 1.5 target: each within 2 ps of its launching flops at SS and FF | missed: 102 of 248 at SS and 112 at FF, mean +1.4 / +1.1 ps, worst 52.3 ps (102 of 249 and 143, worst 44.2) | `make clock-report`; `signoff/pending` |
+| clock gates | every test enable on `scan_en` | 279: 9 unit, 20 memory and 250 bank gates; the tree stage split no gate for slew (two twins in release 1.5) | specification, clocking |
+| scan | eight chains | 2,359 or 2,360 flops each, 259 lockup latches (261), one at every change of gate branch or tree; spare flops outside the chains; every chain flushed in the placed and the final netlist | `make scan-flush` |
+| reset | the core reset reaches only flops that it clears; logic that outlives it sees it on a timed path | `core_rst_late` through two flops on `clk`; 548 registers and 37 gates in the reset's cone, one exemption (the flop that samples it) | `make check-reset-data` |
 | interval between results, back-to-back full-size occasions | at most 16,128 cycles | 15,974 worst pair (Reed-Muller 15,952, with hopping 14,996, polar 15,436) | bench `test=workload` |
 | last RE to result, every occasion | at most 20,000 cycles | 18,410 in `test=workload`, 18,413 worst in any run | bench, checked on every occasion |
 | rebuilt symbol to covariance accumulator | at most 12 cycles | 11 | `MON_RETURN`, RTL assertion |
-| line and branch coverage | at least 90% | 98.65% and 96.46% | sign-off coverage check |
-| mutants caught, all / control | at least 85% / 70% | 27 of 30 / 18 of 20 | sign-off mutation check |
-| timing views against flat timing | within a few ps | SS setup within 1.9 ps, FF hold within 0.2 ps of the flat timing in every port group | `make check-views` |
+| line and branch coverage | at least 90% | 98.65% and 96.51% (98.65 and 96.46) | sign-off coverage check |
+| mutants caught, all / control | at least 85% / 70% | 26 of 30 / 18 of 20 (27 of 30 / 18 of 20, another draw) | sign-off mutation check |
+| timing views against flat timing | within a few ps | SS setup within 1.0 ps, FF hold within 0.6 ps of the flat timing in every port group | `make check-views` |
 
 ## Layout of the repository
 
@@ -154,7 +176,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It regenerates the test cases and checks that they equal the committed ones,
-runs the four-state reset check and shows it failing on a faulty copy, runs
+runs the four-state reset check and the check that the core reset reaches
+only flops that it clears, and shows each failing on bad inputs, runs
 the installed `signoff` command on the lock, the design description, every
 bench run, coverage and mutants, synthesizes and places the design, checks the
 placed floorplan against the plan, proves the placed netlist equal to the RTL,
@@ -163,7 +186,7 @@ flushes every scan chain, and runs the early sign-off on the placed DEF.
     make signoff RECORD=1
 
 rebuilds every stage from the committed files to the GDS, runs the own
-checks (cases, lint, four-state reset check, floorplan, equivalence of the
+checks (cases, lint, four-state reset check, reset-as-data check, floorplan, equivalence of the
 placed and the final netlist, scan flush of the placed and the final
 netlist, bump feed points, cell and Vt figures, clock report, hold buffers
 by cause, hand-off views, bus plan, pin order, picture by unit, views
@@ -174,9 +197,9 @@ nothing may be open (the sign-off command takes the two switches only in
 separate runs). An own check that fails does not stop the sign-off run, but
 `make` fails at the end. A stage is redone when
 the content of its inputs changes. The build with the own checks and the
-sign-off run took about 170 minutes on 15 cores in release 1.5's record run
-(30 of them the undecided equivalence check, 62 the sign-off); layout runs are pinned
-at four threads, at which they repeat exactly.
+sign-off run took about 55 minutes on 15 cores in release 1.6's record run
+(30 of them the sign-off); layout runs are pinned at four threads, at which
+they repeat exactly.
 
 Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
 `make synth`, `make place`, `make gds`, `make picture`, `make routed-picture`,
@@ -184,8 +207,9 @@ Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
 `make layout-figures`, `make clock-report`, `make unit-cells`,
 `make unit-picture`, `make bus-plan`, `make pin-order`, `make check-views`,
 `make hold-causes`, `make equivalence-final`, `make activity`,
-`make check-spares`, `make eco-metal ECO_CHANGE=file` (the metal-only
-ECO stage), `make eco-trial`, `make eco-scan-flush`,
+`make check-spares`, `make check-reset-data`, `make eco-metal
+ECO_CHANGE=file` (the metal-only ECO stage), `make eco-trial` and
+`make eco-scan-flush` (run at `78a2b3f` on release 1.5's layout),
 `make handoff` (the hand-off views, see the integration notes), and after
 a whole sign-off `make macro-power`, `make power-split` and `make ir-worst`.
 
@@ -199,61 +223,68 @@ with numpy for the case generator, and the ASAP7 platform of OpenROAD-flow-scrip
 
 ## Closed and open
 
-Figures here are from the record run of release 1.5 (commit `78a2b3f`).
+Figures here are from the record run of release 1.6 (commit `3188a47`).
 
-Closed: the specification (with its section on spare cells), interface,
-integration notes (with the spare clusters and the ECO stage) and design
-review (rows J1 to J5 of release 1.5 with what covers them); the bit-exact
-model; release 1.4's RTL, function and cycle behaviour unchanged, all twelve
-bench runs passing with the same figures; coverage; the mutation check (27
-of 30 and 18 of 20); the outline (52.34% at the floorplan); synthesis,
-scan, clock trees, routing, fill and GDS at 983.04 MHz; the spare cells
-(172 clusters, 2.35%, every cell within 17.15 um); the metal-only ECO stage
-and its trial, signed off on frozen, logic, layout, decks, timing and the
-function checks; clock slew 43.5 ps at TT; 1,986 hold buffers; every goal of the release
-(power 48.60 mW against 48.8, memories by their views 8.27 mW,
-registers and clock tree 8.42 mW, 95,075 synthesized cells, hold +11.9 ps
-at FF in both modes, setup +41.2 ps at SS); and the own checks: floorplan, equivalence of the placed netlist, scan
-flush of the placed and the final netlist, spare cells, bump feed points,
-SLVT share, outline, the four-state reset check, hold buffers by cause,
-activity table, bus plan, pin order, twin folding, the picture by unit and
-the views check, each seen to fail on a bad input; after a whole sign-off
-also `make macro-power` (49.70 mW with the input buses, at most 49.9),
-`make power-split` and `make ir-worst`. Release 1.5's record run and its run
-with the release bars gave SIGNOFF PASS, as did release 1.4's record run
-and releases 1.0 to 1.2 (with the release bars); release 1.3 was not signed
-off.
+Closed: the specification, interface, integration notes and design review;
+the bit-exact model; release 1.6's RTL with the five mends of release 1.5's
+defects, each with a test that fails on release 1.5's RTL; all twelve bench
+runs passing with the same interval, latency and return figures; coverage;
+the mutation check (26 of 30 and 18 of 20); the outline (52.41% at the
+floorplan); synthesis, scan, clock trees, routing, fill and GDS at
+983.04 MHz; the spare cells (175 clusters, 2.40%, every cell within
+17.16 um); clock slew 44.0 ps at TT; 2,293 hold buffers under the 2,400
+limit; every goal of the release (power 48.54 mW against 48.8, memories by
+their views 8.25 mW, registers and clock tree 8.57 mW, 94,810 synthesized
+cells, hold +12.4 ps at FF in both modes, setup +44.0 ps at SS); and the own
+checks: floorplan, equivalence of the placed and of the final netlist, scan
+flush of the placed and the final netlist, the reset-as-data check, spare
+cells, bump feed points, SLVT share, outline, the four-state reset check,
+hold buffers by cause, activity table, bus plan, pin order, twin folding, the
+picture by unit and the views check, each seen to fail on a bad input; after
+a whole sign-off also `make macro-power` (49.65 mW with the input buses, at
+most 49.9). Release 1.6's record run gave SIGNOFF PASS, as did release 1.5's
+record run and its run with the release bars, release 1.4's record run and
+releases 1.0 to 1.2 (with the release bars); release 1.3 was not signed off.
+
+The metal-only ECO stage (`make eco-metal`, `make eco-trial`,
+`make eco-scan-flush`, `signoff/pucch_rx_eco.toml`) was tried on release
+1.5's layout at `78a2b3f` and is outside `make signoff` and CI; it was not
+run on release 1.6's layout.
 
 Open, in `signoff/pending`:
 
 * `power_macro_input_buses` (tool): the sign-off's power check charges no
   internal power on the macros' input buses, which the views define
-  (1.103 mW on the workload of release 1.5; tried again in this release,
-  with the same result). `make macro-power` stands in: it compares the
-  activity table with the sign-off per macro type without the buses and
-  holds the sign-off's power plus the buses to the 50 mW goal less a
-  reserve of 0.1 mW (49.70 mW). The sign-off with the release bars passed
-  without counting this row, so it stays open as the project's own.
+  (1.103 mW on the workload; tried again in release 1.6, with the same
+  result). `make macro-power` stands in: it compares the activity table
+  with the sign-off per macro type without the buses and holds the
+  sign-off's power plus the buses to the 50 mW goal less a reserve of
+  0.1 mW (49.65 mW).
 * `clock_branch_balance`: release 1.5's target of every bank gate's branch
-  within 2 ps of its launching flops at SS and FF was missed after three
-  ways were tried; best 102 of 249 at SS and 143 at FF (worst 44.2 ps),
-  with setup and hold goals met.
+  within 2 ps of its launching flops at SS and FF, missed after three ways
+  were tried; in release 1.6, 102 of 248 at SS and 112 at FF (worst
+  52.3 ps), with setup and hold goals met.
 
 Weaknesses that stay listed:
 
-* The final netlist's own equivalence check was undecided in the record run
-  (the checker found no relation for the registers behind the two twin
-  clock gates within 1,800 s); with the twins folded into their gates
-  (`tools/merge_twins.py`, after the record run) the same netlist proves
-  equal. The sign-off's own equiv check proved the record run's netlist.
-* The 218 hold buffers between the two trees keep 70.8 ps of hold at the
-  median at sign-off, so most of them pad paths that needed none: 64 come
-  from the tree stage's repair and 154 from the global-route repair, which
-  works to the global routes' estimate.
-* Five mutants survive; the verification document gives each reason. The
-  radix-3 write-tap mutant is caught by the register-file wrapper's
-  assertion in simulation, but not in the sign-off's mutants, which are
-  built without assertions.
+* The hold buffers rose from 1,986 to 2,293 on the new layout (memory pins
+  +103, input ports +86, other +165, between the trees -53), and the `clk`
+  tree arrives about 20 ps later at SS (351 against 331 ps). The same flow
+  ran on a netlist with 240 more flops and a new placement; the cause of
+  either change was not isolated.
+* The 165 hold buffers between the two trees keep 64.7 ps of hold at the
+  median at sign-off, so most of them pad paths that needed none.
+* Six mutants survive; the verification document gives each reason. The
+  one new survivor (the LLR port's `!flushing` term) cannot be reached by
+  any stimulus by an argument from the RTL, not a proof. The radix-3
+  write-tap mutant is caught by the register-file wrapper's assertion in
+  simulation, but not in the sign-off's mutants, which are built without
+  assertions.
+* The reset-as-data check works on the elaborated RTL with three-valued
+  constants, so it can list a false alarm where logic reconverges, and it
+  does not see registers that elaboration removes; the east ports' claim
+  that nothing is pushed while `rst_late` drops it rests on an RTL
+  assertion in the bench runs.
 * No bench run accesses a gated memory in the first cycle after a reset
   (design review G2).
 * DRC is judged by the kit's deck on the windows that the sign-off draws,
