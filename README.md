@@ -217,7 +217,8 @@ The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. It also needs the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, Verilator, OpenROAD for
 pictures and the flat timing of the views check, OpenSTA to time through the
-timing models, KLayout for the GDS merge and the picture by unit, Python 3
+timing models, Yosys with its built-in SystemVerilog reader for the
+reset-as-data check, KLayout for the GDS merge and the picture by unit, Python 3
 with numpy for the case generator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 (`/opt/orfs/flow` when unset).
 
