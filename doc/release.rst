@@ -32,7 +32,11 @@ release met: power 48.54 mW against 48.8, memories by their views 8.25 mW,
 registers and clock tree 8.57 mW, setup +44.0 ps at SS, hold +12.4 ps at FF
 in both modes). The bench's figures are unchanged (interval 15,974, latency
 18,410, return 11 cycles), as are the reference latencies of the interface
-document.
+document. The run with the release bars in the same clone, at 95d99f2 (the
+same layout, with ``runs/signoff.csv`` from the record run), gave **SIGNOFF
+PASS** too (29 checks, the record check among them). As in release 1.5, the
+sign-off does not count the two rows of ``signoff/pending`` as open items;
+both stay open as the project's own.
 
 What changed for integration:
 

@@ -220,6 +220,19 @@ The goals, from the report:
    goals bench_return_latency_cycles 11 (at most 12)
    clocks slew/func/TT 44.031 ps (at most 60), u_seq.u_comb_former.job[28]$_DFF_P_/CLK; 0 of 19145 pins over
 
+The run with the release bars, ``signoff run signoff/pucch_rx.toml
+--release``, in the same clone after pulling 95d99f2 (which commits this
+run's ``runs/signoff.csv``; the layout is unchanged), took 33 minutes:
+
+.. code-block:: text
+
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pucch_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+As in release 1.5, the sign-off did not count the two rows of
+``signoff/pending`` as open items, so both stay open as the project's own.
+
 ``make macro-power`` on it (the input-bus row of ``signoff/pending`` tried
 again, with the same result):
 

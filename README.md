@@ -112,7 +112,9 @@ release 1.5's layout (`78a2b3f`) and are part of neither `make signoff` nor
 CI. `make signoff RECORD=1` in a fresh clone of `3188a47` rebuilt every
 stage, passed every own check, and the whole sign-off gave **SIGNOFF PASS**
 (28 checks, every goal of the release met), with the bench's interval,
-latency and return figures and the reference latencies unchanged.
+latency and return figures and the reference latencies unchanged. The run
+with the release bars in the same clone (at `95d99f2`, the same layout) gave
+**SIGNOFF PASS** too (29 checks, the record check among them).
 
 ## Targets and results
 
@@ -243,7 +245,8 @@ cells, bump feed points, SLVT share, outline, the four-state reset check,
 hold buffers by cause, activity table, bus plan, pin order, twin folding, the
 picture by unit and the views check, each seen to fail on a bad input; after
 a whole sign-off also `make macro-power` (49.65 mW with the input buses, at
-most 49.9). Release 1.6's record run gave SIGNOFF PASS, as did release 1.5's
+most 49.9). Release 1.6's record run and its run with the release bars gave
+SIGNOFF PASS, as did release 1.5's
 record run and its run with the release bars, release 1.4's record run and
 releases 1.0 to 1.2 (with the release bars); release 1.3 was not signed off.
 
