@@ -60,7 +60,8 @@ still hold:
   SS and 112 at FF (``signoff/pending``).
 * The sign-off's power leaves out the macros' input buses (tool row in
   ``signoff/pending``); ``make macro-power`` stands in (49.65 mW).
-* The metal-only ECO stage was tried on release 1.5's layout only.
+* The trial ECO ran again on this layout (at 3a4dee7): one spare buffer
+  in series, and its sign-off passed 27 checks, frozen with 0 changes.
 
 Release 1.5
 -----------

@@ -145,8 +145,9 @@ table entries, against 172 spare flops whose clock pins are tied, and the
 timed reset needs two more flops on the free clock. A metal-only change
 cannot carry that, so the mends went into a new layout run from synthesis,
 with release 1.5's flow unchanged. ``make eco-metal``, ``make eco-trial`` and
-``signoff/pucch_rx_eco.toml`` stay in the tree as they ran on release 1.5's
-layout (78a2b3f); neither is part of ``make signoff`` or CI.
+``signoff/pucch_rx_eco.toml`` stay in the tree, outside ``make signoff`` and
+CI. They ran on release 1.5's layout at 78a2b3f and again on release 1.6's
+at 3a4dee7 (below).
 
 Runs
 ----
@@ -263,6 +264,46 @@ again, with the same result):
 routed layout by unit with the spare clusters as white squares
 (``make unit-picture``).
 
+Trial ECO on this layout
+------------------------
+
+``make eco-trial ECO_SPEF_DIR=build/signoff/probe/parasitics`` at 3a4dee7,
+in the working tree whose layout equals the record run's, took 66 s at four
+threads. From ``build/eco/eco.rpt``:
+
+.. code-block:: text
+
+   trial: net _046917_ (_128565_/Y to rebuffer4674/A), 53739 nets with a spare in reach
+   trial: spare spare_45_bufx4_9, 0.1 um from the sink
+   trial: slack through the net before, setup 354.4 ps, hold 80.4 ps
+   cells added 0
+   spare cells put to use 1
+   nets rerouted 3 (worst setup and hold through each after, ps)
+   nets without access point (DRT-1231) 0
+   worst slack (ps)        start, SPEF      start      after     change
+   setup func SS                  43.0       33.8       33.8       +0.0
+   hold func FF                   12.4       12.6       12.6       +0.0
+
+``signoff run signoff/pucch_rx_eco.toml -D start=build/layout -D
+layout=build/eco --only function,logic,layout,decks,timing`` passed every
+check it ran (35 minutes), with ``frozen`` reporting 0 changes in
+``base_layers``, ``placement``, ``pins`` and ``outline`` and ``routing`` 0
+opens and 0 shorts in 114,570 signal nets:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 554 s
+   PASS  slack        45 of 45 items passed, 894 s
+   PASS  equiv        6 of 6 items passed, 1398 s
+   PASS  gatesim      24 of 24 items passed, 1486 s
+   PASS  routing      5 of 5 items passed, 2009 s
+   figures: ... power_mw=48.544 ... setup_slack_ns=0.044024 hold_slack_ns=0.01238 ...
+   SIGNOFF PARTIAL pucch_rx_eco (not signed off): 27 passed; not applicable: antenna;
+     not run: lock, rebuilt, levels, goals, faults, record
+
+``make eco-scan-flush`` flushed every chain of the ECO's netlist. The trial
+is not the release: its database stays in the build folder.
+
 Before and after
 ----------------
 
@@ -301,7 +342,6 @@ What failed or was not checked
   and the limit of 2,400 holds.
 * The branch balance of release 1.5 stays missed (``signoff/pending``),
   worse at FF than in release 1.5 (112 against 143 of the branches).
-* The trial ECO was not run again on this layout.
 * The new mutant survivor is argued from the RTL, not proved.
 * ``make check-reset-data`` reads the elaborated RTL, not the netlist; the
   sign-off's equiv check and the own equivalence checks tie the netlists to

@@ -106,10 +106,11 @@ the admission clock. Each mend has a test that fails on release 1.5's RTL:
 four in the bench (`reg_reset`, `core_reset`, `queued`) and
 `make check-reset-data`, a check of the elaborated RTL for storage that
 takes the core reset as data. The PHI copy needs 240 flops, more than spare
-cells can give, so the mends went into a new layout run, not an ECO;
+cells can give, so the mends went into a new layout run, not an ECO.
 `make eco-metal`, `make eco-trial` and `signoff/pucch_rx_eco.toml` ran on
-release 1.5's layout (`78a2b3f`) and are part of neither `make signoff` nor
-CI. `make signoff RECORD=1` in a fresh clone of `3188a47` rebuilt every
+release 1.5's layout (`78a2b3f`) and again at `3a4dee7` on release 1.6's,
+where the trial's sign-off passed 27 checks; they are part of neither
+`make signoff` nor CI. `make signoff RECORD=1` in a fresh clone of `3188a47` rebuilt every
 stage, passed every own check, and the whole sign-off gave **SIGNOFF PASS**
 (28 checks, every goal of the release met), with the bench's interval,
 latency and return figures and the reference latencies unchanged. The run
@@ -136,7 +137,7 @@ of commit `3188a47` (release 1.6) and its whole sign-off run
 | registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.57 mW (8.42) | sign-off power check and goals |
 | synthesized cells | release goal at least 4,000 below 108,707 | 94,810 (95,075) | sign-off figures and goals |
 | spare cells | at least 1% of the synthesized cells, every standard cell within 20 um of a cluster | 175 clusters, 2,275 cells (2.40% of 94,826 instances), 255.2 um2; farthest cell 17.16 um from `spare_44` | `make check-spares` |
-| metal-only ECO | trial's sign-off passes frozen, routing, lvs, drc, slack and the function checks | release 1.5 (`78a2b3f`): one spare buffer in series, 3 nets rerouted, none without access; 27 checks passed, worst slack unchanged; not run on release 1.6's layout | `make eco-trial`, `signoff/pucch_rx_eco.toml` |
+| metal-only ECO | trial's sign-off passes frozen, routing, lvs, drc, slack and the function checks | on release 1.6's layout (at `3a4dee7`): `spare_45_bufx4_9` in series, 3 nets rerouted, none without access; 27 checks passed, frozen with 0 changes, worst slack unchanged (the same on release 1.5's layout at `78a2b3f`) | `make eco-trial`, `signoff/pucch_rx_eco.toml` |
 | hold buffers | release goal at most 2,400 | 2,293 (1,986): memory pins 291, input ports 879, other 940, between the trees in shift 165 (which keep 20.0 ps of hold at least, 64.7 ps at the median), reset paths 11, scan stitch 7 | `make hold-causes` |
 | cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,401 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 94,810 synthesized at `LANES` = 1; 107,084 placed with the spares | sign-off size check, `make unit-cells` |
 | outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.41% from the synthesized netlist; 57.3% final | sign-off goals and placement checks, floorplan check |
@@ -251,9 +252,10 @@ record run and its run with the release bars, release 1.4's record run and
 releases 1.0 to 1.2 (with the release bars); release 1.3 was not signed off.
 
 The metal-only ECO stage (`make eco-metal`, `make eco-trial`,
-`make eco-scan-flush`, `signoff/pucch_rx_eco.toml`) was tried on release
-1.5's layout at `78a2b3f` and is outside `make signoff` and CI; it was not
-run on release 1.6's layout.
+`make eco-scan-flush`, `signoff/pucch_rx_eco.toml`) is outside `make
+signoff` and CI. It was tried on release 1.5's layout at `78a2b3f` and on
+release 1.6's at `3a4dee7`, where the trial's sign-off passed 27 checks and
+every chain of the ECO's netlist flushed.
 
 Open, in `signoff/pending`:
 
