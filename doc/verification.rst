@@ -617,6 +617,30 @@ scan-flush-fails`` cuts chain 3 halfway in one copy of the netlist and adds an
 inverter there in another, and requires the flush to fail on both and the
 chain check to reject the cut.
 
+Reset taken as data
+-------------------
+
+The core reset asserts between clock edges, so only flops that it clears may
+take it, and logic that outlives it must take ``core_rst_late``. A
+simulation of the RTL cannot show a spread of the reset's arrival, so ``make
+check-reset-data`` checks the structure instead. Yosys elaborates the RTL
+with the scan ports at 0, and ``flow/reset_data.py`` follows the forward cone
+of ``core_rst`` bit by bit. Every register that the cone reaches must be
+reached only through its own reset, or have a constant next state while the
+reset is 1 (three-valued), and every clock gate in it must be forced open by
+the reset. Anything else in the cone (a register, a gate, a macro input or
+an output port) is listed and fails the check, except the names in
+``flow/reset_data.exempt``, which holds only ``core_rst_stage[0]``. An
+exemption that matches nothing, a missing net, an empty cone or a netlist
+that cannot be read fails too. ``make check-reset-data-fails`` runs it on
+``tests/cases/reset_data/reset_case.sv``, whose five faulty elements must be
+listed exactly and whose good ones must pass, and on four inputs it cannot
+read.
+
+The east ports take the reset two cycles after the decoder. An assertion in
+``uci_decoder`` fails any push into them while ``rst_late`` drops it, in
+every bench run.
+
 Regenerating the cases
 ----------------------
 
