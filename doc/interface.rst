@@ -316,9 +316,10 @@ The east output stages take the reset at a frame boundary: an LLR frame that has
 started is completed with zero LLRs up to its length and ``llr_last``, and a UCI
 word already offered stays offered until it is accepted. Then both ports stay
 idle until new results exist. The register contents are kept, because the
-register file is reset by ``reg_rst_n``. A register access whose acknowledge has
-started completes with the data it read. A new access is acknowledged only
-after the core reset has ended.
+register file is reset by ``reg_rst_n``. A register access completes with the
+data it read if its request has reached the core side by the second ``clk``
+edge of the reset, and a later one is acknowledged only after the core reset
+has ended.
 
 A register-port reset alone (``reg_rst_n`` low, ``rst_n`` high) returns the
 register port to idle, with ``reg_ack`` low, and sets every register to its

@@ -248,7 +248,8 @@ core domain as ``u_file`` and implements the map of the interface document.
 
 The core side and ``reg_file`` are reset by ``regc_rst``, the register-port
 reset synchronized into ``clk``. A core reset therefore does not cut an access
-whose acknowledge has started, and it only delays step 2 of a new one. A
+that has passed step 2, and it delays step 2 only while ``core_rst_late`` is
+high, from the reset's third ``clk`` edge. A
 register-port reset alone clears the port side at once. The core side then
 sees the request level fall and drops its acknowledge, and the port side
 starts no new access until that acknowledge is low.
