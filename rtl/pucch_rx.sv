@@ -134,9 +134,10 @@ module pucch_rx
   clock_gate u_cg_idft    (.clk(clk), .enable(unit_enable[4]), .scan_en(scan_en), .gclk(clk_idft));
   clock_gate u_cg_dft     (.clk(clk), .enable(unit_enable[5]), .scan_en(scan_en), .gclk(clk_dft));
   clock_gate u_cg_demap   (.clk(clk), .enable(unit_enable[6]), .scan_en(scan_en), .gclk(clk_demap));
-  // The decoder's gate also clocks the east ports, which outlive a core
-  // reset, so its enable takes the reset only through flops.
-  clock_gate u_cg_dec     (.clk(clk), .enable(dec_active | unit_active_last[7] | core_rst_late), .scan_en(scan_en), .gclk(clk_dec));
+  // The decoder's gate also clocks the east ports, which take the reset two
+  // edges later as core_rst_late, so it is open for both: a reset straight
+  // from the pin may be high at a single edge.
+  clock_gate u_cg_dec     (.clk(clk), .enable(dec_active | unit_active_last[7] | core_rst | core_rst_late), .scan_en(scan_en), .gclk(clk_dec));
   clock_gate u_cg_rebuild (.clk(clk), .enable(unit_enable[8]), .scan_en(scan_en), .gclk(clk_rebuild));
 
   // register port and cell configuration
@@ -656,6 +657,7 @@ module pucch_rx
   sequencer u_seq (
     .clk             (clk),
     .rst             (core_rst),
+    .rst_stage       (core_rst_stage),
     .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),

@@ -4,6 +4,8 @@ module seq_monitors
 (
   input  logic          clk,
   input  logic          rst,
+  // the UCI stage's reset, two edges after rst
+  input  logic          rst_late,
   input  logic          scan_en,
 
   // occasion: last RE accepted to first offer of its result
@@ -33,15 +35,15 @@ module seq_monitors
   /* verilator lint_on MULTIDRIVEN */
   logic                     clk_occ_value;
 
-  // A result can be first offered in the cycle in which the core reset
-  // asserts, and the UCI port keeps it offered, so its measurement must not
-  // take the reset. It clears itself once armed is cleared.
+  // The UCI stage first offers words until it takes the core reset as
+  // rst_late, two edges after rst, and every word that it offers leaves the
+  // block, so the counters and the measurement keep counting until then.
   always_ff @(posedge clk) begin
     occ_valid <= result_offer && armed[result_slot];
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_late) begin
       armed <= '0;
     end else begin
       for (int s = 0; s < QDEPTH; s++) begin
@@ -79,13 +81,13 @@ module seq_monitors
 
     clock_gate u_cg_age (
       .clk     (clk),
-      .enable  (rst | start | count),
+      .enable  (rst_late | start | count),
       .scan_en (scan_en),
       .gclk    (clk_age[s])
     );
 
     always_ff @(posedge clk_age[s]) begin
-      if (rst) begin
+      if (rst_late) begin
         age[s] <= '0;
       end else if (start) begin
         age[s] <= 16'd1;

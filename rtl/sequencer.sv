@@ -8,6 +8,8 @@ module sequencer
 (
   input  logic               clk,
   input  logic               rst,
+  // rst taken through two flops: bit 1 is the UCI stage's reset
+  input  logic [1:0]         rst_stage,
   input  logic               scan_en = 1'b0,
 
   // descriptor port
@@ -494,6 +496,15 @@ module sequencer
   assign ing_slot = head_ptr;
   assign ing_hold = !head_admitted;
 
+  // The UCI stage takes the core reset two edges after the sequencer, so a
+  // word that it held before the reset can be first offered at either of
+  // the two edges after the reset's first edge, also when the reset was
+  // high at that edge alone. Such an offer is counted and measured, but it
+  // belongs to no slot of the cleared table and retires no cost.
+  logic result_new;
+
+  assign result_new = result_offer && rst_stage == 2'b00;
+
   seq_admission #(
     .BOUND (LATENCY_BOUND)
   ) u_admission (
@@ -505,7 +516,7 @@ module sequencer
     .force_admit    (ing_done && !head_admitted),
     .head_change    (ing_done || in_valid || ck_valid || pr_valid),
     .head_ingesting (head_valid && head_admitted && !table_q[head_ptr].rejected),
-    .retire         (result_offer && !table_q[result_slot].rejected),
+    .retire         (result_new && !table_q[result_slot].rejected),
     .retire_cost    (cost[result_slot]),
     .admit          (admit)
   );
@@ -1166,7 +1177,7 @@ module sequencer
       if (rej_raise) begin
         rej_sent[res_ptr] <= 1'b1;
       end
-      if (result_offer) begin
+      if (result_new) begin
         result_done[result_slot] <= 1'b1;
       end
     end
@@ -1325,6 +1336,7 @@ module sequencer
   seq_monitors u_monitors (
     .clk              (clk),
     .rst              (rst),
+    .rst_late         (rst_stage[1]),
     .scan_en          (scan_en),
     .last_accept      (ing_last_accept),
     .last_accept_slot (head_ptr),

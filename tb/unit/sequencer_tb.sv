@@ -68,6 +68,11 @@ module sequencer_tb;
   logic               mon_occ_valid;
   logic [15:0]        mon_occ_value;
 
+  // the core reset's two retiming flops, as the top has them
+  logic [1:0] rst_stage;
+
+  always @(posedge clk) rst_stage <= {rst_stage[0], rst};
+
   sequencer dut (.*,
     .cfg_group     (5'd3),
     .cfg_n_id      (10'd77),
