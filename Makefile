@@ -64,7 +64,10 @@ check-reset-x-fails:
 
 # Storage that the core reset reaches other than through its reset, from the
 # elaborated RTL. Arrays stay registers, since a memory's write logic hides
-# which write the reset takes. The exemptions give their reasons.
+# which write the reset takes. The exemptions give their reasons. A register
+# that a reset clears must also have every clock gate on its clock path open
+# while that reset is high, since in capture mode a reset may be high at a
+# single edge; the register port's two resets are checked for both rules too.
 RESET_DATA_DIR = build/reset_data
 RESET_DATA_CASES = tests/cases/reset_data
 RESET_DATA_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
@@ -81,6 +84,8 @@ check-reset-data:
 	mkdir -p $(RESET_DATA_DIR)
 	$(call reset_data_design,$(DESIGN_NAME),$(RTL_FILES),$(RESET_DATA_DIR)/design.json,--ignore-assertions)
 	$(RESET_DATA) --design $(RESET_DATA_DIR)/design.json --top $(DESIGN_NAME) --exempt flow/reset_data.exempt
+	$(RESET_DATA:core_rst=regc_rst) --design $(RESET_DATA_DIR)/design.json --top $(DESIGN_NAME)
+	$(RESET_DATA:core_rst=reg_side_rst) --design $(RESET_DATA_DIR)/design.json --top $(DESIGN_NAME)
 
 # The case holds one register of each kind that must pass or fail, and an
 # immediate assertion, so it is read with its assertions. A check that
@@ -95,8 +100,8 @@ check-reset-data-fails:
 	! $(RESET_DATA) --top reset_case --design $(RESET_DATA_DIR)/cases/design.json --exempt $(RESET_DATA_CASES)/exempt.txt \
 	  > $(RESET_DATA_DIR)/cases/case.log
 	sed "0,/ exempt$$/d" $(RESET_DATA_DIR)/cases/case.log > $(RESET_DATA_DIR)/cases/listed.log
-	printf '%s\n' "  bad_bits[0]  (data)" "  bad_enable[7:0]  (enable)" "  bad_frame  (enable)" "  ready  (output port)" \
-	  "  u_cg_bad  (clock gate whose enable is not 1 in reset)" "reset data: 5 elements take core_rst as data" "reset data: FAIL" \
+	printf '%s\n' "  bad_bits[0]  (data)" "  bad_enable[7:0]  (enable)" "  bad_frame  (enable)" "  bad_shut  (clock gate u_cg_shut not open in reset)" "  ready  (output port)" \
+	  "  u_cg_bad  (clock gate whose enable is not 1 in reset)" "reset data: 6 elements take core_rst as data" "reset data: FAIL" \
 	  | diff - $(RESET_DATA_DIR)/cases/listed.log
 	grep -q " 2 exempt$$" $(RESET_DATA_DIR)/cases/case.log
 	head -c 3000 $(RESET_DATA_DIR)/cases/design.json > $(RESET_DATA_DIR)/cases/cut.json

@@ -575,6 +575,88 @@ def cell_name_of(netlist, cell):
     return netlist.cell_names[id(cell)]
 
 
+ASYNC_PORTS = {"ARST", "SET", "CLR", "AD"}
+CLOCK_BUFFERS = {"$pos", "$buf"}
+
+
+def gate_name(cell_name):
+    return scope(cell_name) if cell_name.endswith(".u_icg") else cell_name
+
+
+def implied(netlist, bit, value):
+    """The nets that a value on bit implies, back through its gates, or None
+    where they contradict the nets already forced."""
+    found = {}
+    stack = [(bit, value)]
+    while stack:
+        current, level = stack.pop()
+        if isinstance(current, str):
+            if {"0": 0, "1": 1}.get(current) != level:
+                return None
+            continue
+        if current in found:
+            if found[current] != level:
+                return None
+            continue
+        if current in netlist.forced and netlist.forced[current] != level:
+            return None
+        found[current] = level
+        source = netlist.driver.get(current)
+        if source is None:
+            continue
+        cell = netlist.cells[source[0]]
+        kind, conn, index = cell["type"], cell["connections"], source[2]
+        operands = conn.get("A", []) + conn.get("B", [])
+        if kind in ("$pos", "$buf"):
+            stack.append((conn["A"][index], level))
+        elif kind == "$not":
+            stack.append((conn["A"][index], 1 - level))
+        elif (kind == "$and" and level == 1) or (kind == "$or" and level == 0):
+            stack.extend([(conn["A"][index], level), (conn["B"][index], level)])
+        elif kind in ("$reduce_and", "$logic_and") and level == 1 and (kind == "$reduce_and" or
+                                                                       all(len(conn[p]) == 1 for p in ("A", "B"))):
+            stack.extend((b, 1) for b in operands)
+        elif kind in ("$reduce_or", "$reduce_bool", "$logic_or") and level == 0:
+            stack.extend((b, 0) for b in operands)
+        elif kind == "$logic_not" and (level == 1 or len(conn["A"]) == 1):
+            stack.extend((b, 1 - level) for b in conn["A"])
+    return found
+
+
+def shut_gates(netlist, cell, clock_gates, gate_enable):
+    """The clock gates on a register's clock path that are not open while its
+    reset is asserted under the forced nets: the register would miss a reset
+    that lasts one edge."""
+    shut = []
+    for port, polarity in RESET_POLARITY.items():
+        reset = cell["connections"].get(port, [None])[0]
+        if reset is not None and netlist.value(reset) is None:
+            extra = implied(netlist, reset, param(cell, polarity, 1))
+            if extra is None:
+                return shut
+            netlist = netlist.forcing(extra)
+    bit = cell["connections"]["CLK"][0]
+    seen = set()
+    while not isinstance(bit, str) and bit not in netlist.inputs:
+        if bit in seen:
+            raise CheckError(f"the clock of {cell_name_of(netlist, cell)} runs in a loop")
+        seen.add(bit)
+        source = netlist.driver.get(bit)
+        if source is None:
+            raise CheckError(f"the clock of {cell_name_of(netlist, cell)} has no driver")
+        name, _, index = source
+        driver = netlist.cells[name]
+        if driver["type"] in clock_gates:
+            if netlist.value(driver["connections"][gate_enable][0]) != 1:
+                shut.append(gate_name(name))
+            bit = driver["connections"]["CLK"][0]
+        elif driver["type"] in CLOCK_BUFFERS:
+            bit = driver["connections"]["A"][index]
+        else:
+            raise CheckError(f"the clock of {cell_name_of(netlist, cell)} comes from {driver['type']} {name}")
+    return shut
+
+
 def classify(netlist, names, hits, clock_gates, gate_enable, start):
     """Every element that the cone reaches: (name, index, problem), problem None where it is allowed."""
     cuts = {}
@@ -590,7 +672,7 @@ def classify(netlist, names, hits, clock_gates, gate_enable, start):
         if kind in clock_gates:
             others = set(ports) - {gate_enable}
             enable = netlist.value(cell["connections"][gate_enable][0])
-            name = scope(cell_name) if cell_name.endswith(".u_icg") else cell_name
+            name = gate_name(cell_name)
             if others:
                 problem = "clock gate on " + ", ".join(sorted(others))
             elif enable != 1:
@@ -607,11 +689,17 @@ def classify(netlist, names, hits, clock_gates, gate_enable, start):
             elements.append((name, None, f"{kind} on " + ", ".join(sorted(ports))))
             continue
 
+        # A register that the reset sets must see a clock edge while the
+        # reset is high, so every gate on its clock path must be open then.
+        shut = [] if set(ports) <= ASYNC_PORTS else shut_gates(netlist, cell, clock_gates, gate_enable)
+        shut_problem = ", ".join(f"clock gate {g} not open in reset" for g in shut) or None
+
         # registers reached through their reset alone
         if set(ports) <= RESET_PORTS:
-            counts["reset"] += 1
+            if shut_problem is None:
+                counts["reset"] += 1
             for bit in cell["connections"]["Q"]:
-                elements.append(bit_name(names, bit, cell_name, q_bits) + (None,))
+                elements.append(bit_name(names, bit, cell_name, q_bits) + (shut_problem,))
             continue
 
         # An enable or clock reaches every bit of the cell, a data input its own bit.
@@ -628,7 +716,7 @@ def classify(netlist, names, hits, clock_gates, gate_enable, start):
             elif next_state(netlist, cell, index) is None and not reset_only(netlist, start, cell, index, cuts):
                 problem = ", ".join({"D": "data", "EN": "enable"}.get(p, p) for p in reached)
             else:
-                problem = None
+                problem = shut_problem
             allowed = allowed and problem is None
             elements.append((name, bit_index, problem))
         if allowed:
@@ -671,6 +759,9 @@ def main():
                 forced[bit] = int(match.group(2))
         for bit in start:
             forced[bit] = 1
+        # the reset's own sources, where its gates tell them
+        for bit in start:
+            forced.update(implied(netlist, bit, 1) or {})
 
         reached, hits = cone(netlist, start)
         elements, counts = classify(netlist, wire_names(netlist), hits, set(args.clock_gate), args.gate_enable, start)

@@ -9,7 +9,7 @@ module reset_case (
   input  logic [7:0] push_data,
   output logic       ready,
   output logic [7:0] gated_data,
-  output logic [39:0] state
+  output logic [40:0] state
 );
 
   // reset synchronizer
@@ -124,7 +124,7 @@ module reset_case (
   end
 
   assign ready = ready_q & !core_rst;
-  assign state = {good_open, good_count, good_sync, good_async, good_east, good_constant, rst_stage, exempt_flag, bad_enable, bad_frame, bad_bits, gated_good};
+  assign state = {good_open, good_count, good_sync, good_async, good_east, good_constant, rst_stage, exempt_flag, bad_enable, bad_frame, bad_bits, gated_good, bad_shut};
 
   // clock gates: one forced open in reset, one shut by it
   logic good_clk;
@@ -144,6 +144,21 @@ module reset_case (
 
   always_ff @(posedge bad_clk) begin
     gated_data <= push_data ^ gated_good;
+  end
+
+  // bad: a register that the reset clears behind a gate that the reset does
+  // not open, so a reset high at one edge misses it
+  logic shut_clk;
+  logic bad_shut;
+
+  clock_gate u_cg_shut (.clk(clk), .enable(push), .scan_en(scan_en), .gclk(shut_clk));
+
+  always_ff @(posedge shut_clk) begin
+    if (core_rst) begin
+      bad_shut <= 1'b0;
+    end else begin
+      bad_shut <= push_data[7];
+    end
   end
 
 endmodule
