@@ -94,7 +94,8 @@
       "+test=registers",
       "+test=polar",
       "+test=random",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

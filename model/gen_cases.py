@@ -40,6 +40,16 @@ OP_KEEP = 0x15
 OP_SAME = 0x16
 OP_WAIT_VALID = 0x17
 OP_CHECK_SPAN = 0x18
+OP_SCAN_MODE = 0x19
+OP_WAIT_RESULT = 0x1A
+OP_SAME_LATENCY = 0x1B
+
+# flags of OP_CORE_RESET
+RESET_ON_OFFER = 1
+RESET_SHORT = 2
+RESET_REGISTERS = 4
+RESET_TAKE_UCI = 8
+RESET_TIMED = 16
 
 # counters for OP_WAIT_COUNT and the gates
 CNT_DESC_OFFERED = 0
@@ -105,6 +115,14 @@ REFERENCE_LATENCY = {
     (4, 14, False, False, 0): 9294,
     (2, 14, False, False, 0): 5028,
 }
+
+# Latency on an idle block grows with the PRB count, so the 2-PRB, 14-symbol
+# polar reference bounds smaller polar occasions, and with the 538 cycles
+# that a Reed-Muller decode adds to the 8-PRB references, smaller
+# Reed-Muller ones.
+SMALL_POLAR_BOUND = REFERENCE_LATENCY[(2, 14, False, False, 0)]
+SMALL_RM_BOUND = (SMALL_POLAR_BOUND + REFERENCE_LATENCY[(8, 14, False, False, 11)]
+                  - REFERENCE_LATENCY[(8, 14, False, False, 0)])
 
 # Admission: the head's last symbol waits until the work ahead plus its own
 # cost fits the occasion latency bound.
@@ -313,12 +331,28 @@ class Run:
         self.op(OP_WAIT_COUNT, CNT_UCI_PHASE, ucis)
         self.op(OP_WAIT_COUNT, CNT_LLR_PHASE, llrs)
 
-    def core_reset(self, cycles=20, offset_ps=0, on_offer=False, later=0):
+    def core_reset(self, cycles=20, offset_ps=0, on_offer=False, later=0, short=False,
+                   registers=False, take_uci=False, timed=None):
         """Pulses rst_n; later stimulus and outputs form a new phase. rst_n falls
         offset_ps after a rising edge of clk, with on_offer the edge that
-        starts the first cycle of a new UCI word, or the later-th after it."""
-        self.op(OP_CORE_RESET, cycles, offset_ps, int(on_offer), later)
+        starts the first cycle of a new UCI word, or the later-th after it.
+        With timed=(result, model), the reset's first edge is the one at
+        which the word of result would be first offered if it had the
+        latency of result model. A short reset rises offset_ps after its
+        last edge, registers pulls reg_rst_n low with it, and take_uci
+        raises uci_ready for the reset's first edge."""
+        flags = ((RESET_ON_OFFER if on_offer else 0) | (RESET_SHORT if short else 0)
+                 | (RESET_REGISTERS if registers else 0) | (RESET_TAKE_UCI if take_uci else 0))
+        if timed is not None:
+            flags |= RESET_TIMED
+            later = (timed[1] << 16) | timed[0]
+        self.op(OP_CORE_RESET, cycles, offset_ps, flags, later)
         self.phase += 1
+
+    def wait_result(self, index, bound):
+        """Waits until result index is taken; the run fails and ends if that
+        takes more than bound cycles from its last RE."""
+        self.op(OP_WAIT_RESULT, index, bound)
 
     def end(self):
         """Closes the script."""
@@ -706,6 +740,145 @@ def run_core_reset():
         run.core_reset(8, offset_ps=60, on_offer=True, later=later)
         run.op(OP_CHECK_RESULTS)
         run.op(OP_CHECK_OCC_LAST)
+
+    # The decoder hands a word to the UCI stage at the reset's first edge.
+    # The ports cannot show that edge in advance, so a first occasion of the
+    # same shape, started the same number of cycles after a reset, gives the
+    # latency to time the reset from. A 2-PRB occasion in between leaves
+    # another latency in MON_OCC_LAST.
+    calibration, word = reset_handover(run, 8)
+    run.wait_result(word, SMALL_RM_BOUND)
+    run.op(OP_SAME_LATENCY, word, calibration)
+    run.op(OP_CHECK_RESULTS)
+    run.op(OP_CHECK_OCC_LAST)
+
+    # Two words wait for uci_ready. The reset's first edge takes the first,
+    # and the second moves up and is first offered at that edge.
+    second = reset_queued(run, 8)[1]
+    run.wait_result(second, LATENCY_BOUND)
+    run.op(OP_CHECK_RESULTS)
+    run.op(OP_CHECK_OCC_LAST)
+    figures(run, False, compare=False)
+    run.end()
+    return run
+
+
+def reset_handover(run, edges):
+    """A 1-PRB occasion whose word reaches the UCI stage at the first edge of
+    a core reset of that many edges; returns its result index after that of
+    the occasion that gives the timing."""
+    results = []
+    for n in range(2):
+        run.wait_results()
+        run.core_reset(edges, offset_ps=60, short=edges == 1)
+        run.op(OP_WAIT, 200)
+        gate = (CNT_TOKEN, run.signal())
+        results.append(len(run.ucis))
+        run.occasion(run.descriptor(1, 4, rm_bits=3), typical_channel(run.rng), desc_gate=gate)
+        if n == 0:
+            run.wait_results()
+            gate = (CNT_TOKEN, run.signal())
+            run.occasion(run.descriptor(2, 6, rm_bits=3), typical_channel(run.rng),
+                         desc_gate=gate)
+    run.core_reset(edges, offset_ps=60, short=edges == 1, timed=(results[1], results[0]))
+    return results
+
+
+def reset_queued(run, edges):
+    """Two 1-PRB words held by uci_ready low, then a core reset of that many
+    edges with uci_ready high at its first; returns their result indices."""
+    run.wait_results()
+    run.op(OP_READY, PORT_UCI, READY_LOW)
+    gate = (CNT_TOKEN, run.signal())
+    results = []
+    for n in range(2):
+        results.append(len(run.ucis))
+        run.occasion(run.descriptor(1, 4, rm_bits=3), typical_channel(run.rng),
+                     desc_gate=gate if n == 0 else NO_GATE)
+
+    # the second word reaches the UCI stage about 1,400 cycles after the first
+    run.op(OP_WAIT_VALID, PORT_UCI)
+    run.op(OP_WAIT, 2500)
+    run.core_reset(edges, offset_ps=60, short=edges == 1, take_uci=True)
+    return results
+
+
+def run_capture():
+    """Scan mode with scan_en low: core resets high at a single clk edge."""
+    run = Run("capture", 1313)
+    cell = random_cell(run.rng)
+    gate = run.configure(cell)
+    run.op(OP_SCAN_MODE, 1)
+
+    # This first result moves the decoder's result order off slot 0, so a
+    # decoder that a reset missed waits for a slot that the sequencer's
+    # fresh table never sends.
+    run.occasion(run.descriptor(2, 6, rm_bits=5), typical_channel(run.rng), desc_gate=gate)
+
+    # Three Reed-Muller occasions in flight, and a reset while the decoder is
+    # idle between the two data symbols of the first one's pass 1, where its
+    # LLR count stands part way through the pass. Then one more occasion.
+    # The first reset takes rst_n alone, the second reg_rst_n with it, and
+    # the third is followed by a polar occasion, whose LLR store a decoder
+    # that missed the reset would fill from that count.
+    for registers, polar in ((False, False), (True, False), (False, True)):
+        run.wait_results()
+        run.op(OP_WAIT, 200)
+        gate = (CNT_TOKEN, run.signal())
+        run.occasion(run.descriptor(4, 4, hopping=True, rm_bits=6), typical_channel(run.rng),
+                     desc_gate=gate)
+        run.op(OP_WAIT_COUNT, CNT_RE_TAKEN, len(run.res))
+        run.occasion(run.descriptor(8, 5, hopping=True, rm_bits=9), typical_channel(run.rng))
+        run.send_desc(run.descriptor(8, 10, hopping=True, rm_bits=6).word())
+        run.op(OP_WAIT, 1700)
+        run.core_reset(1, offset_ps=60, short=True, registers=registers)
+        run.op(OP_WAIT, 200)
+        run.read(REG_STATUS, 1)
+        if registers:
+            run.read(REG_DIAG_LOAD, 16)
+            gate = run.configure(cell)
+        else:
+            gate = (CNT_TOKEN, run.signal())
+        result = len(run.ucis)
+        if polar:
+            run.occasion(run.descriptor(1, 14, hopping=True, add_dmrs=True, rm_bits=0),
+                         typical_channel(run.rng), desc_gate=gate)
+            run.wait_result(result, SMALL_POLAR_BOUND)
+            run.wait_results()
+        else:
+            run.occasion(run.descriptor(2, 6, rm_bits=5), typical_channel(run.rng),
+                         desc_gate=gate)
+            run.wait_result(result, SMALL_RM_BOUND)
+        run.op(OP_CHECK_RESULTS)
+        run.op(OP_CHECK_OCC_LAST)
+
+    # A word that reaches the UCI stage at a one-edge reset, and one that
+    # moves up there as the reset's edge takes the word ahead. Both leave,
+    # and the occasions after them have their ordinary latency, the second
+    # one exactly that of its reference.
+    for queued in (False, True):
+        if queued:
+            word = reset_queued(run, 1)[1]
+            run.wait_result(word, LATENCY_BOUND)
+        else:
+            calibration, word = reset_handover(run, 1)
+            run.wait_result(word, SMALL_RM_BOUND)
+            run.op(OP_SAME_LATENCY, word, calibration)
+        run.op(OP_CHECK_RESULTS)
+        run.op(OP_CHECK_OCC_LAST)
+        gate = (CNT_TOKEN, run.signal())
+        result = len(run.ucis)
+        run.occasion(run.descriptor(2, 6, rm_bits=5), typical_channel(run.rng), desc_gate=gate)
+        run.wait_result(result, SMALL_RM_BOUND)
+        run.op(OP_CHECK_OCC_LAST)
+        run.wait_results()
+        gate = (CNT_TOKEN, run.signal())
+        result = len(run.ucis)
+        desc = run.descriptor(8, 14, rm_bits=11)
+        run.occasion(desc, typical_channel(run.rng), desc_gate=gate, exact=True)
+        run.wait_result(result, reference_latency(desc))
+        run.op(OP_CHECK_RESULTS)
+        run.op(OP_CHECK_OCC_LAST)
     figures(run, False, compare=False)
     run.end()
     return run
@@ -952,7 +1125,7 @@ def run_extremes():
 
 RUNS = [run_sizes, run_workload, run_queued, run_ingest, run_backpressure,
         run_errors, run_core_reset, run_reg_reset, run_registers, run_polar,
-        run_random, run_extremes]
+        run_random, run_extremes, run_capture]
 
 
 def main():

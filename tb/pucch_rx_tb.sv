@@ -45,6 +45,16 @@ module pucch_rx_tb;
   localparam int OP_SAME = 'h16;
   localparam int OP_WAIT_VALID = 'h17;
   localparam int OP_CHECK_SPAN = 'h18;
+  localparam int OP_SCAN_MODE = 'h19;
+  localparam int OP_WAIT_RESULT = 'h1A;
+  localparam int OP_SAME_LATENCY = 'h1B;
+
+  // core reset flags
+  localparam int RESET_ON_OFFER = 0;
+  localparam int RESET_SHORT = 1;
+  localparam int RESET_REGISTERS = 2;
+  localparam int RESET_TAKE_UCI = 3;
+  localparam int RESET_TIMED = 4;
 
   // counters that gates and waits refer to
   localparam int CNT_DESC_OFFERED = 0;
@@ -346,6 +356,20 @@ module pucch_rx_tb;
     return int'(llr_mem[index][127:120]);
   endfunction
 
+  // A word of the phase that a core reset ended still left the block, so
+  // its latency counts as the last one, as in MON_OCC_LAST.
+  task automatic measure_old(input int index);
+    if (last_re_cycle[index] < 0) return;
+    latency_of[index] = uci_offer_cycle - last_re_cycle[index];
+    last_latency = latency_of[index];
+    last_measured = 1'b1;
+    if (latency_of[index] > worst_latency) begin
+      worst_latency = latency_of[index];
+    end
+    $display("BENCH: result %0d offered at cycle %0d, latency %0d", index, uci_offer_cycle,
+             latency_of[index]);
+  endtask
+
   task automatic check_uci(input logic [63:0] word);
     int index;
     int exact;
@@ -356,6 +380,7 @@ module pucch_rx_tb;
         $display("BENCH: result %0d, offered before the core reset, accepted at cycle %0d",
                  int'(uci_mem[uci_ptr][79:64]), cycle);
         uci_old_allowed = 1'b0;
+        measure_old(int'(uci_mem[uci_ptr][79:64]));
         uci_ptr++;
         return;
       end
@@ -853,26 +878,62 @@ module pucch_rx_tb;
   // Core reset: at release, a word or frame still offered may finish.
   // With an offset, rst_n falls that many ps after a rising edge of clk.
   // With on_offer, that edge is the one that starts the first cycle of a
-  // new UCI word, or the later-th edge after it.
-  task automatic core_reset(input int edges, input int offset_ps = 0, input bit on_offer = 1'b0,
-                            input int later = 0);
+  // new UCI word, or the later-th edge after it. With the timed flag, the
+  // reset's first edge is the one at which result later[15:0] would first
+  // be offered if it had the latency of result later[31:16]. With take_uci,
+  // uci_ready is high at the reset's first edge. A short reset rises the
+  // same offset after its last edge, so that in scan mode it is high at
+  // exactly that many edges.
+  task automatic core_reset(input int edges, input int offset_ps = 0,
+                            input logic [31:0] flags = '0, input logic [31:0] later = '0);
     bit was_offered;
+    longint target;
+    int result;
+    int model;
     @(posedge clk);
     if (offset_ps > 0) #(offset_ps / 1000.0);
-    if (on_offer) begin
+    if (flags[RESET_ON_OFFER]) begin
       was_offered = uci_valid === 1'b1;
       while (was_offered || uci_valid !== 1'b1) begin
         was_offered = uci_valid === 1'b1;
         @(posedge clk);
         if (offset_ps > 0) #(offset_ps / 1000.0);
       end
-      repeat (later) begin
+      repeat (int'(later)) begin
         @(posedge clk);
         if (offset_ps > 0) #(offset_ps / 1000.0);
       end
     end
+
+    // edge from a latency measured at the ports
+    if (flags[RESET_TIMED]) begin
+      result = int'(later[15:0]);
+      model = int'(later[31:16]);
+      while (last_re_cycle[result] < 0) begin
+        @(posedge clk);
+        if (offset_ps > 0) #(offset_ps / 1000.0);
+      end
+      target = last_re_cycle[result] + latency_of[model] - 1;
+      if (latency_of[model] < 0 || cycle > target) begin
+        fail($sformatf("core reset timed from result %0d with the latency of result %0d: cycle %0d has passed",
+                       result, model, target));
+      end
+      while (cycle < target) begin
+        @(posedge clk);
+        if (offset_ps > 0) #(offset_ps / 1000.0);
+      end
+    end
+
+    // uci_ready rises at the edge before the reset's first edge
+    if (flags[RESET_TAKE_UCI]) begin
+      ready_mode[PORT_UCI] = READY_HIGH;
+      @(posedge clk);
+      if (offset_ps > 0) #(offset_ps / 1000.0);
+    end
+
     if (offset_ps > 0) begin
       rst_n = 1'b0;
+      if (flags[RESET_REGISTERS]) reg_rst_n = 1'b0;
       $display("BENCH: rst_n falls %0d ps after the edge of cycle %0d, re_valid %b re_ready %b uci_valid %b",
                offset_ps, cycle, re_valid, re_ready, uci_valid);
     end else begin
@@ -882,7 +943,16 @@ module pucch_rx_tb;
     $display("BENCH: core reset at cycle %0d, %0s", cycle,
              llr_in_frame ? "in mid LLR frame" : "between LLR frames");
     repeat (edges) @(posedge clk);
-    rst_n <= 1'b1;
+    if (flags[RESET_SHORT] && offset_ps > 0) begin
+      #(offset_ps / 1000.0);
+      rst_n = 1'b1;
+      if (flags[RESET_REGISTERS]) reg_rst_n = 1'b1;
+    end else begin
+      rst_n <= 1'b1;
+    end
+    if (flags[RESET_REGISTERS]) begin
+      results_base = uci_count;
+    end
     phase++;
     uci_in_phase = 0;
     llr_in_phase = 0;
@@ -1020,7 +1090,7 @@ module pucch_rx_tb;
           token++;
         end
         OP_CORE_RESET: begin
-          core_reset(int'(a), int'(b), c[0], int'(d));
+          core_reset(int'(a), int'(b), c, d);
         end
         OP_REG_RESET: begin
           reg_reset(int'(a));
@@ -1093,6 +1163,37 @@ module pucch_rx_tb;
               fail($sformatf("RE %0d taken %0d cycles after RE %0d, expected %0d to %0d", b, value,
                              a, c, d));
             end
+          end
+        end
+        OP_SCAN_MODE: begin
+          @(posedge clk);
+          scan_mode <= a[0];
+          repeat (8) @(posedge reg_clk);
+          @(posedge clk);
+          $display("BENCH: scan_mode %0d with scan_en 0 from cycle %0d", a[0], cycle);
+        end
+        OP_WAIT_RESULT: begin
+          deadline = cycle + longint'(b);
+          while (latency_of[int'(a)] < 0 && !finished) begin
+            if (last_re_cycle[int'(a)] >= 0) deadline = last_re_cycle[int'(a)] + longint'(b);
+            if (cycle > deadline) begin
+              if (last_re_cycle[int'(a)] >= 0) begin
+                fail($sformatf("result %0d: no UCI word within %0d cycles of its last RE", a, b));
+              end else begin
+                fail($sformatf("result %0d: last RE not taken within %0d cycles", a, b));
+              end
+              finish_run();
+            end
+            @(posedge clk);
+          end
+          if (latency_of[int'(a)] > longint'(b)) begin
+            fail($sformatf("result %0d latency %0d cycles, bound %0d", a, latency_of[int'(a)], b));
+          end
+        end
+        OP_SAME_LATENCY: begin
+          if (latency_of[int'(a)] < 0 || latency_of[int'(a)] != latency_of[int'(b)]) begin
+            fail($sformatf("result %0d latency %0d, result %0d of the same timing %0d",
+                           a, latency_of[int'(a)], b, latency_of[int'(b)]));
           end
         end
         OP_WATCHDOG: begin
