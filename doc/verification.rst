@@ -80,16 +80,27 @@ register writes and checked reads (also started and finished separately, to
 span a reset), waits for a count of cycles or for a counter, raising the
 token, core and register-port resets, ready patterns of ``llr_ready`` and
 ``uci_ready`` (high, low, random or one cycle in N), reads of the monitors,
-and the end of the run. A core reset starts a new phase: the drivers skip to
-the stimulus of that phase, and the checkers accept any prefix of the
-outputs expected in the phase that the reset ended.
+``scan_mode``, a wait for one result that fails once a bound from its last RE
+has passed, a comparison of two measured latencies, and the end of the run.
+A core reset starts a new phase: the drivers skip to the stimulus of that
+phase, and the checkers accept any prefix of the outputs expected in the
+phase that the reset ended. A word of that phase that was offered before the
+reset ended may still be taken, and its latency then counts as the last one
+measured.
+
+A core reset can fall a given number of ps after an edge of ``clk`` and, as
+a short reset, rise the same time after its last edge, so that in scan mode
+it is high at exactly that many edges. It can pull ``reg_rst_n`` low with
+it, raise ``uci_ready`` for its first edge, and fall at the edge after a new
+UCI word's first offer, or at the edge before the one at which a word will
+first be offered (below).
 
 Runs
 ----
 
 The last column names the findings of the design review that a run covers.
-Together the twelve runs take about 1,250,000 cycles, about six seconds in
-Verilator.
+Together the thirteen runs take about 1,410,000 cycles, under half a
+minute in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +160,11 @@ Verilator.
        three with ``rst_n`` falling 60, 250 and 440 ps into a cycle while an
        8-PRB occasion streams its REs; two with ``rst_n`` falling just after
        the edge that starts a UCI word's first cycle, or one cycle later, after
-       which ``RESULTS`` and ``MON_OCC_LAST`` must count that word
+       which ``RESULTS`` and ``MON_OCC_LAST`` must count that word; one whose
+       first edge is the one at which the decoder hands a 1-PRB word to the
+       UCI stage, and one whose first edge takes a word held by ``uci_ready``
+       while a second word waits behind it, after which ``RESULTS`` and
+       ``MON_OCC_LAST`` must count the handed-over and the second word
      - R8, R9, S2
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle
@@ -182,6 +197,16 @@ Verilator.
        ``DIAG_LOAD`` 0, ``DIAG_LOAD`` 65,535 with LLR shift 0, LLR shift 7 with
        pi/2-BPSK, and -10 dB SNR where both passes fail
      -
+   * - ``capture``
+     - ``scan_mode`` at 1 with ``scan_en`` at 0 throughout, core resets high at
+       a single edge of ``clk``: three times with three Reed-Muller occasions
+       in flight and the decoder idle (``rst_n`` alone, with ``reg_rst_n``,
+       and followed by a polar occasion), after which ``STATUS`` must read
+       idle and the next occasion must decode right within its bound; then
+       the two timings of the UCI stage from ``core_reset``, each followed by
+       a 2-PRB occasion and an 8-PRB reference occasion that must have their
+       ordinary latency
+     - R8
 
 A Reed-Muller metric saturates at 65,535, which at 8 PRBs would hide any
 error of pass 2 that leaves the decision unchanged. The ``workload`` run
@@ -225,6 +250,85 @@ anywhere but at a rising edge of ``clk``, because both come from flops.
 
 The return-latency assertion in the RTL (R3) is active in every run, and the
 four-state check after reset (R6) is the separate bench ``tb/reset_x_tb.sv``.
+
+Resets at a single edge
+-----------------------
+
+In scan mode with ``scan_en`` low each reset acts straight from its pin, so
+a core reset can be high at one edge of ``clk`` only. The flops that it
+clears must all see that edge, also those behind a closed clock gate, and
+the east stages, which take the reset two edges later, must still send the
+words they hold. ``capture`` tests both.
+
+Its first three resets come 1,700 cycles after the last RE of a 4-PRB,
+4-symbol occasion, with an 8-PRB, 5-symbol occasion and the descriptor of an
+8-PRB, 10-symbol one behind it. The decoder is then idle between the two data
+symbols of the first occasion's pass 1, with its LLR count part way through
+the pass, and its result order stands past slot 0 from the run's first
+occasion. A decoder that the reset missed waits for a slot that the fresh
+table never sends, and fills the LLR store of the next polar occasion from
+the stale count. ``STATUS`` must read idle 200 cycles after the reset, and
+the next occasion, a 2-PRB, 6-symbol Reed-Muller one (K = 5) or a 1-PRB,
+14-symbol polar one with hopping and additional DMRS, must decode right. The
+bench waits for its word only up to a bound from its last RE. Alone in the
+block, latency grows with the PRB count, so the 2-PRB, 14-symbol polar
+reference (5,028 cycles) bounds the polar occasion. The Reed-Muller one may
+take the 538 cycles more that a Reed-Muller decode adds to the 8-PRB
+references, 5,566 cycles in all. Both come in under 2,900 cycles.
+
+A word that the decoder hands to the UCI stage at the reset's first edge
+must leave, and ``MON_OCC_LAST`` must then hold its latency. The ports do
+not show that hand-over in advance, so the bench times it from an earlier
+occasion of the same shape (1 PRB, 4 symbols, K = 3), started the same number
+of cycles after a reset of the same kind. ``rst_n`` falls 60 ps after the
+edge before the one at which the word would first be offered with the
+earlier latency, and the two latencies must then be equal. A 2-PRB occasion between them leaves another latency in
+``MON_OCC_LAST``. The second timing holds two such words with ``uci_ready``
+low. ``uci_ready`` rises for the reset's first edge, which takes the first
+word, and the second moves up and is first offered at that edge. ``core_reset``
+runs both timings with eight edges of reset and ``capture`` with one. With
+one edge the sequencer's table and admission are fresh at the next edge,
+while such a word is still offered, and that word must neither mark a slot of
+the new table nor retire a cost from the admission. ``capture`` therefore
+follows each with a 2-PRB, 6-symbol occasion within 5,566 cycles and an
+8-PRB, 14-symbol reference occasion (K = 11) alone in the block, which must
+give exactly 18,410 cycles.
+
+These tests were run on the RTL before the fixes of commit e28462e, built in
+a scratch folder with the present bench, and on the present RTL with only
+the sequencer's part of that fix undone. A run ends at its first hang, so
+each ``capture`` test was also run alone in a scratch copy of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - test
+     - RTL before commit e28462e
+     - sequencer alone undone
+   * - ``capture``, ``rst_n`` alone
+     - no UCI word within 5,566 cycles of its last RE
+     - passes
+   * - ``capture``, with ``reg_rst_n``
+     - no UCI word within 5,566 cycles of its last RE
+     - passes
+   * - ``capture``, polar
+     - all 30 LLR words wrong (unknown in the four-state simulator), no UCI
+       word within 5,028 cycles
+     - passes
+   * - ``core_reset``, hand-over
+     - ``MON_OCC_LAST`` 2,859 against 1,602 at the ports
+     - passes
+   * - ``core_reset``, second word
+     - ``MON_OCC_LAST`` 1,601 against 4,047 at the ports
+     - passes
+   * - ``capture``, hand-over
+     - stops at the first one-edge reset of the test, as the first test
+       does (watchdog after 100,000 cycles without a transfer)
+     - the next occasion's last RE not taken within 5,566 cycles
+   * - ``capture``, second word
+     - ``MON_OCC_LAST`` 1,599 against 4,047, then as on the right
+     - the next occasion's last RE not taken within 5,566 cycles
 
 Worst mixes
 -----------
@@ -329,7 +433,8 @@ Checks
    * - monitors
      - ``MON_OCC_WORST`` equals the worst latency measured at the ports, and
        ``MON_OCC_LAST`` the latency of the last result when the run measured it,
-       both to the cycle; sticky bits consistent with the values
+       also of a word taken after the core reset that ended its phase, both to
+       the cycle; sticky bits consistent with the values
    * - ``RESULTS``
      - equals the number of UCI words, read once every word has been accepted
    * - watchdogs
@@ -426,7 +531,7 @@ Not checked
   checked through the latency bound.
 * ``scan_en``, ``scan_in`` and ``scan_out``, which the scan shift simulation
   of the netlist covers. ``scan_mode`` is set only at the end of
-  ``reg_reset``.
+  ``reg_reset`` and in ``capture``.
 * The latency bound in ``backpressure``, where the stalls break the
   condition under which the interface document promises it.
 * Which of a clearing write and an error event wins, and a register write
