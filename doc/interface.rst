@@ -311,7 +311,9 @@ A core reset alone (``rst_n`` low, ``reg_rst_n`` high) takes effect at the first
 rising edge of ``clk`` after ``rst_n`` falls. It drops every descriptor and
 every occasion in the block, a descriptor or RE taken at that edge included,
 and holds ``re_ready`` and ``desc_ready`` low from that edge. Results that the
-decoder hands to the east output stages at that edge still leave the block.
+decoder hands to the east output stages at that edge still leave the block,
+and every UCI word that leaves is counted in ``RESULTS`` and measured in
+``MON_OCC_LAST``.
 The east output stages take the reset at a frame boundary: an LLR frame that has
 started is completed with zero LLRs up to its length and ``llr_last``, and a UCI
 word already offered stays offered until it is accepted. Then both ports stay

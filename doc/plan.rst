@@ -514,18 +514,25 @@ both resets are asserted, so a core reset alone lets them finish a frame.
 The synchronizer asserts its output as soon as the pin falls, between clock
 edges, and only flops that the reset clears may take it. Logic that keeps its
 state through a core reset (the east stages, the register bridge's core side
-and the decoder's clock gate, which clocks the east stages) takes
-``core_rst_late`` instead, ``core_rst`` through two plain flops on ``clk``.
-Every flop of that logic then sees the reset at the same edge, two cycles after
-the rest of the core. The decoder is reset by then and pushes nothing into the
-east stages until two cycles after the reset ends, which an assertion in the
-decoder checks.
+and the occasion monitors' counters) takes ``core_rst_late`` instead,
+``core_rst`` through two plain flops on ``clk``. Every flop of that logic then
+sees the reset at the same edge, two cycles after the rest of the core. The
+decoder is reset by then and pushes nothing into the east stages until two
+cycles after the reset ends, which an assertion in the decoder checks. A UCI
+word that the east stage held from before the reset can still be first
+offered at the first two edges after the reset's first edge. The monitors
+measure it, and the sequencer, whose table the reset has cleared, takes no
+result offer at those two edges.
+
+In capture mode a reset comes straight from its pin and may be high at a
+single edge. So every clock gate in front of a flop that a reset clears is
+open while that reset is high, and nothing depends on a reset lasting longer.
 
 Each unit that can idle has its own clock gate, an ICG whose test enable is
 ``scan_en``. Its enable is the unit's ``active`` output or the core reset, so
-that the synchronous reset reaches every flop. The decoder's gate takes the
-reset through its ``active`` register and ``core_rst_late``. The ingest, ring, sequencer,
-register file and the east stages run on the free clock.
+that the synchronous reset reaches every flop. The decoder's gate, which also
+clocks the east stages, is open for ``core_rst`` and for ``core_rst_late``.
+The ingest, ring, sequencer and register file run on the free clock.
 
 From release 1.3 two more kinds of gate sit behind these. Every macro clock
 pin has a gate in its wrapper (see Memories), and inside the units a register

@@ -294,42 +294,6 @@ follows each with a 2-PRB, 6-symbol occasion within 5,566 cycles and an
 8-PRB, 14-symbol reference occasion (K = 11) alone in the block, which must
 give exactly 18,410 cycles.
 
-These tests were run on the RTL before the fixes of commit e28462e, built in
-a scratch folder with the present bench, and on the present RTL with only
-the sequencer's part of that fix undone. A run ends at its first hang, so
-each ``capture`` test was also run alone in a scratch copy of the run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - test
-     - RTL before commit e28462e
-     - sequencer alone undone
-   * - ``capture``, ``rst_n`` alone
-     - no UCI word within 5,566 cycles of its last RE
-     - passes
-   * - ``capture``, with ``reg_rst_n``
-     - no UCI word within 5,566 cycles of its last RE
-     - passes
-   * - ``capture``, polar
-     - all 30 LLR words wrong (unknown in the four-state simulator), no UCI
-       word within 5,028 cycles
-     - passes
-   * - ``core_reset``, hand-over
-     - ``MON_OCC_LAST`` 2,859 against 1,602 at the ports
-     - passes
-   * - ``core_reset``, second word
-     - ``MON_OCC_LAST`` 1,601 against 4,047 at the ports
-     - passes
-   * - ``capture``, hand-over
-     - stops at the first one-edge reset of the test, as the first test
-       does (watchdog after 100,000 cycles without a transfer)
-     - the next occasion's last RE not taken within 5,566 cycles
-   * - ``capture``, second word
-     - ``MON_OCC_LAST`` 1,599 against 4,047, then as on the right
-     - the next occasion's last RE not taken within 5,566 cycles
-
 Worst mixes
 -----------
 
@@ -733,14 +697,21 @@ with the scan ports at 0, and ``flow/reset_data.py`` follows the forward cone
 of ``core_rst`` bit by bit. Every register that the cone reaches must be
 reached only through its own reset, or have a constant next state while the
 reset is 1 (three-valued), and every clock gate in it must be forced open by
-the reset. Anything else in the cone (a register, a gate, a macro input or
-an output port) is listed and fails the check, except the names in
-``flow/reset_data.exempt``, which holds only ``core_rst_stage[0]``. An
-exemption that matches nothing, a missing net, an empty cone or a netlist
-that cannot be read fails too. ``make check-reset-data-fails`` runs it on
-``tests/cases/reset_data/reset_case.sv``, whose five faulty elements must be
-listed exactly and whose good ones must pass, and on four inputs it cannot
-read.
+the reset. In capture mode a reset may be high at a single edge, so a
+register that the reset clears must also have every clock gate on its clock
+path open while the reset is 1. The reset's own sources are forced with it
+where its gates imply them, so a register cleared by ``east_rst`` is judged
+with both resets high. Anything else in the cone (a register, a gate, a
+macro input or an output port) is listed and fails the check, except the
+names in ``flow/reset_data.exempt``, which holds only ``core_rst_stage[0]``.
+An exemption that matches nothing, a missing net, an empty cone, a netlist
+that cannot be read or a clock path that cannot be followed fails too. The
+same check runs on ``regc_rst`` and ``reg_side_rst``, the register-port
+reset in the two clock domains, with no exemption. ``make
+check-reset-data-fails`` runs it on ``tests/cases/reset_data/reset_case.sv``,
+whose six faulty elements (one a register behind a gate that the reset
+leaves shut) must be listed exactly and whose good ones must pass, and on
+four inputs it cannot read.
 
 The east ports take the reset two cycles after the decoder. An assertion in
 ``uci_decoder`` fails any push into them while ``rst_late`` drops it, in

@@ -205,9 +205,14 @@ in a FIFO of 4 ``LANES`` saturating 8-bit ages, matched in order, enough for
 every RE in flight within the bound. A start that finds the FIFO full is
 reported as 65,535 cycles. Each measurement is one ``mon_*_valid`` pulse for
 the register file. ``ev_result`` pulses when a result is first offered, so
-``RESULTS`` counts offered results. ``ev_result``, ``mon_occ_valid`` and
-``mon_occ_value`` take no core reset, because the UCI port keeps a word that is
-first offered in the reset's first cycle.
+``RESULTS`` counts offered results. The UCI port takes the core reset two
+cycles after the sequencer, and a word that it held from before the reset can
+be first offered up to then. So ``ev_result``, ``mon_occ_valid`` and
+``mon_occ_value`` take no core reset, and the per-slot counters and their
+``armed`` flags take ``rst_late``, the reset two cycles later. For the same
+reason the slot table and the admission take a result offer only while
+``rst_stage``, the reset's two retiming flops, is zero, since with a reset
+high at one edge the sequencer runs again before the UCI port's reset.
 
 ``st_queue`` (``STATUS`` bits 3:1) counts the occasions whose result has not
 been offered yet, and ``st_idle`` is set when that count is zero. A rejected

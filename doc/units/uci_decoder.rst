@@ -171,5 +171,10 @@ UCI port   A word already offered stays until it is accepted.    cleared at once
 =========  ====================================================  ===============
 
 Everything else in the decoder, the LLR store's pointers included, is reset
-by ``rst``. While a stage holds a word or finishes a frame, ``active`` stays
-high, so the unit's clock keeps running after the core reset ends.
+by ``rst``. The unit's clock gate is open while ``rst`` or ``rst_late`` is
+high, so a reset high at a single edge, as in capture mode, reaches every
+flop of both. While a stage holds a word or finishes a frame, ``active`` stays
+high, so the unit's clock keeps running after the core reset ends. A word
+that the UCI stage held from before the reset is first offered up to
+``rst_late``, when the stage drops the words not yet offered, and every word
+it offers is counted and measured.
