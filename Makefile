@@ -57,7 +57,9 @@ check-reset-x:
 # the same check must fail when the clock gates stay closed in reset
 check-reset-x-fails:
 	rm -rf $(SIM_DIR)/reset_x_fault && mkdir -p $(SIM_DIR)/reset_x_fault
-	sed -e 's/unit_active | unit_active_last | {9{core_rst}}/unit_active \& {9{~core_rst}}/' -e 's/dec_active | unit_active_last\[7\] | core_rst_late/dec_active \& ~core_rst/' rtl/pucch_rx.sv > $(SIM_DIR)/reset_x_fault/pucch_rx.sv
+	sed -e 's/unit_active | unit_active_last | {9{core_rst}}/unit_active \& {9{~core_rst}}/' -e 's/dec_active | unit_active_last\[7\] | core_rst | core_rst_late/dec_active \& ~core_rst/' rtl/pucch_rx.sv > $(SIM_DIR)/reset_x_fault/pucch_rx.sv
+	grep -qF 'unit_active & {9{~core_rst}}' $(SIM_DIR)/reset_x_fault/pucch_rx.sv
+	grep -qF 'dec_active & ~core_rst' $(SIM_DIR)/reset_x_fault/pucch_rx.sv
 	! $(SIM_RUN) $(filter-out rtl/pucch_rx.sv,$(RTL_FILES)) $(SIM_DIR)/reset_x_fault/pucch_rx.sv $(MODEL_FILES) tb/reset_x_tb.sv --top reset_x_tb > $(SIM_DIR)/reset_x_fault/run.log 2>&1
 	grep -q "reset_x: FAIL" $(SIM_DIR)/reset_x_fault/run.log
 	@echo "four-state check fails on the faulty design as it should"
