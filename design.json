@@ -94,8 +94,7 @@
       "+test=registers",
       "+test=polar",
       "+test=random",
-      "+test=extremes",
-      "+test=capture"
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

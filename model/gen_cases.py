@@ -62,6 +62,7 @@ CNT_TOKEN = 6
 CNT_CYCLE = 7
 CNT_UCI_PHASE = 8
 CNT_LLR_PHASE = 9
+CNT_RE_PHASE = 10
 
 # ready patterns of OP_READY
 READY_HIGH = 0
@@ -758,6 +759,8 @@ def run_core_reset():
     run.wait_result(second, LATENCY_BOUND)
     run.op(OP_CHECK_RESULTS)
     run.op(OP_CHECK_OCC_LAST)
+
+    capture_resets(run, cell)
     figures(run, False, compare=False)
     run.end()
     return run
@@ -803,12 +806,12 @@ def reset_queued(run, edges):
     return results
 
 
-def run_capture():
-    """Scan mode with scan_en low: core resets high at a single clk edge."""
-    run = Run("capture", 1313)
-    cell = random_cell(run.rng)
-    gate = run.configure(cell)
+def capture_resets(run, cell):
+    """Scan mode with scan_en low to the end of the run: core resets high at
+    a single clk edge."""
+    run.wait_results()
     run.op(OP_SCAN_MODE, 1)
+    gate = (CNT_TOKEN, run.signal())
 
     # This first result moves the decoder's result order off slot 0, so a
     # decoder that a reset missed waits for a slot that the sequencer's
@@ -827,7 +830,7 @@ def run_capture():
         gate = (CNT_TOKEN, run.signal())
         run.occasion(run.descriptor(4, 4, hopping=True, rm_bits=6), typical_channel(run.rng),
                      desc_gate=gate)
-        run.op(OP_WAIT_COUNT, CNT_RE_TAKEN, len(run.res))
+        run.op(OP_WAIT_COUNT, CNT_RE_PHASE, sum(1 for entry in run.res if entry[0] == run.phase))
         run.occasion(run.descriptor(8, 5, hopping=True, rm_bits=9), typical_channel(run.rng))
         run.send_desc(run.descriptor(8, 10, hopping=True, rm_bits=6).word())
         run.op(OP_WAIT, 1700)
@@ -879,9 +882,6 @@ def run_capture():
         run.wait_result(result, reference_latency(desc))
         run.op(OP_CHECK_RESULTS)
         run.op(OP_CHECK_OCC_LAST)
-    figures(run, False, compare=False)
-    run.end()
-    return run
 
 
 def run_reg_reset():
@@ -1125,7 +1125,7 @@ def run_extremes():
 
 RUNS = [run_sizes, run_workload, run_queued, run_ingest, run_backpressure,
         run_errors, run_core_reset, run_reg_reset, run_registers, run_polar,
-        run_random, run_extremes, run_capture]
+        run_random, run_extremes]
 
 
 def main():

@@ -67,6 +67,7 @@ module pucch_rx_tb;
   localparam int CNT_CYCLE = 7;
   localparam int CNT_UCI_PHASE = 8;
   localparam int CNT_LLR_PHASE = 9;
+  localparam int CNT_RE_PHASE = 10;
 
   // ready patterns
   localparam int READY_HIGH = 0;
@@ -237,6 +238,7 @@ module pucch_rx_tb;
   int llr_frames = 0;
   int results_base = 0;
   int uci_in_phase = 0;
+  int re_in_phase = 0;
   int llr_in_phase = 0;
   bit finished = 1'b0;
 
@@ -268,6 +270,7 @@ module pucch_rx_tb;
       CNT_LLR_FRAMES: return longint'(llr_frames);
       CNT_TOKEN: return longint'(token);
       CNT_UCI_PHASE: return longint'(uci_in_phase);
+      CNT_RE_PHASE: return longint'(re_in_phase);
       CNT_LLR_PHASE: return longint'(llr_in_phase);
       default: return cycle;
     endcase
@@ -564,6 +567,7 @@ module pucch_rx_tb;
     if (re_offered && re_valid && re_ready === 1'b1) begin
       re_entry = re_mem[re_ptr];
       re_taken++;
+      re_in_phase++;
       re_take_cycle[re_ptr] = cycle;
       last_progress = cycle;
       if (re_entry[216]) begin
@@ -955,6 +959,7 @@ module pucch_rx_tb;
     end
     phase++;
     uci_in_phase = 0;
+    re_in_phase = 0;
     llr_in_phase = 0;
     uci_old_allowed = uci_pending || uci_valid === 1'b1;
     llr_old_allowed = llr_in_frame || llr_pending || llr_valid === 1'b1;
