@@ -71,7 +71,8 @@ file          bits   fields
 A descriptor or RE is offered once its gate counter has reached the gate
 value. The counters are descriptors offered (0) and taken (1), REs taken
 (2), UCI words (3), LLR words (4), LLR frames (5), the script's token (6),
-the cycle (7), and UCI words (8) and LLR words (9) of the current phase. The
+the cycle (7), and UCI words (8), LLR words (9) and REs taken (10) of the
+current phase. The
 first RE of an occasion normally waits until its descriptor is offered, so
 descriptor and RE meet in one cycle at the port in every run.
 
@@ -99,8 +100,8 @@ Runs
 ----
 
 The last column names the findings of the design review that a run covers.
-Together the thirteen runs take about 1,410,000 cycles, under half a
-minute in Verilator.
+The sign-off allows twelve runs at most. Together they take about 1,410,000
+cycles, under half a minute in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,15 @@ minute in Verilator.
        first edge is the one at which the decoder hands a 1-PRB word to the
        UCI stage, and one whose first edge takes a word held by ``uci_ready``
        while a second word waits behind it, after which ``RESULTS`` and
-       ``MON_OCC_LAST`` must count the handed-over and the second word
+       ``MON_OCC_LAST`` must count the handed-over and the second word; then,
+       with ``scan_mode`` at 1 and ``scan_en`` at 0 to the end of the run,
+       core resets high at a single edge of ``clk``: three times with three
+       Reed-Muller occasions in flight and the decoder idle (``rst_n`` alone,
+       with ``reg_rst_n``, and followed by a polar occasion), after which
+       ``STATUS`` must read idle and the next occasion must decode right
+       within its bound, and the same two timings of the UCI stage, each
+       followed by a 2-PRB occasion and an 8-PRB reference occasion that must
+       have their ordinary latency
      - R8, R9, S2
    * - ``reg_reset``
      - register-port reset in mid-traffic and during a read, a read in the first cycle
@@ -197,16 +206,6 @@ minute in Verilator.
        ``DIAG_LOAD`` 0, ``DIAG_LOAD`` 65,535 with LLR shift 0, LLR shift 7 with
        pi/2-BPSK, and -10 dB SNR where both passes fail
      -
-   * - ``capture``
-     - ``scan_mode`` at 1 with ``scan_en`` at 0 throughout, core resets high at
-       a single edge of ``clk``: three times with three Reed-Muller occasions
-       in flight and the decoder idle (``rst_n`` alone, with ``reg_rst_n``,
-       and followed by a polar occasion), after which ``STATUS`` must read
-       idle and the next occasion must decode right within its bound; then
-       the two timings of the UCI stage from ``core_reset``, each followed by
-       a 2-PRB occasion and an 8-PRB reference occasion that must have their
-       ordinary latency
-     - R8
 
 A Reed-Muller metric saturates at 65,535, which at 8 PRBs would hide any
 error of pass 2 that leaves the decision unchanged. The ``workload`` run
@@ -258,14 +257,14 @@ In scan mode with ``scan_en`` low each reset acts straight from its pin, so
 a core reset can be high at one edge of ``clk`` only. The flops that it
 clears must all see that edge, also those behind a closed clock gate, and
 the east stages, which take the reset two edges later, must still send the
-words they hold. ``capture`` tests both.
+words they hold. The end of ``core_reset`` tests both, in scan mode.
 
-Its first three resets come 1,700 cycles after the last RE of a 4-PRB,
+Its first three single-edge resets come 1,700 cycles after the last RE of a 4-PRB,
 4-symbol occasion, with an 8-PRB, 5-symbol occasion and the descriptor of an
 8-PRB, 10-symbol one behind it. The decoder is then idle between the two data
 symbols of the first occasion's pass 1, with its LLR count part way through
-the pass, and its result order stands past slot 0 from the run's first
-occasion. A decoder that the reset missed waits for a slot that the fresh
+the pass, and its result order stands past slot 0 from the occasion
+before. A decoder that the reset missed waits for a slot that the fresh
 table never sends, and fills the LLR store of the next polar occasion from
 the stale count. ``STATUS`` must read idle 200 cycles after the reset, and
 the next occasion, a 2-PRB, 6-symbol Reed-Muller one (K = 5) or a 1-PRB,
@@ -286,11 +285,12 @@ earlier latency, and the two latencies must then be equal. A 2-PRB occasion betw
 ``MON_OCC_LAST``. The second timing holds two such words with ``uci_ready``
 low. ``uci_ready`` rises for the reset's first edge, which takes the first
 word, and the second moves up and is first offered at that edge. ``core_reset``
-runs both timings with eight edges of reset and ``capture`` with one. With
+runs both timings with eight edges of reset, and again with one in scan
+mode. With
 one edge the sequencer's table and admission are fresh at the next edge,
 while such a word is still offered, and that word must neither mark a slot of
-the new table nor retire a cost from the admission. ``capture`` therefore
-follows each with a 2-PRB, 6-symbol occasion within 5,566 cycles and an
+the new table nor retire a cost from the admission. The one-edge timings are
+therefore followed each with a 2-PRB, 6-symbol occasion within 5,566 cycles and an
 8-PRB, 14-symbol reference occasion (K = 11) alone in the block, which must
 give exactly 18,410 cycles.
 
@@ -495,7 +495,7 @@ Not checked
   checked through the latency bound.
 * ``scan_en``, ``scan_in`` and ``scan_out``, which the scan shift simulation
   of the netlist covers. ``scan_mode`` is set only at the end of
-  ``reg_reset`` and in ``capture``.
+  ``reg_reset`` and at the end of ``core_reset``.
 * The latency bound in ``backpressure``, where the stalls break the
   condition under which the interface document promises it.
 * Which of a clearing write and an error event wins, and a register write
