@@ -30,3 +30,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 13_release_1_6,3188a47,whole sign-off,0.044,0.000,0.012,0,0,16568,107084,record run of release 1.6 from a clean checkout with --record; SIGNOFF PASS 28 checks; power 48.54 mW (49.646 with the views' input buses); clock slew 44.0 ps at TT; 2293 hold buffers; 175 spare clusters 2275 cells; every own check passed
 13_release_1_6,95d99f2,whole sign-off with release bars,0.044,0.000,0.012,0,0,16568,107084,release 1.6; SIGNOFF PASS with --release in the clean clone after the record run (29 checks; record within 2%); same layout as 3188a47
 13_release_1_6,3a4dee7 + trial,sign-off of function logic layout decks timing,0.044,0.000,0.012,0,0,16568,107084,trial metal-only ECO on release 1.6's layout: spare_45_bufx4_9 in series on _046917_; 3 nets rerouted; frozen 0 changes; 27 checks passed
+14_release_1_7,e28462e,sign-off of slack electrical power clocks,0.033,0.000,0.012,0,0,16613,107761,layout in the working tree; same final DEF as the record runs; power 48.78 mW
+14_release_1_7,eb3cb27,whole sign-off,0.033,0.000,0.012,0,0,16613,107761,first record run of release 1.7 from a clean checkout with --record; SIGNOFF FAIL on the design check alone (13 bench runs, at most 12)
+14_release_1_7,3bbd2e9,whole sign-off,0.033,0.000,0.012,0,0,16613,107761,record run of release 1.7 from a clean checkout with --record; SIGNOFF PASS 28 checks; power 48.78 mW (49.882 with the views' input buses); clock slew 46.4 ps at TT; 2367 hold buffers; 174 spare clusters 2262 cells; every own check passed
+14_release_1_7,3910e72,whole sign-off with release bars,0.033,0.000,0.012,0,0,16613,107761,release 1.7; SIGNOFF PASS with --release in the clean clone after the record run (29 checks, the record check among them); same layout as 3bbd2e9
+14_release_1_7,eb3cb27 + trial,sign-off of function logic layout decks timing,0.033,0.000,0.012,0,0,16613,107761,trial metal-only ECO on release 1.7's layout: spare_29_bufx4_9 in series on _029692_; 3 nets rerouted; frozen 0 changes; 27 checks passed
