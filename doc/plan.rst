@@ -654,13 +654,13 @@ measures; its band is unchanged.
   the chain check exempt flops named ``spare_`` because they are not yet
   part of the design, count them apart, and still fail on a design flop left
   off a chain.
-* Count. Release 1.6 has 175 clusters: 113 on the grid and 62 more where
-  1,546 cells were out of the grid's reach, since a grid point's move to its
-  nearest cell leaves gaps. They hold 2,275 cells (1,925 gates and flops and
-  350 tie cells), 2.40% of the 94,826 synthesized cells, in 255.2 um2
-  (0.44% of the core). The farthest standard cell, ``_122747_`` at x
-  126.2 um, y 29.8 um, lies 17.16 um from the centre of its nearest cluster,
-  ``spare_44`` (record run of release 1.6). On the sign-off's workload the
+* Count. Release 1.7 has 174 clusters: 113 on the grid and 61 more where
+  1,878 cells were out of the grid's reach, since a grid point's move to its
+  nearest cell leaves gaps. They hold 2,262 cells (1,914 gates and flops and
+  348 tie cells), 2.38% of the 95,070 synthesized cells, in 253.7 um2
+  (0.44% of the core). The farthest standard cell, ``rebuffer1028`` at x
+  31.1 um, y 57.1 um, lies 17.23 um from the centre of its nearest cluster,
+  ``spare_11`` (record run of release 1.7). On the sign-off's workload the
   spares draw under 1 uW, all leakage (run record of release 1.5).
 * ``make check-spares`` holds the final layout to these rules: at least 1%
   of the synthesized cells, the full mix in every cluster, tied inputs and

@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of ``pucch_rx`` is commit 3bbd2e9, the commit of its record
+run. It has release 1.6's ports, outline, floorplan and flow, and its RTL
+mends two defects of release 1.6 and a third of the same cause
+(``runs/14_release_1_7.rst``):
+
+* A core reset high at a single ``clk`` edge, as in capture mode, reaches
+  the decoder: its clock gate is open for ``core_rst`` as well as for
+  ``core_rst_late``.
+* Every UCI word that leaves the block is measured in ``MON_OCC_LAST``, also
+  one that the UCI stage first offers after the reset's first edge.
+* A word held in the UCI stage from before a one-edge reset no longer
+  retires a cost from the sequencer's fresh admission or marks a slot of its
+  fresh table done.
+
+``make check-reset-data`` now also requires every clock gate in front of a
+flop that a reset clears to be open while that reset is high, for the core
+reset and for the register-port reset in both clock domains.
+
+``make signoff RECORD=1`` in a fresh clone of 3bbd2e9 rebuilt every stage,
+passed every own check (the final netlist's equivalence among them), and
+the whole sign-off gave **SIGNOFF PASS** (28 checks, every goal of the
+release met: power 48.78 mW against 48.8, memories by their views 8.24 mW,
+registers and clock tree 8.79 mW, setup +33.0 ps at SS, hold +12.3 ps at FF
+in both modes). The bench's figures are unchanged (interval 15,974, latency
+18,410, return 11 cycles), as are the reference latencies of the interface
+document. The run with the release bars in the same clone, at 3910e72 (the
+same layout, with ``runs/signoff.csv`` from the record run), gave **SIGNOFF
+PASS** too (29 checks, the record check among them). As before, the sign-off does not count the two rows of
+``signoff/pending`` as open items; both stay open as the project's own.
+
+What changed for integration:
+
+* Nothing at the ports in functional use. In capture mode a reset may be
+  high at one edge.
+* The clock insertion delays (integration notes): ``clk`` 343, 257 and
+  210 ps at SS, TT and FF (351, 263 and 214 ps), ``reg_clk`` 380, 281 and
+  223 ps (384, 284 and 225 ps). The scan-shift port skew is 33 ps at SS
+  (28 ps).
+* 279 clock gates, eight chains of 2,359 or 2,360 flops with 259 lockup
+  latches, and 174 spare clusters; test patterns are made from this
+  release's netlist.
+
+Known weaknesses of release 1.7, beside those of earlier releases that
+still hold:
+
+* The new layout keeps every goal with less margin than release 1.6's:
+  setup +33.0 ps at SS (+44.0), power 48.78 mW (48.54) against 48.8, so the
+  reserve for a later change is down to about 0.02 mW, and 49.88 mW with
+  the input buses against 49.9. Clock power rose from 3.83 to 4.06 mW and
+  the clock slew at TT from 44.0 to 46.4 ps. The cause was not isolated.
+* 2,367 hold buffers (2,293 in release 1.6), under the limit of 2,400.
+* Bank-gate branches within 2 ps of their launching flops: 120 of 248 at
+  SS and 154 at FF (``signoff/pending``).
+* The sign-off's power leaves out the macros' input buses (tool row in
+  ``signoff/pending``); ``make macro-power`` stands in (49.88 mW).
+* The trial ECO ran again on this layout (at eb3cb27): one spare buffer in
+  series, 3 nets rerouted, worst slack unchanged, and its sign-off passed
+  27 checks, frozen with 0 changes.
+
 Release 1.6
 -----------
 

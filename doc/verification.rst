@@ -611,6 +611,9 @@ control logic. The five survivors above survive again, and one more:
        was cleared by the core reset, so no word is in flight. This is an
        argument from the RTL, not a proof
 
+The RTL of release 1.7 gives the same result in its record run, 26 of 30
+and 18 of 20, with the same six survivors.
+
 Known weaknesses
 ----------------
 

@@ -10,10 +10,10 @@ block, and polar payloads leave as LLRs for the chip's shared polar decoder.
 
 ![final layout, cells coloured by unit](runs/units.png)
 
-The picture shows the routed layout of release 1.6 with the chip's grid left
+The picture shows the routed layout of release 1.7 with the chip's grid left
 out: the north row of ring, channel-estimate and weight memories, the
 register files and LLR memories in the south-east, the cells coloured by
-unit, the 175 spare-cell clusters as white squares, and the RE read bus
+unit, the 174 spare-cell clusters as white squares, and the RE read bus
 (black) and return bus (magenta) on top (`make unit-picture`; full size in
 `runs/units_large.png`).
 
@@ -117,45 +117,70 @@ latency and return figures and the reference latencies unchanged. The run
 with the release bars in the same clone (at `95d99f2`, the same layout) gave
 **SIGNOFF PASS** too (29 checks, the record check among them).
 
+**Release 1.7 is commit `3bbd2e9`**, release 1.6's outline, floorplan and
+flow with two RTL defects of release 1.6 mended and a third of the same
+cause (`runs/14_release_1_7.rst`). In capture mode, where a reset may be
+high at a single `clk` edge, the decoder's clock gate now opens for the core
+reset itself, so the reset reaches an idle decoder. `MON_OCC_LAST` measures
+every UCI word that leaves, also one first offered after the reset's first
+edge, because the monitor's counters take the reset with the UCI stage. And
+a word held in the UCI stage from before a one-edge reset no longer retires
+a cost from the sequencer's fresh admission. Each mend has a test at the end
+of the bench run `core_reset` that fails on release 1.6's RTL, and
+`make check-reset-data` now also requires every clock gate in front of a
+flop that a reset clears to be open while that reset is high (it lists 39
+elements behind the decoder's gate on release 1.6's RTL). The monitors'
+mend changes the reset of 68 flops, beyond the few gates the metal-only
+stage was built for, so the mends went into a new layout run.
+`make signoff RECORD=1` in a fresh clone of `3bbd2e9` rebuilt every stage,
+passed every own check, and the whole sign-off gave **SIGNOFF PASS** (28
+checks, every goal of the release met), with the bench's interval, latency
+and return figures and the reference latencies unchanged. The run
+with the release bars in the same clone (at `3910e72`, the same layout)
+gave **SIGNOFF PASS** too (29 checks, the record check among them). The new
+layout keeps every goal but with less margin than release 1.6's on setup
+(+33.0 against +44.0 ps at SS, goal +30) and power (48.78 against 48.54 mW,
+goal 48.8), and has 2,367 hold buffers (2,293; limit 2,400).
+
 ## Targets and results
 
 Figures come from the build of `make signoff RECORD=1` in a fresh clone
-of commit `3188a47` (release 1.6) and its whole sign-off run
-(`runs/13_release_1_6.rst`), unless a row names another source; release
-1.5's figure follows in parentheses where it changed. Release 1.0's to
-1.5's figures are in `runs/07_release.rst` to `runs/12_release_1_5.rst`.
+of commit `3bbd2e9` (release 1.7) and its whole sign-off run
+(`runs/14_release_1_7.rst`), unless a row names another source; release
+1.6's figure follows in parentheses where it changed. Release 1.0's to
+1.6's figures are in `runs/07_release.rst` to `runs/13_release_1_6.rst`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | clock | 983.04 MHz (1.01725 ns) | met at 1.01725 ns in every mode and corner | sign-off slack check |
-| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.044 / +0.181 / +0.248 ns (+0.041 / +0.178 / +0.247) | sign-off slack check and goals |
-| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.035 / +0.022 / +0.012 ns (+0.037 / +0.022 / +0.012) | sign-off slack check and goals |
+| setup slack, `func`, SS / TT / FF | at least 0 with 5% OCV and 30 ps uncertainty; release goal at SS at least +0.030 ns | +0.033 / +0.168 / +0.242 ns (+0.044 / +0.181 / +0.248) | sign-off slack check and goals |
+| hold slack, `func`, SS / TT / FF | at least 0 with 8 ps uncertainty; release goal at FF at least +0.010 ns | +0.038 / +0.022 / +0.012 ns (+0.035 / +0.022 / +0.012) | sign-off slack check and goals |
 | hold slack, `shift`, FF | release goal at least +0.010 ns | +0.012 ns (+0.012) | sign-off slack check and goals |
-| setup slack, `shift`, SS | at least 0 | +4.553 ns (+3.126) | sign-off slack check |
-| power on the sustained workload, TT | release goal at most 50 mW, and from release 1.5 at most 48.8 mW (a reserve for a later change) | 48.54 mW (48.60): 26.0 mW fixed macro power of the locked limits, 22.54 from the views and the activity; 49.65 mW with the macro views' input buses, which the sign-off leaves out, against 49.9 | sign-off power check and goals; `make macro-power`; `signoff/pending` (tool row) |
-| memory power by the views | release goal at most 8.5 mW on the macro figure less its fixed 26.0 mW | 8.25 mW (8.27) | sign-off goals; `make macro-power` |
-| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.57 mW (8.42) | sign-off power check and goals |
-| synthesized cells | release goal at least 4,000 below 108,707 | 94,810 (95,075) | sign-off figures and goals |
-| spare cells | at least 1% of the synthesized cells, every standard cell within 20 um of a cluster | 175 clusters, 2,275 cells (2.40% of 94,826 instances), 255.2 um2; farthest cell 17.16 um from `spare_44` | `make check-spares` |
-| metal-only ECO | trial's sign-off passes frozen, routing, lvs, drc, slack and the function checks | on release 1.6's layout (at `3a4dee7`): `spare_45_bufx4_9` in series, 3 nets rerouted, none without access; 27 checks passed, frozen with 0 changes, worst slack unchanged (the same on release 1.5's layout at `78a2b3f`) | `make eco-trial`, `signoff/pucch_rx_eco.toml` |
-| hold buffers | release goal at most 2,400 | 2,293 (1,986): memory pins 291, input ports 879, other 940, between the trees in shift 165 (which keep 20.0 ps of hold at least, 64.7 ps at the median), reset paths 11, scan stitch 7 | `make hold-causes` |
-| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,401 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 94,810 synthesized at `LANES` = 1; 107,084 placed with the spares | sign-off size check, `make unit-cells` |
-| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.41% from the synthesized netlist; 57.3% final | sign-off goals and placement checks, floorplan check |
-| static IR drop | at most 3% per rail | 1.34% worst rail (1.35%) | sign-off ir check |
-| SLVT share | at most 25% of cells; release goal at most 5.5% | 3.2% (2.4%) | `make layout-figures` |
+| setup slack, `shift`, SS | at least 0 | +4.588 ns (+4.553) | sign-off slack check |
+| power on the sustained workload, TT | release goal at most 50 mW, and from release 1.5 at most 48.8 mW (a reserve for a later change) | 48.78 mW (48.54): 26.0 mW fixed macro power of the locked limits, 22.78 from the views and the activity; 49.88 mW with the macro views' input buses, which the sign-off leaves out, against 49.9 | sign-off power check and goals; `make macro-power`; `signoff/pending` (tool row) |
+| memory power by the views | release goal at most 8.5 mW on the macro figure less its fixed 26.0 mW | 8.24 mW (8.25) | sign-off goals; `make macro-power` |
+| registers and clock tree | release goal at least 10% below 19.49 mW (17.54) | 8.79 mW (8.57) | sign-off power check and goals |
+| synthesized cells | release goal at least 4,000 below 108,707 | 95,054 (94,810) | sign-off figures and goals |
+| spare cells | at least 1% of the synthesized cells, every standard cell within 20 um of a cluster | 174 clusters, 2,262 cells (2.38% of 95,070 instances), 253.7 um2; farthest cell 17.23 um from `spare_11` (175, 2,275, 17.16 um) | `make check-spares` |
+| metal-only ECO | trial's sign-off passes frozen, routing, lvs, drc, slack and the function checks | on release 1.7's layout (at `eb3cb27`, the same layout): `spare_29_bufx4_9` in series, 3 nets rerouted, none without access, worst slack unchanged; 27 checks passed, frozen with 0 changes (on release 1.6's layout at `3a4dee7` and release 1.5's at `78a2b3f`: 27 checks passed, frozen with 0 changes) | `make eco-trial`, `signoff/pucch_rx_eco.toml` |
+| hold buffers | release goal at most 2,400 | 2,367 (2,293): memory pins 59, input ports 957, other 1,176, between the trees in shift 156 (which keep 17.6 ps of hold at least, 59.1 ps at the median), reset paths 13, scan stitch 6 | `make hold-causes` |
+| cells | about 110,000 at the chosen `LANES` (first estimate 50,000) | 94,682 counted by the size check, 14% under the plan, because the bank gates removed the hold multiplexers; 95,054 synthesized at `LANES` = 1; 107,761 placed with the spares | sign-off size check, `make unit-cells` |
+| outline | rectangle, west-east span twice north-south, 52% starting utilization; die area goal 59,533 to 59,534 um2 | die 345.06 x 172.53 um (59,533.2 um2); 52.43% from the synthesized netlist; 57.4% final | sign-off goals and placement checks, floorplan check |
+| static IR drop | at most 3% per rail | 1.32% worst rail (1.34%) | sign-off ir check |
+| SLVT share | at most 25% of cells; release goal at most 5.5% | 2.3% (3.2%) | `make layout-figures` |
 | routing layers | signals on M1 to M7 | M2 to M7, M8 and M9 grid only | sign-off routing check |
 | DRC, LVS, routing | no error beyond a stock block's | DRC 0 in the deck's windows; 0 opens, 0 shorts, 0 router violations | sign-off drc, lvs and routing checks |
-| clock tree | slew at most 60 ps, port skew in budget; release goal at TT at most 54 ps | 44.0 ps at TT (43.5), at `u_seq.u_comb_former.job[28]`; `clk` port skew within budget at every corner; shift port skew 28 ps at SS (21) | sign-off clocks check |
-| bank-gate branches | release 1.5 target: each within 2 ps of its launching flops at SS and FF | missed: 102 of 248 at SS and 112 at FF, mean +1.4 / +1.1 ps, worst 52.3 ps (102 of 249 and 143, worst 44.2) | `make clock-report`; `signoff/pending` |
-| clock gates | every test enable on `scan_en` | 279: 9 unit, 20 memory and 250 bank gates; the tree stage split no gate for slew (two twins in release 1.5) | specification, clocking |
-| scan | eight chains | 2,359 or 2,360 flops each, 259 lockup latches (261), one at every change of gate branch or tree; spare flops outside the chains; every chain flushed in the placed and the final netlist | `make scan-flush` |
-| reset | the core reset reaches only flops that it clears; logic that outlives it sees it on a timed path | `core_rst_late` through two flops on `clk`; 548 registers and 37 gates in the reset's cone, one exemption (the flop that samples it) | `make check-reset-data` |
+| clock tree | slew at most 60 ps, port skew in budget; release goal at TT at most 54 ps | 46.4 ps at TT (44.0), at `u_seq.u_est_former.job[6]`; `clk` port skew within budget at every corner; shift port skew 33 ps at SS (28) | sign-off clocks check |
+| bank-gate branches | release 1.5 target: each within 2 ps of its launching flops at SS and FF | missed: 120 of 248 at SS and 154 at FF, mean +1.1 / +0.6 ps, worst 39.7 ps (102 and 112, worst 52.3) | `make clock-report`; `signoff/pending` |
+| clock gates | every test enable on `scan_en` | 279: 9 unit, 20 memory and 250 bank gates; the tree stage split no gate for slew | specification, clocking |
+| scan | eight chains | 2,359 or 2,360 flops each, 259 lockup latches, one at every change of gate branch or tree; spare flops outside the chains; every chain flushed in the placed and the final netlist | `make scan-flush` |
+| reset | the core reset reaches only flops that it clears; logic that outlives it sees it on a timed path; every gate in front of a flop that a reset clears is open while that reset is high | `core_rst_late` through two flops on `clk`; 540 registers and 34 gates in the core reset's cone, one exemption (the flop that samples it); the register-port reset's 29 and 13 registers in its two domains | `make check-reset-data` |
 | interval between results, back-to-back full-size occasions | at most 16,128 cycles | 15,974 worst pair (Reed-Muller 15,952, with hopping 14,996, polar 15,436) | bench `test=workload` |
 | last RE to result, every occasion | at most 20,000 cycles | 18,410 in `test=workload`, 18,413 worst in any run | bench, checked on every occasion |
 | rebuilt symbol to covariance accumulator | at most 12 cycles | 11 | `MON_RETURN`, RTL assertion |
-| line and branch coverage | at least 90% | 98.65% and 96.51% (98.65 and 96.46) | sign-off coverage check |
-| mutants caught, all / control | at least 85% / 70% | 26 of 30 / 18 of 20 (27 of 30 / 18 of 20, another draw) | sign-off mutation check |
-| timing views against flat timing | within a few ps | SS setup within 1.0 ps, FF hold within 0.6 ps of the flat timing in every port group | `make check-views` |
+| line and branch coverage | at least 90% | 98.65% and 96.51% | sign-off coverage check |
+| mutants caught, all / control | at least 85% / 70% | 26 of 30 / 18 of 20, the same six survivors | sign-off mutation check |
+| timing views against flat timing | within a few ps | SS setup within 1.5 ps, FF hold within 0.3 ps of the flat timing in every port group (1.0 and 0.6) | `make check-views` |
 
 ## Layout of the repository
 
@@ -179,8 +204,9 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It regenerates the test cases and checks that they equal the committed ones,
-runs the four-state reset check and the check that the core reset reaches
-only flops that it clears, and shows each failing on bad inputs, runs
+runs the four-state reset check and the check that a reset reaches only
+flops that it clears, with every clock gate in front of them open while it
+is high, and shows each failing on bad inputs, runs
 the installed `signoff` command on the lock, the design description, every
 bench run, coverage and mutants, synthesizes and places the design, checks the
 placed floorplan against the plan, proves the placed netlist equal to the RTL,
@@ -200,8 +226,8 @@ nothing may be open (the sign-off command takes the two switches only in
 separate runs). An own check that fails does not stop the sign-off run, but
 `make` fails at the end. A stage is redone when
 the content of its inputs changes. The build with the own checks and the
-sign-off run took about 55 minutes on 15 cores in release 1.6's record run
-(30 of them the sign-off); layout runs are pinned at four threads, at which
+sign-off run took about 60 minutes on 15 cores in release 1.7's record run
+(31 of them the sign-off); layout runs are pinned at four threads, at which
 they repeat exactly.
 
 Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
@@ -212,7 +238,8 @@ Other targets: `make sim TEST=sizes` (one bench run), `make bench` (all runs),
 `make hold-causes`, `make equivalence-final`, `make activity`,
 `make check-spares`, `make check-reset-data`, `make eco-metal
 ECO_CHANGE=file` (the metal-only ECO stage), `make eco-trial` and
-`make eco-scan-flush` (run at `78a2b3f` on release 1.5's layout),
+`make eco-scan-flush` (run at `78a2b3f`, `3a4dee7` and `eb3cb27` on the
+layouts of releases 1.5, 1.6 and 1.7),
 `make handoff` (the hand-off views, see the integration notes), and after
 a whole sign-off `make macro-power`, `make power-split` and `make ir-worst`.
 
@@ -227,27 +254,29 @@ with numpy for the case generator, and the ASAP7 platform of OpenROAD-flow-scrip
 
 ## Closed and open
 
-Figures here are from the record run of release 1.6 (commit `3188a47`).
+Figures here are from the record run of release 1.7 (commit `3bbd2e9`).
 
 Closed: the specification, interface, integration notes and design review;
-the bit-exact model; release 1.6's RTL with the five mends of release 1.5's
-defects, each with a test that fails on release 1.5's RTL; all twelve bench
-runs passing with the same interval, latency and return figures; coverage;
-the mutation check (26 of 30 and 18 of 20); the outline (52.41% at the
-floorplan); synthesis, scan, clock trees, routing, fill and GDS at
-983.04 MHz; the spare cells (175 clusters, 2.40%, every cell within
-17.16 um); clock slew 44.0 ps at TT; 2,293 hold buffers under the 2,400
-limit; every goal of the release (power 48.54 mW against 48.8, memories by
-their views 8.25 mW, registers and clock tree 8.57 mW, 94,810 synthesized
-cells, hold +12.4 ps at FF in both modes, setup +44.0 ps at SS); and the own
+the bit-exact model; release 1.7's RTL with the mends of release 1.6's
+single-edge reset and monitor defects, each with a test that fails on
+release 1.6's RTL; all twelve bench runs passing with the same interval,
+latency and return figures; coverage; the mutation check (26 of 30 and 18 of
+20); the outline (52.43% at the floorplan); synthesis, scan, clock trees,
+routing, fill and GDS at 983.04 MHz; the spare cells (174 clusters, 2.38%,
+every cell within 17.23 um); clock slew 46.4 ps at TT; 2,367 hold buffers
+under the 2,400 limit; every goal of the release (power 48.78 mW against
+48.8, memories by their views 8.24 mW, registers and clock tree 8.79 mW,
+95,054 synthesized cells, hold +12.3 ps at FF in both modes, setup +33.0 ps
+at SS); and the own
 checks: floorplan, equivalence of the placed and of the final netlist, scan
 flush of the placed and the final netlist, the reset-as-data check, spare
 cells, bump feed points, SLVT share, outline, the four-state reset check,
 hold buffers by cause, activity table, bus plan, pin order, twin folding, the
 picture by unit and the views check, each seen to fail on a bad input; after
-a whole sign-off also `make macro-power` (49.65 mW with the input buses, at
-most 49.9). Release 1.6's record run and its run with the release bars gave
-SIGNOFF PASS, as did release 1.5's
+a whole sign-off also `make macro-power` (49.88 mW with the input buses, at
+most 49.9). Release 1.7's record run and its run with the release bars gave
+SIGNOFF PASS, as did
+release 1.6's record run and its run with the release bars, release 1.5's
 record run and its run with the release bars, release 1.4's record run and
 releases 1.0 to 1.2 (with the release bars); release 1.3 was not signed off.
 
@@ -255,30 +284,35 @@ The metal-only ECO stage (`make eco-metal`, `make eco-trial`,
 `make eco-scan-flush`, `signoff/pucch_rx_eco.toml`) is outside `make
 signoff` and CI. It was tried on release 1.5's layout at `78a2b3f` and on
 release 1.6's at `3a4dee7`, where the trial's sign-off passed 27 checks and
-every chain of the ECO's netlist flushed.
+every chain of the ECO's netlist flushed, and on release 1.7's at
+`eb3cb27`, where the trial's sign-off passed 27 checks and every chain
+flushed.
 
 Open, in `signoff/pending`:
 
 * `power_macro_input_buses` (tool): the sign-off's power check charges no
   internal power on the macros' input buses, which the views define
-  (1.103 mW on the workload; tried again in release 1.6, with the same
+  (1.103 mW on the workload; tried again in release 1.7, with the same
   result). `make macro-power` stands in: it compares the activity table
   with the sign-off per macro type without the buses and holds the
   sign-off's power plus the buses to the 50 mW goal less a reserve of
-  0.1 mW (49.65 mW).
+  0.1 mW (49.88 mW).
 * `clock_branch_balance`: release 1.5's target of every bank gate's branch
   within 2 ps of its launching flops at SS and FF, missed after three ways
-  were tried; in release 1.6, 102 of 248 at SS and 112 at FF (worst
-  52.3 ps), with setup and hold goals met.
+  were tried; in release 1.7, 120 of 248 at SS and 154 at FF (worst
+  39.7 ps), with setup and hold goals met.
 
 Weaknesses that stay listed:
 
-* The hold buffers rose from 1,986 to 2,293 on the new layout (memory pins
-  +103, input ports +86, other +165, between the trees -53), and the `clk`
-  tree arrives about 20 ps later at SS (351 against 331 ps). The same flow
-  ran on a netlist with 240 more flops and a new placement; the cause of
-  either change was not isolated.
-* The 165 hold buffers between the two trees keep 64.7 ps of hold at the
+* Release 1.7's layout, from a netlist with 244 more synthesized cells, keeps every
+  goal with less margin than release 1.6's: setup +33.0 ps at SS (+44.0,
+  goal +30), power 48.78 mW (48.54, goal 48.8) and 49.88 mW with the input
+  buses (49.65, bound 49.9), clock power 4.06 mW (3.83) with a clock slew of
+  46.4 ps at TT (44.0), and 2,367 hold buffers (2,293, limit 2,400). The
+  same flow gave a new placement and clock tree; the cause of each change
+  was not isolated. The ECO reserve of 0.1 mW is down to 0.02 mW on the
+  sign-off's power and on the power with the buses.
+* The 156 hold buffers between the two trees keep 59.1 ps of hold at the
   median at sign-off, so most of them pad paths that needed none.
 * Six mutants survive; the verification document gives each reason. The
   one new survivor (the LLR port's `!flushing` term) cannot be reached by
@@ -288,7 +322,10 @@ Weaknesses that stay listed:
   assertions.
 * The reset-as-data check works on the elaborated RTL with three-valued
   constants, so it can list a false alarm where logic reconverges, and it
-  does not see registers that elaboration removes; the east ports' claim
+  does not see registers that elaboration removes. Its clock rule follows
+  the clock path through clock gates and buffers only, and judges a gate's
+  enable under the reset and what the reset's own gates imply, not the
+  state of the registers before it; the east ports' claim
   that nothing is pushed while `rst_late` drops it rests on an RTL
   assertion in the bench runs.
 * No bench run accesses a gated memory in the first cycle after a reset
