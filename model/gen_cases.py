@@ -43,6 +43,7 @@ OP_CHECK_SPAN = 0x18
 OP_SCAN_MODE = 0x19
 OP_WAIT_RESULT = 0x1A
 OP_SAME_LATENCY = 0x1B
+OP_CHECK_CUT = 0x1C
 
 # flags of OP_CORE_RESET
 RESET_ON_OFFER = 1
@@ -78,6 +79,8 @@ PORT_DESC = 3
 
 # flags
 RE_LAST = 1
+RE_CUT = 2
+RE_COUNT = 4
 UCI_LATENCY = 1
 LLR_LAST = 1
 LLR_HEADER = 2
@@ -232,7 +235,7 @@ class Run:
     def occasion(self, desc, channel=None, cell=None, desc_gate=NO_GATE,
                  re_gate=None, gap=0, latency=True, group=0, tag_error=None,
                  tail=False, send_res=True, early=0, prepared=None, exact=False):
-        """Sends one occasion and adds its expected outputs."""
+        """Sends one occasion and adds its expected outputs; returns its result's index."""
         cell = self.cell if cell is None else cell
         word = desc.word()
         index = self.send_desc(word, desc_gate)
@@ -244,7 +247,7 @@ class Run:
             if send_res:
                 self._reject_res(desc, re_gate, gap, result)
             self.log.append((desc, status, None))
-            return
+            return result
         channel = channel or Channel()
         if prepared is None:
             payload, _, symbols = transmit(desc, cell, channel, self.rng)
@@ -272,13 +275,21 @@ class Run:
                 self.last_sent.append((_tag(desc.occ_id, l), _re_word(symbols[l][k])))
                 count += 1
         if stop is not None:
+            # The mismatching RE is the occasion's RE number stop + 1 at the
+            # port, and the one that completes its count is flagged too.
+            total = desc.n_symb * size
             bad_symbol = tag_error[2]
             self.send_re(_tag(desc.occ_id if tag_error[3] is None else tag_error[3],
-                              bad_symbol), _re_word(symbols[0][0]), result=result)
+                              bad_symbol), _re_word(symbols[0][0]),
+                         flags=RE_CUT | (RE_COUNT if stop == total - 1 else 0), result=result)
             if tail:
-                for m in range(stop, desc.n_symb * size):
+                for m in range(stop, total):
                     l, k = divmod(m, size)
-                    self.send_re(_tag(desc.occ_id, l), _re_word(symbols[l][k]))
+                    if m == total - 2:
+                        self.send_re(_tag(desc.occ_id, l), _re_word(symbols[l][k]),
+                                     flags=RE_COUNT, result=result)
+                    else:
+                        self.send_re(_tag(desc.occ_id, l), _re_word(symbols[l][k]))
         uci, frame = pucch_model.receive(desc, cell, sent, tag_error=stop is not None)
         self.expect_uci(uci, UCI_LATENCY if latency and stop is None else 0, group,
                         len(self.llrs) if frame else 0xFFFF,
@@ -290,6 +301,7 @@ class Run:
             value = pucch_model.bits_value(payload)
             key = ((uci >> 48) & 0x7FF == value, (uci >> 16) & 0x7FF == value)
             self.outcomes[key] = self.outcomes.get(key, 0) + 1
+        return result
 
     def last_frame_words(self):
         """Words of the most recent expected frame."""
@@ -628,10 +640,20 @@ def run_errors():
     unused = run.descriptor(2, 8)
     unused.dmrs_cs = [3, 4, 15, 15]
     run.occasion(unused, channel)
-    run.occasion(run.descriptor(4, 10, rm_bits=9), channel, tag_error=(4, 17, 6, None))
-    run.occasion(run.descriptor(1, 12, add_dmrs=True, rm_bits=0), channel,
-                 tag_error=(7, 3, 7, 0x77), tail=True)
-    run.occasion(run.descriptor(2, 7, rm_bits=3), channel, tag_error=(3, 0, 5, None))
+    # Each tag error's count in MON_OCC_LAST starts when the error is found,
+    # two to six cycles after the mismatching RE is taken, or when the port
+    # takes the RE that completes the occasion's count, if that is earlier.
+    # In the fourth, the mismatching RE is that RE; in the fifth, the second
+    # RE after it is, taken in the cycle the error is found.
+    cuts = [run.occasion(run.descriptor(4, 10, rm_bits=9), channel, tag_error=(4, 17, 6, None)),
+            run.occasion(run.descriptor(1, 12, add_dmrs=True, rm_bits=0), channel,
+                         tag_error=(7, 3, 7, 0x77), tail=True),
+            run.occasion(run.descriptor(2, 7, rm_bits=3), channel, tag_error=(3, 0, 5, None)),
+            run.occasion(run.descriptor(1, 4, rm_bits=4), channel, tag_error=(3, 11, 2, None)),
+            run.occasion(run.descriptor(1, 6, rm_bits=5), channel, tag_error=(5, 9, 1, None),
+                         tail=True)]
+    for result in cuts:
+        run.op(OP_CHECK_CUT, result, 2, 6)
     run.occasion(run.descriptor(2, 5, rm_bits=0, pi2bpsk=True), channel)
     early = run.descriptor(1, 4, rm_bits=8)
     stray = run.descriptor(1, 4)

@@ -48,6 +48,7 @@ module pucch_rx_tb;
   localparam int OP_SCAN_MODE = 'h19;
   localparam int OP_WAIT_RESULT = 'h1A;
   localparam int OP_SAME_LATENCY = 'h1B;
+  localparam int OP_CHECK_CUT = 'h1C;
 
   // core reset flags
   localparam int RESET_ON_OFFER = 0;
@@ -285,6 +286,14 @@ module pucch_rx_tb;
   longint interval_worst [4];
   longint previous_offer = -1;
   longint re_take_cycle [MAX_RES];
+  // An occasion cut short by a tag error: the cycle its mismatching RE was
+  // taken, the span from there to the first offer of its UCI word, and how
+  // many UCI words had been offered by then.
+  longint cut_re_cycle [MAX_UCIS];
+  longint count_re_cycle [MAX_UCIS];
+  longint cut_span [MAX_UCIS];
+  int cut_offers [MAX_UCIS];
+  int uci_offers = 0;
 
   // output ready patterns
   int ready_mode [2] = '{READY_HIGH, READY_HIGH};
@@ -339,6 +348,9 @@ module pucch_rx_tb;
     for (int i = 0; i < MAX_UCIS; i++) begin
       last_re_cycle[i] = -1;
       latency_of[i] = -1;
+      cut_re_cycle[i] = -1;
+      count_re_cycle[i] = -1;
+      cut_span[i] = -1;
     end
     for (int g = 0; g < 4; g++) begin
       interval_worst[g] = -1;
@@ -403,6 +415,13 @@ module pucch_rx_tb;
       fail($sformatf("UCI word %0d is %h, expected %h (occ_id %0d status %0d payload %h/%h metric %0d)",
                      index, word, uci_mem[uci_ptr][63:0], word[7:0], word[10:8], word[26:16],
                      word[58:48], word[47:32]));
+    end
+
+    if (cut_re_cycle[index] >= 0) begin
+      cut_span[index] = uci_offer_cycle - cut_re_cycle[index];
+      cut_offers[index] = uci_offers;
+      $display("BENCH: result %0d offered %0d cycles after its mismatching RE was taken", index,
+               cut_span[index]);
     end
 
     // latency, and the exact figure of a reference occasion
@@ -573,6 +592,12 @@ module pucch_rx_tb;
       if (re_entry[216]) begin
         last_re_cycle[int'(re_entry[159:144])] = cycle;
       end
+      if (re_entry[217]) begin
+        cut_re_cycle[int'(re_entry[159:144])] = cycle;
+      end
+      if (re_entry[218]) begin
+        count_re_cycle[int'(re_entry[159:144])] = cycle;
+      end
       re_ptr++;
       re_offered = 1'b0;
     end
@@ -640,6 +665,7 @@ module pucch_rx_tb;
       end
       if (uci_valid === 1'b1 && !uci_pending) begin
         uci_offer_cycle = cycle;
+        uci_offers++;
       end
       if (uci_valid === 1'b1 && uci_ready) begin
         uci_count++;
@@ -1038,6 +1064,9 @@ module pucch_rx_tb;
     logic [31:0] d;
     logic [31:0] value;
     longint deadline;
+    longint cut_first;
+    longint cut_last;
+    longint cut_offer;
 
     // power-on reset: both resets together, outputs idle
     #(0.1);
@@ -1131,6 +1160,38 @@ module pucch_rx_tb;
           reg_read(REG_MON_OCC_LAST, value);
           if (last_latency >= 0 && longint'(value[15:0]) != last_latency) begin
             fail($sformatf("MON_OCC_LAST %0d against %0d measured at the ports", value[15:0], last_latency));
+          end
+        end
+        OP_CHECK_CUT: begin
+          // MON_OCC_LAST of an occasion that a tag error ended counts from the
+          // earlier of the cycle the error is found, b to c cycles after its
+          // mismatching RE was taken, and the cycle the port took the RE that
+          // completes its count. It is read before any later UCI word is
+          // offered, or the check fails.
+          while (cut_span[int'(a)] < 0 && !finished) @(posedge clk);
+          reg_read(REG_MON_OCC_LAST, value);
+          if (cut_span[int'(a)] < 0) begin
+            fail($sformatf("result %0d: no UCI word after its mismatching RE", a));
+          end else if (uci_offers != cut_offers[int'(a)]) begin
+            fail($sformatf("result %0d: another UCI word was offered before MON_OCC_LAST was read", a));
+          end else begin
+            cut_first = cut_re_cycle[int'(a)] + longint'(b);
+            cut_last = cut_re_cycle[int'(a)] + longint'(c);
+            if (count_re_cycle[int'(a)] >= 0 && count_re_cycle[int'(a)] < cut_first) begin
+              cut_first = count_re_cycle[int'(a)];
+            end
+            if (count_re_cycle[int'(a)] >= 0 && count_re_cycle[int'(a)] < cut_last) begin
+              cut_last = count_re_cycle[int'(a)];
+            end
+            cut_offer = cut_re_cycle[int'(a)] + cut_span[int'(a)];
+            $display("BENCH: MON_OCC_LAST %0d after result %0d: its count started %0d cycles after the mismatching RE was taken (the RE completing its count: %0d)",
+                     value[15:0], a, cut_offer - longint'(value[15:0]) - cut_re_cycle[int'(a)],
+                     count_re_cycle[int'(a)] < 0 ? -1 : count_re_cycle[int'(a)] - cut_re_cycle[int'(a)]);
+            if (longint'(value[15:0]) > cut_offer - cut_first || longint'(value[15:0]) < cut_offer - cut_last) begin
+              fail($sformatf("MON_OCC_LAST %0d after result %0d, whose count should start %0d to %0d cycles after its mismatching RE was taken",
+                             value[15:0], a, cut_first - cut_re_cycle[int'(a)],
+                             cut_last - cut_re_cycle[int'(a)]));
+            end
           end
         end
         OP_CHECK_PORT: begin
