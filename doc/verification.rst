@@ -60,8 +60,10 @@ file          bits   fields
 ``ops.hex``   128    127:120 operation, 119:96 a, 95:64 b, 63:32 c, 31:0 d
 ``desc.hex``  128    127:120 phase, 119:112 gate counter, 95:64 gate value, 63:0 word
 ``re.hex``    240    239:232 phase, 231:224 gate counter, 216 last RE of an occasion,
-                     207:176 gate value, 175:160 idle cycles before it, 159:144 index
-                     of its result, 143:128 ``re_tag``, 127:0 ``re_data``
+                     217 mismatching RE of a tag error, 218 RE that completes the
+                     count of an occasion that a tag error ended, 207:176 gate
+                     value, 175:160 idle cycles before it, 159:144 index of its
+                     result, 143:128 ``re_tag``, 127:0 ``re_data``
 ``uci.hex``   128    127:120 phase, 112 latency checked, 114:113 interval group,
                      111:96 index of its frame's header in ``llr.hex``, 95:80 exact
                      latency of a reference occasion, 79:64 index, 63:0 word
@@ -82,7 +84,9 @@ span a reset), waits for a count of cycles or for a counter, raising the
 token, core and register-port resets, ready patterns of ``llr_ready`` and
 ``uci_ready`` (high, low, random or one cycle in N), reads of the monitors,
 ``scan_mode``, a wait for one result that fails once a bound from its last RE
-has passed, a comparison of two measured latencies, and the end of the run.
+has passed, a comparison of two measured latencies, a read of
+``MON_OCC_LAST`` after an occasion that a tag error ended, and the end of the
+run.
 A core reset starts a new phase: the drivers skip to the stimulus of that
 phase, and the checkers accept any prefix of the outputs expected in the
 phase that the reset ended. A word of that phase that was offered before the
@@ -146,7 +150,9 @@ cycles, under half a minute in Verilator.
    * - ``errors``
      - unsupported PRB counts 3, 5, 6, 7, ten malformed descriptors (one of them
        also of an unsupported PRB count), tag errors at the start of a symbol, in mid
-       symbol and with another id, REs of another occasion before the head's first
+       symbol, with another id, at the occasion's last RE, and two REs before
+       its end with the rest of the occasion behind it, each followed by a read
+       of ``MON_OCC_LAST``; REs of another occasion before the head's first
        RE, REs before any descriptor, then occasions that must decode right
      - R4, S2, S5
    * - ``core_reset``
@@ -294,6 +300,26 @@ therefore followed each with a 2-PRB, 6-symbol occasion within 5,566 cycles and 
 8-PRB, 14-symbol reference occasion (K = 11) alone in the block, which must
 give exactly 18,410 cycles.
 
+Tag errors in the monitors
+--------------------------
+
+An occasion that a tag error ended has no last RE, so the ingest starts its
+count in the occasion monitors itself, when it finds the error or, if that
+comes first, when the port takes the RE that completes the occasion's count.
+``errors`` reads ``MON_OCC_LAST`` after each of its five tag errors and
+places the start from the ports (see Checks). The fourth error is at the
+occasion's last RE, so the count starts at that RE and not when the error is
+found; the fifth is two REs before the end with the rest of the occasion
+behind it, so the RE that completes the count is taken in the cycle in which
+the error is found, and the count must not start again one cycle later.
+On scratch copies of ``re_ingest.sv`` outside the repository the run fails
+with the start at the found error removed (``MON_OCC_LAST`` 3879, the
+latency of the occasion before, after each of the first three errors), with
+its guard against a count already started removed (8117 after the fourth,
+against 8120) and with its guard against the same cycle removed (6626 after
+the fifth, against 6627 to 6628). With the reads moved after the last
+result, every read fails because a later word was offered first.
+
 Worst mixes
 -----------
 
@@ -398,7 +424,15 @@ Checks
      - ``MON_OCC_WORST`` equals the worst latency measured at the ports, and
        ``MON_OCC_LAST`` the latency of the last result when the run measured it,
        also of a word taken after the core reset that ended its phase, both to
-       the cycle; sticky bits consistent with the values
+       the cycle; sticky bits consistent with the values. After each occasion
+       that a tag error ended (``errors``), ``MON_OCC_LAST``, read before the
+       next UCI word is offered, counts from the earlier of two cycles: the one
+       in which the port took the RE that completes the occasion's count, and
+       the one in which the error is found, which the interface document puts
+       two to six cycles after the mismatching RE was taken. The check allows
+       that range; in ``errors`` the count starts three cycles after the
+       mismatching RE in four cases and at that RE where it completes the
+       count. A word offered before the read makes the check fail
    * - ``RESULTS``
      - equals the number of UCI words, read once every word has been accepted
    * - watchdogs
@@ -504,8 +538,8 @@ Not checked
   document gives no exact figure.
 * The exact latency of occasions outside the reference table, or not alone
   in the block, which the interface document only bounds.
-* ``MON_OCC_LAST`` after a rejected descriptor or a tag error, whose latency
-  the bench does not measure.
+* ``MON_OCC_LAST`` after a rejected descriptor, which the interface document
+  says leaves it unchanged.
 
 Mutation check
 --------------
