@@ -63,6 +63,14 @@ still hold:
   series, 3 nets rerouted, worst slack unchanged, and its sign-off passed
   27 checks, frozen with 0 changes.
 
+After release 1.7, the bench reads ``MON_OCC_LAST`` after each tag error of
+the run ``errors`` and checks where its count starts (``e940612``,
+``runs/15_tag_error_checks.rst``); the RTL, the layout and the figures are
+release 1.7's. ``make signoff RECORD=1`` in a fresh clone of 10cc916 gave
+**SIGNOFF PASS** (28 checks) with the same figures and the same layout, and
+the run with the release bars in that clone **SIGNOFF PASS** (29 checks).
+Test patterns and integration are unaffected.
+
 Release 1.6
 -----------
 

@@ -646,7 +646,8 @@ control logic. The five survivors above survive again, and one more:
        argument from the RTL, not a proof
 
 The RTL of release 1.7 gives the same result in its record run, 26 of 30
-and 18 of 20, with the same six survivors.
+and 18 of 20, with the same six survivors, and so does the record run of
+commit 10cc916, whose bench has the tag-error check.
 
 Known weaknesses
 ----------------

@@ -35,3 +35,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 14_release_1_7,3bbd2e9,whole sign-off,0.033,0.000,0.012,0,0,16613,107761,record run of release 1.7 from a clean checkout with --record; SIGNOFF PASS 28 checks; power 48.78 mW (49.882 with the views' input buses); clock slew 46.4 ps at TT; 2367 hold buffers; 174 spare clusters 2262 cells; every own check passed
 14_release_1_7,3910e72,whole sign-off with release bars,0.033,0.000,0.012,0,0,16613,107761,release 1.7; SIGNOFF PASS with --release in the clean clone after the record run (29 checks, the record check among them); same layout as 3bbd2e9
 14_release_1_7,eb3cb27 + trial,sign-off of function logic layout decks timing,0.033,0.000,0.012,0,0,16613,107761,trial metal-only ECO on release 1.7's layout: spare_29_bufx4_9 in series on _029692_; 3 nets rerouted; frozen 0 changes; 27 checks passed
+15_tag_error_checks,10cc916,whole sign-off,0.033,0.000,0.012,0,0,16613,107761,record run from a clean checkout with --record; release 1.7's RTL and layout with the bench's tag-error check; SIGNOFF PASS 28 checks; runs/signoff.csv and the picture by unit unchanged
+15_tag_error_checks,10cc916,whole sign-off with release bars,0.033,0.000,0.012,0,0,16613,107761,SIGNOFF PASS with --release in the clean clone after the record run (29 checks, the record check among them); same layout

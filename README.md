@@ -142,11 +142,24 @@ layout keeps every goal but with less margin than release 1.6's on setup
 (+33.0 against +44.0 ps at SS, goal +30) and power (48.78 against 48.54 mW,
 goal 48.8), and has 2,367 hold buffers (2,293; limit 2,400).
 
+After the release, `e940612` adds a check to the bench and changes no RTL
+(`runs/15_tag_error_checks.rst`): the run `errors` reads `MON_OCC_LAST`
+after each of five tag errors and requires its count to start where the
+interface document puts it, at the earlier of the cycle the error is found
+and the cycle the port takes the RE that completes the occasion's count.
+It fails on a copy of the RTL in which the ingest never starts that count.
+`make signoff RECORD=1` in a fresh clone of `10cc916` rebuilt release 1.7's
+layout with every figure unchanged and gave **SIGNOFF PASS** (28 checks), and
+its run with the release bars in the same clone gave **SIGNOFF PASS** (29
+checks).
+
 ## Targets and results
 
 Figures come from the build of `make signoff RECORD=1` in a fresh clone
 of commit `3bbd2e9` (release 1.7) and its whole sign-off run
-(`runs/14_release_1_7.rst`), unless a row names another source; release
+(`runs/14_release_1_7.rst`), unless a row names another source; the record
+run of `10cc916` (`runs/15_tag_error_checks.rst`) gave the same figures and
+the same layout; release
 1.6's figure follows in parentheses where it changed. Release 1.0's to
 1.6's figures are in `runs/07_release.rst` to `runs/13_release_1_6.rst`.
 
@@ -254,12 +267,15 @@ with numpy for the case generator, and the ASAP7 platform of OpenROAD-flow-scrip
 
 ## Closed and open
 
-Figures here are from the record run of release 1.7 (commit `3bbd2e9`).
+Figures here are from the record run of release 1.7 (commit `3bbd2e9`),
+which the record run of `10cc916`, with the bench's tag-error check, repeated.
 
 Closed: the specification, interface, integration notes and design review;
 the bit-exact model; release 1.7's RTL with the mends of release 1.6's
 single-edge reset and monitor defects, each with a test that fails on
-release 1.6's RTL; all twelve bench runs passing with the same interval,
+release 1.6's RTL; the bench's check of `MON_OCC_LAST` after tag errors,
+seen failing on copies of the RTL with the ingest's start of that count
+removed or either of its two guards removed; all twelve bench runs passing with the same interval,
 latency and return figures; coverage; the mutation check (26 of 30 and 18 of
 20); the outline (52.43% at the floorplan); synthesis, scan, clock trees,
 routing, fill and GDS at 983.04 MHz; the spare cells (174 clusters, 2.38%,
@@ -275,7 +291,8 @@ hold buffers by cause, activity table, bus plan, pin order, twin folding, the
 picture by unit and the views check, each seen to fail on a bad input; after
 a whole sign-off also `make macro-power` (49.88 mW with the input buses, at
 most 49.9). Release 1.7's record run and its run with the release bars gave
-SIGNOFF PASS, as did
+SIGNOFF PASS, as did the record run of `10cc916` and its run with the
+release bars,
 release 1.6's record run and its run with the release bars, release 1.5's
 record run and its run with the release bars, release 1.4's record run and
 releases 1.0 to 1.2 (with the release bars); release 1.3 was not signed off.
@@ -314,6 +331,10 @@ Weaknesses that stay listed:
   sign-off's power and on the power with the buses.
 * The 156 hold buffers between the two trees keep 59.1 ps of hold at the
   median at sign-off, so most of them pad paths that needed none.
+* After a tag error the bench checks where the count of `MON_OCC_LAST`
+  starts only within the interface document's window of two to six cycles
+  after the mismatching RE (the RTL takes three), and no run compares
+  `MON_OCC_WORST` after a tag error.
 * Six mutants survive; the verification document gives each reason. The
   one new survivor (the LLR port's `!flushing` term) cannot be reached by
   any stimulus by an argument from the RTL, not a proof. The radix-3
